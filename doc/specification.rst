@@ -1,0 +1,497 @@
+pd_analyzer specification
+=========================
+
+pd_analyzer is the partial-discharge pulse analyzer of the insulation monitoring
+ASIC. It takes two converter lanes at 100 MHz, removes the switching transients
+that follow each commutation of the motor drive, finds discharge pulses in each
+lane, and turns them into 64-bit pulse records and a phase-resolved histogram of
+128 phase bins by 64 log-amplitude bins. On command a classifier reads the
+histogram and labels the source as void, surface, corona or noise. The host takes
+records, histogram dumps and labels from a 64-bit DMA stream, and sets the block
+up over the chip's register ring.
+
+The block is flat, in IHP SG13G2, on a 115 MHz core clock, with seven SRAM macros
+and about 32,000 standard cells. What is visible at the ports and registers is
+defined in the interface document; this one explains how the block does it, and
+why its sizes and margins are what they are.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   converter --> capture/FIFO --> canceller --> detector x2 --> tagger --> queue
+   (clk_adc)      (dual clock)    (templates)   (matched filter)            |
+                                                                   +--------+--------+
+                                                                   v                 v
+                                                          histogram updater     event log
+                                                             (4 banks)              |
+                                                                   |                v
+                                                              classifier ----> DMA output --> host
+   ring <--> ring node (ring_clk) <--> register file, control, counters (clk_core)
+
+Units
+-----
+
+Every unit runs on clk_core except where stated. Latencies are counted in core
+cycles at the registers that hold the result.
+
+ADC capture
+~~~~~~~~~~~
+
+Input registers on clk_adc take the pins on every edge; a pair is written into the
+FIFO when adc_valid is set and acquisition is armed. The armed level comes from the
+core through a two-stage synchronizer, so the converter side starts and stops
+taking pairs two to three clk_adc cycles after the core decides. The FIFO holds 8
+pairs of 24 bits in flip-flops, with 4-bit Gray pointers that cross through
+two-stage synchronizers. The core pops a pair in every cycle in which the FIFO
+holds one, so the core drains 115 M pairs/s against at most 100 M, with 15% spare.
+A write to a full FIFO is counted by a 4-bit Gray overflow counter on clk_adc whose
+synchronized value the core differences into FIFO_OVERFLOWS.
+
+Pop to pair at the canceller input is one cycle. The synchronizer delay in the
+other direction is why the FIFO has 8 entries: with 2 clk_adc and 2 clk_core cycles
+of pointer delay plus one write and one read register, at most 6 entries are in
+flight before the core sees them.
+
+Edge canceller
+~~~~~~~~~~~~~~
+
+The canceller holds up to three open windows. A window has an edge type (0 to 5),
+a pair counter, and a two-word template prefetch buffer per lane. The template
+macros are split by lane (macro 0 lane 0, macro 1 lane 1), and each word holds two
+consecutive offsets of one type, so a window needs one word per lane every two
+pairs. Port A serves windows 0 and 1 on alternate cycles. Port B serves window 2
+on even cycles; its odd cycles carry refresh writes, the clear sweep and ring
+template reads, in that order of priority. Every window therefore gets a read slot
+every two cycles and needs at most one, since pairs come at most once per cycle.
+
+Residual. Per lane, the residual is 16x minus the sum of the covering windows'
+template samples, saturated. The subtraction is two adders and a saturation in
+one cycle after the template samples are selected, with a register between them.
+The canceller's latency from pair in to residual out is 3 cycles.
+
+Refresh. For a pair covered by exactly one window, the new template sample is
+computed at once and put in a lag line of LAG = TAPS + 12 entries per lane, which
+advances with each pair. When a lane's detector is inside a pulse, every entry of
+that lane's lag line whose type is trained is cancelled, in every cycle of the
+pulse. LAG covers the TAPS pairs of the filter window, the detector's 8 cycles to
+its start decision, and 4 pairs of margin; since pairs arrive at most once per
+cycle, a decision is never later than LAG pairs after the pulse's first pair. The
+cancellation works after the window has closed, because the entries stay in the
+lag line. At the lag line's end the two half-words of one word are merged into one
+write with the bit mask selecting the valid halves; a two-entry write buffer waits
+for an odd port B cycle.
+
+Training. Each type has a trained bit and a 8-bit count of training edges. A
+window of an untrained type that ran all 160 offsets alone counts one edge; at
+TRAIN_EDGES the type becomes trained. A window that overlaps another, or that a
+newer flag cuts, does not count, so a type whose edges always come paired with
+another stays untrained (STATUS.TRAINED shows it), rather than freezing a template
+with holes in it. The residual carries an ignore bit, set when a window of an
+untrained type covers the pair, which the detector uses to drop pulses.
+
+Refresh arithmetic: T and 16x are 16-bit signed, their difference 17 bits, the
+arithmetic shift by k (0 to 15) and the sum stay in 16 bits because the result lies
+between T and 16x.
+
+Window timing: a flag taken in cycle n allocates the window in cycle n + 1, and the
+first pair that enters the canceller after that is pair 0. Offsets run from pair
+DELAY. The alignment of a flag to the pair stream is therefore known only to one
+pair; a transient template learned from a flag that moves by one pair from edge to
+edge is learned as their average.
+
+Pulse detector
+~~~~~~~~~~~~~~
+
+One detector per lane, with TAPS taps. The residual history shifts on each pair.
+Products of the 16-bit residuals and 8-bit coefficients are registered, then summed
+in a two-stage adder tree, then the magnitude is taken and scaled. The start and
+end comparisons follow, then the pulse state register. From a residual at the
+detector input to the start decision is 8 cycles (DETECT_DEPTH). The noise floor is
+a 16-bit register that adds (m - f) >>> 5 at each pair outside a pulse.
+
+Thresholds: S = ((f * GAIN) >> 2) + OFFSET needs a 16 x 8 multiply, computed one
+cycle ahead from the registered floor. E = S >> 1.
+
+Peak, polarity, charge and length are tracked in the pulse state. At the peak the
+detector also captures the registered drive angle, the timebase bits and the
+window context. The report is a one-cycle valid with those fields. After the end
+the lane holds off for 4 pairs. Since a pulse is at least one pair long, a lane
+reports at most once every 5 pairs, and the two lanes together at most twice in 5
+cycles. A pulse that reaches MAX_LENGTH pairs ends there and the lane waits until
+the magnitude falls below the end threshold of the running floor, which adapts in
+the meantime. Without that limit, a lasting rise of the filter output (a shifted
+baseline with coefficients that don't sum to zero) would hold the lane in one
+pulse forever, freeze its floor, and cancel its refreshes.
+
+Phase tagger and record queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tagger turns each report into a record in one cycle (phase bin, amplitude bin,
+packing) and writes it into a 4-entry queue that takes both lanes in one cycle,
+lane 0 first. A full queue drops the record and counts it in PULSES_LOST. The queue
+head goes to the histogram updater and to the event log at once; it is popped when
+the updater takes it.
+
+Histogram updater
+~~~~~~~~~~~~~~~~~
+
+Four single-port 512x64 banks, one per phase quadrant. An update reads the word,
+adds one to the 16-bit count with saturation, and writes the word back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - q
+     - record enters the queue
+   * - q + 1
+     - record taken by the updater, bank and address registered
+   * - q + 2
+     - bank read
+   * - q + 3
+     - DOUT register
+   * - q + 4
+     - increment and forwarding select; write with the data straight into DIN
+   * - q + 4 to q + 6
+     - write edge, at most 2 cycles later when the record waited in the queue
+
+A record waits in the queue at most 2 cycles, because two records can arrive
+together and a bank takes a new update at most every second cycle. The write lands
+at most 6 cycles after the record entered the queue, which an assertion in the
+updater checks for every record. Forwarding compares the bank and word address of
+a read with the update whose write has not yet landed; on a match the read data is
+replaced by that update's new word. So two updates of one word, or one count, in
+a row both count.
+
+The clear sweep writes zero to address 0 to 511 of all four banks in 512 cycles.
+Dump reads take cycles in which a bank has neither a read nor a write of an
+update.
+
+Classifier
+~~~~~~~~~~
+
+On DUMP the classifier reads the 2048 words in bank order and address order and
+sends them in 32 segments of 64 words, each behind a header beat, then the result
+beat. A read is issued only when the 8-word output buffer has room for every word
+in flight, so a stalled host stops the reads and no word is lost. While it scans
+it adds up eight 24-bit saturating features:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feature
+     - Sum of counts in
+   * - F0 to F3
+     - bank 0 to 3 (phase quadrants)
+   * - F4
+     - phase bins 0 to 63 (banks 0 and 1)
+   * - F5
+     - phase bins 64 to 127 (banks 2 and 3)
+   * - F6
+     - amplitude bins 32 to 63 (word address bit 3 set)
+   * - F7
+     - all
+
+After the last word it walks the tree. Node n (0 to 6, heap order) goes to child
+2n + 2 when F[FEATURE_n] > THRESHOLD_n and to 2n + 1 otherwise; children 7 to 14
+are leaves 0 to 7. The walk takes one cycle per level; the label is LEAF_LABELS of
+the leaf. The classifier's clock stays on while it has a read outstanding or a
+beat to send.
+
+Event log and DMA output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The log is a single-port 512x64 circular buffer with a write pointer, a read
+pointer and a 10-bit count. Writes take priority over reads. A write into a full
+log also advances the read pointer and counts an overwrite.
+
+The DMA output holds the arbiter, a two-entry skid buffer and the output
+registers. dma_ready is registered for all decisions upstream of the skid buffer;
+only the output register's load enable uses the pin directly, which is an ordinary
+input path of 3.9 ns plus the wire from the east edge. Records go first whenever
+the classifier is between segments. During a dump at one pulse every four cycles,
+a segment of 65 beats lets about 16 records gather, which then leave in 16 cycles
+while 4 more arrive, so the log holds at most about 25 records and never fills.
+
+Ring node
+~~~~~~~~~
+
+The ring node runs on ring_clk. It registers the input byte and frame, recognizes
+frame byte positions with a 3-bit counter, and replaces bytes as the interface
+describes, so that every byte leaves one cycle after it arrives. A register access
+crosses to the core as a held request (write flag, address, data) with a toggle
+that passes a two-stage synchronizer; the core performs the access and answers with
+a toggle and held read data. The core's ready level crosses with a two-stage
+synchronizer. The handshake on both sides is reset by either rst_core_n or
+rst_ring_n, while the forwarding path is reset by rst_ring_n alone.
+
+Control
+~~~~~~~
+
+The control unit runs on the ungated branch of clk_core. It holds the register
+file, the post-reset clear (a 9-bit address counter running 512 cycles), the
+acquisition watchdog (a 12-bit counter of cycles since drv_valid), the drive input
+registers, the snapshot counters and the 48-bit timebase, and decodes the enables
+of the four regional clock gates from registered state.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Use
+   * - Templates
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2
+     - one per lane; word = two offsets of one type; 480 of 512 words used
+   * - Histogram
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4
+     - one per phase quadrant; word = four 16-bit counts
+   * - Event log
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1
+     - last 512 records
+
+Each macro is instantiated through a wrapper that ties the BIST pins off and the
+delay pins to 1. At the slow corner the read access is 6.56 ns (two-port) and 6.42
+ns (single-port) of the 8.696 ns period, so every DOUT bit goes straight into a
+register beside the macro. Write masks that never change are tied; the template
+write mask changes and is registered once before it fans out. The SRAM inputs
+need up to 1.05 ns of hold at the slow corner, and with the SRAM clocks about 0.1
+ns ahead of the flops each data input needs about 0.8 ns of delay; we expect about
+a thousand hold cells on SRAM inputs and count them apart from the synthesized
+cells.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Mode
+   * - clk_core
+     - 8.696 ns
+     - 0.261 ns
+     - 0.050 ns
+     - func
+   * - clk_adc
+     - 10.0 ns
+     - 0.300 ns
+     - 0.050 ns
+     - func
+   * - ring_clk
+     - 50.0 ns
+     - 1.500 ns
+     - 0.050 ns
+     - func
+   * - scan_clk
+     - 40.0 ns
+     - 1.200 ns
+     - 0.050 ns
+     - shift
+
+Uncertainty is 3% of each period for setup and 50 ps for hold. The three
+functional clocks are asynchronous. Every crossing goes through a listed scheme
+and is bounded with a maximum delay of 8.0 ns that ignores clock latency, with its
+hold check removed.
+
+In the func mode scan_mode and scan_en are 0. In the shift mode both are 1: a clock
+mux at each of the three roots selects scan_clk, and every clock gate is held open
+through its test pin. Capture uses the functional clocks with scan_en at 0, one
+domain per capture, so no crossing is ever captured. The scan_clk inputs of the
+clk_adc and ring_clk muxes are padded so that in shift all three trees reach their
+flops at about the clk_core insertion.
+
+Clock trunk
+~~~~~~~~~~~
+
+clk_core enters at the centre of the south edge, passes the scan mux and a root
+buffer, and feeds a planned trunk with five taps near the root:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Region
+     - Gate
+   * - 1
+     - capture and detection (capture read side, canceller, detectors, tagger)
+     - sg13g2_slgcp_1, SCE on scan_en
+   * - 2
+     - histogram banks (updater)
+     - sg13g2_slgcp_1
+   * - 3
+     - event log (log and DMA output)
+     - sg13g2_slgcp_1
+   * - 4
+     - classifier
+     - sg13g2_slgcp_1
+   * - 5
+     - control, ungated
+     - none
+
+Each gated branch is a buffered trunk to the centre of its region, where the leaf
+tree starts. The histogram and classifier branches enter the bank channel from its
+west mouth and from the gap between banks 2 and 3, since the macros block Metal1 to
+Metal4. Synthesis may add leaf clock gates on register load enables.
+
+Insertion. The limit is 2.2 to 2.7 ns at every clk_core flop and SRAM clock pin,
+with 0.5 ns of skew, at the slow corner with OCV. A leaf of nominal latency L reads
+0.95 L early and 1.05 L late, so L must lie in 2.2 / 0.95 = 2.32 to 2.7 / 1.05 =
+2.57 ns. We aim every leaf at 2.44 ns and the SRAM clock pins at 2.32 to 2.36 ns,
+slightly early, which helps the read path and the SRAM input hold.
+
+Gate enables. Every enable is decoded from registered state in the cycle before the
+gated edge. An enable launched at a leaf leaves at about 2.56 ns late and must reach
+a gate whose clock pin sees the edge at about 0.5 ns, one period later, so about
+5.5 ns remain for the wire from the region and one level of decode. The
+classifier's enable uses the registered dma_ready; a path from the dma_ready pin
+(3.9 ns, plus 2.44 ns of tree, plus about 1.2 ns of wire) would leave under 1 ns.
+
+Region enables, each an OR of registered terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - On when
+   * - capture and detection
+     - armed, FIFO not empty, clear running, a ring template access pending, or the region reports itself busy (windows open, pulses or writes pending)
+   * - histogram banks
+     - clear running, queue not empty, an update in flight, or a dump read requested
+   * - event log
+     - clear running, queue not empty, log not empty, a beat in the DMA output, or a classifier beat waiting
+   * - classifier
+     - a dump starting or running with a free output slot (by registered ready), a read outstanding, or the tree walk
+
+Resets
+------
+
+Each of rst_core_n, rst_adc_n and rst_ring_n is asserted asynchronously and
+released through a two-stage reset synchronizer in each domain that it reaches.
+A reset of one side of a crossing also clears the other side of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronized reset
+     - Domain
+     - Sources
+   * - core
+     - clk_core
+     - rst_core_n
+   * - FIFO read side
+     - clk_core
+     - rst_core_n and rst_adc_n
+   * - FIFO write side and input registers
+     - clk_adc
+     - rst_adc_n and rst_core_n
+   * - ring forwarding
+     - ring_clk
+     - rst_ring_n
+   * - ring handshake, ring side
+     - ring_clk
+     - rst_ring_n and rst_core_n
+   * - ring handshake, core side
+     - clk_core
+     - rst_core_n and rst_ring_n
+
+With scan_mode at 1 each synchronizer passes its pin straight through, so the
+resets are controllable from the pins in test.
+
+Minimum lengths: the slowest clock that a reset reaches must see it for two edges
+plus the synchronizer's release, with margin: rst_adc_n (clk_adc, clk_core) 40 ns,
+that is four clk_adc cycles; rst_core_n and rst_ring_n (which reach ring_clk) 200
+ns, four ring_clk cycles.
+
+Scan
+----
+
+Full scan with eight chains, each inside one clock domain: chain 0 clk_adc, chain 1
+ring_clk, chains 2 to 7 clk_core. Flops are swapped to scan flops after the
+floorplan and stitched by placement after a first global placement. SRAMs are not
+in the chains, and no chain ends on the first stage of a synchronizer.
+
+Size
+----
+
+The TAPS parameter moves the size most: two lanes of TAPS 16 x 8 multipliers with
+registered products. The plan is 8, accepted 6 to 10 after trial synthesis, chosen
+to come nearest 32,000 instances. The runs record gives each count.
+
+Floorplan
+---------
+
+x runs east and y north. The outline is a rectangle of about 1.4:1 at a starting
+utilisation of 52%, counted as synthesized cells with scan flops plus macros over
+the core area. The macros take 1.05 mm2 (5 x 784.48 x 191.34 um plus 2 x 685.49 x
+219.77 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Orientation
+   * - Template 0 (lane 0)
+     - west edge, north half
+     - R90, pins east
+   * - Template 1 (lane 1)
+     - west edge, south half, 40 um below template 0 for the converter pins
+     - R90, pins east
+   * - Histogram banks 0 and 1
+     - north edge, east part
+     - R0, pins south
+   * - Histogram banks 2 and 3
+     - below banks 0 and 1, with a 150 um channel
+     - MX, pins north
+   * - Event log
+     - south-east corner
+     - MX, pins north
+
+The template column is 2 x 685.49 + 40 um plus halos, about 1,430 um, so the core
+must be at least that high. If the first synthesis gives a lower outline, template
+1 moves to the west end of the south edge in MX orientation. Capture sits at the
+west edge between the templates; each lane's canceller and detector along its
+template's pin edge; the tagger east of centre towards the bank channel; the
+updater, bank registers and classifier in the channel between the bank rows,
+which opens to the east edge; the log and DMA output east and south-east; the ring
+node and register file east, below the DMA pins. Soft blockages keep random logic
+out of the channel mouths. Macro halos are at least 10 um.
+
+Pins: converter on the west edge at its centre, drive timer and clk_core (centre)
+and the test port on the south edge, DMA in the middle of the east edge, ring in
+the lower east edge.
+
+Power grid: Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps
+that carry the block's supply pins. The SRAM supplies are Metal4 bars. Over the R0
+and MX macros they run north-south and cross the Metal5 straps, and the Metal5
+pitch puts a strap over the 39 um VDD! band by each pin edge. Over the R90
+templates the bars run east-west, parallel to Metal5, so each template gets a macro grid of
+vertical TopMetal1 straps that reach the bars through stacked vias, one of them
+over the 47 um VDD! strip.
+Signals use Metal1 to Metal5; TopMetal2 belongs to the chip and holds no shape of
+ours. The chip feeds the block at its TopMetal2 crossings, and the static drop is
+taken with those feed points and must stay within 3% on each rail.
+
+Throughput
+----------
+
+The sustained workload runs at the SDC clocks (100 MHz converter, 115 MHz core), so
+it cannot deliver two samples every core cycle. The figures are therefore
+conditioned on demand: 2 * PAIRS / FIFO_BUSY is the samples taken per cycle in
+which a pair waited (at least 2.0), and QUEUE_BUSY / RECORDS the busy cycles per
+record (at most 4.0). The same run offers pulses at one every four cycles or faster
+for a sustained stretch and loses none.

@@ -160,7 +160,7 @@ header, which carry raw histogram words.
 
 The amplitude bin of a peak P is {p, P[p-1:p-2]}, where p is the position of the
 leading one of P (0 to 15) and bits below bit 0 read as 0. P = 0x0001 gives bin 0,
-P = 0x0180 gives {7, 2'b10} = 30, P = 0xFFFF gives 63.
+P = 0x0180 gives {8, 2'b10} = 34, P = 0xFFFF gives 63.
 
 .. list-table:: Segment header (bits 63:62 = 10)
    :header-rows: 1

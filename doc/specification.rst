@@ -67,9 +67,13 @@ template reads, in that order of priority. Every window therefore gets a read sl
 every two cycles and needs at most one, since pairs come at most once per cycle.
 
 Residual. Per lane, the residual is 16x minus the sum of the covering windows'
-template samples, saturated. The subtraction is two adders and a saturation in
-one cycle after the template samples are selected, with a register between them.
-The canceller's latency from pair in to residual out is 3 cycles.
+template samples, saturated. The canceller's latency from pair in to residual out
+is 5 cycles. With DELAY at 0, pair 0 can arrive in the cycle right after the
+window is allocated, while its first template word needs an address cycle, the
+macro's access, the read register and up to one cycle of waiting for the
+window's read slot. The pair therefore waits in a three-stage delay line, and the
+selection with the first adder, then the second adder with the saturation, take
+one cycle each.
 
 Refresh. For a pair covered by exactly one window, the new template sample is
 computed at once and put in a lag line of LAG = TAPS + 12 entries per lane, which

@@ -471,7 +471,7 @@ Conflicts and ordering
    * - Log write against a DMA read on the log
      - The write goes first; the read waits one cycle.
    * - Full event log
-     - The oldest record is overwritten and counted; the record that was next for the DMA is lost.
+     - The oldest record still in the log memory is overwritten and counted. Up to four records that the DMA side has already read ahead are not in the memory any more and still leave in order.
    * - Several flags in one cycle, and a fourth window
      - Up to three flags are taken, highest number first; each takes a free window or ends the oldest.
    * - Ring access while the core is in reset or clearing

@@ -212,11 +212,14 @@ The log is a single-port 512x64 circular buffer with a write pointer, a read
 pointer and a 10-bit count. Writes take priority over reads. A write into a full
 log also advances the read pointer and counts an overwrite.
 
-The DMA output holds the arbiter, a two-entry skid buffer and the output
-registers. dma_ready is registered for all decisions upstream of the skid buffer;
+The DMA output holds the arbiter, a skid register and the output registers. A
+beat is taken from upstream only while the registered ready is high, which means
+the output register was loaded at the edge before, so one skid entry is enough. dma_ready is registered for all decisions upstream of the skid buffer;
 only the output register's load enable uses the pin directly, which is an ordinary
 input path of 3.9 ns plus the wire from the east edge. Records go first whenever
-the classifier is between segments. During a dump at one pulse every four cycles,
+the classifier is between segments. A header also waits until the log has shown
+no record for two cycles, because the log's read-ahead leaves gaps of up to two
+cycles while a record write takes the port. During a dump at one pulse every four cycles,
 a segment of 65 beats lets about 16 records gather, which then leave in 16 cycles
 while 4 more arrive, so the log holds at most about 25 records and never fills.
 
@@ -411,6 +414,13 @@ A reset of one side of a crossing also clears the other side of it:
    * - ring handshake, core side
      - clk_core
      - rst_core_n and rst_ring_n
+   * - core-ready synchronizer in the ring node
+     - ring_clk
+     - rst_core_n
+
+The ready synchronizer in the ring node is cleared by the core reset alone, so
+that a frame right after a ring reset alone is answered from the core's real
+state rather than NOT_READY.
 
 With scan_mode at 1 each synchronizer passes its pin straight through, so the
 resets are controllable from the pins in test.

@@ -1,0 +1,208 @@
+# pd_analyzer: synthesis, layout through detailed placement, and checks
+
+DESIGN := pd_analyzer
+BUILD := build/$(DESIGN)
+TAPS ?=
+
+include tools/tools.mk
+include flow/config.mk
+-include ci.mk
+
+.DEFAULT_GOAL := place
+
+# Kit
+# The views are those that sign-off reads: the flow platform's where it has
+# them, else the kit's. The SRAM timing views are the kit's, because the
+# platform's copy of the single-port one gives its outputs a capacitance
+# limit of 6.4e-14 pF in place of 0.064.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LEFS := $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM)/lef/$(macro).lef $(KIT)/sg13g2_sram/lef/$(macro).lef)))
+MACRO_LIBS_SLOW := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+RC_TCL := $(PLATFORM)/setRC.tcl
+KIT_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(LIB_SLOW) $(MACRO_LIBS_SLOW) $(RC_TCL)
+
+# Design
+RTL_FILES := rtl/pd_pkg.sv $(filter-out rtl/pd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILE := constraints/$(DESIGN).sdc
+SDC_DIR := /opt/signoff
+
+export DESIGN THREADS TAPS TECH_LEF SC_LEF MACRO_LEFS LIB_SLOW MACRO_LIBS_SLOW RC_TCL SDC_DIR
+export SDC_FILE := $(abspath $(SDC_FILE))
+export RTL_FILES_ABS := $(abspath $(RTL_FILES))
+export FLOW_DIR := $(abspath flow)
+
+# Stages are redone when the content of their inputs or settings changes.
+# The rule for $(BUILD)/hash/STAGE runs every time, but rewrites the file
+# only when the digest of its prerequisites and of the words in $(1) moves.
+# Layout stages also digest the values of the flow settings, which the
+# command line may override.
+define inputs_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+$(BUILD)/hash/synth: $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) tools/tools.mk scripts/cell_count.py $(KIT_FILES) FORCE
+	$(call inputs_hash,$(SYNTH_VERSION) TAPS=$(TAPS))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/hash/synth
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synth,$(@D))
+	python3 scripts/cell_count.py $@ --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --json $(@D)/cells.json
+
+# Layout stages
+# $(call pnr_stage,STAGE,INPUT): runs flow/STAGE.tcl on the database of
+# stage INPUT, which saves its database and a DEF copy.
+SETTING_WORDS = $(PNR_VERSION) $(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))
+
+define pnr_stage
+$(BUILD)/hash/$(1): $(BUILD)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/load.tcl flow/save.tcl flow/config.mk $(SDC_FILE) FORCE
+	$$(call inputs_hash,$$(SETTING_WORDS))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/hash/$(1)
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	INPUT_DB=$(BUILD)/$(2)/$(DESIGN).odb OUTPUT_DIR=$$(@D) $$(call pnr,$$(@D)/$(1).log,flow/$(1).tcl)
+endef
+
+# Floorplan
+export FLOORPLAN_SIZE := $(BUILD)/floorplan/size.tcl
+
+$(BUILD)/hash/floorplan: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/floorplan_size.py flow/config.mk $(SDC_FILE) $(KIT_FILES) FORCE
+	$(call inputs_hash,$(SETTING_WORDS))
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/hash/floorplan
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 flow/floorplan_size.py $(BUILD)/synth/cells.json --tcl $(FLOORPLAN_SIZE) --json $(@D)/size.json
+	NETLIST=$(BUILD)/synth/$(DESIGN).v OUTPUT_DIR=$(@D) $(call pnr,$(@D)/floorplan.log,flow/floorplan.tcl)
+
+$(eval $(call pnr_stage,macro_place,floorplan))
+
+# Pins
+export PIN_PLACEMENT := $(BUILD)/pins/pin_placement.tcl
+
+$(BUILD)/hash/pins: $(BUILD)/macro_place/$(DESIGN).odb flow/pins.tcl flow/pins.py flow/pin_order.csv flow/load.tcl flow/save.tcl flow/config.mk $(SDC_FILE) FORCE
+	$(call inputs_hash,$(SETTING_WORDS))
+
+$(BUILD)/pins/$(DESIGN).odb: $(BUILD)/hash/pins
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 flow/pins.py flow/pin_order.csv --size $(BUILD)/floorplan/size.json --macros $(BUILD)/macro_place/$(DESIGN).def \
+	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --pitch $(PIN_PITCH) --halo $(MACRO_HALO) \
+	  --tcl $(PIN_PLACEMENT) --csv $(@D)/pin_positions.csv
+	INPUT_DB=$(BUILD)/macro_place/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/pins.log,flow/pins.tcl)
+
+$(eval $(call pnr_stage,scan_swap,pins))
+$(eval $(call pnr_stage,power_grid,scan_swap))
+$(eval $(call pnr_stage,global_place,power_grid))
+$(eval $(call pnr_stage,scan_stitch,global_place))
+$(eval $(call pnr_stage,detail_place,scan_stitch))
+
+# The macro placement's DEF feeds the pin computation.
+$(BUILD)/macro_place/$(DESIGN).def: $(BUILD)/macro_place/$(DESIGN).odb
+
+# Placed design and its timing
+$(BUILD)/place/$(DESIGN).def: $(BUILD)/detail_place/$(DESIGN).odb
+	mkdir -p $(@D)
+	cp $(BUILD)/detail_place/$(DESIGN).odb $(BUILD)/detail_place/$(DESIGN).def $(@D)/
+
+$(BUILD)/hash/timing: $(BUILD)/detail_place/$(DESIGN).odb flow/report_timing.tcl flow/load.tcl $(SDC_FILE) FORCE
+	$(call inputs_hash,$(SETTING_WORDS))
+
+$(BUILD)/timing/timing.rpt: $(BUILD)/hash/timing
+	rm -rf $(@D) && mkdir -p $(@D)
+	INPUT_DB=$(BUILD)/detail_place/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/timing.log,flow/report_timing.tcl)
+
+# Targets
+.PHONY: synth floorplan place timing picture taps-trial ci-flow check-flow-bad ci-equivalence equivalence check-floorplan check-floorplan-bad clean
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/pins/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).def
+timing: $(BUILD)/timing/timing.rpt
+
+# Cell counts at each accepted TAPS
+TAPS_TRIAL := 6 8 10
+taps-trial:
+	@for taps in $(TAPS_TRIAL); do \
+	  $(MAKE) --no-print-directory synth TAPS=$$taps BUILD=build/$(DESIGN)_taps$$taps || exit 1; \
+	done
+	@for taps in $(TAPS_TRIAL); do \
+	  printf 'TAPS %-3s ' $$taps; \
+	  python3 -c "import json,sys; c=json.load(open(sys.argv[1])); print(f\"instances {c['instances']} buffers {c['buffers']} flops {c['flops']} cell area {c['cell_area_um2']:.0f} um2\")" \
+	    build/$(DESIGN)_taps$$taps/synth/cells.json; \
+	done
+
+# Layout picture
+doc/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE=$@ $(call picture,$(BUILD)/place/picture.log,flow/picture.tcl)
+
+picture: doc/$(DESIGN).png
+
+# Flow checks for CI on the legalized placement: unconstrained endpoints,
+# constraints that match nothing, macros off the rules and supply pins
+# without a grid
+$(BUILD)/checks/flow.ok: $(BUILD)/detail_place/$(DESIGN).odb flow/check_flow.tcl flow/load.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	INPUT_DB=$(BUILD)/detail_place/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/check_flow.log,flow/check_flow.tcl)
+	touch $@
+
+ci-flow: $(BUILD)/checks/flow.ok $(BUILD)/place/$(DESIGN).def check-flow-bad
+
+# Each case in tests/cases spoils the placement (.tcl) or the constraints
+# (.sdc) in one way, and the flow checks must fail on it.
+FLOW_CASES := $(sort $(wildcard tests/cases/flow_*.tcl tests/cases/flow_*.sdc))
+
+check-flow-bad: $(BUILD)/detail_place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/checks_bad
+	@for case in $(FLOW_CASES); do \
+	  case $$case in \
+	    *.tcl) spoil="CHECK_FLOW_CASE=$(abspath .)/$$case" ;; \
+	    *.sdc) spoil="SDC_FILE=$(abspath .)/$$case" ;; \
+	  esac; \
+	  if env $$spoil INPUT_DB=$< OUTPUT_DIR=$(BUILD)/checks_bad \
+	    $(call pnr_status,$(BUILD)/checks_bad/$$(basename $$case).log,flow/check_flow.tcl); then \
+	    echo "$$case: the flow checks passed a spoiled placement"; exit 1; \
+	  else \
+	    echo "$$case: rejected"; \
+	  fi; \
+	done
+
+# Equivalence of the placed netlist, scan chains included, with the RTL
+EQUIV_DIR = $(realpath $(BUILD))/equivalence
+
+$(BUILD)/equivalence/pass: $(BUILD)/detail_place/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v tools/equivalence_job.yaml tools/strip_scan_out.py
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call equiv_reference,$(@D)/in/ref.v,$(if $(TAPS),TAPS=$(TAPS)))
+	python3 tools/strip_scan_out.py $(BUILD)/detail_place/$(DESIGN).v $(@D)/in/net.v
+	cp -r $(BUILD)/synth/stages $(@D)/in/stages
+	$(call equiv_check,$(EQUIV_DIR))
+	touch $@
+
+equivalence ci-equivalence: $(BUILD)/equivalence/pass
+
+# Floorplan and scan targets on the placed design
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --pin-order flow/pin_order.csv --config flow/config.mk \
+  --size $(BUILD)/floorplan/size.json --chains $(BUILD)/scan_stitch/scan_chains.txt \
+  --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
+
+check-floorplan: $(BUILD)/place/$(DESIGN).def check-floorplan-bad
+	$(FLOORPLAN_CHECK) $<
+
+# The check must reject the placement with bank 3 turned R0.
+check-floorplan-bad: $(BUILD)/place/$(DESIGN).def tests/cases/floorplan_bank3_r0.sed
+	mkdir -p $(BUILD)/checks_bad
+	sed -f tests/cases/floorplan_bank3_r0.sed $< >$(BUILD)/checks_bad/floorplan_bank3_r0.def
+	! $(FLOORPLAN_CHECK) $(BUILD)/checks_bad/floorplan_bank3_r0.def
+
+clean:
+	rm -rf $(BUILD)

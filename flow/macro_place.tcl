@@ -1,0 +1,121 @@
+# Macro placement: templates on the west edge, histogram banks in two rows
+# around the bank channel, event log in the south-east corner
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOORPLAN_SIZE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set halo $::env(MACRO_HALO)
+
+# Macros by master and role
+set templates [dict create]
+set banks [dict create]
+set logs {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  switch -glob -- [$master getName] {
+    RM_IHPSG13_2P_512x32_* {
+      if {![regexp {template(\d)} $name -> lane]} {
+        error "two-port macro $name is no template"
+      }
+      dict set templates $lane $inst
+    }
+    RM_IHPSG13_1P_512x64_* {
+      if {[regexp {bank(\d)} $name -> bank]} {
+        dict set banks $bank $inst
+      } else {
+        lappend logs $inst
+      }
+    }
+    default {
+      error "macro $name of [$master getName] has no place in the floorplan"
+    }
+  }
+}
+if {[lsort [dict keys $templates]] ne {0 1} || [lsort [dict keys $banks]] ne {0 1 2 3} || [llength $logs] != 1} {
+  error "expected templates 0 and 1, banks 0 to 3 and one log, found [dict keys $templates], [dict keys $banks] and [llength $logs]"
+}
+
+# Lower left corners go down onto the grid of the vertical and horizontal
+# tracks, which also holds them on the manufacturing grid.
+proc place {inst x y orientation} {
+  set halo $::env(MACRO_HALO)
+  set x [expr {floor($x / 0.48 + 1e-6) * 0.48}]
+  set y [expr {floor($y / 0.42 + 1e-6) * 0.42}]
+  set name [$inst getName]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {round($halo * $dbu)}]
+  odb::dbBox_create $inst $reach $reach $reach $reach
+  create_blockage -inst $name -region [list \
+    [expr {max($::core_x0, [$box xMin] / double($dbu) - $halo)}] \
+    [expr {max($::core_y0, [$box yMin] / double($dbu) - $halo)}] \
+    [expr {min($::core_x1, [$box xMax] / double($dbu) + $halo)}] \
+    [expr {min($::core_y1, [$box yMax] / double($dbu) + $halo)}]]
+  puts [format "macro %-40s %-4s %9.2f %9.2f" $name $orientation $x $y]
+}
+
+# Templates
+# Turned R90 their pins face east, towards the cancellers. The converter
+# pins enter between them at the centre of the west edge.
+set template_master [[dict get $templates 0] getMaster]
+set template_length [expr {[$template_master getWidth] / double($dbu)}]
+set template_depth [expr {[$template_master getHeight] / double($dbu)}]
+set middle [expr {($core_y0 + $core_y1) / 2}]
+set gap $::env(TEMPLATE_GAP)
+if {!$template1_south} {
+  place [dict get $templates 0] $core_x0 [expr {$middle + $gap / 2 + 0.42}] R90
+  place [dict get $templates 1] $core_x0 [expr {$middle - $gap / 2 - $template_length}] R90
+} else {
+  # The core is lower than the template column, so template 1 lies at the
+  # west end of the south edge with its pins north.
+  place [dict get $templates 0] $core_x0 [expr {$core_y1 - $template_length}] R90
+  place [dict get $templates 1] $core_x0 $core_y0 MX
+  if {$core_y1 - $template_length < $core_y0 + $template_depth + 2 * $halo} {
+    error "template 0 does not clear template 1 in a core of [expr {$core_y1 - $core_y0}] um"
+  }
+}
+
+# Histogram banks
+# Banks 0 and 1 stand on the north edge with their pins south, banks 2 and 3
+# below them with their pins north, so both rows face the bank channel that
+# holds the updater and the classifier.
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set east_x [expr {$core_x1 - $bank_width}]
+set west_x [expr {$east_x - $::env(BANK_GAP) - $bank_width}]
+set north_y [expr {$core_y1 - $bank_height}]
+set south_y [expr {$north_y - $::env(BANK_CHANNEL) - $bank_height}]
+place [dict get $banks 0] $west_x $north_y R0
+place [dict get $banks 1] $east_x $north_y R0
+place [dict get $banks 2] $west_x $south_y MX
+place [dict get $banks 3] $east_x $south_y MX
+
+# Event log
+place [lindex $logs 0] $east_x $core_y0 MX
+
+# Rows end a halo away from every macro.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Channel mouths
+# Soft blockages keep random logic out of both ends of the bank channel,
+# where its routes crowd.
+set channel_y0 [expr {[[[dict get $banks 2] getBBox] yMax] / double($dbu)}]
+set channel_y1 [expr {[[[dict get $banks 0] getBBox] yMin] / double($dbu)}]
+set channel_x0 [expr {[[[dict get $banks 0] getBBox] xMin] / double($dbu)}]
+set mouth $::env(CHANNEL_MOUTH)
+create_blockage -soft -region [list [expr {$channel_x0 - $halo - $mouth}] $channel_y0 [expr {$channel_x0 + $mouth}] $channel_y1]
+create_blockage -soft -region [list [expr {$core_x1 - $mouth}] $channel_y0 $core_x1 $channel_y1]
+
+source $::env(FLOW_DIR)/save.tcl

@@ -1,0 +1,9 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,taps,commit
+synth_taps6,synthesis,,,,,,634077,38716,6,9c18235
+synth_taps8,synthesis,,,,,,675011,42074,8,9c18235
+synth_taps10,synthesis,,,,,,719876,45517,10,9c18235
+place_platform_sram,detailed placement,0.647,0.000,-0.588,0.099,,827949,,8,9c18235
+place_taps8,detailed placement,0.959,0.000,-0.563,0.100,,806534,47970,8,9c18235
+place_taps6,detailed placement,0.938,0.000,-0.606,0.100,,770409,44172,6,9c18235
+place_low_core,detailed placement,0.532,0.000,-0.566,0.099,,804284,47546,8,9c18235
+place_taps8_final,detailed placement,1.048,0.000,-0.584,0.099,,821082,47813,8,9c18235

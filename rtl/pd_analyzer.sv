@@ -1,6 +1,6 @@
 // pd_analyzer top: clock roots, reset synchronizers, regional gates and units
 module pd_analyzer #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

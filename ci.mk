@@ -1,0 +1,29 @@
+# Continuous integration steps, included by the Makefile
+
+PLACED_DEF ?= build/pd_analyzer/place/pd_analyzer.def
+CI_STEPS := ci-signoff-rtl ci-flow ci-equivalence ci-signoff-early check-floorplan
+
+.PHONY: ci ci-signoff-rtl ci-signoff-early
+
+# Every step runs even after a failure, so one run reports them all.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff-rtl:
+	signoff run signoff/pd_analyzer.toml --only lock,design,bench
+
+ci-signoff-early:
+	test -f $(PLACED_DEF)
+	signoff run signoff/pd_analyzer.toml --early $(PLACED_DEF)

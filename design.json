@@ -1,0 +1,98 @@
+{
+  "top": "pd_analyzer",
+  "files": [
+    "rtl/pd_pkg.sv",
+    "rtl/pd_adc_capture.sv",
+    "rtl/pd_analyzer.sv",
+    "rtl/pd_canceller.sv",
+    "rtl/pd_canceller_lane.sv",
+    "rtl/pd_canceller_refresh.sv",
+    "rtl/pd_classifier.sv",
+    "rtl/pd_clock_gate.sv",
+    "rtl/pd_clock_mux.sv",
+    "rtl/pd_control.sv",
+    "rtl/pd_detector.sv",
+    "rtl/pd_dma_out.sv",
+    "rtl/pd_event_log.sv",
+    "rtl/pd_hist_updater.sv",
+    "rtl/pd_reset_sync.sv",
+    "rtl/pd_ring_node.sv",
+    "rtl/pd_sram_1p_512x64.sv",
+    "rtl/pd_sram_2p_512x32.sv",
+    "rtl/pd_sync2.sv",
+    "rtl/pd_tagger.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.696,
+      "target_ns": 8.696
+    },
+    {
+      "port": "clk_adc",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_adc_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pd_analyzer_tb",
+    "files": [
+      "tb/pd_analyzer_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pd_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pd_analyzer.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

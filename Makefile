@@ -6,7 +6,7 @@ TAPS ?=
 
 include tools/tools.mk
 include flow/config.mk
--include ci.mk
+include ci.mk
 
 .DEFAULT_GOAL := place
 
@@ -206,3 +206,6 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).def tests/cases/floorplan_bank3_r0
 
 clean:
 	rm -rf $(BUILD)
+
+# Project checks of the targets that sign-off does not measure
+include checks.mk

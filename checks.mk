@@ -1,0 +1,157 @@
+# Project checks of the targets that sign-off does not measure
+
+include tools/checks_sim.mk
+
+DESIGN ?= pd_analyzer
+BUILD ?= build/$(DESIGN)
+CHECKS_BUILD ?= $(BUILD)/target_checks
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+# Kit
+PDK_ROOT ?= /opt/pdk
+KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+TECH_LEF ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+MACRO_LEFS ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+LIB_SLOW ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS_SLOW ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LIB_TYP ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBS_TYP ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+# Design files
+FINAL_DIR ?= $(BUILD)/final
+FINAL_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+FINAL_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
+FINAL_SPEF_SLOW ?= $(FINAL_DIR)/$(DESIGN)_slow.spef
+FINAL_SPEF_TYP ?= $(FINAL_DIR)/$(DESIGN)_typ.spef
+UTILISATION_DEF ?= $(BUILD)/scan_swap/$(DESIGN).def
+SCAN_CHAINS ?= $(BUILD)/scan_stitch/scan_chains.txt
+XCHECK_NETLIST ?= $(FINAL_NETLIST)
+FUNC_SDC ?= constraints/$(DESIGN).sdc
+CLOCK_TAPS ?= flow/clock_taps.csv
+BENCH_TOP ?= $(DESIGN)_tb
+BENCH_FILES ?= rtl/pd_pkg.sv tb/$(DESIGN)_tb.sv
+
+# Floorplan window around the planned 52% and 1.4:1
+UTILISATION_MIN ?= 50
+UTILISATION_MAX ?= 54
+ASPECT_MIN ?= 1.3
+ASPECT_MAX ?= 1.5
+
+CASES := tests/cases/checks
+
+# $(call expect_failure,COMMAND,LOG,PATTERN)
+# A check-NAME-bad target passes when the check fails on its bad input. The
+# log must also show the expected miss, so that a check which cannot run at
+# all does not count as seen to fail.
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if ( $(1) ) >$(2) 2>&1; then \
+	  echo "$@: the check passed on a bad input, see $(2)"; exit 1; \
+	fi
+	@grep -q -e '$(3)' $(2) || { tail -n 20 $(2); echo "$@: failed without '$(3)', see $(2)"; exit 1; }
+	@echo "$@: failed as expected ($(3))"
+endef
+
+.PHONY: checks checks-bad check-clock check-clock-bad check-power check-power-bad \
+  check-utilisation check-utilisation-bad check-tm2 check-tm2-bad check-scan check-scan-bad \
+  check-reset check-reset-bad
+
+checks: check-clock check-power check-utilisation check-tm2 check-scan check-reset
+checks-bad: check-clock-bad check-power-bad check-utilisation-bad check-tm2-bad check-scan-bad check-reset-bad
+
+# Clock insertion, skew and taps
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --def $(FINAL_DEF) --spef $(FINAL_SPEF_SLOW) \
+  --sdc $(FUNC_SDC) --lef $(CHECK_LEFS) --lib $(LIB_SLOW) $(MACRO_LIBS_SLOW)
+
+check-clock:
+	@mkdir -p $(CHECKS_BUILD)/clock
+	$(CLOCK_REPORT) --taps $(CLOCK_TAPS) --leaves $(CHECKS_BUILD)/clock/leaves.tsv \
+	  --report $(CHECKS_BUILD)/clock/clock_report.txt >$(CHECKS_BUILD)/clock/clock_report.log 2>&1 \
+	  || { grep -v '^\[INFO' $(CHECKS_BUILD)/clock/clock_report.log | tail -n 40; exit 1; }
+	@grep -A 12 '^Summary' $(CHECKS_BUILD)/clock/clock_report.txt
+
+# Every gate is far from the tap points of this plan.
+check-clock-bad:
+	$(call expect_failure,$(CLOCK_REPORT) --taps $(CASES)/clock_taps_far.csv,$(CHECKS_BUILD)/clock/bad.log,um from the tap at)
+
+# Idle-to-full standard-cell power at the typical corner
+# The bench marks each window with FIGURE lines, so it runs once in full to
+# find them and once more, cut at the window's end, for the activity.
+POWER_DIR = $(CHECKS_BUILD)/power
+.PRECIOUS: $(POWER_DIR)/%.log $(POWER_DIR)/%.saif
+
+$(POWER_DIR)/%.log: $(FINAL_NETLIST) $(BENCH_FILES)
+	@mkdir -p $(@D)
+	$(call sim_netlist,$(BENCH_TOP),$(FINAL_NETLIST) $(BENCH_FILES),+test=$* +period_ns=8.696) \
+	  >$@.run 2>&1 || { tail -n 20 $@.run; exit 1; }
+	@grep -q '^BENCH PASS' $@.run || { tail -n 20 $@.run; echo "$@: the $* run did not pass"; exit 1; }
+	mv $@.run $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/%.log
+	start=$$(awk '$$1 == "FIGURE" && $$2 == "$*_start_ns" {print $$3}' $<); \
+	end=$$(awk '$$1 == "FIGURE" && $$2 == "$*_end_ns" {print $$3}' $<); \
+	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "$<: no $*_start_ns or $*_end_ns"; exit 1; fi; \
+	echo "$*: activity from $$start to $$end ns"; \
+	$(call sim_activity,$(BENCH_TOP),$(FINAL_NETLIST) $(BENCH_FILES),+test=$* +period_ns=8.696,$@,$(BENCH_TOP).dut,$$start,$$end,$(@D)/$*_activity.log)
+
+check-power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif
+	$(PYTHON) scripts/power_ratio.py --full $(POWER_DIR)/workload.saif --idle $(POWER_DIR)/idle.saif \
+	  --scope $(BENCH_TOP)/dut --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF_TYP) --sdc $(FUNC_SDC) \
+	  --lef $(CHECK_LEFS) --lib $(LIB_TYP) $(MACRO_LIBS_TYP) --work $(POWER_DIR)
+
+# Reports in which the idle run keeps a quarter of the cell power
+check-power-bad:
+	$(call expect_failure,$(PYTHON) scripts/power_ratio.py --full-report $(CASES)/power_full.rpt \
+	  --idle-report $(CASES)/power_idle.rpt,$(POWER_DIR)/bad.log,MISS: idle power is)
+
+# Utilisation of the floorplan once the flops are scan flops
+check-utilisation:
+	$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) --lef $(CHECK_LEFS) \
+	  --min $(UTILISATION_MIN) --max $(UTILISATION_MAX) --aspect-min $(ASPECT_MIN) --aspect-max $(ASPECT_MAX)
+
+# A floorplan filled to 84%
+check-utilisation-bad:
+	$(call expect_failure,$(PYTHON) scripts/utilisation.py $(CASES)/utilisation_dense.def \
+	  --lef $(CHECK_LEFS) --min $(UTILISATION_MIN) --max $(UTILISATION_MAX),$(CHECKS_BUILD)/utilisation/bad.log,MISS: utilisation)
+
+# TopMetal2 in the final GDS
+check-tm2:
+	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(FINAL_GDS)
+
+# Two wide straps 3 um apart: the TM2.bR rule itself must fire.
+check-tm2-bad:
+	@mkdir -p $(CHECKS_BUILD)/tm2
+	$(KLAYOUT_PYTHON) $(CASES)/tm2_case.py $(CHECKS_BUILD)/tm2/straps.gds --space 3
+	$(call expect_failure,$(KLAYOUT_PYTHON) scripts/check_tm2.py $(CHECKS_BUILD)/tm2/straps.gds,$(CHECKS_BUILD)/tm2/bad.log,TM2.bR between)
+
+# Scan shift through every chain of the final netlist
+SCAN_RUN = $(call sim_netlist,scan_shift_tb,$(1) tb/scan_shift_tb.sv,+chains=$(SCAN_CHAINS))
+
+check-scan:
+	@mkdir -p $(CHECKS_BUILD)/scan
+	$(call SCAN_RUN,$(FINAL_NETLIST)) >$(CHECKS_BUILD)/scan/scan.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/scan/scan.log; exit 1; }
+	@grep '^SCAN SHIFT PASS' $(CHECKS_BUILD)/scan/scan.log
+
+# The same netlist with one chain cut in its middle
+check-scan-bad:
+	@mkdir -p $(CHECKS_BUILD)/scan
+	$(PYTHON) $(CASES)/cut_scan_chain.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan/cut.v --chain 2
+	$(call expect_failure,$(call SCAN_RUN,$(CHECKS_BUILD)/scan/cut.v),$(CHECKS_BUILD)/scan/bad.log,SCAN SHIFT FAIL)
+
+# Four-state run from X: no unknown control output after reset
+check-reset:
+	@mkdir -p $(CHECKS_BUILD)/reset
+	$(call sim_netlist,reset_xcheck_tb,$(XCHECK_NETLIST) tb/reset_xcheck_tb.sv,) \
+	  >$(CHECKS_BUILD)/reset/xcheck.log 2>&1 || { tail -n 20 $(CHECKS_BUILD)/reset/xcheck.log; exit 1; }
+	@grep '^RESET XCHECK PASS' $(CHECKS_BUILD)/reset/xcheck.log
+
+# The same netlist with rst_core_n tied high inside
+check-reset-bad:
+	@mkdir -p $(CHECKS_BUILD)/reset
+	$(PYTHON) $(CASES)/tie_reset.py $(XCHECK_NETLIST) $(CHECKS_BUILD)/reset/tied.v --port rst_core_n
+	$(call expect_failure,$(call sim_netlist,reset_xcheck_tb,$(CHECKS_BUILD)/reset/tied.v tb/reset_xcheck_tb.sv,),$(CHECKS_BUILD)/reset/bad.log,while rst_core_n is low)

@@ -100,7 +100,7 @@ Ports
      - the eight scan chains
 
 In functional use scan_mode, scan_en and scan_in are held at 0. The top has one
-parameter, TAPS, the number of matched-filter taps (6 to 10, default 8).
+parameter, TAPS, the number of matched-filter taps (6 to 10, default 6).
 
 Converter
 ---------
@@ -401,8 +401,10 @@ Template word w of a lane holds the two 16-bit template samples of offsets 2(w m
 480 to 511 are unused and read 0 after the clear.
 
 DUMP starts a histogram dump when none is running and the clear is done; it is
-ignored otherwise. RETRAIN makes the named edge types untrained (their TRAINED
-bits read 0) without changing the templates.
+ignored otherwise. STATUS.DUMP_NUMBER is the number of the latest dump started,
+and 0 before the first. RETRAIN makes the named edge types untrained (their
+TRAINED bits read 0) and restarts their count of training edges at 0, without
+changing the templates.
 
 Signal processing
 -----------------
@@ -415,9 +417,10 @@ where the sum runs over the open windows that cover the pair, T_w is the templat
 sample of window w's edge type at that window's offset, and sat16 saturates to
 -32768 to 32767. A flag of edge type e taken in cycle n opens a window; the first
 pair taken from the FIFO after cycle n is the window's pair 0, and offsets 0 to 159
-are the pairs DELAY to DELAY + 159. At most three windows are open. Up to three
-flags of one cycle are taken, highest-numbered first, and the rest are dropped
-and counted. A flag that finds all three windows open ends the oldest one and
+are the pairs DELAY to DELAY + 159. A window is open from its flag through
+its DELAY and its 160 offsets. At most three windows are open. Up to three flags
+of one cycle are taken, highest-numbered first, so the lowest-numbered flag taken
+opens the youngest window; the rest are dropped and counted. A flag that finds all three windows open ends the oldest one and
 counts in WINDOWS_CUT.
 
 Refresh. For a pair covered by exactly one window of type e at offset o, the
@@ -441,7 +444,8 @@ Matched filter and detection, per lane and per pair, with h[0] the newest residu
   m = min(|y| >> 7, 65535)
 
 The noise floor f (16 bits, 0 after reset) follows f = f + ((m - f) >>> 5) at each
-pair outside a pulse, and is frozen inside one. The start threshold is
+pair outside a pulse, and is frozen inside one. The start threshold of a pair
+uses the floor as updated by the pairs before it,
 S = ((f * GAIN) >> 2) + OFFSET and the end threshold E = S >> 1, both frozen at the
 start. A pulse starts at the first pair with m > S, outside the 4-pair hold-off,
 and includes every following pair until the first pair with m < E, which is not
@@ -505,9 +509,21 @@ two-stage release.
      - 200 ns
      - the ring node and both sides of the ring handshake. ring_out_frame is 0 while it is low. A core access in progress completes inside the core but is not reported.
 
-Any access after a reset is served normally: a DMA beat, a converter pair or a
-ring frame in the first cycle after release is taken as in any other cycle (the
-ring frame answers NOT_READY while the clear runs).
+A reset ends for each domain when its synchronizer releases, and the first
+access after that is served as in any other cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - First access served after the pin rises
+   * - rst_adc_n
+     - the pair on the fourth clk_adc edge (two edges of reset release, then the armed level is synchronized again)
+   * - rst_ring_n
+     - a frame whose byte 0 arrives on the third ring_clk edge
+   * - rst_core_n
+     - a drive input or dma_ready on the third clk_core edge; ring frames answer NOT_READY until the clear is done, and the first frame after CLEAR_DONE is accepted
 
 Scan
 ----

@@ -1,0 +1,208 @@
+Verification
+============
+
+The top-level testbench checks pd_analyzer at its ports against a reference model.
+Both were written from the interface and specification documents, independently of
+the RTL. The model (model/pd_model.py) steps the data path one sample pair at a
+time: windows, residual, refresh and training, both detectors, the histogram, the
+dump with its features, and the threshold tree. A generator (model/gen_cases.py)
+builds each run from signals, feeds them through the model and writes the bench's
+vectors into tests/cases/. The bench (tb/pd_analyzer_tb.sv) plays those vectors
+into the ports and checks what comes out. Nothing in the bench looks inside the
+design.
+
+The vectors are regenerated, byte for byte the same, with::
+
+   python3 model/gen_cases.py
+
+The model's TAPS (in model/pd_model.py) must equal the default of the top's TAPS
+parameter, since the bench instantiates the design without overriding it. The
+generator also writes TAPS into tests/cases/parameters.hex, from which the bench
+takes the number of coefficient registers that read back. The runs were built so
+that they keep their purpose for any TAPS from 6 to 10.
+
+How the bench works
+-------------------
+
+Each run starts from all three resets and then follows a script of 64-bit steps.
+A step writes or reads a register over the ring, plays a stretch of the converter
+stream, waits for records, starts or checks a dump, sets the host's dma_ready
+pattern, or reads back templates. The converter stream holds one entry per clk_adc
+cycle with both samples, adc_valid, the drive flags to raise in that cycle, the
+phase bin to drive on drv_angle, and a marker that holds rst_adc_n low.
+
+The bench checks the following on every run.
+
+* Records are matched per lane, in order, against the model's, field by field.
+  A lane 1 record that ends in the same pair as a lane 0 record must follow it.
+* The bench keeps its own histogram, counted from the records it received. Every
+  dumped count must lie between that histogram at the DUMP command and at the
+  check, so updates during a dump may fall on either side, as the interface allows.
+* Features, the tree leaf and the label are recomputed from the dumped words and
+  the bench's copy of the tree registers. They are compared with the result beat
+  and with STATUS.
+* Headers are checked exactly, and every beat must carry its type.
+* dma_valid and dma_data must hold while a beat waits. dma_valid must be 0 from
+  the assertion of rst_core_n.
+* Every ring byte is forwarded with one cycle of latency. A node with a hop count
+  other than 0 decrements it and leaves the rest alone. Bytes 2 and 3 and the top
+  two bits of byte 1 come back unchanged.
+* ACCEPTED is 1 exactly when neither NOT_READY nor BUSY is. BUSY must clear within
+  12 ring_clk cycles of an access. A write leaves RESULT_VALID at 0 and the result
+  register at the last read's data.
+* Template words read over the ring must lie within the model's bounds.
+
+The snapshot counters are compared with the model after each phase. PAIRS,
+RECORDS, FLAGS_DROPPED, WINDOWS_CUT, PULSES_LOST, FIFO_OVERFLOWS and LOG_OVERWRITES
+are exact. FIFO_BUSY and QUEUE_BUSY must be at least PAIRS and RECORDS, since every
+pair and record spends a cycle in its queue. PULSES_IGNORED and PULSES_TRUNCATED
+are checked as ranges, as explained below.
+
+Exact and bounded checks
+------------------------
+
+With no window open the residual is 16 x, so records follow from the samples
+alone. The two fields that depend on cycle timing are handled as follows:
+
+* The phase bin is compared whenever drv_angle has not changed within 40 pairs
+  after the peak.
+* The timestamp must fall between 8 cycles before and 200 cycles after the core
+  cycle in which the peak pair was driven.
+
+A window's pair 0 is only known to one pair when the flag comes in a running
+stream. The bench therefore raises flags in gaps of the stream, 12 clk_adc cycles
+after the last pair and 10 before the next one. The pair before the gap has reached
+the canceller when the flag is taken, and the one after it has not, so pair 0 is
+exact. The training run also raises flags in a running stream. The model then
+takes pair 0 to be two to six pairs before the flag's cycle, which covers the
+FIFO's latency. These flags carry a slow transient, and the templates they train
+are allowed 40 counts beyond the model's bounds, since the refresh averages edges
+that may land one pair apart.
+
+The specification leaves two choices to the design, so the generator runs the
+model under each combination:
+
+* Which pending refresh writes a pulse cancels. The cancellation must reach back to
+  the first pair of the start pair's filter window. It may reach as far as the lag
+  line and write buffer hold, and up to 10 pairs past the pulse's end.
+* Whether a pair's start threshold uses the floor after the previous pair or the
+  one before it.
+
+The variants must agree on every record's lane, count and end pair. A field that
+differs between them is left out of the comparison, and a template half must lie
+between their values. The signals are chosen so that no detection hangs on the
+floor choice. The near-threshold pulses of refresh_lag run with GAIN at 0 for this
+reason.
+
+The choice cannot be avoided for pulses inside untrained windows, where whole
+transients are detected and dropped. There the floor can split or join pulses, so
+PULSES_IGNORED is checked against the range of the variants. PULSES_TRUNCATED is
+checked as a range too. Whether an ignored pulse that reaches MAX_LENGTH also
+counts as truncated is not stated.
+
+Readings of the specification
+-----------------------------
+
+The bench takes the following readings where the documents leave room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Point
+     - Reading
+   * - Amplitude bin example
+     - The rule (leading one, then the next two bits) decides. 0x0180 gives {8, 2'b10} = 34, and 0x00C0 gives 30.
+   * - Access in the first cycle after a reset
+     - The release is the pin's rising edge. A converter pair or ring frame whose first byte is sampled on the next edge must be taken.
+   * - Flags of one cycle
+     - They are taken highest number first, so the lowest taken is the youngest window. It gives the window context, and a later flag cuts the highest one first.
+   * - Training edge
+     - Another window counts as open from its flag, also during its DELAY. The runs avoid cases where this differs from counting only covered pairs.
+   * - RETRAIN
+     - The training count restarts at 0, as after the clear.
+   * - Hold-off
+     - It covers the 4 pairs after the last pair of a pulse, so a pulse ending with m < E at pair q allows a new start at q + 4.
+   * - STATUS.DUMP_NUMBER
+     - It must not move on an ignored DUMP. Its value relative to the header's dump number is not checked.
+   * - Result register after a reset
+     - It is not compared until the next read completes.
+
+Runs
+----
+
+Each run is one plusargs entry, +test=NAME. The two throughput figures come from
+the workload run. The idle run's markers give the power window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Run
+     - What it checks
+     - Review case
+   * - workload
+     - Training of all six types, then 5,200 pairs with single-pair pulses in both lanes every 5 pairs. That offers a pulse about every 2.9 core cycles, with a dump running. The run ends with 14 edges with pulses between the windows and a final dump with its label. Every record is exact, nothing is lost, and it prints FIGURE samples_per_cycle and cycles_per_pulse from the snapshot counters over the stretch, and workload_start_ns and workload_end_ns.
+     - R3, activity for power
+   * - idle
+     - The drive stops and the block disarms after 4096 cycles, with the ring quiet and the converter streaming with pulses. No record appears, STATUS.ARMED is 0 and PAIRS stops. It prints idle_start_ns and idle_end_ns.
+     - idle power
+   * - windows
+     - Types 0 to 3 are trained alone. Then come flags 50 pairs apart and in one cycle with pulses in the overlap, and two flags in successive cycles before one pair (window context). Three legs switch 0.5 us apart, three flags come in one cycle, four flags in one cycle drop one, and a fourth window cuts the oldest. Records, templates, FLAGS_DROPPED and WINDOWS_CUT are checked against the model.
+     - R4, C1
+   * - training
+     - Types 2 and 5 always come 50 pairs apart and stay untrained while the others train. Once separated they train, and afterwards no records come from the windows. Types 1 and 4 get new transients and are retrained. Flags in a running stream are checked with bounds. The ring reads a template while its windows refresh it, and each half must read a value from before or after a write.
+     - R7, C2
+   * - refresh_lag
+     - A boxcar filter, so near-threshold pulses start only when the filter is nearly full. The pulses sit at offsets 0, 76 and 152, straddle the window's end and come just after it. Template readback shows that none of them was learned.
+     - R8
+   * - baseline
+     - A step of 40 counts on lane 1 under the boxcar filter gives one truncated pulse and recovery. A window during the step learns the shifted level, and pulses on top of the step are found.
+     - C3
+   * - hist_burst
+     - Both lanes pulse every 5 pairs into one histogram word, in the same bin and in neighbouring bins, in the same pair and 2 pairs apart. The dump must match the counts exactly.
+     - R9
+   * - dump
+     - A dump with records every 3 pairs, first with dma_ready always 1 and then low one cycle in 8, expecting every record and LOG_OVERWRITES = 0. A DUMP during a dump is ignored. Next come stalls of 1 to 8 cycles after every beat of a dump, covering each length at each of the 65 positions of a segment, then sparse stalls with records between segments, then random ready. Finally dma_ready is held low while 700 records arrive. LOG_OVERWRITES must equal the records that never arrived, and the histogram still counts them.
+     - R5, R6
+   * - reset_alone
+     - rst_ring_n in the middle of a frame, during an access and during a read while records flow, then a frame in the first ring cycle after release. rst_adc_n in a quiet stretch, with a pulse pair in the first clk_adc cycle after release. rst_core_n while records flow: dma_valid falls at once, frames during it and in the first ring cycle after it answer NOT_READY, and every register, counter, template and histogram word is back at its reset value. Traffic after each reset is exact.
+     - resets alone
+   * - reset_min
+     - All three resets at their minimum lengths from the power-up state. rst_ring_n swept in half ring cycles across a write handshake, rst_core_n in core and then ring cycles across a read handshake, and both together. rst_adc_n swept in 2.5 ns steps across a pair in the FIFO: the pair is taken or lost, never repeated, and the next pair is exact. rst_core_n alone and all three together across FIFO traffic.
+     - resets at minimum length
+   * - ring
+     - ID, reset values, the implemented bits of every register, and taps at or beyond TAPS. Read-only and unlisted addresses ignore writes. Frames for other nodes pass through untouched. Also checked: NOT_READY during the clear, POLL and RESULT_VALID, frames back to back, a frame cut short, and the timebase snapshot. Last, clk_adc runs at 6 ns for a burst of 600 pairs, and every pair must be either taken (PAIRS) or counted in FIFO_OVERFLOWS.
+     - register map, ring protocol, FIFO overflow
+
+Running the bench
+-----------------
+
+Sign-off builds the bench with Verilator (--binary --timing) from the project's
+root and runs it once per plusargs entry with +period_ns=8.696 added. The RTL list
+is rtl/pd_pkg.sv and then rtl/*.sv. Besides the RTL, the build needs the kit's SRAM
+models with FUNCTIONAL defined (RM_IHPSG13_1P_512x64_c2_bm_bist.v,
+RM_IHPSG13_1P_core_behavioral_bm_bist.v, RM_IHPSG13_2P_512x32_c2_bm_bist.v,
+RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) and the standard cells
+(sg13g2_udp.v and sg13g2_stdcell.v). Every run has a watchdog (+watchdog_us,
+6 ms by default). A run ends with BENCH PASS, or with BENCH FAIL followed by an
+$error, so that the simulator's exit code shows the failure too. +max_errors sets
+how many errors end a run early (20 by default). The same sources run unchanged in
+the four-state simulator. The eleven runs take about 3 s of Verilator time
+together, well inside the 40 s that gate-level runs and mutants can afford to
+repeat.
+
+Not checked
+-----------
+
+The bench does not check the following:
+
+* a ring write that meets a command's own clearing in the same cycle, which the
+  ports cannot place in one cycle
+* a window that continues across a converter reset, since the pairs lost in the
+  FIFO are not known
+* count and feature saturation, which no run of this length reaches
+* BUSY on a frame that follows an access, which with legal frame spacing can only
+  be seen if the access takes more than two ring_clk cycles (the bench counts
+  the BUSY answers and checks ACCEPTED against them)
+* scan, which has its own shift simulation

@@ -1,0 +1,1536 @@
+// Self-checking top-level testbench of pd_analyzer
+`timescale 1ns / 1ps
+
+module pd_analyzer_tb;
+
+  // Register map
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CONTROL = 16'h0001;
+  localparam logic [15:0] COMMAND = 16'h0002;
+  localparam logic [15:0] STATUS = 16'h0003;
+  localparam logic [15:0] WINDOW = 16'h0004;
+  localparam logic [15:0] REFRESH = 16'h0005;
+  localparam logic [15:0] DETECT = 16'h0006;
+  localparam logic [15:0] OFFSET = 16'h0007;
+  localparam logic [15:0] COEFF = 16'h0010;
+  localparam logic [15:0] TREE = 16'h0020;
+  localparam logic [15:0] LEAF_LABELS = 16'h0027;
+  localparam logic [15:0] TIME_LO = 16'h0030;
+  localparam logic [15:0] TIME_HI = 16'h0031;
+  localparam logic [15:0] PAIRS = 16'h0032;
+  localparam logic [15:0] FIFO_BUSY = 16'h0033;
+  localparam logic [15:0] RECORDS = 16'h0034;
+  localparam logic [15:0] QUEUE_BUSY = 16'h0035;
+  localparam logic [15:0] FIFO_OVERFLOWS = 16'h0036;
+  localparam logic [15:0] LOG_OVERWRITES = 16'h003C;
+  localparam logic [15:0] TEMPLATE = 16'h1000;
+  localparam logic [31:0] ID_VALUE = 32'h50444131;
+
+  // Ring command and status bits
+  localparam logic [7:0] CMD_WRITE = 8'h80;
+  localparam logic [7:0] CMD_POLL = 8'h40;
+  localparam int ACCEPTED = 5;
+  localparam int NOT_READY = 4;
+  localparam int BUSY = 3;
+  localparam int RESULT_VALID = 2;
+
+  // Script operations, as written by model/gen_cases.py
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_MASK = 8'h03;
+  localparam logic [7:0] OP_STREAM = 8'h04;
+  localparam logic [7:0] OP_STREAM_ASYNC = 8'h05;
+  localparam logic [7:0] OP_STREAM_WAIT = 8'h06;
+  localparam logic [7:0] OP_WAIT = 8'h07;
+  localparam logic [7:0] OP_ARM = 8'h08;
+  localparam logic [7:0] OP_RECORDS = 8'h09;
+  localparam logic [7:0] OP_SNAPSHOT = 8'h0A;
+  localparam logic [7:0] OP_DUMP = 8'h0B;
+  localparam logic [7:0] OP_DUMP_WAIT = 8'h0C;
+  localparam logic [7:0] OP_DUMP_CHECK = 8'h0D;
+  localparam logic [7:0] OP_DMA_MODE = 8'h0E;
+  localparam logic [7:0] OP_TEMPLATE = 8'h0F;
+  localparam logic [7:0] OP_DRIVE = 8'h10;
+  localparam logic [7:0] OP_FIGURES = 8'h11;
+  localparam logic [7:0] OP_MARK = 8'h12;
+  localparam logic [7:0] OP_DISCARD = 8'h13;
+  localparam logic [7:0] OP_CALL = 8'h14;
+  localparam logic [7:0] OP_LOW = 8'h16;
+  localparam logic [7:0] OP_READ_RANGE = 8'h17;
+  localparam logic [7:0] OP_SUBSEQ = 8'h18;
+  localparam logic [7:0] OP_DUMP_IGNORED = 8'h19;
+  localparam logic [7:0] OP_OVERWRITES = 8'h1A;
+  localparam logic [7:0] OP_SAME = 8'h1B;
+
+  // DMA ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_THROTTLE = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_STALL_EVERY = 3;
+  localparam int READY_STALL_SPARSE = 4;
+  localparam int READY_HOLD = 5;
+
+  localparam int SCRIPT_WORDS = 4096;
+  localparam int STREAM_SLOTS = 32768;
+  localparam int RECORD_ENTRIES = 8192;
+  localparam int TEMPLATE_ENTRIES = 2048;
+
+  // Ports
+  logic clk_core = 1'b0;
+  logic clk_adc = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_reset = 1'b0;
+  logic adc_reset = 1'b0;
+  logic adc_reset_stream = 1'b0;
+  logic ring_reset = 1'b0;
+  wire rst_core_n = !core_reset;
+  wire rst_adc_n = !(adc_reset || adc_reset_stream);
+  wire rst_ring_n = !ring_reset;
+  logic [11:0] adc_sample0 = '0;
+  logic [11:0] adc_sample1 = '0;
+  logic adc_valid = 1'b0;
+  logic [5:0] drv_flag = '0;
+  logic [15:0] drv_angle = '0;
+  logic drv_valid = 1'b0;
+  wire [63:0] dma_data;
+  wire dma_valid;
+  logic dma_ready = 1'b1;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_frame = 1'b0;
+  wire [7:0] ring_out_data;
+  wire ring_out_frame;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  pd_analyzer dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_adc(clk_adc),
+    .rst_adc_n(rst_adc_n),
+    .ring_clk(ring_clk),
+    .rst_ring_n(rst_ring_n),
+    .adc_sample0(adc_sample0),
+    .adc_sample1(adc_sample1),
+    .adc_valid(adc_valid),
+    .drv_flag(drv_flag),
+    .drv_angle(drv_angle),
+    .drv_valid(drv_valid),
+    .dma_data(dma_data),
+    .dma_valid(dma_valid),
+    .dma_ready(dma_ready),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  real core_period = 8.696;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.696;
+    forever #(core_period / 2.0) clk_core = !clk_core;
+  end
+
+  real adc_half = 5.0;
+
+  // The converter and ring clocks start off the core edges so that no edge
+  // of one coincides with the other at time zero.
+  initial begin
+    #1.3;
+    forever #(adc_half) clk_adc = !clk_adc;
+  end
+
+  initial begin
+    #7.1;
+    forever #25.0 ring_clk = !ring_clk;
+  end
+
+  initial forever #20.0 scan_clk = !scan_clk;
+
+  // Bookkeeping
+  string test_name;
+  int errors = 0;
+  longint core_cycle = 0;
+  longint release_cycle = 0;
+  longint ring_cycle = 0;
+
+  bit finished = 1'b0;
+  int max_errors = 20;
+
+  task automatic fail(input string message);
+    if (finished) return;
+    errors++;
+    $display("ERROR at %0t: %s", $time, message);
+    if (errors >= max_errors) finish_bench();
+  endtask
+
+  task automatic finish_bench();
+    if (finished) return;
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors in run %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  int watchdog_us = 6000;
+
+  initial begin
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = 6000;
+    #(watchdog_us * 1000.0);
+    fail("watchdog: the run did not finish in time");
+    finish_bench();
+  end
+
+  // Vectors
+  logic [63:0] script_mem [SCRIPT_WORDS];
+  logic [39:0] stream_mem [STREAM_SLOTS];
+  logic [191:0] record_mem [RECORD_ENTRIES];
+  logic [63:0] template_mem [TEMPLATE_ENTRIES];
+  logic [63:0] impulse_mem [2];
+  logic [31:0] parameters [1];
+  longint slot_cycle [STREAM_SLOTS];
+
+  // Drive timer
+  logic drive_on = 1'b1;
+  logic [6:0] angle_bin = '0;
+  logic [5:0] flag_request = '0;
+
+  always @(posedge clk_core) begin
+    #1;
+    drv_valid = drive_on;
+    drv_angle = {angle_bin, 9'h0A5};
+    drv_flag = drive_on ? flag_request : 6'd0;
+    flag_request = '0;
+  end
+
+  // Converter stream: one slot of the vectors per clk_adc cycle
+  int stream_position = 0;
+  int stream_left = 0;
+  bit direct_drive = 1'b0;
+
+  always @(posedge clk_adc) begin
+    logic [39:0] entry;
+    #2;
+    if (stream_left > 0) begin
+      entry = stream_mem[stream_position];
+      slot_cycle[stream_position] = core_cycle;
+      adc_valid = entry[24];
+      adc_sample0 = entry[11:0];
+      adc_sample1 = entry[23:12];
+      adc_reset_stream = entry[31];
+      angle_bin = entry[38:32];
+      if (entry[30:25] != 0) flag_request = entry[30:25];
+      stream_position++;
+      stream_left--;
+    end else if (!direct_drive) begin
+      adc_valid = 1'b0;
+      adc_reset_stream = 1'b0;
+    end
+  end
+
+  // Core cycle count and reset release
+  always @(posedge clk_core) begin
+    core_cycle++;
+  end
+
+  always @(posedge rst_core_n) release_cycle = core_cycle;
+
+  // Ring monitor: forwarding, latency and the response of each frame
+  logic ring_in_frame_q = 1'b0;
+  logic [7:0] ring_in_data_q = '0;
+  int ring_position = 0;
+  logic [7:0] ring_hop = '0;
+  logic [7:0] ring_response [8];
+  logic [7:0] ring_last [8];
+  int ring_frames_done = 0;
+  int ring_quiet = 0;
+  longint ring_byte1_cycle = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!rst_ring_n) begin
+      if (ring_out_frame !== 1'b0) fail("ring_out_frame is not 0 while rst_ring_n is low");
+      ring_quiet = 0;
+      ring_position = 0;
+    end else begin
+      // The first edge after release shows the byte taken during the reset
+      if (ring_quiet >= 1) begin
+        if (ring_out_frame !== ring_in_frame_q)
+          fail($sformatf("ring_out_frame %b, the frame bit one cycle earlier was %b",
+                         ring_out_frame, ring_in_frame_q));
+        if (ring_in_frame_q && ring_out_frame === 1'b1) begin
+          if (ring_position == 0) ring_hop = ring_in_data_q;
+          check_forwarded(ring_position, ring_in_data_q, ring_out_data);
+          if (ring_position < 8) ring_response[ring_position] = ring_out_data;
+          if (ring_position == 1) ring_byte1_cycle = ring_cycle;
+          ring_position++;
+          if (ring_position == 8) begin
+            for (int i = 0; i < 8; i++) ring_last[i] = ring_response[i];
+            ring_frames_done++;
+          end
+        end else begin
+          ring_position = 0;
+        end
+      end
+      ring_quiet++;
+    end
+    ring_in_frame_q = ring_in_frame;
+    ring_in_data_q = ring_in_data;
+  end
+
+  task automatic check_forwarded(input int position, input logic [7:0] sent,
+                                 input logic [7:0] seen);
+    logic [7:0] hop;
+    hop = position == 0 ? sent : ring_hop;
+    if (position >= 8) begin
+      fail("ring frame longer than eight bytes");
+    end else if (hop != 8'h00) begin
+      if (position == 0 && seen !== sent - 8'd1)
+        fail($sformatf("hop count %02x forwarded as %02x", sent, seen));
+      if (position != 0 && seen !== sent)
+        fail($sformatf("byte %0d of a frame for another node changed from %02x to %02x",
+                       position, sent, seen));
+    end else begin
+      if (position == 0 && seen !== 8'hFF)
+        fail($sformatf("hop count 0 forwarded as %02x, not FF", seen));
+      if (position == 1 && (seen[7:6] !== sent[7:6] || seen[1:0] !== 2'b00))
+        fail($sformatf("response byte 1 %02x for command %02x", seen, sent));
+      if ((position == 2 || position == 3) && seen !== sent)
+        fail($sformatf("address byte %0d changed from %02x to %02x", position, sent, seen));
+    end
+  endtask
+
+  // Ring driver
+  logic [7:0] ring_status;
+  logic [31:0] ring_result;
+  logic [31:0] last_read_data = '0;
+  bit result_unknown = 1'b1;
+
+  // What the result register holds after a reset of its node or of the
+  // core is not given, so it is not compared until the next read completes.
+  always @(negedge rst_core_n or negedge rst_ring_n) result_unknown = 1'b1;
+
+  longint access_byte7_cycle = -1000;
+  int busy_seen = 0;
+
+  task automatic ring_send(input logic [7:0] hop, input logic [7:0] command,
+                           input logic [15:0] address, input logic [31:0] data,
+                           input int bytes = 8, input int gap = 1, input bit immediate = 0);
+    logic [7:0] frame [8];
+    frame[0] = hop;
+    frame[1] = command;
+    frame[2] = address[15:8];
+    frame[3] = address[7:0];
+    frame[4] = data[31:24];
+    frame[5] = data[23:16];
+    frame[6] = data[15:8];
+    frame[7] = data[7:0];
+    for (int i = 0; i < bytes; i++) begin
+      if (!(immediate && i == 0)) begin
+        @(posedge ring_clk);
+        #5;
+      end
+      ring_in_frame = 1'b1;
+      ring_in_data = frame[i];
+    end
+    for (int i = 0; i < gap; i++) begin
+      @(posedge ring_clk);
+      #5;
+      ring_in_frame = 1'b0;
+      ring_in_data = '0;
+    end
+  endtask
+
+  // One frame for this block; returns its status byte and result bytes
+  task automatic ring_frame(input logic [7:0] command, input logic [15:0] address,
+                            input logic [31:0] data, input int gap = 1,
+                            input bit immediate = 0);
+    int done;
+    longint byte7;
+    done = ring_frames_done;
+    ring_send(8'h00, command, address, data, 8, gap, immediate);
+    byte7 = ring_cycle - gap;
+    for (int i = 0; i < 4 && ring_frames_done == done; i++) @(posedge ring_clk);
+    if (ring_frames_done == done) begin
+      fail($sformatf("no response to the frame for address %04x", address));
+      ring_status = 8'h18;
+      ring_result = '0;
+      return;
+    end
+    ring_status = ring_last[1];
+    ring_result = {ring_last[4], ring_last[5], ring_last[6], ring_last[7]};
+    if (ring_status[BUSY]) busy_seen++;
+    if (command[6] == 1'b0) begin
+      if (ring_status[ACCEPTED] !== !(ring_status[NOT_READY] || ring_status[BUSY]))
+        fail($sformatf("status %02x: ACCEPTED must be 1 exactly when neither NOT_READY nor BUSY",
+                       ring_status));
+      if (ring_status[ACCEPTED]) access_byte7_cycle = byte7;
+    end else if (ring_status[BUSY] && !ring_status[NOT_READY]
+                 && ring_byte1_cycle - access_byte7_cycle > 14) begin
+      fail($sformatf("access still BUSY %0d ring cycles after its last byte",
+                     ring_byte1_cycle - access_byte7_cycle));
+    end
+  endtask
+
+  task automatic ring_poll();
+    ring_frame(CMD_POLL, 16'h0000, 32'h0, 1);
+  endtask
+
+  // Waits for the access in progress to finish
+  task automatic ring_complete();
+    for (int i = 0; i < 20; i++) begin
+      ring_poll();
+      if (!ring_status[BUSY] && !ring_status[NOT_READY]) return;
+    end
+    fail("ring access never completed");
+  endtask
+
+  // Waits until the core answers, across a reset or the clear
+  task automatic ring_wait_ready(input int limit_us = 20);
+    realtime start;
+    start = $realtime;
+    forever begin
+      ring_poll();
+      if (!ring_status[NOT_READY] && !ring_status[BUSY]) return;
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail("the core never became ready on the ring");
+        return;
+      end
+    end
+  endtask
+
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] data);
+    ring_frame(CMD_WRITE, address, data, 3);
+    if (!ring_status[ACCEPTED]) begin
+      fail($sformatf("write of %04x not accepted, status %02x", address, ring_status));
+      return;
+    end
+    ring_complete();
+    if (ring_status[RESULT_VALID])
+      fail("RESULT_VALID still 1 after a write was accepted");
+    if (!result_unknown && ring_result !== last_read_data)
+      fail($sformatf("result register %08x after a write, last read gave %08x",
+                     ring_result, last_read_data));
+    note_write(address, data);
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
+    ring_frame(8'h00, address, 32'h0, 3);
+    if (!ring_status[ACCEPTED]) begin
+      fail($sformatf("read of %04x not accepted, status %02x", address, ring_status));
+      data = '0;
+      return;
+    end
+    ring_complete();
+    if (!ring_status[RESULT_VALID]) fail($sformatf("RESULT_VALID is 0 after the read of %04x", address));
+    data = ring_result;
+    last_read_data = ring_result;
+    result_unknown = 1'b0;
+  endtask
+
+  // Reads in a row: each accepted read frame returns the result of the one before
+  logic [31:0] read_buffer [256];
+
+  task automatic ring_read_many(input logic [15:0] first, input int count);
+    int pending;
+    int index;
+    pending = -1;
+    index = 0;
+    while (index < count) begin
+      ring_frame(8'h00, first + 16'(index), 32'h0, 4);
+      if (ring_status[ACCEPTED]) begin
+        if (pending >= 0) read_buffer[pending] = ring_result;
+        pending = index;
+        index++;
+      end else if (ring_status[BUSY] && !ring_status[NOT_READY]) begin
+        ring_complete();
+        if (pending >= 0) read_buffer[pending] = ring_result;
+        pending = -1;
+      end else begin
+        fail($sformatf("read of %04x refused, status %02x", first + 16'(index), ring_status));
+        return;
+      end
+    end
+    ring_complete();
+    if (pending >= 0) begin
+      if (!ring_status[RESULT_VALID]) fail("RESULT_VALID is 0 after a read");
+      read_buffer[pending] = ring_result;
+    end
+    last_read_data = ring_result;
+    result_unknown = 1'b0;
+  endtask
+
+  // Registers the classifier uses, as the bench wrote them
+  logic [31:0] tree_shadow [8];
+
+  task automatic note_write(input logic [15:0] address, input logic [31:0] data);
+    if (address >= TREE && address <= LEAF_LABELS) begin
+      tree_shadow[address - TREE] = address == LEAF_LABELS ? (data & 32'h0000_FFFF)
+                                                           : (data & 32'h07FF_FFFF);
+    end
+  endtask
+
+  // DMA sink
+  int ready_mode = READY_ALWAYS;
+  int ready_parameter = 0;
+  int stall_left = 0;
+  int throttle_count = 0;
+  logic [31:0] lfsr = 32'h1234_5678;
+  logic valid_q = 1'b0;
+  logic ready_q = 1'b0;
+  logic [63:0] data_q = '0;
+  bit records_barred = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      if (dma_valid !== 1'b0) fail("dma_valid is not 0 during a core reset");
+      valid_q = 1'b0;
+    end else begin
+      if (core_cycle - release_cycle > 2 && $isunknown(dma_valid))
+        fail("dma_valid is unknown after reset");
+      if (valid_q && !ready_q && (dma_valid !== 1'b1 || dma_data !== data_q))
+        fail("dma_valid or dma_data changed while a beat waited for dma_ready");
+      if (dma_valid === 1'b1 && dma_ready) handle_beat(dma_data);
+      valid_q = dma_valid === 1'b1;
+      ready_q = dma_ready;
+      data_q = dma_data;
+    end
+    #1;
+    dma_ready = next_ready();
+  end
+
+  function automatic logic next_ready();
+    lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+    throttle_count++;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    case (ready_mode)
+      READY_THROTTLE: return (throttle_count % ready_parameter) != 0;
+      READY_RANDOM: return int'(lfsr[7:0]) < ready_parameter;
+      READY_HOLD: return 1'b0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // Beats
+  int words_left = 0;
+  int word_index = 0;
+  bit dump_expected = 1'b0;
+  bit dump_finished = 1'b0;
+  int dump_beat = 0;
+  int next_segment = 0;
+  int dumps_started = 0;
+  int dump_number = 0;
+  logic [63:0] dump_words [2048];
+  logic [63:0] dump_result;
+  int histogram [8192];
+  int histogram_low [8192];
+
+  task automatic handle_beat(input logic [63:0] beat);
+    if (words_left > 0) begin
+      dump_words[word_index] = beat;
+      word_index++;
+      words_left--;
+      dump_stall();
+      return;
+    end
+    case (beat[63:62])
+      2'b01: handle_record(beat);
+      2'b10: begin
+        handle_header(beat);
+        dump_stall();
+      end
+      2'b11: begin
+        handle_result(beat);
+        dump_stall();
+      end
+      default: fail($sformatf("beat %016x has no type", beat));
+    endcase
+  endtask
+
+  // Host stalls placed by the position of the beat in its segment
+  task automatic dump_stall();
+    int position;
+    int segment;
+    position = dump_beat % 65;
+    segment = dump_beat / 65;
+    if (ready_mode == READY_STALL_EVERY) stall_left = 1 + (position + segment) % 8;
+    if (ready_mode == READY_STALL_SPARSE && dump_beat % ready_parameter == 0)
+      stall_left = 1 + (dump_beat / ready_parameter) % 8;
+    dump_beat++;
+  endtask
+
+  task automatic handle_header(input logic [63:0] beat);
+    logic [63:0] expected;
+    expected = {2'b10, 6'd0, 8'(dump_number), 11'd0, 5'(next_segment), 21'd0,
+                2'(next_segment / 8), 9'((next_segment % 8) * 64)};
+    if (!dump_expected) fail($sformatf("segment header %016x with no dump running", beat));
+    else if (beat !== expected)
+      fail($sformatf("segment header %016x, expected %016x", beat, expected));
+    word_index = next_segment * 64;
+    words_left = 64;
+    next_segment++;
+  endtask
+
+  task automatic handle_result(input logic [63:0] beat);
+    logic [23:0] features [8];
+    logic [2:0] leaf;
+    logic [1:0] label;
+    logic [63:0] expected;
+    if (!dump_expected || next_segment != 32) begin
+      fail($sformatf("result beat %016x after %0d segments", beat, next_segment));
+      return;
+    end
+    compute_features(features);
+    classify(features, leaf, label);
+    expected = {2'b11, 6'd0, 8'(dump_number), 5'd0, leaf, 6'd0, label, 8'd0, features[7]};
+    if (beat !== expected) fail($sformatf("result beat %016x, expected %016x", beat, expected));
+    dump_result = beat;
+    dump_expected = 1'b0;
+    dump_finished = 1'b1;
+  endtask
+
+  task automatic compute_features(output logic [23:0] features [8]);
+    longint sums [8];
+    longint total;
+    int bank;
+    for (int i = 0; i < 8; i++) sums[i] = 0;
+    for (int index = 0; index < 2048; index++) begin
+      bank = index / 512;
+      total = 0;
+      for (int part = 0; part < 4; part++) total += dump_words[index][16 * part +: 16];
+      sums[bank] += total;
+      sums[bank < 2 ? 4 : 5] += total;
+      if (index[3]) sums[6] += total;
+      sums[7] += total;
+    end
+    for (int i = 0; i < 8; i++) features[i] = sums[i] > 64'hFF_FFFF ? 24'hFF_FFFF : 24'(sums[i]);
+  endtask
+
+  task automatic classify(input logic [23:0] features [8], output logic [2:0] leaf,
+                          output logic [1:0] label);
+    int node;
+    node = 0;
+    while (node < 7) begin
+      if (features[tree_shadow[node][26:24]] > tree_shadow[node][23:0]) node = 2 * node + 2;
+      else node = 2 * node + 1;
+    end
+    leaf = 3'(node - 7);
+    label = tree_shadow[7][2 * leaf +: 2];
+  endtask
+
+  // Records, matched per lane in log order against the vectors
+  int lane_list [2][RECORD_ENTRIES];
+  int lane_count [2];
+  int lane_pointer [2];
+  bit received [RECORD_ENTRIES];
+  int received_total = 0;
+  int skipped_total = 0;
+  bit subsequence = 1'b0;
+  bit impulse_mode = 1'b0;
+  int impulse_seen [2];
+
+  task automatic load_records();
+    int count;
+    lane_count[0] = 0;
+    lane_count[1] = 0;
+    lane_pointer[0] = 0;
+    lane_pointer[1] = 0;
+    count = 0;
+    while (count < RECORD_ENTRIES && record_mem[count][63:62] == 2'b01) begin
+      lane_list[record_mem[count][61]][lane_count[record_mem[count][61]]] = count;
+      lane_count[record_mem[count][61]]++;
+      received[count] = 1'b0;
+      count++;
+    end
+  endtask
+
+  function automatic bit record_matches(input int index, input logic [63:0] beat);
+    logic [63:0] mask;
+    mask = record_mem[index][127:64];
+    return (beat & mask) === (record_mem[index][63:0] & mask);
+  endfunction
+
+  task automatic handle_record(input logic [63:0] beat);
+    int lane;
+    int index;
+    int search;
+    lane = beat[61];
+    if (records_barred) fail($sformatf("record %016x after a core reset, before the block was armed", beat));
+    if (impulse_mode) begin
+      if ((beat & ~64'h3FF) !== (impulse_mem[lane] & ~64'h3FF))
+        fail($sformatf("record %016x, the impulse of lane %0d gives %016x", beat, lane,
+                       impulse_mem[lane]));
+      impulse_seen[lane]++;
+      received_total++;
+      count_record(beat);
+      return;
+    end
+    if (lane_pointer[lane] >= lane_count[lane]) begin
+      fail($sformatf("record %016x in lane %0d where none is expected", beat, lane));
+      return;
+    end
+    index = lane_list[lane][lane_pointer[lane]];
+    if (!record_matches(index, beat) && record_mem[index][130]
+        && lane_pointer[lane] + 1 < lane_count[lane]
+        && record_matches(lane_list[lane][lane_pointer[lane] + 1], beat)) begin
+      fail($sformatf("the pair in the first clk_adc cycle after rst_adc_n rose was not taken (record %0d of lane %0d)",
+                     index, lane));
+      lane_pointer[lane]++;
+      index = lane_list[lane][lane_pointer[lane]];
+    end
+    if (!record_matches(index, beat)) begin
+      search = lane_pointer[lane] + 1;
+      if (subsequence) begin
+        while (search < lane_count[lane] && !record_matches(lane_list[lane][search], beat))
+          search++;
+      end
+      if (!subsequence || search >= lane_count[lane]) begin
+        report_mismatch(index, beat);
+        lane_pointer[lane]++;
+        return;
+      end
+      // A record that the full log overwrote still counted in the histogram
+      while (lane_pointer[lane] < search) begin
+        index = lane_list[lane][lane_pointer[lane]];
+        if (record_mem[index][127:64] & 64'h0FE0_0000_0000_0000)
+          count_record(record_mem[index][63:0]);
+        else
+          fail($sformatf("overwritten record %0d has an uncertain phase bin", index));
+        skipped_total++;
+        lane_pointer[lane]++;
+      end
+      index = lane_list[lane][lane_pointer[lane]];
+    end
+    received[index] = 1'b1;
+    lane_pointer[lane]++;
+    if (record_mem[index][129] && !received[index - 1])
+      fail($sformatf("record %0d of lane 1 left before lane 0's record of the same pair", index));
+    check_timestamp(beat, record_mem[index][191:160]);
+    received_total++;
+    count_record(beat);
+  endtask
+
+  task automatic count_record(input logic [63:0] beat);
+    int bin;
+    bin = int'(beat[59:53]) * 64 + int'(beat[52:47]);
+    if (histogram[bin] < 65535) histogram[bin]++;
+  endtask
+
+  task automatic report_mismatch(input int index, input logic [63:0] beat);
+    logic [63:0] expected;
+    logic [63:0] mask;
+    expected = record_mem[index][63:0];
+    mask = record_mem[index][127:64];
+    fail($sformatf("record %0d: got %016x, expected %016x under mask %016x", index, beat,
+                   expected, mask));
+    $display("  got      lane %0d pol %0d phase %0d amp %0d peak %0d charge %0d length %0d context %0d",
+             beat[61], beat[60], beat[59:53], beat[52:47], beat[46:31], $signed(beat[30:19]),
+             beat[18:13], beat[12:10]);
+    $display("  expected lane %0d pol %0d phase %0d amp %0d peak %0d charge %0d length %0d context %0d",
+             expected[61], expected[60], expected[59:53], expected[52:47], expected[46:31],
+             $signed(expected[30:19]), expected[18:13], expected[12:10]);
+  endtask
+
+  // The peak is found some cycles after its pair left the converter; the
+  // timebase starts a few cycles after the reset pin rises, through its
+  // synchronizer, so the window allows for both.
+  task automatic check_timestamp(input logic [63:0] beat, input logic [31:0] slot);
+    longint earliest;
+    longint latest;
+    int low;
+    int span;
+    earliest = slot_cycle[slot] - release_cycle - 8;
+    latest = slot_cycle[slot] - release_cycle + 200;
+    low = int'(earliest >>> 6);
+    span = int'(latest >>> 6) - low;
+    if (((int'(beat[9:0]) - low) & 1023) > span)
+      fail($sformatf("timestamp %0d of record %016x outside %0d to %0d", beat[9:0], beat, low,
+                     low + span));
+  endtask
+
+  task automatic wait_records(input int limit);
+    int needed [2];
+    longint start;
+    for (int lane = 0; lane < 2; lane++) begin
+      needed[lane] = 0;
+      while (needed[lane] < lane_count[lane] && lane_list[lane][needed[lane]] < limit)
+        needed[lane]++;
+    end
+    start = core_cycle;
+    while (lane_pointer[0] < needed[0] || lane_pointer[1] < needed[1]) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 200000) begin
+        for (int lane = 0; lane < 2; lane++)
+          if (lane_pointer[lane] < needed[lane])
+            fail($sformatf("record %0d of lane %0d never arrived (%0d of %0d in that lane)",
+                           lane_list[lane][lane_pointer[lane]], lane, lane_pointer[lane],
+                           needed[lane]));
+        return;
+      end
+    end
+  endtask
+
+  task automatic discard_records(input int limit);
+    for (int lane = 0; lane < 2; lane++)
+      while (lane_pointer[lane] < lane_count[lane] && lane_list[lane][lane_pointer[lane]] < limit)
+        lane_pointer[lane]++;
+  endtask
+
+  // Dumps
+  task automatic start_dump();
+    for (int i = 0; i < 8192; i++) histogram_low[i] = histogram[i];
+    dump_number = dumps_started % 256;
+    dumps_started++;
+    next_segment = 0;
+    dump_beat = 0;
+    dump_finished = 1'b0;
+    dump_expected = 1'b1;
+    ring_write(COMMAND, 32'h1);
+  endtask
+
+  task automatic wait_dump();
+    longint start;
+    start = core_cycle;
+    while (!dump_finished) begin
+      @(posedge clk_core);
+      if (core_cycle - start > 60000) begin
+        fail($sformatf("dump %0d did not finish, %0d segments seen", dump_number, next_segment));
+        dump_expected = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_dump(input logic [31:0] total);
+    int phase;
+    int amplitude;
+    int low;
+    int high;
+    int bad;
+    logic [31:0] status;
+    bad = 0;
+    for (int index = 0; index < 2048; index++) begin
+      for (int part = 0; part < 4; part++) begin
+        phase = (index / 512) * 32 + (index % 512) / 16;
+        amplitude = (index % 16) * 4 + part;
+        low = histogram_low[phase * 64 + amplitude];
+        high = histogram[phase * 64 + amplitude];
+        if (int'(dump_words[index][16 * part +: 16]) < low
+            || int'(dump_words[index][16 * part +: 16]) > high) begin
+          if (bad < 5)
+            fail($sformatf("dump %0d: count of phase %0d amplitude %0d is %0d, records give %0d to %0d",
+                           dump_number, phase, amplitude, dump_words[index][16 * part +: 16], low,
+                           high));
+          bad++;
+        end
+      end
+    end
+    if (total != 32'hFFFF_FFFF && dump_result[23:0] != total[23:0])
+      fail($sformatf("dump %0d: total count %0d, the model gives %0d", dump_number,
+                     dump_result[23:0], total));
+    ring_read(STATUS, status);
+    if (status[2] || !status[3] || status[5:4] != dump_result[33:32])
+      fail($sformatf("STATUS %08x after a dump with label %0d", status, dump_result[33:32]));
+  endtask
+
+  // Resets, from the pins
+  task automatic clear_bench_state();
+    for (int i = 0; i < 8192; i++) histogram[i] = 0;
+    for (int i = 0; i < 8; i++) tree_shadow[i] = '0;
+    dumps_started = 0;
+    dump_expected = 1'b0;
+    words_left = 0;
+    last_read_data = '0;
+  endtask
+
+  // The first accesses after a reset of the ring or the core wait out the
+  // two-stage release; the accesses in the first cycle after release are
+  // made on purpose in the reset runs.
+  task automatic ring_settle();
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  task automatic power_up();
+    core_reset = 1'b1;
+    adc_reset = 1'b1;
+    ring_reset = 1'b1;
+    clear_bench_state();
+    #400;
+    adc_reset = 1'b0;
+    #113;
+    core_reset = 1'b0;
+    #37;
+    ring_reset = 1'b0;
+    ring_settle();
+    ring_wait_ready();
+  endtask
+
+  // Script interpreter
+  logic [31:0] shadow [64];
+  logic [31:0] baseline [4];
+  longint mark_cycle [4];
+  logic [31:0] read_mask = '1;
+  logic [31:0] range_low = '0;
+
+  task automatic run_script(input string name);
+    logic [63:0] word;
+    logic [7:0] op;
+    logic [23:0] a;
+    logic [31:0] b;
+    logic [31:0] value;
+    int pc;
+    $readmemh({"tests/cases/", name, "_script.hex"}, script_mem);
+    $readmemh({"tests/cases/", name, "_stream.hex"}, stream_mem);
+    $readmemh({"tests/cases/", name, "_records.hex"}, record_mem);
+    $readmemh({"tests/cases/", name, "_templates.hex"}, template_mem);
+    load_records();
+    pc = 0;
+    forever begin
+      word = script_mem[pc];
+      op = word[63:56];
+      a = word[55:32];
+      b = word[31:0];
+      pc++;
+      case (op)
+        OP_END: return;
+        OP_WRITE: ring_write(a[15:0], b);
+        OP_READ: begin
+          ring_read(a[15:0], value);
+          if (a < 64) shadow[a] = value;
+          if ((value & read_mask) !== b)
+            fail($sformatf("step %0d: register %04x reads %08x, expected %08x under mask %08x",
+                           pc - 1, a[15:0], value, b, read_mask));
+          read_mask = '1;
+        end
+        OP_SAME: begin
+          ring_read(a[15:0], value);
+          if (value !== shadow[a])
+            fail($sformatf("step %0d: register %04x moved from %0d to %0d", pc - 1, a[15:0],
+                           shadow[a], value));
+        end
+        OP_MASK: read_mask = b;
+        OP_LOW: range_low = b;
+        OP_READ_RANGE: begin
+          ring_read(a[15:0], value);
+          if (a < 64) shadow[a] = value;
+          if (value < range_low || value > b)
+            fail($sformatf("step %0d: register %04x reads %0d, expected %0d to %0d", pc - 1,
+                           a[15:0], value, range_low, b));
+        end
+        OP_STREAM: begin
+          stream_left = b;
+          wait (stream_left == 0);
+        end
+        OP_STREAM_ASYNC: stream_left = b;
+        OP_STREAM_WAIT: wait (stream_left == 0);
+        OP_WAIT: repeat (b) @(posedge clk_core);
+        OP_ARM: arm();
+        OP_RECORDS: wait_records(b);
+        OP_DISCARD: discard_records(b);
+        OP_SNAPSHOT: ring_write(COMMAND, 32'h2);
+        OP_DUMP: start_dump();
+        OP_DUMP_WAIT: wait_dump();
+        OP_DUMP_CHECK: check_dump(b);
+        OP_DUMP_IGNORED: dump_while_dumping();
+        OP_DMA_MODE: begin
+          ready_mode = a;
+          ready_parameter = b;
+          stall_left = 0;
+        end
+        OP_TEMPLATE: check_templates(a[15:0], b[31:16], b[15:0]);
+        OP_DRIVE: drive_on = b[0];
+        OP_FIGURES: figures(a);
+        OP_MARK: mark(a);
+        OP_CALL: begin
+          if (a == 1) ring_reset_in_traffic();
+          else if (a == 2) core_reset_in_traffic();
+          else fail($sformatf("unknown bench task %0d", a));
+        end
+        OP_SUBSEQ: subsequence = b[0];
+        OP_OVERWRITES: begin
+          ring_read(LOG_OVERWRITES, value);
+          if (value != skipped_total)
+            fail($sformatf("LOG_OVERWRITES %0d, but %0d records never arrived", value,
+                           skipped_total));
+          $display("log overflow: %0d records received, %0d overwritten", received_total, value);
+        end
+        default: begin
+          fail($sformatf("unknown script operation %02x at step %0d", op, pc - 1));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic arm();
+    logic [31:0] status;
+    records_barred = 1'b0;
+    ring_write(CONTROL, 32'h1);
+    for (int i = 0; i < 20; i++) begin
+      ring_read(STATUS, status);
+      if (status[1]) begin
+        // The converter side sees ARMED two to three clk_adc cycles later
+        repeat (6) @(posedge clk_adc);
+        return;
+      end
+    end
+    fail("STATUS.ARMED never rose");
+  endtask
+
+  task automatic check_templates(input logic [15:0] address, input int count, input int index);
+    logic signed [15:0] value;
+    logic signed [15:0] low;
+    logic signed [15:0] high;
+    ring_read_many(address, count);
+    for (int i = 0; i < count; i++) begin
+      for (int half = 0; half < 2; half++) begin
+        value = read_buffer[i][16 * half +: 16];
+        low = template_mem[index + i][32 * half +: 16];
+        high = template_mem[index + i][32 * half + 16 +: 16];
+        if (value < low || value > high)
+          fail($sformatf("template word %04x half %0d is %0d, the model gives %0d to %0d",
+                         address + 16'(i), half, value, low, high));
+      end
+    end
+  endtask
+
+  task automatic dump_while_dumping();
+    logic [31:0] status_start;
+    logic [31:0] status_end;
+    ring_read(STATUS, status_start);
+    if (!status_start[2]) fail("STATUS.DUMP_BUSY is 0 while a dump runs");
+    ring_write(COMMAND, 32'h1);
+    ring_read(STATUS, status_end);
+    if (status_end[31:24] != status_start[31:24])
+      fail($sformatf("DUMP_NUMBER moved from %0d to %0d on a DUMP during a dump", status_start[31:24],
+                     status_end[31:24]));
+  endtask
+
+  task automatic figures(input int step);
+    real samples;
+    real cycles;
+    if (step == 0) begin
+      for (int i = 0; i < 4; i++) baseline[i] = shadow[PAIRS + i];
+      return;
+    end
+    samples = 2.0 * real'(shadow[PAIRS] - baseline[0]) / real'(shadow[FIFO_BUSY] - baseline[1]);
+    cycles = real'(shadow[QUEUE_BUSY] - baseline[3]) / real'(shadow[RECORDS] - baseline[2]);
+    $display("sustained stretch: %0d pairs in %0d FIFO cycles, %0d records in %0d queue cycles",
+             shadow[PAIRS] - baseline[0], shadow[FIFO_BUSY] - baseline[1],
+             shadow[RECORDS] - baseline[2], shadow[QUEUE_BUSY] - baseline[3]);
+    $display("one record every %0.2f core cycles while the stretch streamed",
+             real'(mark_cycle[1] - mark_cycle[0]) / real'(shadow[RECORDS] - baseline[2]));
+    $display("FIGURE samples_per_cycle %0.3f", samples);
+    $display("FIGURE cycles_per_pulse %0.3f", cycles);
+  endtask
+
+  task automatic mark(input int id);
+    if (id >= 0 && id < 4) mark_cycle[id] = core_cycle;
+    case (id)
+      0: $display("FIGURE workload_start_ns %0.1f", $realtime);
+      1: $display("FIGURE workload_end_ns %0.1f", $realtime);
+      2: $display("FIGURE idle_start_ns %0.1f", $realtime);
+      3: $display("FIGURE idle_end_ns %0.1f", $realtime);
+      default: fail($sformatf("unknown marker %0d", id));
+    endcase
+  endtask
+
+  // Ring reset while the core streams: a frame cut by the reset, an
+  // access in flight, and a frame in the first ring cycle after release.
+  bit cut_sent;
+
+  task automatic ring_reset_in_traffic();
+    logic [31:0] value;
+    bit accepted;
+    ring_write(TREE + 6, 32'h0000_0123);
+    ring_write(TREE + 5, 32'h0000_0456);
+    repeat (4000) @(posedge clk_core);
+
+    cut_sent = 1'b0;
+    fork
+      begin
+        ring_send(8'h00, CMD_WRITE, TREE + 6, 32'h0000_0777, 8, 1);
+        cut_sent = 1'b1;
+      end
+    join_none
+    repeat (4) @(posedge ring_clk);
+    #10;
+    ring_reset = 1'b1;
+    #300;
+    @(posedge ring_clk);
+    #4;
+    ring_reset = 1'b0;
+    wait (cut_sent);
+    ring_frame(CMD_WRITE, TREE + 4, 32'h0000_0999, 3, 1);
+    accepted = ring_status[ACCEPTED];
+    if (!accepted)
+      fail($sformatf("write in the first ring cycle after rst_ring_n not accepted, status %02x",
+                     ring_status));
+    ring_wait_ready();
+    ring_read(TREE + 6, value);
+    if (value != 32'h0000_0123) fail($sformatf("a frame cut by rst_ring_n wrote TREE_6 = %08x", value));
+    ring_read(TREE + 4, value);
+    if (accepted && value != 32'h0000_0999)
+      fail($sformatf("TREE_4 reads %08x after its write", value));
+    note_write(TREE + 4, value);
+
+    ring_send(8'h00, CMD_WRITE, TREE + 5, 32'h0000_0555, 8, 1);
+    ring_reset = 1'b1;
+    #250;
+    @(posedge ring_clk);
+    #4;
+    ring_reset = 1'b0;
+    ring_settle();
+    ring_wait_ready();
+    if (ring_status[RESULT_VALID]) fail("RESULT_VALID is 1 after rst_ring_n");
+    ring_read(TREE + 5, value);
+    if (value != 32'h0000_0456 && value != 32'h0000_0555)
+      fail($sformatf("TREE_5 reads %08x after a write cut by rst_ring_n", value));
+    note_write(TREE + 5, value);
+
+    ring_send(8'h00, 8'h00, ID, 32'h0, 8, 2);
+    ring_reset = 1'b1;
+    #250;
+    @(posedge ring_clk);
+    #4;
+    ring_reset = 1'b0;
+    ring_settle();
+    ring_wait_ready();
+    if (ring_status[RESULT_VALID]) fail("a read cut by rst_ring_n was reported");
+  endtask
+
+  // Core reset while records flow, with a ring frame during it, a frame in
+  // the first ring cycle after it and the host ready throughout.
+  task automatic core_reset_in_traffic();
+    longint start;
+    realtime released;
+    start = core_cycle;
+    while (!(dma_valid === 1'b1) && core_cycle - start < 20000) @(posedge clk_core);
+    if (dma_valid !== 1'b1) fail("no beat in flight before the core reset");
+    #3;
+    core_reset = 1'b1;
+    records_barred = 1'b1;
+    #0.5;
+    if (dma_valid !== 1'b0) fail("dma_valid does not fall with rst_core_n");
+    ring_frame(8'h00, STATUS, 32'h0, 1);
+    if (!ring_status[NOT_READY] || ring_status[ACCEPTED])
+      fail($sformatf("status %02x for a frame during a core reset", ring_status));
+    @(posedge ring_clk);
+    #4;
+    core_reset = 1'b0;
+    released = $realtime;
+    clear_bench_state();
+    ring_frame(8'h00, STATUS, 32'h0, 1, 1);
+    if (!ring_status[NOT_READY] || ring_status[ACCEPTED])
+      fail($sformatf("status %02x for a frame in the first ring cycle after a core reset",
+                     ring_status));
+    ring_wait_ready();
+    // The clear takes 512 core cycles; the ready level then crosses to the
+    // ring, and the polls see it at frame granularity.
+    if ($realtime - released > 512 * core_period + 1200.0)
+      fail($sformatf("NOT_READY lasted %0.0f ns after the core reset", $realtime - released));
+  endtask
+
+  // Register checks that need no vectors
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    ring_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register %04x reads %08x, expected %08x", address, value, expected));
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] tree3;
+    logic [31:0] pairs_start;
+    logic [31:0] overflows;
+    longint time_first;
+    int busy_before;
+
+    // Frames during the clear answer NOT_READY and start nothing
+    core_reset = 1'b1;
+    adc_reset = 1'b1;
+    ring_reset = 1'b1;
+    clear_bench_state();
+    #300;
+    adc_reset = 1'b0;
+    ring_reset = 1'b0;
+    #200;
+    @(posedge ring_clk);
+    #4;
+    core_reset = 1'b0;
+    ring_frame(CMD_WRITE, OFFSET, 32'h0000_0055, 1, 1);
+    if (!ring_status[NOT_READY] || ring_status[ACCEPTED])
+      fail($sformatf("status %02x for a write during the clear", ring_status));
+    ring_wait_ready();
+    expect_read(OFFSET, 32'd200);
+    expect_read(ID, ID_VALUE);
+    expect_read(STATUS, 32'h0000_0001);
+
+    // Reset values
+    expect_read(CONTROL, 32'h0);
+    expect_read(COMMAND, 32'h0);
+    expect_read(WINDOW, 32'h0);
+    expect_read(REFRESH, 32'h0414);
+    expect_read(DETECT, 32'h3010);
+    for (int tap = 0; tap < 16; tap++) expect_read(COEFF + 16'(tap), tap == 0 ? 32'h40 : 32'h0);
+    for (int node = 0; node < 8; node++) expect_read(TREE + 16'(node), 32'h0);
+    for (int counter = 0; counter < 13; counter++) expect_read(TIME_LO + 16'(counter), 32'h0);
+    for (int lane = 0; lane < 2; lane++) begin
+      expect_read(TEMPLATE | 16'(lane << 9), 32'h0);
+      expect_read(TEMPLATE | 16'(lane << 9) | 16'd333, 32'h0);
+      expect_read(TEMPLATE | 16'(lane << 9) | 16'd479, 32'h0);
+      expect_read(TEMPLATE | 16'(lane << 9) | 16'd480, 32'h0);
+      expect_read(TEMPLATE | 16'(lane << 9) | 16'd511, 32'h0);
+    end
+
+    // Implemented bits of each writable register
+    ring_write(WINDOW, 32'hFFFF_FFFF);
+    expect_read(WINDOW, 32'h0000_00FF);
+    ring_write(REFRESH, 32'hFFFF_FFFF);
+    expect_read(REFRESH, 32'h0000_FFFF);
+    ring_write(DETECT, 32'hFFFF_FFFF);
+    expect_read(DETECT, 32'h0000_3FFF);
+    ring_write(OFFSET, 32'hFFFF_FFFF);
+    expect_read(OFFSET, 32'h0000_FFFF);
+    for (int tap = 0; tap < 16; tap++) begin
+      ring_write(COEFF + 16'(tap), 32'hFFFF_FFFF);
+      expect_read(COEFF + 16'(tap), tap < int'(parameters[0]) ? 32'h0000_00FF : 32'h0);
+    end
+    for (int node = 0; node < 7; node++) begin
+      ring_write(TREE + 16'(node), 32'hFFFF_FFFF);
+      expect_read(TREE + 16'(node), 32'h07FF_FFFF);
+    end
+    ring_write(LEAF_LABELS, 32'hFFFF_FFFF);
+    expect_read(LEAF_LABELS, 32'h0000_FFFF);
+    ring_write(CONTROL, 32'hFFFF_FFFE);
+    expect_read(CONTROL, 32'h0);
+
+    // Read-only and unlisted addresses ignore writes
+    ring_write(ID, 32'h0);
+    expect_read(ID, ID_VALUE);
+    ring_write(STATUS, 32'hFFFF_FFFF);
+    expect_read(STATUS, 32'h0000_0001);
+    ring_write(PAIRS, 32'hFFFF_FFFF);
+    expect_read(PAIRS, 32'h0);
+    ring_write(TEMPLATE | 16'd5, 32'hFFFF_FFFF);
+    expect_read(TEMPLATE | 16'd5, 32'h0);
+    begin
+      logic [15:0] unlisted [10];
+      unlisted = '{16'h0008, 16'h000F, 16'h0028, 16'h002F, 16'h003D, 16'h0100, 16'h0FFF,
+                   16'h1400, 16'h8000, 16'hFFFF};
+      for (int i = 0; i < 10; i++) begin
+        ring_write(unlisted[i], 32'hFFFF_FFFF);
+        expect_read(unlisted[i], 32'h0);
+      end
+    end
+
+    // A frame for another node passes untouched and writes nothing
+    ring_write(TREE, 32'h0000_0042);
+    ring_send(8'h03, CMD_WRITE, TREE, 32'h0000_0077, 8, 1);
+    ring_send(8'h01, CMD_WRITE, TREE, 32'h0000_0078, 8, 2);
+    expect_read(TREE, 32'h0000_0042);
+
+    // POLL and RESULT_VALID
+    ring_write(TREE + 1, 32'h0012_3456);
+    ring_poll();
+    if (ring_status[RESULT_VALID]) fail("RESULT_VALID after a write");
+    expect_read(TREE + 1, 32'h0012_3456);
+    ring_poll();
+    if (!ring_status[RESULT_VALID] || ring_result !== 32'h0012_3456)
+      fail($sformatf("second POLL after a read: status %02x result %08x", ring_status, ring_result));
+    ring_write(TREE + 2, 32'h0000_0001);
+    ring_poll();
+    if (ring_status[RESULT_VALID] || ring_result !== 32'h0012_3456)
+      fail($sformatf("POLL after a write that followed a read: status %02x result %08x",
+                     ring_status, ring_result));
+
+    // Frames back to back: a refused frame must start nothing
+    busy_before = busy_seen;
+    ring_frame(8'h00, ID, 32'h0, 1);
+    ring_frame(CMD_WRITE, TREE + 3, 32'h0000_0abc, 1);
+    tree3 = ring_status[ACCEPTED] ? 32'h0000_0abc : 32'h0;
+    ring_complete();
+    expect_read(TREE + 3, tree3);
+    $display("BUSY seen on %0d frames sent back to back", busy_seen - busy_before);
+
+    // A frame cut short starts nothing
+    ring_send(8'h00, CMD_WRITE, TREE + 3, 32'h0000_0def, 6, 3);
+    ring_send(8'h00, 8'h00, TREE + 3, 32'h0, 7, 3);
+    ring_poll();
+    if (ring_status[BUSY]) fail("a frame cut before byte 7 started an access");
+    expect_read(TREE + 3, tree3);
+
+    // Snapshot of the timebase
+    ring_write(COMMAND, 32'h2);
+    time_first = core_cycle - release_cycle;
+    ring_read(TIME_LO, first);
+    expect_read(TIME_HI, 32'h0);
+    if (longint'(first) > time_first + 2 || longint'(first) < time_first - 150)
+      fail($sformatf("TIME_LO %0d, about %0d cycles since reset", first, time_first));
+    repeat (1000) @(posedge clk_core);
+    ring_write(COMMAND, 32'h2);
+    ring_read(TIME_LO, value);
+    if (value - first < 1000 || value - first > 1400)
+      fail($sformatf("timebase moved %0d cycles between snapshots 1000 or more cycles apart",
+                     value - first));
+    ring_write(CONTROL, 32'h1);
+    expect_read(CONTROL, 32'h1);
+
+    // The FIFO overflows only with a converter faster than the core, so the
+    // converter runs at 6 ns for a burst: every pair offered while armed is
+    // either taken or counted as dropped.
+    arm();
+    direct_drive = 1'b1;
+    ring_write(COMMAND, 32'h2);
+    ring_read(PAIRS, pairs_start);
+    expect_read(FIFO_OVERFLOWS, 32'h0);
+    adc_half = 3.0;
+    quiet_pairs(600);
+    stop_pairs();
+    adc_half = 5.0;
+    repeat (50) @(posedge clk_core);
+    ring_write(COMMAND, 32'h2);
+    ring_read(PAIRS, value);
+    ring_read(FIFO_OVERFLOWS, overflows);
+    if (overflows == 0 || value - pairs_start + overflows != 600)
+      fail($sformatf("600 pairs offered, %0d taken and %0d counted as dropped", value - pairs_start,
+                     overflows));
+  endtask
+
+  // Resets at their minimum lengths, alone and together, swept across the
+  // ring handshake and the FIFO
+  task automatic impulse(input int lane, input logic [11:0] amplitude);
+    repeat (2) @(posedge clk_adc);
+    #2;
+    adc_valid = 1'b1;
+    adc_sample0 = lane == 0 ? amplitude : 12'd0;
+    adc_sample1 = lane == 1 ? amplitude : 12'd0;
+    @(posedge clk_adc);
+    #2;
+    adc_sample0 = '0;
+    adc_sample1 = '0;
+  endtask
+
+  task automatic quiet_pairs(input int count);
+    repeat (count) begin
+      @(posedge clk_adc);
+      #2;
+      adc_valid = 1'b1;
+      adc_sample0 = '0;
+      adc_sample1 = '0;
+    end
+  endtask
+
+  task automatic stop_pairs();
+    @(posedge clk_adc);
+    #2;
+    adc_valid = 1'b0;
+  endtask
+
+  task automatic settle_impulses(input int lane0_low, input int lane0_high, input int lane1);
+    repeat (400) @(posedge clk_core);
+    if (impulse_seen[0] < lane0_low || impulse_seen[0] > lane0_high || impulse_seen[1] != lane1)
+      fail($sformatf("impulse records %0d and %0d, expected %0d to %0d and %0d", impulse_seen[0],
+                     impulse_seen[1], lane0_low, lane0_high, lane1));
+    impulse_seen[0] = 0;
+    impulse_seen[1] = 0;
+  endtask
+
+  task automatic reset_pulse(input bit core, input bit adc, input bit ring);
+    fork
+      if (core) begin
+        core_reset = 1'b1;
+        #200;
+        core_reset = 1'b0;
+      end
+      if (adc) begin
+        adc_reset = 1'b1;
+        #40;
+        adc_reset = 1'b0;
+      end
+      if (ring) begin
+        ring_reset = 1'b1;
+        #200;
+        ring_reset = 1'b0;
+      end
+    join
+    if (core) begin
+      clear_bench_state();
+      records_barred = 1'b1;
+    end
+    if (core || ring) ring_settle();
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] value;
+    logic [31:0] previous;
+    $readmemh("tests/cases/reset_min_records.hex", impulse_mem);
+    direct_drive = 1'b1;
+    impulse_mode = 1'b1;
+    impulse_seen[0] = 0;
+    impulse_seen[1] = 0;
+
+    // All three from the power-up state, at their minimum lengths
+    fork
+      begin
+        #40;
+        adc_reset = 1'b0;
+      end
+      begin
+        #200;
+        core_reset = 1'b0;
+        ring_reset = 1'b0;
+      end
+    join
+    ring_settle();
+    ring_wait_ready();
+    expect_read(ID, ID_VALUE);
+    arm();
+    quiet_pairs(40);
+    impulse(1, -12'sd150);
+    quiet_pairs(40);
+    settle_impulses(0, 0, 1);
+
+    // rst_ring_n across a write handshake, in half ring cycles
+    previous = 32'h0;
+    for (int step = 0; step < 28; step++) begin
+      ring_send(8'h00, CMD_WRITE, TREE, 32'(step + 1), 8, 1);
+      #(step * 25.0);
+      reset_pulse(0, 0, 1);
+      ring_wait_ready();
+      if (ring_status[RESULT_VALID]) fail("RESULT_VALID after rst_ring_n");
+      ring_read(TREE, value);
+      if (value != previous && value != 32'(step + 1))
+        fail($sformatf("TREE_0 reads %08x after a write cut by rst_ring_n, step %0d", value, step));
+      previous = value;
+    end
+
+    // rst_core_n across a read handshake, in core cycles and then ring cycles
+    for (int step = 0; step < 14; step++) begin
+      ring_send(8'h00, 8'h00, ID, 32'h0, 8, 1);
+      #(step < 6 ? step * core_period : (step - 5) * 50.0);
+      reset_pulse(1, 0, 0);
+      ring_wait_ready();
+      if (ring_status[RESULT_VALID]) fail($sformatf("RESULT_VALID after rst_core_n, step %0d", step));
+      expect_read(CONTROL, 32'h0);
+      expect_read(ID, ID_VALUE);
+    end
+
+    // Both across a write handshake
+    for (int step = 0; step < 10; step++) begin
+      ring_send(8'h00, CMD_WRITE, TREE, 32'hABC, 8, 1);
+      #(step * 75.0);
+      reset_pulse(1, 0, 1);
+      ring_wait_ready();
+      expect_read(TREE, 32'h0);
+    end
+
+    // rst_adc_n across a pair in the FIFO: the pair is taken or lost, never
+    // repeated or changed, and the next pair after the reset is exact
+    arm();
+    for (int step = 0; step < 24; step++) begin
+      quiet_pairs(20);
+      @(posedge clk_adc);
+      #2;
+      adc_sample0 = 12'd150;
+      fork
+        begin
+          @(posedge clk_adc);
+          #2;
+          adc_sample0 = '0;
+        end
+        begin
+          #(step * 2.5);
+          reset_pulse(0, 1, 0);
+        end
+      join
+      quiet_pairs(30);
+      impulse(1, -12'sd150);
+      quiet_pairs(30);
+      settle_impulses(0, 1, 1);
+    end
+
+    // rst_core_n, and all three together, across FIFO traffic
+    for (int step = 0; step < 16; step++) begin
+      quiet_pairs(20);
+      @(posedge clk_adc);
+      #2;
+      adc_sample0 = 12'd150;
+      fork
+        begin
+          @(posedge clk_adc);
+          #2;
+          adc_sample0 = '0;
+        end
+        begin
+          #(step * 3.7);
+          reset_pulse(1, step >= 8, step >= 8);
+        end
+      join
+      quiet_pairs(5);
+      stop_pairs();
+      ring_wait_ready();
+      settle_impulses(0, 1, 0);
+      arm();
+      quiet_pairs(30);
+      impulse(1, -12'sd150);
+      quiet_pairs(30);
+      stop_pairs();
+      settle_impulses(0, 0, 1);
+    end
+  endtask
+
+  // Run selection
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    for (int i = 0; i < 8; i++) tree_shadow[i] = '0;
+    for (int i = 0; i < 64; i++) shadow[i] = '0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
+    $readmemh("tests/cases/parameters.hex", parameters);
+    $display("run %s, clk_core period %0.3f ns", test_name, core_period);
+
+    // The reset pins start inactive and fall just after time 0, so that
+    // every asynchronous reset sees an edge from the unknown start state.
+    #0.5;
+    core_reset = 1'b1;
+    adc_reset = 1'b1;
+    ring_reset = 1'b1;
+    if (test_name == "ring") begin
+      test_ring();
+    end else if (test_name == "reset_min") begin
+      test_reset_min();
+    end else if (test_name == "workload" || test_name == "idle" || test_name == "windows"
+                 || test_name == "training" || test_name == "refresh_lag"
+                 || test_name == "baseline" || test_name == "hist_burst" || test_name == "dump"
+                 || test_name == "reset_alone") begin
+      power_up();
+      run_script(test_name);
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+    repeat (50) @(posedge clk_core);
+    $display("run %s: %0d records received, %0d errors", test_name, received_total, errors);
+    finish_bench();
+  end
+
+endmodule

@@ -4,13 +4,18 @@
 // high. Gray pointers cross both ways through two-flop synchronizers, and the
 // core pops one pair in every cycle in which its view of the FIFO is not
 // empty. A write into a full FIFO advances a Gray overflow counter, which the
-// core differences into a count per cycle.
+// core differences into a count per cycle. The storage flops sit behind a
+// leaf clock gate on clk_adc, since the converter streams while the block
+// is disarmed and would otherwise clock them on every edge. The gate is also
+// open during reset, so that the storage takes its reset value on a clock
+// edge in a simulation that sees no reset edge.
 module pd_adc_capture (
   input  logic        clk_adc,
   input  logic        rst_adc_n,
   input  logic [11:0] adc_sample0,
   input  logic [11:0] adc_sample1,
   input  logic        adc_valid,
+  input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        armed,
@@ -58,6 +63,7 @@ module pd_adc_capture (
   logic       overflow;
 
   logic [DEPTH-1:0][23:0] storage;
+  logic                   clk_fifo;
 
   pd_sync2 u_armed_sync (
     .clk   (clk_adc),
@@ -90,10 +96,17 @@ module pd_adc_capture (
     end
   end
 
-  always_ff @(posedge clk_adc or negedge rst_adc_n) begin
+  pd_clock_gate u_gate_fifo (
+    .clk         (clk_adc),
+    .enable      (write_enable | ~rst_adc_n),
+    .test_enable (scan_en),
+    .gclk        (clk_fifo)
+  );
+
+  always_ff @(posedge clk_fifo or negedge rst_adc_n) begin
     if (!rst_adc_n) begin
       storage <= '0;
-    end else if (write_enable) begin
+    end else begin
       storage[write_binary[2:0]] <= {sample1_q, sample0_q};
     end
   end

@@ -89,6 +89,8 @@ module pd_classifier
   logic        result_ready_next;
   logic [2:0]  leaf;
   logic [2:0]  leaf_reached;
+  logic [7:0][2:0]  tree_feature;
+  logic [7:0][23:0] tree_threshold;
 
   logic [63:0] header_beat;
   logic [63:0] result_beat;
@@ -281,9 +283,14 @@ module pd_classifier
                       && !leaf_pending
                       && !result_ready;
 
+  // Once the walk ends, node holds a leaf and node[2:0] can be 7. The node
+  // tables get an eighth, zero entry so that this unused read stays in range.
+  assign tree_feature = {3'd0, cfg_tree_feature};
+  assign tree_threshold = {24'd0, cfg_tree_threshold};
+
   always_comb begin
-    node_feature = feature[cfg_tree_feature[node[2:0]]];
-    if (node_feature > cfg_tree_threshold[node[2:0]]) begin
+    node_feature = feature[tree_feature[node[2:0]]];
+    if (node_feature > tree_threshold[node[2:0]]) begin
       node_child = {node[2:0], 1'b0} + 4'd2;
     end else begin
       node_child = {node[2:0], 1'b0} + 4'd1;

@@ -1,4 +1,4 @@
-// Regional clock gate
+// Clock gate cell, for the regional and the leaf gates
 module pd_clock_gate (
   input  logic clk,
   input  logic enable,

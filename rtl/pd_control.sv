@@ -3,6 +3,11 @@
 // acquisition watchdog, and holds the register file, the statistics counters
 // and the timebase. Ring accesses arrive through a toggle handshake and are
 // served one at a time. It also decides the four region clock gate enables.
+// This branch never stops, so the request, configuration, counter and
+// snapshot banks each sit behind a leaf clock gate that opens only on a load.
+// The leaf gates are also open during reset. A simulation that starts with
+// the reset already low sees no reset edge, and the flops then take their
+// reset values only on a clock edge.
 module pd_control
   import pd_pkg::*;
 #(
@@ -11,6 +16,7 @@ module pd_control
   input  logic                clk,
   input  logic                rst_n,
   input  logic                rst_hs_n,
+  input  logic                scan_en,
 
   // Drive timer
   input  logic [5:0]          drv_flag,
@@ -215,16 +221,10 @@ module pd_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_active <= 1'b0;
-      access_write <= 1'b0;
-      access_addr <= '0;
-      access_wdata <= '0;
       tpl_req <= 1'b0;
     end else begin
       if (take) begin
         access_active <= 1'b1;
-        access_write <= req_write;
-        access_addr <= req_addr;
-        access_wdata <= req_wdata[26:0];
       end else if (access_done) begin
         access_active <= 1'b0;
       end
@@ -258,10 +258,40 @@ module pd_control
     end
   end
 
+  // Request registers
+  logic clk_access;
+
+  pd_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (take | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_access)
+  );
+
+  always_ff @(posedge clk_access or negedge rst_n) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_addr <= '0;
+      access_wdata <= '0;
+    end else begin
+      access_write <= req_write;
+      access_addr <= req_addr;
+      access_wdata <= req_wdata[26:0];
+    end
+  end
+
   // Register file
   logic [TAPS-1:0][7:0] coefficient;
+  logic                 clk_config;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pd_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (register_write | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_config)
+  );
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
     if (!rst_n) begin
       control_enable <= 1'b0;
       cfg_delay <= '0;
@@ -275,7 +305,7 @@ module pd_control
       cfg_tree_feature <= '0;
       cfg_tree_threshold <= '0;
       cfg_leaf_labels <= '0;
-    end else if (register_write) begin
+    end else begin
       case (access_addr)
         REG_CONTROL: control_enable <= access_wdata[0];
         REG_WINDOW: cfg_delay <= access_wdata[7:0];
@@ -407,7 +437,9 @@ module pd_control
   logic [1:0]               truncated_step;
   logic                     overwrites_step;
   logic                     capture_fresh;
+  logic                     count_step;
   logic [STATS-1:0][31:0]   stat_count;
+  logic                     clk_counters;
 
   assign capture_fresh = region_fresh[CAPTURE];
 
@@ -439,7 +471,19 @@ module pd_control
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Counter gate
+  assign count_step = pairs_step | fifo_busy_step | records_step | queue_busy_step
+                    | (|overflows_step) | (|flags_dropped_step) | (|windows_cut_step)
+                    | (|lost_step) | (|ignored_step) | (|truncated_step) | overwrites_step;
+
+  pd_clock_gate u_gate_counters (
+    .clk         (clk),
+    .enable      (count_step | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_counters)
+  );
+
+  always_ff @(posedge clk_counters or negedge rst_n) begin
     if (!rst_n) begin
       stat_count <= '0;
     end else begin
@@ -460,12 +504,20 @@ module pd_control
   // Snapshot
   logic [47:0]            snap_time;
   logic [STATS-1:0][31:0] snap_count;
+  logic                   clk_snapshot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pd_clock_gate u_gate_snapshot (
+    .clk         (clk),
+    .enable      (snapshot | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_snapshot)
+  );
+
+  always_ff @(posedge clk_snapshot or negedge rst_n) begin
     if (!rst_n) begin
       snap_time <= '0;
       snap_count <= '0;
-    end else if (snapshot) begin
+    end else begin
       snap_time <= timebase;
       snap_count <= stat_count;
     end
@@ -506,7 +558,7 @@ module pd_control
 
   // Handshake checks
   // Both sides of a transfer between gated regions must get the same edge.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!tpl_ack || tpl_req);
       assert (!record_pop || (en_capture && en_hist && en_log));

@@ -71,10 +71,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=idle"
+      "+test=idle",
+      "+test=windows",
+      "+test=training",
+      "+test=refresh_lag",
+      "+test=baseline",
+      "+test=hist_burst",
+      "+test=dump",
+      "+test=reset_alone",
+      "+test=reset_min",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,9 +16,9 @@ The vectors are regenerated, byte for byte the same, with::
    python3 model/gen_cases.py
 
 The model's TAPS (in model/pd_model.py) must equal the default of the top's TAPS
-parameter, since the bench instantiates the design without overriding it. The
-generator also writes TAPS into tests/cases/parameters.hex, from which the bench
-takes the number of coefficient registers that read back. The runs were built so
+parameter, which is 6, since the bench instantiates the design without overriding
+it. The generator also writes TAPS into tests/cases/parameters.hex, from which the
+bench takes the number of coefficient registers that read back. The runs were built so
 that they keep their purpose for any TAPS from 6 to 10.
 
 How the bench works
@@ -27,9 +27,12 @@ How the bench works
 Each run starts from all three resets and then follows a script of 64-bit steps.
 A step writes or reads a register over the ring, plays a stretch of the converter
 stream, waits for records, starts or checks a dump, sets the host's dma_ready
-pattern, or reads back templates. The converter stream holds one entry per clk_adc
-cycle with both samples, adc_valid, the drive flags to raise in that cycle, the
-phase bin to drive on drv_angle, and a marker that holds rst_adc_n low.
+pattern, or reads back templates. The converter stream holds one entry per
+clk_adc cycle with both samples, adc_valid, the drive flags to raise in that
+cycle, the phase bin to drive on drv_angle, and a marker that holds rst_adc_n low.
+A few stages are too long or too closely timed for vectors, and the bench plays
+them itself: the reset sweeps of reset_min, the core reset of reset_alone and the
+long impulse trains at the end of hist_burst.
 
 The bench checks the following on every run.
 
@@ -40,7 +43,7 @@ The bench checks the following on every run.
   check, so updates during a dump may fall on either side, as the interface allows.
 * Features, the tree leaf and the label are recomputed from the dumped words and
   the bench's copy of the tree registers. They are compared with the result beat
-  and with STATUS.
+  and with STATUS, whose DUMP_NUMBER must equal the number of the last dump.
 * Headers are checked exactly, and every beat must carry its type.
 * dma_valid and dma_data must hold while a beat waits. dma_valid must be 0 from
   the assertion of rst_core_n.
@@ -79,26 +82,24 @@ FIFO's latency. These flags carry a slow transient, and the templates they train
 are allowed 40 counts beyond the model's bounds, since the refresh averages edges
 that may land one pair apart.
 
-The specification leaves two choices to the design, so the generator runs the
-model under each combination:
-
-* Which pending refresh writes a pulse cancels. The cancellation must reach back to
-  the first pair of the start pair's filter window. It may reach as far as the lag
-  line and write buffer hold, and up to 10 pairs past the pulse's end.
-* Whether a pair's start threshold uses the floor after the previous pair or the
-  one before it.
+The specification leaves one choice to the design: which pending refresh writes a
+pulse cancels. The cancellation must reach back to the first pair of the start
+pair's filter window. It may reach as far as the lag line and write buffer hold,
+and up to 10 pairs past the pulse's end. The generator runs the model with the
+shortest and the longest reach, and in the training run also with each alignment
+of the running-stream flags. The start threshold of a pair uses the floor after
+the pair before it, as the specification states, in every variant.
 
 The variants must agree on every record's lane, count and end pair. A field that
 differs between them is left out of the comparison, and a template half must lie
-between their values. The signals are chosen so that no detection hangs on the
-floor choice. The near-threshold pulses of refresh_lag run with GAIN at 0 for this
-reason.
+between their values. In the present runs only phase bins are ever left out, for
+the reason given above.
 
-The choice cannot be avoided for pulses inside untrained windows, where whole
-transients are detected and dropped. There the floor can split or join pulses, so
-PULSES_IGNORED is checked against the range of the variants. PULSES_TRUNCATED is
-checked as a range too. Whether an ignored pulse that reaches MAX_LENGTH also
-counts as truncated is not stated.
+Inside untrained windows whole transients are detected and dropped, and a flag
+that lands a pair earlier or later can split or join them, so PULSES_IGNORED is
+checked against the range of the variants. PULSES_TRUNCATED is checked as a range
+too, because whether an ignored pulse that reaches MAX_LENGTH also counts as
+truncated is not stated.
 
 Readings of the specification
 -----------------------------
@@ -111,20 +112,10 @@ The bench takes the following readings where the documents leave room.
 
    * - Point
      - Reading
-   * - Amplitude bin example
-     - The rule (leading one, then the next two bits) decides. 0x0180 gives {8, 2'b10} = 34, and 0x00C0 gives 30.
-   * - Access in the first cycle after a reset
-     - The release is the pin's rising edge. A converter pair or ring frame whose first byte is sampled on the next edge must be taken.
-   * - Flags of one cycle
-     - They are taken highest number first, so the lowest taken is the youngest window. It gives the window context, and a later flag cuts the highest one first.
-   * - Training edge
-     - Another window counts as open from its flag, also during its DELAY. The runs avoid cases where this differs from counting only covered pairs.
-   * - RETRAIN
-     - The training count restarts at 0, as after the clear.
+   * - Before the first access served after a reset
+     - Pairs on the first three clk_adc edges after rst_adc_n rises are not taken, so PAIRS must not count them. ring_out_frame stays 0 until the node takes its first byte on the third ring_clk edge.
    * - Hold-off
      - It covers the 4 pairs after the last pair of a pulse, so a pulse ending with m < E at pair q allows a new start at q + 4.
-   * - STATUS.DUMP_NUMBER
-     - It must not move on an ignored DUMP. Its value relative to the header's dump number is not checked.
    * - Result register after a reset
      - It is not compared until the next read completes.
 
@@ -151,28 +142,28 @@ the workload run. The idle run's markers give the power window.
      - Types 0 to 3 are trained alone. Then come flags 50 pairs apart and in one cycle with pulses in the overlap, and two flags in successive cycles before one pair (window context). Three legs switch 0.5 us apart, three flags come in one cycle, four flags in one cycle drop one, and a fourth window cuts the oldest. Records, templates, FLAGS_DROPPED and WINDOWS_CUT are checked against the model.
      - R4, C1
    * - training
-     - Types 2 and 5 always come 50 pairs apart and stay untrained while the others train. Once separated they train, and afterwards no records come from the windows. Types 1 and 4 get new transients and are retrained. Flags in a running stream are checked with bounds. The ring reads a template while its windows refresh it, and each half must read a value from before or after a write.
+     - Types 2 and 5 always come 50 pairs apart and stay untrained while the others train. Once separated they train, and afterwards no records come from the windows. Types 1 and 4 get new transients and are retrained. Flags in a running stream are checked with bounds. The ring reads a template while its windows refresh it, and each half must read a value from before or after a write. Last, with DELAY at 200, type 4 is retrained from edges flagged while one or two other windows are still open, which close before its first offset, so it trains in the second and in the third window.
      - R7, C2
    * - refresh_lag
      - A boxcar filter, so near-threshold pulses start only when the filter is nearly full. The pulses sit at offsets 0, 76 and 152, straddle the window's end and come just after it. Template readback shows that none of them was learned.
      - R8
    * - baseline
-     - A step of 40 counts on lane 1 under the boxcar filter gives one truncated pulse and recovery. A window during the step learns the shifted level, and pulses on top of the step are found.
+     - A step of 40 counts on lane 1 under the boxcar filter gives one truncated pulse and recovery. A window during the step learns the shifted level, and pulses on top of the step are found. Then pulses of 85 and 50 pairs in each lane, with MAX_LENGTH at 48 and at 0: all end at 48 pairs, and under 0 the long ones end at 63 and the short ones run to their own end (54 pairs).
      - C3
    * - hist_burst
-     - Both lanes pulse every 5 pairs into one histogram word, in the same bin and in neighbouring bins, in the same pair and 2 pairs apart. The dump must match the counts exactly.
+     - Both lanes pulse every 5 pairs into one histogram word, in the same bin and in neighbouring bins, in the same pair and 2 pairs apart. The dump must match the counts exactly. The bench then plays 57,400 impulse pairs itself into the four bins of one word, taking each count past 16384 and one past 65535, and the dump must show that one saturated at 65535.
      - R9
    * - dump
      - A dump with records every 3 pairs, first with dma_ready always 1 and then low one cycle in 8, expecting every record and LOG_OVERWRITES = 0. A DUMP during a dump is ignored. Next come stalls of 1 to 8 cycles after every beat of a dump, covering each length at each of the 65 positions of a segment, then sparse stalls with records between segments, then random ready. Finally dma_ready is held low while 700 records arrive. LOG_OVERWRITES must equal the records that never arrived, and the histogram still counts them.
      - R5, R6
    * - reset_alone
-     - rst_ring_n in the middle of a frame, during an access and during a read while records flow, then a frame in the first ring cycle after release. rst_adc_n in a quiet stretch, with a pulse pair in the first clk_adc cycle after release. rst_core_n while records flow: dma_valid falls at once, frames during it and in the first ring cycle after it answer NOT_READY, and every register, counter, template and histogram word is back at its reset value. Traffic after each reset is exact.
-     - resets alone
+     - rst_ring_n in the middle of a frame, during an access and during a read while records flow. After each release the next frame has its byte 0 on the third ring_clk edge and must be served, the first one a write that must be accepted. rst_adc_n in a quiet stretch: pairs of zeros on the first three clk_adc edges after the pin rises, and a pulse pair on the fourth that must be taken. rst_core_n while records flow: dma_valid falls at once, a frame during the reset and frames back to back from the release answer NOT_READY until the clear can be done (514 core cycles) and are accepted from 520 core cycles and three ring cycles on, and the first accepted read returns STATUS = CLEAR_DONE. drv_valid is 1 on the third clk_core edge after the release and never again, which alone must arm the block once ENABLE is set, and it must disarm 4096 cycles later (within 8). Every register, counter, template and histogram word is then back at its reset value, and traffic after each reset is exact.
+     - resets alone, first access after each reset
    * - reset_min
-     - All three resets at their minimum lengths from the power-up state. rst_ring_n swept in half ring cycles across a write handshake, rst_core_n in core and then ring cycles across a read handshake, and both together. rst_adc_n swept in 2.5 ns steps across a pair in the FIFO: the pair is taken or lost, never repeated, and the next pair is exact. rst_core_n alone and all three together across FIFO traffic.
+     - All three resets at their minimum lengths from the power-up state. rst_ring_n swept in half ring cycles across a write handshake, rst_core_n in core and then ring cycles across a read handshake, and both together, each followed by a frame with byte 0 on the third ring_clk edge. rst_adc_n swept in 2.5 ns steps across a pair in the FIFO: the pair is taken or lost, never repeated, and the pulse pair on the fourth clk_adc edge after the release is taken exactly. rst_core_n alone and all three together across FIFO traffic.
      - resets at minimum length
    * - ring
-     - ID, reset values, the implemented bits of every register, and taps at or beyond TAPS. Read-only and unlisted addresses ignore writes. Frames for other nodes pass through untouched. Also checked: NOT_READY during the clear, POLL and RESULT_VALID, frames back to back, a frame cut short, and the timebase snapshot. Last, clk_adc runs at 6 ns for a burst of 600 pairs, and every pair must be either taken (PAIRS) or counted in FIFO_OVERFLOWS.
+     - ID, reset values, the implemented bits of every register, and taps at or beyond TAPS (COEFF_6 to COEFF_15 read 0 at the default). Read-only and unlisted addresses ignore writes. Frames for other nodes pass through untouched. Also checked: NOT_READY during the clear, POLL and RESULT_VALID, frames back to back, a frame cut short, and the timebase snapshot. Last, clk_adc runs at 6 ns for a burst of 600 pairs, and every pair must be either taken (PAIRS) or counted in FIFO_OVERFLOWS.
      - register map, ring protocol, FIFO overflow
 
 Running the bench
@@ -188,9 +179,76 @@ RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) and the standard cells
 6 ms by default). A run ends with BENCH PASS, or with BENCH FAIL followed by an
 $error, so that the simulator's exit code shows the failure too. +max_errors sets
 how many errors end a run early (20 by default). The same sources run unchanged in
-the four-state simulator. The eleven runs take about 3 s of Verilator time
-together, well inside the 40 s that gate-level runs and mutants can afford to
-repeat.
+the four-state simulator, where every run passes as well.
+
+The eleven runs take about 7 s together once built, and hist_burst alone takes
+half of that for its 3 ms of simulated time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Simulated time
+     - Wall time
+   * - workload
+     - 269 us
+     - 0.43 s
+   * - idle
+     - 121 us
+     - 0.17 s
+   * - windows
+     - 194 us
+     - 0.31 s
+   * - training
+     - 358 us
+     - 0.44 s
+   * - refresh_lag
+     - 259 us
+     - 0.31 s
+   * - baseline
+     - 135 us
+     - 0.17 s
+   * - hist_burst
+     - 3.0 ms
+     - 3.55 s
+   * - dump
+     - 352 us
+     - 0.47 s
+   * - reset_alone
+     - 238 us
+     - 0.31 s
+   * - reset_min
+     - 616 us
+     - 0.55 s
+   * - ring
+     - 204 us
+     - 0.22 s
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic and runs every
+run against each. The bench catches 28 of 30 (93%, the bar is 26) and 20 of 20
+(the bar is 14). Four mutants that first survived were answered with the tests
+below, and two survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Answer
+   * - Bit 14 of a histogram count stuck at 0 at its incrementer
+     - hist_burst takes all four counts of one word past 16384 and one past 65535.
+   * - MAX_LENGTH = 0 test inverted in lane 0
+     - baseline runs pulses longer than 48 and 63 pairs in both lanes at MAX_LENGTH 48 and 0.
+   * - A window that is not the first never closes as a training edge
+     - training trains type 4 in the second and the third window.
+   * - u_detector1: bit 4 of the scaled charge stuck at 1 in the compare with -2048 (survives)
+     - None is possible. For a value below -2048 with bit 4 clear the value is below -2064, so adding 16 keeps it below -2048, and a value at or above -2048 only grows. The compare never changes, but the proof did not finish in sign-off's time.
+   * - Port B clock of the lane 1 template macro inverted (survives)
+     - Port B then writes half a cycle early. That shows only where a canceller read on port A meets a refresh write of the same word in the same cycle, which needs two windows of one type about LAG pairs apart, and the specification does not fix which value such a read returns to the pair.
 
 Not checked
 -----------
@@ -201,8 +259,15 @@ The bench does not check the following:
   ports cannot place in one cycle
 * a window that continues across a converter reset, since the pairs lost in the
   FIFO are not known
-* count and feature saturation, which no run of this length reaches
+* feature saturation, which needs 16.7 million counts
+* dma_ready on the third clk_core edge after rst_core_n, since no beat can be
+  waiting then (dma_valid is 0 until the block is armed and makes a record or a
+  dump)
+* that a frame or a pair offered before the first served cycle is refused, beyond
+  PAIRS and ring_out_frame (only the first served cycle itself is checked)
 * BUSY on a frame that follows an access, which with legal frame spacing can only
   be seen if the access takes more than two ring_clk cycles (the bench counts
   the BUSY answers and checks ACCEPTED against them)
+* a canceller read and a refresh write of the same template word in one cycle
+  (see the surviving mutant above)
 * scan, which has its own shift simulation

@@ -41,6 +41,7 @@ SUBSEQ = 0x18
 DUMP_IGNORED = 0x19
 OVERWRITES = 0x1A
 SAME = 0x1B
+SATURATE = 0x1C
 
 # DMA ready patterns
 READY_ALWAYS = 0
@@ -99,8 +100,8 @@ def sample12(value):
 class World:
     """One model of the block under one set of implementation choices."""
 
-    def __init__(self, cancel, floor, align):
-        self.core = pm.Core(cancel, floor)
+    def __init__(self, cancel, align):
+        self.core = pm.Core(cancel)
         self.align = align
         self.phase_of_pair = []
 
@@ -125,9 +126,9 @@ class Case:
 
     def __init__(self, name, jitter=False):
         self.name = name
-        settings = [("min", 1, -4), ("max", 1, -4), ("min", 2, -4), ("max", 2, -4)]
+        settings = [("min", -4), ("max", -4)]
         if jitter:
-            settings += [("min", 1, align) for align in JITTER_ALIGN if align != -4]
+            settings += [("min", align) for align in JITTER_ALIGN if align != -4]
         self.worlds = [World(*setting) for setting in settings]
         self.script = []
         self.stream = []
@@ -168,8 +169,7 @@ class Case:
             keys = [records[index].key() if index < len(records) else None for records in lists]
             if len(set(keys)) != 1:
                 for world, key in zip(self.worlds, keys):
-                    print("  world %s/%d/%d: %s" % (world.core.cancel_policy, world.core.floor_lag,
-                                                     world.align, key))
+                    print("  world %s/%d: %s" % (world.core.cancel_policy, world.align, key))
                 break
 
     def agree(self, function):
@@ -214,7 +214,8 @@ class Case:
             self.angle_changes.append(self.pairs_total)
         self.phase = phase
 
-    def slot(self, samples=(0, 0), valid=True, flags=0, jitter=False, adc_reset=False):
+    def slot(self, samples=(0, 0), valid=True, flags=0, jitter=False, adc_reset=False,
+             taken=True):
         x0, x1 = (sample12(samples[0]), sample12(samples[1]))
         position = len(self.stream)
         entry = ((x0 & 0xFFF) | ((x1 & 0xFFF) << 12) | (int(valid) << 24)
@@ -223,7 +224,7 @@ class Case:
         self.slots_pending += 1
         if flags:
             self.events.append(("flag", position, flags, jitter))
-        if valid and not adc_reset:
+        if valid and taken and not adc_reset:
             self.events.append(("pair", position, x0, x1, self.phase))
             self.pairs_total += 1
 
@@ -292,9 +293,9 @@ class Case:
             self.read(address, self.agree(lambda core, name=name: core.counters[name]))
         self.read(pm.PULSES_LOST, 0)
         # Ignored pulses come from whole transients in untrained windows, where
-        # the floor's pipeline can split or join them, so their count is a
-        # range over the models. Whether an ignored pulse that reaches
-        # MAX_LENGTH also counts as truncated is open too.
+        # the alignment of a running-stream flag can split or join them, so
+        # their count is a range over the models. Whether an ignored pulse
+        # that reaches MAX_LENGTH also counts as truncated is open too.
         ignored = [world.core.counters["PULSES_IGNORED"] for world in self.worlds]
         self.read_range(pm.PULSES_IGNORED, min(ignored), max(ignored))
         truncated = [world.core.counters[name] for world in self.worlds
@@ -818,6 +819,22 @@ def make_training():
     case.check_templates(0, 0, range(0, 80, 3), history=history)
     case.play_wait()
     case.expect_records()
+
+    # Training edges flagged while one or two other windows are still open,
+    # with a DELAY so long that those close before the first offset, so they
+    # take the second and third window and still train.
+    delay = 200
+    case.write(pm.WINDOW, delay)
+    for edges in ([(0, 1 << 0), (10, 1 << 1), (175, 1 << 4)], [(0, 1 << 0), (165, 1 << 4)]):
+        case.write(pm.COMMAND, 0x10 << 8)
+        case.check_trained(0x2F)
+        for _ in range(4):
+            edge_stream(case, signals, edges, delay, 0.5)
+            case.quiet(20)
+        case.play()
+        case.expect_records()
+        case.check_trained(0x3F)
+    case.check_counters()
     case.finish()
 
 
@@ -844,7 +861,7 @@ def make_refresh_lag():
     case.check_templates(1, 0)
 
     # With GAIN at 0 the start threshold is OFFSET alone, so the late start
-    # of these pulses does not hang on the floor's pipeline.
+    # of these pulses does not hang on the floor.
     # Each pulse fills the filter with pairs of amplitude a, for a magnitude
     # of 2 TAPS a, just over OFFSET only once every pair is in.
     case.write(pm.DETECT, 0x3000)
@@ -891,6 +908,22 @@ def make_baseline():
     case.check_counters()
     case.check_templates(1, 1)
     assert case.agree(lambda core: core.counters["PULSES_TRUNCATED"]) == 1
+
+    # Long pulses in both lanes: 85 pairs end at MAX_LENGTH, 48 and then 63
+    # when the field is 0, and 50 pairs run to their end under 0.
+    case.angle(110)
+    for max_length in (48, 0):
+        case.write(pm.DETECT, (max_length << 8) | 0x10)
+        for lane, length in ((0, 85), (1, 85), (0, 50), (1, 50)):
+            case.quiet(40)
+            for _ in range(length):
+                case.slot((60, 0) if lane == 0 else (0, -60))
+        case.quiet(60)
+        case.play()
+        case.expect_records()
+    lengths = [record.length for record in case.worlds[0].core.records[-8:]]
+    assert lengths == [48] * 4 + [63, 63, 54, 54], "baseline: pulse lengths %s" % lengths
+    case.check_counters()
     case.finish()
 
 
@@ -918,6 +951,36 @@ def make_hist_burst():
     case.expect_records()
     case.check_counters()
     case.dump()
+
+    # Counts past 16384 in the four bins of one word, and one of them past
+    # 65535. The bench plays these impulses itself, one in each lane every
+    # 5 pairs, so the models do not see the pairs.
+    phase = 101
+    stages = [(150, -150, 32800), (170, -200, 16400), (240, -240, 8200)]
+    pairs = case.agree(lambda core: core.counters["PAIRS"])
+    records = case.agree(lambda core: core.counters["RECORDS"])
+    bins = []
+    for amplitude0, amplitude1, repeats in stages:
+        words = []
+        for lane, amplitude in ((0, amplitude0), (1, amplitude1)):
+            core = pm.Core()
+            for pair in range(12):
+                value = amplitude if pair == 5 else 0
+                core.pair((value, 0) if lane == 0 else (0, value), phase)
+            assert len(core.records) == 1
+            words.append(core.records[0].word())
+            bins.append((words[-1] >> 47) & 0x3F)
+        case.op(SATURATE, ((amplitude1 & 0xFFF) << 12) | (amplitude0 & 0xFFF),
+                (phase << 24) | repeats)
+        case.script.extend(words)
+        pairs += 5 * repeats + 40
+        records += 2 * repeats
+    assert bins == [40, 40, 41, 42, 43, 43], "hist_burst: impulse bins %s" % bins
+    case.snapshot()
+    case.read(pm.PAIRS, pairs)
+    case.read(pm.RECORDS, records)
+    case.read(pm.PULSES_LOST, 0)
+    case.dump(exact=False)
     case.finish()
 
 
@@ -993,11 +1056,15 @@ def make_reset_alone():
     case.play_wait()
     case.expect_records()
 
-    # Converter reset in a quiet stretch, then a pulse in the first cycle after it
+    # Converter reset in a quiet stretch. The pairs on the first three edges
+    # after the pin rises are offered but not served, and the pulse on the
+    # fourth is the first pair that must be taken.
     impulse_train(case, signals, 300, 10, 10, log_uniform(signals, 40, 900), 0.0, offset1=5)
     case.quiet(100)
     for _ in range(5):
         case.slot((0, 0), adc_reset=True)
+    for _ in range(3):
+        case.slot((0, 0), taken=False)
     case.release_slots.add(len(case.stream))
     case.slot((120, -90))
     case.quiet(60)

@@ -3,7 +3,7 @@
 
 from collections import deque
 
-TAPS = 8
+TAPS = 6
 LAG = TAPS + 12
 WINDOW_PAIRS = 160
 MAX_WINDOWS = 3
@@ -122,7 +122,6 @@ class Lane:
         self.history = [0] * TAPS
         self.ignore_history = deque([False] * (TAPS - 1))
         self.floor = 0
-        self.floor_before = 0
         self.in_pulse = False
         self.hold_off = 0
         self.wait_low = False
@@ -135,17 +134,13 @@ class Lane:
 class Core:
     """The canceller and both detectors, in pair-index time.
 
-    Two choices that the specification leaves to the implementation are
-    parameters, so that a case can be checked for its sensitivity to them:
-    cancel_policy gives the pending refresh writes that a pulse cancels
-    ('min' only those that must be, 'max' all that may be), and floor_lag
-    says whether the start threshold of a pair uses the floor after the
-    previous pair (1) or the one before it (2).
+    The specification leaves open which pending refresh writes a pulse
+    cancels, so cancel_policy selects 'min' (only those that must be) or
+    'max' (all that may be), and a case can be checked under both.
     """
 
-    def __init__(self, cancel_policy="min", floor_lag=1):
+    def __init__(self, cancel_policy="min"):
         self.cancel_policy = cancel_policy
-        self.floor_lag = floor_lag
         self.records = []
         self.pairs_seen = 0
         self.reset()
@@ -288,7 +283,7 @@ class Core:
         finished = [window for window in self.windows if window.count >= delay + WINDOW_PAIRS]
         for window in finished:
             self.windows.remove(window)
-            if window.alone != window.alone_covered:
+            if window.alone != window.alone_covered and not self.trained[window.edge]:
                 self.ambiguous_training.append((self.pair_index, window.edge))
             if window.alone and not self.trained[window.edge]:
                 self.training_edges[window.edge] += 1
@@ -310,8 +305,7 @@ class Core:
         lane.history = [residual] + lane.history[:-1]
         output = sum(coefficient * value for coefficient, value in zip(coefficients, lane.history))
         magnitude = min(abs(output) >> 7, 65535)
-        floor = lane.floor if self.floor_lag == 1 else lane.floor_before
-        start_threshold = ((floor * self.gain) >> 2) + self.offset
+        start_threshold = ((lane.floor * self.gain) >> 2) + self.offset
         index = self.pair_index
 
         if lane.in_pulse:
@@ -368,7 +362,6 @@ class Core:
     def outside(self, lane, magnitude):
         if lane.hold_off:
             lane.hold_off -= 1
-        lane.floor_before = lane.floor
         lane.floor = lane.floor + ((magnitude - lane.floor) >> 5)
 
     def cancel_from(self, lane, start):

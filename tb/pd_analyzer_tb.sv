@@ -62,6 +62,7 @@ module pd_analyzer_tb;
   localparam logic [7:0] OP_DUMP_IGNORED = 8'h19;
   localparam logic [7:0] OP_OVERWRITES = 8'h1A;
   localparam logic [7:0] OP_SAME = 8'h1B;
+  localparam logic [7:0] OP_SATURATE = 8'h1C;
 
   // DMA ready patterns
   localparam int READY_ALWAYS = 0;
@@ -259,6 +260,7 @@ module pd_analyzer_tb;
   int ring_frames_done = 0;
   int ring_quiet = 0;
   longint ring_byte1_cycle = 0;
+  realtime ring_byte1_time = 0;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -267,8 +269,11 @@ module pd_analyzer_tb;
       ring_quiet = 0;
       ring_position = 0;
     end else begin
-      // The first edge after release shows the byte taken during the reset
-      if (ring_quiet >= 1) begin
+      // The node leaves reset two edges after the pin rises and takes its
+      // first byte on the third, which shows at ring_out one edge later.
+      if (ring_quiet < 3 && ring_out_frame !== 1'b0)
+        fail("ring_out_frame is not 0 before the ring reset has ended");
+      if (ring_quiet >= 3) begin
         if (ring_out_frame !== ring_in_frame_q)
           fail($sformatf("ring_out_frame %b, the frame bit one cycle earlier was %b",
                          ring_out_frame, ring_in_frame_q));
@@ -276,7 +281,10 @@ module pd_analyzer_tb;
           if (ring_position == 0) ring_hop = ring_in_data_q;
           check_forwarded(ring_position, ring_in_data_q, ring_out_data);
           if (ring_position < 8) ring_response[ring_position] = ring_out_data;
-          if (ring_position == 1) ring_byte1_cycle = ring_cycle;
+          if (ring_position == 1) begin
+            ring_byte1_cycle = ring_cycle;
+            ring_byte1_time = $realtime;
+          end
           ring_position++;
           if (ring_position == 8) begin
             for (int i = 0; i < 8; i++) ring_last[i] = ring_response[i];
@@ -690,7 +698,7 @@ module pd_analyzer_tb;
     if (!record_matches(index, beat) && record_mem[index][130]
         && lane_pointer[lane] + 1 < lane_count[lane]
         && record_matches(lane_list[lane][lane_pointer[lane] + 1], beat)) begin
-      fail($sformatf("the pair in the first clk_adc cycle after rst_adc_n rose was not taken (record %0d of lane %0d)",
+      fail($sformatf("the pair on the fourth clk_adc edge after rst_adc_n rose was not taken (record %0d of lane %0d)",
                      index, lane));
       lane_pointer[lane]++;
       index = lane_list[lane][lane_pointer[lane]];
@@ -848,6 +856,8 @@ module pd_analyzer_tb;
     ring_read(STATUS, status);
     if (status[2] || !status[3] || status[5:4] != dump_result[33:32])
       fail($sformatf("STATUS %08x after a dump with label %0d", status, dump_result[33:32]));
+    if (status[31:24] != 8'(dump_number))
+      fail($sformatf("STATUS.DUMP_NUMBER %0d after dump %0d", status[31:24], dump_number));
   endtask
 
   // Resets, from the pins
@@ -860,11 +870,10 @@ module pd_analyzer_tb;
     last_read_data = '0;
   endtask
 
-  // The first accesses after a reset of the ring or the core wait out the
-  // two-stage release; the accesses in the first cycle after release are
-  // made on purpose in the reset runs.
+  // Called as a reset pin rises: the next frame sent has its byte 0 taken
+  // on the third ring_clk edge after the rise, the first one served.
   task automatic ring_settle();
-    repeat (3) @(posedge ring_clk);
+    @(posedge ring_clk);
   endtask
 
   task automatic power_up();
@@ -964,6 +973,10 @@ module pd_analyzer_tb;
           else fail($sformatf("unknown bench task %0d", a));
         end
         OP_SUBSEQ: subsequence = b[0];
+        OP_SATURATE: begin
+          saturate(a[11:0], a[23:12], b[30:24], int'(b[23:0]), script_mem[pc], script_mem[pc + 1]);
+          pc += 2;
+        end
         OP_OVERWRITES: begin
           ring_read(LOG_OVERWRITES, value);
           if (value != skipped_total)
@@ -977,6 +990,39 @@ module pd_analyzer_tb;
         end
       endcase
     end
+  endtask
+
+  // Impulses in both lanes every 5 pairs, played by the bench because the
+  // counts must pass 65535
+  task automatic saturate(input logic [11:0] amplitude0, input logic [11:0] amplitude1,
+                          input logic [6:0] phase, input int repeats, input logic [63:0] record0,
+                          input logic [63:0] record1);
+    longint start;
+    impulse_mem[0] = record0;
+    impulse_mem[1] = record1;
+    impulse_seen[0] = 0;
+    impulse_seen[1] = 0;
+    impulse_mode = 1'b1;
+    direct_drive = 1'b1;
+    angle_bin = phase;
+    repeat (repeats) begin
+      @(posedge clk_adc);
+      #2;
+      adc_valid = 1'b1;
+      adc_sample0 = amplitude0;
+      adc_sample1 = amplitude1;
+      quiet_pairs(4);
+    end
+    quiet_pairs(40);
+    stop_pairs();
+    start = core_cycle;
+    while ((impulse_seen[0] < repeats || impulse_seen[1] < repeats) && core_cycle - start < 2000)
+      @(posedge clk_core);
+    if (impulse_seen[0] != repeats || impulse_seen[1] != repeats)
+      fail($sformatf("%0d impulses in each lane, %0d and %0d records", repeats, impulse_seen[0],
+                     impulse_seen[1]));
+    impulse_mode = 1'b0;
+    direct_drive = 1'b0;
   endtask
 
   task automatic arm();
@@ -1077,11 +1123,12 @@ module pd_analyzer_tb;
     @(posedge ring_clk);
     #4;
     ring_reset = 1'b0;
-    wait (cut_sent);
-    ring_frame(CMD_WRITE, TREE + 4, 32'h0000_0999, 3, 1);
+    if (!cut_sent) fail("the cut frame was still being sent at the ring reset's release");
+    ring_settle();
+    ring_frame(CMD_WRITE, TREE + 4, 32'h0000_0999, 3);
     accepted = ring_status[ACCEPTED];
     if (!accepted)
-      fail($sformatf("write in the first ring cycle after rst_ring_n not accepted, status %02x",
+      fail($sformatf("write with byte 0 on the third ring_clk edge after rst_ring_n not accepted, status %02x",
                      ring_status));
     ring_wait_ready();
     ring_read(TREE + 6, value);
@@ -1116,17 +1163,39 @@ module pd_analyzer_tb;
     if (ring_status[RESULT_VALID]) fail("a read cut by rst_ring_n was reported");
   endtask
 
-  // Core reset while records flow, with a ring frame during it, a frame in
-  // the first ring cycle after it and the host ready throughout.
+  // Core reset while records flow. A ring frame comes during it and frames
+  // follow back to back from the release until one is accepted. The drive
+  // timer is quiet except for drv_valid on the third clk_core edge, which
+  // alone must arm the block once ENABLE is set, until 4096 cycles later.
+  longint drive_pulse_cycle;
+
+  task automatic drive_first_cycle();
+    drive_on = 1'b0;
+    @(posedge rst_core_n);
+    repeat (2) @(posedge clk_core);
+    drive_on = 1'b1;
+    @(posedge clk_core);
+    drive_pulse_cycle = core_cycle;
+    drive_on = 1'b0;
+  endtask
+
   task automatic core_reset_in_traffic();
     longint start;
     realtime released;
+    realtime clear_low;
+    realtime clear_high;
+    logic [31:0] status;
+    longint read_start;
+    longint disarm_cycle;
     start = core_cycle;
     while (!(dma_valid === 1'b1) && core_cycle - start < 20000) @(posedge clk_core);
     if (dma_valid !== 1'b1) fail("no beat in flight before the core reset");
     #3;
     core_reset = 1'b1;
     records_barred = 1'b1;
+    fork
+      drive_first_cycle();
+    join_none
     #0.5;
     if (dma_valid !== 1'b0) fail("dma_valid does not fall with rst_core_n");
     ring_frame(8'h00, STATUS, 32'h0, 1);
@@ -1137,15 +1206,55 @@ module pd_analyzer_tb;
     core_reset = 1'b0;
     released = $realtime;
     clear_bench_state();
-    ring_frame(8'h00, STATUS, 32'h0, 1, 1);
-    if (!ring_status[NOT_READY] || ring_status[ACCEPTED])
-      fail($sformatf("status %02x for a frame in the first ring cycle after a core reset",
-                     ring_status));
-    ring_wait_ready();
-    // The clear takes 512 core cycles; the ready level then crosses to the
-    // ring, and the polls see it at frame granularity.
-    if ($realtime - released > 512 * core_period + 1200.0)
-      fail($sformatf("NOT_READY lasted %0.0f ns after the core reset", $realtime - released));
+
+    // The clear runs from the third clk_core edge for 512 cycles, and
+    // CLEAR_DONE then crosses to the ring in up to three ring_clk edges. The
+    // monitor sees byte 1 one ring cycle after the node took it.
+    clear_low = released + 514 * core_period + 50.0;
+    clear_high = released + 520 * core_period + 4 * 50.0;
+    for (int frame = 0; frame < 40; frame++) begin
+      ring_frame(8'h00, STATUS, 32'h0, 1, frame == 0);
+      if (ring_status[BUSY])
+        fail($sformatf("status %02x after a core reset with no access in progress", ring_status));
+      if (ring_status[ACCEPTED] && ring_byte1_time < clear_low)
+        fail($sformatf("frame accepted %0.0f ns after the core reset, before the clear can be done",
+                       ring_byte1_time - released));
+      if (ring_status[NOT_READY] && ring_byte1_time > clear_high)
+        fail($sformatf("frame refused %0.0f ns after the core reset, after the clear was done",
+                       ring_byte1_time - released));
+      if (!ring_status[NOT_READY]) break;
+    end
+    if (!ring_status[ACCEPTED]) begin
+      fail("the core never accepted a frame after its reset");
+      return;
+    end
+    ring_complete();
+    if (!ring_status[RESULT_VALID] || ring_result !== 32'h0000_0001)
+      fail($sformatf("first read after the core reset: status %02x, STATUS %08x", ring_status,
+                     ring_result));
+    last_read_data = ring_result;
+    result_unknown = 1'b0;
+    expect_read(CONTROL, 32'h0);
+
+    // The rest of the stream must leave no pair behind before ENABLE is set
+    wait (stream_left == 0);
+    repeat (20) @(posedge clk_core);
+    ring_write(CONTROL, 32'h1);
+    ring_read(STATUS, status);
+    if (status[1:0] !== 2'b11)
+      fail($sformatf("STATUS %08x: drv_valid on the third clk_core edge after the core reset did not arm the block",
+                     status));
+    disarm_cycle = drive_pulse_cycle + 4096;
+    while (core_cycle < disarm_cycle + 300) begin
+      read_start = core_cycle;
+      ring_read(STATUS, status);
+      if (core_cycle < disarm_cycle - 8 && !status[1])
+        fail($sformatf("disarmed %0d cycles after the only drv_valid", read_start - drive_pulse_cycle));
+      if (read_start > disarm_cycle + 8 && status[1])
+        fail($sformatf("still armed %0d cycles after the only drv_valid", read_start - drive_pulse_cycle));
+    end
+    ring_write(CONTROL, 32'h0);
+    drive_on = 1'b1;
   endtask
 
   // Register checks that need no vectors
@@ -1445,7 +1554,8 @@ module pd_analyzer_tb;
     end
 
     // rst_adc_n across a pair in the FIFO: the pair is taken or lost, never
-    // repeated or changed, and the next pair after the reset is exact
+    // repeated or changed, and the pair on the fourth clk_adc edge after the
+    // pin rises, the first one served, is taken exactly
     arm();
     for (int step = 0; step < 24; step++) begin
       quiet_pairs(20);
@@ -1463,8 +1573,12 @@ module pd_analyzer_tb;
           reset_pulse(0, 1, 0);
         end
       join
-      quiet_pairs(30);
-      impulse(1, -12'sd150);
+      repeat (3) @(posedge clk_adc);
+      #2;
+      adc_sample1 = -12'sd150;
+      @(posedge clk_adc);
+      #2;
+      adc_sample1 = '0;
       quiet_pairs(30);
       settle_impulses(0, 1, 1);
     end

@@ -22,7 +22,7 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff-rtl:
-	signoff run signoff/pd_analyzer.toml --only lock,design,bench,mutants
+	signoff run signoff/pd_analyzer.toml --only lock,design,bench,mutants,coverage
 
 ci-signoff-early:
 	test -f $(PLACED_DEF)

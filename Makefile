@@ -122,6 +122,58 @@ $(BUILD)/timing/timing.rpt: $(BUILD)/hash/timing
 	rm -rf $(@D) && mkdir -p $(@D)
 	INPUT_DB=$(BUILD)/detail_place/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/timing.log,flow/report_timing.tcl)
 
+# Clock tree, routing and the final views
+# These stages time the slow and the fast corner in one session.
+LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+export LIB_FAST MACRO_LIBS_FAST
+export MACRO_HALO
+
+TREE_WORDS = $(SETTING_WORDS) $(foreach name,$(TREE_SETTINGS),$(name)=$($(name)))
+
+define corner_stage
+$(BUILD)/hash/$(1): $(BUILD)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/load_corners.tcl flow/save.tcl flow/config.mk $(SDC_FILE) $(LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) FORCE
+	$$(call inputs_hash,$$(TREE_WORDS))
+
+$(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/hash/$(1)
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	INPUT_DB=$(BUILD)/$(2)/$(DESIGN).odb OUTPUT_DIR=$$(@D) $$(call pnr,$$(@D)/$(1).log,flow/$(1).tcl)
+endef
+
+$(eval $(call corner_stage,cts,detail_place))
+$(eval $(call corner_stage,route,cts))
+
+# Fill is placed before detailed routing, so the final stage only writes
+# the database, DEF, netlist and parasitics.
+$(BUILD)/hash/final: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/load_corners.tcl flow/save.tcl flow/config.mk $(SDC_FILE) $(RCX_RULES) FORCE
+	$(call inputs_hash,$(TREE_WORDS))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/hash/final
+	rm -rf $(@D) && mkdir -p $(@D)
+	INPUT_DB=$(BUILD)/route/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/finish.log,flow/finish.tcl)
+
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
+	@test -f $@
+
+# GDS
+# KLayout streams the final DEF with the kit's cell and SRAM layouts.
+GDS_PYTHON ?= $(PYTHON_EXE)
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py $(CELL_GDS) $(MACRO_GDS)
+	$(GDS_PYTHON) flow/gds.py --def $< --tech-lef $(TECH_LEF) --lef $(SC_LEF) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) $(MACRO_GDS) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --output $@ \
+	  >$(BUILD)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
+	@tail -n 3 $(BUILD)/final/gds.log
+
+.PHONY: cts route final gds
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).def
+gds: $(BUILD)/final/$(DESIGN).gds
+
 # Targets
 .PHONY: synth floorplan place timing picture taps-trial ci-flow check-flow-bad ci-equivalence equivalence check-floorplan check-floorplan-bad clean
 
@@ -143,8 +195,8 @@ taps-trial:
 	done
 
 # Layout picture
-doc/$(DESIGN).png: $(BUILD)/place/$(DESIGN).def flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/place/$(DESIGN).def PICTURE=$@ $(call picture,$(BUILD)/place/picture.log,flow/picture.tcl)
+doc/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=$@ $(call picture,$(BUILD)/final/picture.log,flow/picture.tcl)
 
 picture: doc/$(DESIGN).png
 

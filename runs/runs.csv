@@ -7,3 +7,7 @@ place_taps8,detailed placement,0.959,0.000,-0.563,0.100,,806534,47970,8,9c18235
 place_taps6,detailed placement,0.938,0.000,-0.606,0.100,,770409,44172,6,9c18235
 place_low_core,detailed placement,0.532,0.000,-0.566,0.099,,804284,47546,8,9c18235
 place_taps8_final,detailed placement,1.048,0.000,-0.584,0.099,,821082,47813,8,9c18235
+cts_leaf_gates,clock tree,-5.838,-22332.857,0.150,,,,,6,c761f86
+route_first,final,1.198,0.000,-0.135,0,0,,,6,c761f86
+route_modes,final,1.054,0.000,0.043,0,0,,,6,c761f86
+route_balanced,final,1.033,0.000,0.066,0,0,813835,46034,6,10dca71

@@ -1,0 +1,27 @@
+# Final views of the routed design: database, DEF, netlist and parasitics
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/clock_branches.tcl
+add_shift_mode
+
+check_placement -verbose -report_file_name $::env(OUTPUT_DIR)/check_placement.rpt
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+source $::env(FLOW_DIR)/save.tcl
+write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $::env(OUTPUT_DIR)/$::env(DESIGN).v
+
+# Parasitics
+# The kit's rules hold one model, so the slow and the typical file are the
+# same extraction.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUTPUT_DIR)/$::env(DESIGN)_slow.spef
+file copy -force $::env(OUTPUT_DIR)/$::env(DESIGN)_slow.spef $::env(OUTPUT_DIR)/$::env(DESIGN)_typ.spef
+read_spef $::env(OUTPUT_DIR)/$::env(DESIGN)_slow.spef
+
+# Timing on the extracted wires
+report_slack extracted
+report_regions [region_latencies]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -scenes func_slow -digits 3 > $::env(OUTPUT_DIR)/timing_setup.rpt
+report_checks -path_delay min -group_path_count 3 -scenes func_fast -digits 3 > $::env(OUTPUT_DIR)/timing_hold.rpt

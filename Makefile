@@ -1,4 +1,4 @@
-# pd_analyzer: synthesis, layout through detailed placement, and checks
+# pd_analyzer: synthesis, layout to GDS, hand-off views, sign-off and checks
 
 DESIGN := pd_analyzer
 BUILD := build/$(DESIGN)
@@ -174,6 +174,44 @@ route: $(BUILD)/route/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).def
 gds: $(BUILD)/final/$(DESIGN).gds
 
+# Hand-off views
+# Each timing model is written in a session with only its corner loaded,
+# because with several loaded the fast model takes the slow clock-to-output.
+# The manifest comes last, once the views have passed their check.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+VIEW_LIBS_slow := $(LIB_SLOW) $(MACRO_LIBS_SLOW)
+VIEW_LIBS_typ := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+VIEW_LIBS_fast := $(LIB_FAST) $(MACRO_LIBS_FAST)
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(VIEW_MODELS) $(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef) $(DESIGN).sdc pin_order.csv
+
+$(BUILD)/hash/views: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds flow/views.tcl flow/check_views.py \
+  flow/pin_order.csv $(SDC_FILE) $(RCX_RULES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner))) FORCE
+	$(call inputs_hash,$(PNR_VERSION) $(VIEW_CORNERS))
+
+# $(call view_session,CORNER)
+define view_session
+	VIEW_CORNER=$(1) VIEW_LIBS='$(VIEW_LIBS_$(1))' VIEW_SDC=$(@D)/model_constraints.sdc INPUT_DB=$(BUILD)/final/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/views_$(1).log,flow/views.tcl)
+
+endef
+
+# The models are written from a copy of the constraints without the port
+# drivers, which write_timing_model would count into every clock arc.
+$(VIEWS)/$(DESIGN).sha256: $(BUILD)/hash/views
+	rm -rf $(@D) && mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FILE) >$(@D)/model_constraints.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(corner)))
+	cp $(SDC_FILE) $(@D)/$(DESIGN).sdc
+	cp flow/pin_order.csv $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds $(@D)/
+	python3 flow/check_views.py $(@D) $(VIEW_FILES) --liberty $(VIEW_MODELS)
+	cd $(@D) && sha256sum $(VIEW_FILES) >$(notdir $@).new && mv $(notdir $@).new $(notdir $@)
+
+.PHONY: views
+views: $(VIEWS)/$(DESIGN).sha256
+
 # Targets
 .PHONY: synth floorplan place timing picture taps-trial ci-flow check-flow-bad ci-equivalence equivalence check-floorplan check-floorplan-bad clean
 
@@ -261,3 +299,48 @@ clean:
 
 # Project checks of the targets that sign-off does not measure
 include checks.mk
+
+# Sign-off
+# The layout is brought up to date first. The views, the sign-off command
+# and each own check then run even where one before them fails, so that one
+# run lists every miss, and the summary fails if any step did. The command
+# passes here with PASS or OPEN, since OPEN means that all it failed stands
+# in signoff/pending.
+SIGNOFF_COMMAND ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_LOGS := $(BUILD)/signoff_run
+OWN_CHECKS := check-clock check-power check-utilisation check-tm2 check-scan check-reset
+SIGNOFF_STEPS := views command $(OWN_CHECKS)
+
+.PHONY: signoff signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
+.NOTPARALLEL: signoff-steps
+
+signoff:
+	$(MAKE) --no-print-directory gds
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	-$(MAKE) --no-print-directory -k signoff-steps
+	@echo "== make signoff"
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -f $(SIGNOFF_LOGS)/$$step.passed ]; then result=passed; else result=FAILED; failed=$$((failed + 1)); fi; \
+	  printf '%-18s %s\n' $$step $$result; \
+	done; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/command.log 2>/dev/null | tail -n 1); \
+	echo "verdict: $${verdict:-none}, see $(SIGNOFF_LOGS)/command.log"; \
+	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	test $$failed -eq 0
+
+signoff-steps: $(addprefix signoff-,$(SIGNOFF_STEPS))
+
+signoff-views: views
+	@touch $(SIGNOFF_LOGS)/views.passed
+
+# The status of the command is kept in a file, since the pipe to tee hides it.
+signoff-command:
+	{ $(SIGNOFF_COMMAND) run $(SIGNOFF_CONFIG); echo $$? >$(SIGNOFF_LOGS)/command.status; } 2>&1 | tee $(SIGNOFF_LOGS)/command.log
+	@test "$$(cat $(SIGNOFF_LOGS)/command.status)" = 0
+	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/command.log | tail -n 1 | grep -q -E '^SIGNOFF (PASS|OPEN)'
+	@touch $(SIGNOFF_LOGS)/command.passed
+
+$(addprefix signoff-,$(OWN_CHECKS)): signoff-%: %
+	@touch $(SIGNOFF_LOGS)/$*.passed

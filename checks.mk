@@ -29,7 +29,7 @@ FINAL_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
 FINAL_SPEF_SLOW ?= $(FINAL_DIR)/$(DESIGN)_slow.spef
 FINAL_SPEF_TYP ?= $(FINAL_DIR)/$(DESIGN)_typ.spef
 UTILISATION_DEF ?= $(BUILD)/scan_swap/$(DESIGN).def
-SCAN_CHAINS ?= $(BUILD)/scan_stitch/scan_chains.txt
+SCAN_CHAIN_FILE ?= $(BUILD)/scan_stitch/scan_chains.txt
 XCHECK_NETLIST ?= $(FINAL_NETLIST)
 FUNC_SDC ?= constraints/$(DESIGN).sdc
 CLOCK_TAPS ?= flow/clock_taps.csv
@@ -130,7 +130,7 @@ check-tm2-bad:
 	$(call expect_failure,$(KLAYOUT_PYTHON) scripts/check_tm2.py $(CHECKS_BUILD)/tm2/straps.gds,$(CHECKS_BUILD)/tm2/bad.log,TM2.bR between)
 
 # Scan shift through every chain of the final netlist
-SCAN_RUN = $(call sim_netlist,scan_shift_tb,$(1) tb/scan_shift_tb.sv,+chains=$(SCAN_CHAINS))
+SCAN_RUN = $(call sim_netlist,scan_shift_tb,$(1) tb/scan_shift_tb.sv,+chains=$(SCAN_CHAIN_FILE))
 
 check-scan:
 	@mkdir -p $(CHECKS_BUILD)/scan
@@ -140,7 +140,7 @@ check-scan:
 # The same netlist with one chain cut in its middle
 check-scan-bad:
 	@mkdir -p $(CHECKS_BUILD)/scan
-	$(PYTHON) $(CASES)/cut_scan_chain.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan/cut.v --chain 2
+	$(PYTHON) $(CASES)/cut_scan_chain.py $(FINAL_NETLIST) $(SCAN_CHAIN_FILE) $(CHECKS_BUILD)/scan/cut.v --chain 2
 	$(call expect_failure,$(call SCAN_RUN,$(CHECKS_BUILD)/scan/cut.v),$(CHECKS_BUILD)/scan/bad.log,SCAN SHIFT FAIL)
 
 # Four-state run from X: no unknown control output after reset

@@ -106,10 +106,11 @@ ungated tap, whose region name labels the leaves under no gate.
 .. code-block:: text
 
    tap,region,gate,net,x_um,y_um,max_distance_um
-   1,capture,u_gate_capture*,clk_core_tap1,900,150,100
-   5,control,-,clk_core_tap5,1000,100,100
+   1,capture,u_gate_capture*,clk_core_tap1,1054.0,53.3,25
+   5,control,-,clk_core_tap5,1104.0,33.3,25
 
-The points and net names in the plan are placeholders until the trunk is built.
+The points are the tap offsets that the clock tree stage uses, measured from the
+clk_core pin.
 
 Power ratio
 -----------

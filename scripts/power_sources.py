@@ -17,15 +17,16 @@ def stripes(def_text, net):
     match = re.search(r"^\s*- " + net + r"\b(.*?);\s*$", section, re.S | re.M)
     if not match:
         sys.exit(f"power_sources: net {net} not found")
-    centres = set()
-    for wire in re.finditer(r"TopMetal1 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\d+) \)", match.group(1)):
+    spans = set()
+    for wire in re.finditer(r"TopMetal1 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", match.group(1)):
         x = int(wire.group(2))
         if wire.group(4) not in ("*", wire.group(2)):
             sys.exit(f"power_sources: {net} has a TopMetal1 stripe that is not vertical")
-        centres.add(x)
-    if not centres:
+        y_end = int(wire.group(3)) if wire.group(5) == "*" else int(wire.group(5))
+        spans.add((x, min(int(wire.group(3)), y_end), max(int(wire.group(3)), y_end)))
+    if not spans:
         sys.exit(f"power_sources: {net} has no TopMetal1 stripes")
-    return sorted(centres)
+    return sorted(spans)
 
 
 def main():
@@ -50,7 +51,13 @@ def main():
         while y < height:
             rows.append(y)
             y += args.pitch
-        points = [f'["TopMetal1", {x / units:.2f}, {row:.2f}]' for x in stripes(text, net) for row in rows]
+        # A point counts only where a stripe of the net runs.
+        points = []
+        for x, y_low, y_high in stripes(text, net):
+            for row in rows:
+                if y_low <= row * units <= y_high:
+                    points.append(f'["TopMetal1", {x / units:.2f}, {row:.2f}]')
+        points = sorted(set(points), key=points.index)
         print(f"sources.{net} = [{', '.join(points)}]")
 
 

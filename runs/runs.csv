@@ -11,3 +11,4 @@ cts_leaf_gates,clock tree,-5.838,-22332.857,0.150,,,,,6,c761f86
 route_first,final,1.198,0.000,-0.135,0,0,,,6,c761f86
 route_modes,final,1.054,0.000,0.043,0,0,,,6,c761f86
 route_balanced,final,1.033,0.000,0.066,0,0,813835,46034,6,10dca71
+signoff_pass,sign-off,1.033,0.000,0.066,0,0,813835,46034,6,e718225

@@ -58,7 +58,7 @@ Port budgets
 The drive timer and the DMA engine sit on clock trees balanced with ours, so
 their flops see clk_core at about our own insertion of 2.44 ns. Their budgets
 therefore count from the mean clock arrival at our registers, not from the
-clock pin. The SDC gets that reference from the sign-off helper
+clock pin. The SDC gets that reference from the sign-off command's SDC procedure
 (at_mean_arrival). Before the tree is built it is the clock itself, and after
 the tree a register near the mean is given as the reference pin. The ring is
 treated the same way on ring_clk.

@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked concrete cases through it. A second set of cases, found by reading the plan
+against the requirements, followed (C1 to C3). Each row gives the failing case as
+found on the plan, the fix now in the specification, and what covers it. Bench
+runs are named by their plusargs; the runs themselves are described in the
+verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The insertion window ignored OCV. SRAM pins at 2.25 ns nominal read 2.14 ns early, flops at 2.62 ns read 2.75 ns late, so both limits and the 0.5 ns skew fail.
+     - high
+     - Every clk_core leaf at 2.44 ns nominal within 2.32 to 2.57 ns; SRAM clock pins at 2.32 to 2.36 ns.
+     - Clock report on the routed, extracted database at the slow corner with the derates on each leaf (scripts/clock_report.tcl).
+   * - R2
+     - With the templates at R90 their Metal4 supply bars run east-west, parallel to Metal5, and TopMetal1 meets only Metal5, so the templates' supplies stay open.
+     - high
+     - A macro grid of vertical TopMetal1 straps over each template reaches the bars by stacked vias, one over the 47 um VDD! strip; a Metal5 strap over the 39 um VDD! band of each R0 and MX macro.
+     - The flow's unconnected-supply check in CI, and sign-off's grid and macros checks.
+   * - R3
+     - At its SDC period clk_adc gives 1.74 samples per core cycle, so a run showing 2.0 would need an overclocked converter, which the power check refuses.
+     - high
+     - The workload runs at the SDC clocks and the figures come from snapshot counters conditioned on demand: 2 PAIRS / FIFO_BUSY and QUEUE_BUSY / RECORDS.
+     - Bench run workload, its two FIGURE lines and the locked goals.
+   * - R4
+     - Flag 0 at pair 0 and flag 2 at pair 50: ending window 0 leaves offsets 50 to 159 of edge 0 in the residual, raising false pulses or being learned into template 2.
+     - high
+     - Several windows open at once, templates split by lane with two offsets per word, no refresh of overlapped offsets. (C1 raised the count to three.)
+     - Bench run windows: flags 50 pairs apart and in one cycle, against the model, with template readback over the ring.
+   * - R5
+     - An unbroken dump of 2,050 beats takes about 2,340 cycles at one pulse every four cycles; 585 records arrive for a 512-entry log and about 73 are overwritten with the host never stalling.
+     - high
+     - The dump goes out in 32 segments of 64 words behind header beats; records go out between segments first; all other beats are typed.
+     - Bench run dump: a dump at the full pulse rate with dma_ready high and throttled, expecting every record and LOG_OVERWRITES = 0.
+   * - R6
+     - A host stall during a dump: registered ready and the gate decode stop the classifier two edges late while up to five words are in flight, and the next update reloads the DOUT register.
+     - high
+     - Reads are issued on credits against an 8-word output buffer, and the classifier's clock stays on while a read is outstanding.
+     - Bench run dump: dma_ready stalled 1 to 8 cycles at every point of a segment, every word checked.
+   * - R7
+     - After the post-reset clear every template is zero; the first edge looks like a pulse, its refresh is cancelled, and the template never learns.
+     - high
+     - Edge types start untrained; detections in their windows are ignored and their windows refresh at a training rate until TRAIN_EDGES edges; RETRAIN restarts this.
+     - Bench run training: transients on every type from reset, no records after training; a changed transient, RETRAIN, and again none.
+   * - R8
+     - A near-threshold pulse at offset 150 is flagged after the window has closed, so a lag of 16 cycles writes it into the template before the detection.
+     - medium
+     - The lag counts pairs and is TAPS + 12 (the detector's 8 cycles plus 4); a detection cancels pending writes of every window that covered it, also after the window closed.
+     - Bench run refresh_lag: near-threshold pulses at the first, middle and last offsets and just after a window, with template readback.
+   * - R9
+     - A lane can end pulses 2 cycles apart, so both lanes at t and t + 2 give four records, and the fourth is written at t + 9.
+     - medium
+     - A lane starts nothing for 4 pairs after a pulse, so each lane reports at most once in 5 pairs.
+     - Assertion in the histogram updater (every record written within 6 cycles), and bench run hist_burst: both lanes at minimum spacing into one word.
+   * - R10
+     - One scan_clk into three roots: the clk_adc and ring_clk flops clock about 1 ns before the clk_core flops, missing capture hold by 0.8 ns on the Gray pointers and putting the small domains' chain ports off the mean.
+     - medium
+     - Capture runs on the functional clocks, one domain per capture; the root muxes select scan_clk only while scan_en is 1; the scan_clk inputs of the clk_adc and ring_clk muxes are padded to the clk_core insertion.
+     - Sign-off's shift-mode timing and port skew, and the scan shift simulation through every chain.
+   * - R11
+     - The template column is 2 x 685.49 + 40 um plus halos, about 1,430 um; a 1.4:1 outline at 52% holds it only while the cells come to 0.44 mm2 or more.
+     - medium
+     - If the outline is lower, template 1 moves to the west end of the south edge in MX.
+     - The CI floorplan check (macros inside the core with their halos, sides, orientation).
+   * - R12
+     - The SRAM Liberty gives DIN and BM hold of up to 1.05 ns (single-port) and 1.03 ns (two-port), not 0.85 ns, so each data pin needs two delay cells.
+     - medium
+     - Constant masks are tied, the changing template mask is registered once before it fans out, and hold cells are counted apart.
+     - Sign-off hold at the slow and fast corners; the hold cell count in the runs record.
+   * - C1
+     - Three legs switching 0.5 us apart (near-equal duties at low speed): the third flag ends the first window at pair 100, so 60 pairs of its transient go unsubtracted; with equal duties three flags come in one cycle and one is dropped.
+     - high
+     - Three windows. Windows 0 and 1 read on port A in alternate cycles, window 2 on port B in even cycles; refresh writes are merged into whole words and use the odd port B cycles.
+     - Bench run windows: legs 0.5 us apart and three flags in one cycle, no false records after training, FLAGS_DROPPED and WINDOWS_CUT as specified.
+   * - C2
+     - Types A and B always 0.5 us apart while training: A's offsets 50 to 159 are overlapped and never refreshed, A is declared trained with zeros there, and once the legs separate those offsets raise pulses that cancel every refresh.
+     - high
+     - A training edge counts only when its window ran all 160 offsets with no other window open; the type stays untrained, shown in STATUS.TRAINED, until TRAIN_EDGES such edges.
+     - Bench run training: two types overlapping through training stay untrained, and train once the edges separate.
+   * - C3
+     - A lasting rise of the filter output (a baseline shift with coefficients that don't sum to zero) starts a pulse that never ends: the floor is frozen, the lane reports nothing more and its refreshes stay cancelled.
+     - medium
+     - A maximum pulse length (MAX_LENGTH). Reaching it ends the pulse; the floor averages again and no pulse starts until the magnitude is below the end threshold of the running floor.
+     - Bench run baseline: a baseline step, PULSES_TRUNCATED counts, and later pulses are found.

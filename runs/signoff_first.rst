@@ -50,3 +50,11 @@ runs/signoff.csv.
 DRC ran the kit's main deck (590 rules) without the extra rules
 (decks.extra_rules = false) and without density; both notes are printed by the
 command. The SRAM macros are the kit's and are checked at their edges only.
+
+A third run through ``make signoff`` on the same layout, after the record was
+committed, gave the same verdict with the record check compared as well:
+
+::
+
+    verdict: SIGNOFF PASS pd_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    0 of 8 steps failed

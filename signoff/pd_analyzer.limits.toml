@@ -91,3 +91,8 @@ min = 2.0
 [[goal]]
 figure = "bench_cycles_per_pulse"
 max = 4.0
+
+# Outline at the starting utilisation of 52% and about 1.4:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 3500000

@@ -2,8 +2,12 @@
 
 # Floorplan
 # Utilisation counts synthesized cells with their scan twins plus macros.
+# The outline is held at the one sized at RTL freeze, 413 rows by 4557
+# sites (2187.36 x 1561.14 um of core), from 52% and 1.4:1.
 CORE_UTILIZATION := 0.52
 CORE_ASPECT := 1.4
+CORE_ROWS := 413
+CORE_SITES := 4557
 # Margins between die and core are whole track pitches, and the south and
 # north ones whole rows as well.
 CORE_MARGIN_X := 10.08
@@ -38,7 +42,7 @@ SCAN_CORE_CHAINS := 6
 # the cells, so routing starts on Metal2.
 SIGNAL_LAYERS := Metal2-Metal5
 
-FLOW_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO TEMPLATE_GAP BANK_GAP \
+FLOW_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_ROWS CORE_SITES CORE_MARGIN_X CORE_MARGIN_Y MACRO_HALO TEMPLATE_GAP BANK_GAP \
   BANK_CHANNEL CHANNEL_MOUTH PIN_PITCH RAIL_WIDTH STRAP_M5_WIDTH STRAP_M5_PITCH STRAP_TM1_WIDTH STRAP_TM1_PITCH \
   PLACE_DENSITY SCAN_CHAINS SCAN_CORE_CHAINS SIGNAL_LAYERS
 export $(FLOW_SETTINGS)

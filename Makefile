@@ -344,3 +344,18 @@ signoff-command:
 
 $(addprefix signoff-,$(OWN_CHECKS)): signoff-%: %
 	@touch $(SIGNOFF_LOGS)/$*.passed
+
+# DRC with the kit's extra rules
+# make signoff leaves them out, as the command's own release run does above
+# 10,000 cells, because they run on one core for over an hour here. This
+# target runs them once on the routed GDS, with a copy of the configuration
+# that differs only in that key.
+DRC_EXTRA := $(BUILD)/drc_extra
+
+.PHONY: drc-extra
+drc-extra: $(BUILD)/final/$(DESIGN).gds
+	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) >$(DRC_EXTRA)/$(DESIGN).toml
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(DESIGN).toml
+	{ $(SIGNOFF_COMMAND) run $(DRC_EXTRA)/$(DESIGN).toml --only drc --out $(DRC_EXTRA)/report; echo $$? >$(DRC_EXTRA)/status; } 2>&1 | tee $(DRC_EXTRA)/drc.log
+	@test "$$(cat $(DRC_EXTRA)/status)" = 0

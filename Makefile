@@ -133,7 +133,7 @@ export MACRO_HALO
 TREE_WORDS = $(SETTING_WORDS) $(foreach name,$(TREE_SETTINGS),$(name)=$($(name)))
 
 define corner_stage
-$(BUILD)/hash/$(1): $(BUILD)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/load_corners.tcl flow/save.tcl flow/config.mk $(SDC_FILE) $(LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) FORCE
+$(BUILD)/hash/$(1): $(BUILD)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/load_corners.tcl flow/save.tcl flow/config.mk $(SDC_FILE) $(LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(TECH_LEF) FORCE
 	$$(call inputs_hash,$$(TREE_WORDS))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/hash/$(1)
@@ -145,8 +145,8 @@ $(eval $(call corner_stage,cts,detail_place))
 $(eval $(call corner_stage,route,cts))
 
 # Fill is placed before detailed routing, so the final stage only writes
-# the database, DEF, netlist and parasitics.
-$(BUILD)/hash/final: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/load_corners.tcl flow/save.tcl flow/config.mk $(SDC_FILE) $(RCX_RULES) FORCE
+# the database, DEF, netlist and parasitics (typical, slow and fast SPEF).
+$(BUILD)/hash/final: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/load_corners.tcl flow/save.tcl flow/config.mk $(SDC_FILE) $(RCX_RULES) $(TECH_LEF) FORCE
 	$(call inputs_hash,$(TREE_WORDS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/hash/final
@@ -154,6 +154,9 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/hash/final
 	INPUT_DB=$(BUILD)/route/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/finish.log,flow/finish.tcl)
 
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
+	@test -f $@
+
+$(BUILD)/final/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN).odb
 	@test -f $@
 
 # GDS
@@ -177,37 +180,60 @@ gds: $(BUILD)/final/$(DESIGN).gds
 # Hand-off views
 # Each timing model is written in a session with only its corner loaded,
 # because with several loaded the fast model takes the slow clock-to-output.
-# The manifest comes last, once the views have passed their check.
+# Each session reads the final stage's SPEF of its corner and writes that
+# corner's part of the constraints. The clock reports of the three corners
+# use the same libraries, since the view check compares their insertion with
+# the models' latency.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_LIBS_slow := $(LIB_SLOW) $(MACRO_LIBS_SLOW)
 VIEW_LIBS_typ := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 VIEW_LIBS_fast := $(LIB_FAST) $(MACRO_LIBS_FAST)
+CLOCK_LIBS_slow := $(VIEW_LIBS_slow)
+CLOCK_LIBS_typ := $(VIEW_LIBS_typ)
+CLOCK_LIBS_fast := $(VIEW_LIBS_fast)
+CLOCK_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/target_checks/clock/clock_report_$(corner).txt)
+VIEW_CHAIN_FILE := $(BUILD)/scan_stitch/scan_chains.txt
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
-VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(VIEW_MODELS) $(DESIGN).v \
-  $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef) $(DESIGN).sdc pin_order.csv
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef)
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(VIEW_MODELS) $(DESIGN).v $(VIEW_SPEFS) $(DESIGN).sdc \
+  pin_order.csv scan_chains.txt
 
-$(BUILD)/hash/views: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds flow/views.tcl flow/check_views.py \
-  flow/pin_order.csv $(SDC_FILE) $(RCX_RULES) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner))) FORCE
+$(BUILD)/hash/views: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).spef) $(VIEW_CHAIN_FILE) $(CLOCK_REPORTS) \
+  flow/views.tcl flow/check_views.py flow/pin_order.csv $(SDC_FILE) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner))) FORCE
 	$(call inputs_hash,$(PNR_VERSION) $(VIEW_CORNERS))
 
 # $(call view_session,CORNER)
 define view_session
-	VIEW_CORNER=$(1) VIEW_LIBS='$(VIEW_LIBS_$(1))' VIEW_SDC=$(@D)/model_constraints.sdc INPUT_DB=$(BUILD)/final/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/views_$(1).log,flow/views.tcl)
+	VIEW_CORNER=$(1) VIEW_LIBS='$(VIEW_LIBS_$(1))' VIEW_SDC=$(@D)/model_constraints.sdc VIEW_SPEF=$(BUILD)/final/$(DESIGN)_$(1).spef \
+	  INPUT_DB=$(BUILD)/final/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/views_$(1).log,flow/views.tcl)
 
 endef
 
+# $(call view_check,FOLDER,LEF,SLOW_MODEL): the view set in FOLDER, with
+# the abstract and the slow model named apart for the bad case
+view_check = python3 flow/check_views.py --design $(DESIGN) --gds $(1)/$(DESIGN).gds --lef $(2) \
+  --netlist $(1)/$(DESIGN).v --sdc $(1)/$(DESIGN).sdc --pin-order $(1)/pin_order.csv --chains $(1)/scan_chains.txt \
+  --liberty slow=$(3) typ=$(1)/$(DESIGN)_typ.lib fast=$(1)/$(DESIGN)_fast.lib \
+  --spef $(foreach corner,$(VIEW_CORNERS),$(corner)=$(1)/$(DESIGN)_$(corner).spef) \
+  --clock-report $(foreach corner,$(VIEW_CORNERS),$(corner)=$(BUILD)/target_checks/clock/clock_report_$(corner).txt) \
+  --checksums $(1)/$(DESIGN).sha256 --sta-libs $(VIEW_LIBS_slow)
+
 # The models are written from a copy of the constraints without the port
-# drivers, which write_timing_model would count into every clock arc.
+# drivers, which write_timing_model would count into every clock arc. The
+# checksum list is written before the check, which holds it to the files,
+# and a failed check removes it.
 $(VIEWS)/$(DESIGN).sha256: $(BUILD)/hash/views
 	rm -rf $(@D) && mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FILE) >$(@D)/model_constraints.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(corner)))
-	cp $(SDC_FILE) $(@D)/$(DESIGN).sdc
-	cp flow/pin_order.csv $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds $(@D)/
-	python3 flow/check_views.py $(@D) $(VIEW_FILES) --liberty $(VIEW_MODELS)
-	cd $(@D) && sha256sum $(VIEW_FILES) >$(notdir $@).new && mv $(notdir $@).new $(notdir $@)
+	cp flow/pin_order.csv $(VIEW_CHAIN_FILE) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds $(@D)/
+	cd $(@D) && sha256sum $(VIEW_FILES) >$(notdir $@)
+	$(call view_check,$(@D),$(@D)/$(DESIGN).lef,$(@D)/$(DESIGN)_slow.lib) >$(@D)/check_views.log 2>&1 \
+	  || { cat $(@D)/check_views.log; rm -f $@; exit 1; }
+	@cat $(@D)/check_views.log
 
 .PHONY: views
 views: $(VIEWS)/$(DESIGN).sha256

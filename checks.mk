@@ -19,6 +19,8 @@ LIB_SLOW ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS_SLOW ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 LIB_TYP ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 MACRO_LIBS_TYP ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+LIB_FAST ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LIBS_FAST ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 # Design files
@@ -28,6 +30,7 @@ FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 FINAL_GDS ?= $(FINAL_DIR)/$(DESIGN).gds
 FINAL_SPEF_SLOW ?= $(FINAL_DIR)/$(DESIGN)_slow.spef
 FINAL_SPEF_TYP ?= $(FINAL_DIR)/$(DESIGN)_typ.spef
+FINAL_SPEF_FAST ?= $(FINAL_DIR)/$(DESIGN)_fast.spef
 UTILISATION_DEF ?= $(BUILD)/scan_swap/$(DESIGN).def
 SCAN_CHAIN_FILE ?= $(BUILD)/scan_stitch/scan_chains.txt
 XCHECK_NETLIST ?= $(FINAL_NETLIST)
@@ -59,25 +62,55 @@ endef
 
 .PHONY: checks checks-bad check-clock check-clock-bad check-power check-power-bad \
   check-utilisation check-utilisation-bad check-tm2 check-tm2-bad check-scan check-scan-bad \
-  check-reset check-reset-bad
+  check-reset check-reset-bad check-views-bad
 
 checks: check-clock check-power check-utilisation check-tm2 check-scan check-reset
-checks-bad: check-clock-bad check-power-bad check-utilisation-bad check-tm2-bad check-scan-bad check-reset-bad
+checks-bad: check-clock-bad check-power-bad check-utilisation-bad check-tm2-bad check-scan-bad check-reset-bad check-views-bad
 
 # Clock insertion, skew and taps
-CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --def $(FINAL_DEF) --spef $(FINAL_SPEF_SLOW) \
-  --sdc $(FUNC_SDC) --lef $(CHECK_LEFS) --lib $(LIB_SLOW) $(MACRO_LIBS_SLOW)
+# The report runs at each corner on the final stage's SPEF of that corner,
+# so the slow run reads the extraction at sign-off's max RC. Only the slow
+# run is held to the limits. The typical and fast runs give the mean
+# insertion that the view check compares with the timing models, and fail
+# only on a fault of the design or a report that cannot run.
+CLOCK_DIR = $(CHECKS_BUILD)/clock
+CLOCK_SPEF_slow = $(FINAL_SPEF_SLOW)
+CLOCK_SPEF_typ = $(FINAL_SPEF_TYP)
+CLOCK_SPEF_fast = $(FINAL_SPEF_FAST)
+CLOCK_LIBS_slow ?= $(LIB_SLOW) $(MACRO_LIBS_SLOW)
+CLOCK_LIBS_typ ?= $(LIB_TYP) $(MACRO_LIBS_TYP)
+CLOCK_LIBS_fast ?= $(LIB_FAST) $(MACRO_LIBS_FAST)
 
-check-clock:
-	@mkdir -p $(CHECKS_BUILD)/clock
-	$(CLOCK_REPORT) --taps $(CLOCK_TAPS) --leaves $(CHECKS_BUILD)/clock/leaves.tsv \
-	  --report $(CHECKS_BUILD)/clock/clock_report.txt >$(CHECKS_BUILD)/clock/clock_report.log 2>&1 \
-	  || { grep -v '^\[INFO' $(CHECKS_BUILD)/clock/clock_report.log | tail -n 40; exit 1; }
-	@grep -A 12 '^Summary' $(CHECKS_BUILD)/clock/clock_report.txt
+# $(call clock_report,CORNER)
+clock_report = $(PYTHON) scripts/clock_report.py --corner $(1) $(if $(filter-out slow,$(1)),--figures-only) \
+  --def $(FINAL_DEF) --spef $(CLOCK_SPEF_$(1)) --sdc $(FUNC_SDC) --lef $(CHECK_LEFS) --lib $(CLOCK_LIBS_$(1))
+CLOCK_REPORT = $(call clock_report,slow)
+
+# A slow report that misses a limit is kept, since its figures are still
+# those of the layout, and check-clock then fails on its verdict.
+define clock_corner
+$(CLOCK_DIR)/clock_report_$(1).txt: $(FINAL_DEF) $(CLOCK_SPEF_$(1)) $(FUNC_SDC) $(CLOCK_TAPS) scripts/clock_report.py scripts/clock_report.tcl
+	@mkdir -p $$(@D)
+	@status=0; $$(call clock_report,$(1)) --taps $(CLOCK_TAPS) --leaves $(CLOCK_DIR)/leaves_$(1).tsv \
+	  --report $$@.run >$(CLOCK_DIR)/clock_report_$(1).log 2>&1 || status=$$$$?; \
+	if [ $$$$status -ne 0 ] && { [ $(1) != slow ] || ! grep -q '^FIGURE clock_insertion_mean_ns' $$@.run; }; then \
+	  grep -v '^\[INFO' $(CLOCK_DIR)/clock_report_$(1).log | tail -n 40; exit 1; \
+	fi
+	@mv $$@.run $$@
+endef
+
+$(foreach corner,slow typ fast,$(eval $(call clock_corner,$(corner))))
+
+check-clock: $(CLOCK_DIR)/clock_report_slow.txt $(CLOCK_DIR)/clock_report_typ.txt $(CLOCK_DIR)/clock_report_fast.txt
+	@for corner in typ fast; do grep -A 10 '^Summary' $(CLOCK_DIR)/clock_report_$$corner.txt | grep -v '^FIGURE'; echo; done
+	@grep -A 8 '^Insertion by region' $(CLOCK_DIR)/clock_report_slow.txt
+	@grep -A 13 '^Summary' $(CLOCK_DIR)/clock_report_slow.txt
+	@grep -q '^CLOCK REPORT PASS$$' $(CLOCK_DIR)/clock_report_slow.txt \
+	  || { grep '^MISS' $(CLOCK_DIR)/clock_report_slow.txt | head -n 20; exit 1; }
 
 # Every gate is far from the tap points of this plan.
 check-clock-bad:
-	$(call expect_failure,$(CLOCK_REPORT) --taps $(CASES)/clock_taps_far.csv,$(CHECKS_BUILD)/clock/bad.log,um from the tap at)
+	$(call expect_failure,$(CLOCK_REPORT) --taps $(CASES)/clock_taps_far.csv,$(CLOCK_DIR)/bad.log,um from the tap at)
 
 # Idle-to-full standard-cell power at the typical corner
 # The bench marks each window with FIGURE lines, so it runs once in full to
@@ -155,3 +188,15 @@ check-reset-bad:
 	@mkdir -p $(CHECKS_BUILD)/reset
 	$(PYTHON) $(CASES)/tie_reset.py $(XCHECK_NETLIST) $(CHECKS_BUILD)/reset/tied.v --port rst_core_n
 	$(call expect_failure,$(call sim_netlist,reset_xcheck_tb,$(CHECKS_BUILD)/reset/tied.v tb/reset_xcheck_tb.sv,),$(CHECKS_BUILD)/reset/bad.log,while rst_core_n is low)
+
+# Hand-off views, each case with one view spoiled: drv_valid moved from the
+# south edge to the north in the abstract, and the slow model's clk_core
+# latency raised by 0.3 ns
+VIEW_SET ?= $(BUILD)/views
+
+check-views-bad: $(VIEW_SET)/$(DESIGN).sha256
+	@mkdir -p $(CHECKS_BUILD)/views
+	$(PYTHON) $(CASES)/move_lef_pin.py $(VIEW_SET)/$(DESIGN).lef $(CHECKS_BUILD)/views/$(DESIGN).lef --pin drv_valid
+	$(call expect_failure,$(call view_check,$(VIEW_SET),$(CHECKS_BUILD)/views/$(DESIGN).lef,$(VIEW_SET)/$(DESIGN)_slow.lib),$(CHECKS_BUILD)/views/bad_side.log,drv_valid lies on the north edge)
+	$(PYTHON) $(CASES)/shift_model_latency.py $(VIEW_SET)/$(DESIGN)_slow.lib $(CHECKS_BUILD)/views/$(DESIGN)_slow.lib --shift-ns 0.3
+	$(call expect_failure,$(call view_check,$(VIEW_SET),$(VIEW_SET)/$(DESIGN).lef,$(CHECKS_BUILD)/views/$(DESIGN)_slow.lib),$(CHECKS_BUILD)/views/bad_latency.log,latency .* from the clock report)

@@ -19,9 +19,23 @@ line or a figure is missing, so a check that cannot run never passes.
      - Inputs
    * - ``scripts/clock_report.tcl`` through ``scripts/clock_report.py`` (``check-clock``)
      - Early and late clk_core insertion at every flop and SRAM clock pin, skew over
-       all leaves, and each regional gate's clock net and distance to its tap
+       all leaves, and each regional gate's clock net and distance to its tap, at
+       the slow corner
      - 2.2 to 2.7 ns, 0.5 ns, the tap plan's distance
-     - final DEF, slow SPEF, func SDC, kit LEF and slow Liberty, ``flow/clock_taps.csv``
+     - final DEF, ``pd_analyzer_slow.spef`` of the final stage (sign-off's max RC),
+       func SDC, kit LEF and slow Liberty, ``flow/clock_taps.csv``
+   * - the same, at the typical and fast corners (``check-clock``)
+     - The same figures and each region's mean insertion, for the view check
+     - none, figures only
+     - final DEF, ``pd_analyzer_typ.spef`` or ``pd_analyzer_fast.spef``, that
+       corner's Liberty
+   * - ``flow/check_views.py`` (``make views``)
+     - Ports of the netlist against the abstract, the three timing models and the
+       pin order, with each pin on its stated side; each model's clk_core latency
+       against the clock report's mean insertion at its corner; the hand-off SDC
+       read alone; the checksum list
+     - 0.1 ns on the latency
+     - the view set, the three clock reports, the slow Liberty for reading the SDC
    * - ``scripts/power_ratio.py`` (``check-power``)
      - Standard-cell power of the idle run over that of the workload run, at the
        typical corner
@@ -51,11 +65,13 @@ about 1.4:1, and the windows allow two points and 0.1 either side.
 Running them
 ------------
 
-``make checks`` runs all six and ``make checks-bad`` shows each of them failing.
+``make checks`` runs all six and ``make checks-bad`` shows each of them failing,
+and the view check as well.
 Every ``check-NAME-bad`` target passes only when its check fails on a bad input
 and prints the expected miss, so a check that could not run at all does not
-count. The clock, scan and reset cases are made from the final design files,
-so they run once those exist, while the others stand alone. Results go to
+count. The clock, scan and reset cases are made from the final design files
+and the view cases from the view set, so they run once those exist, while the
+others stand alone. Results go to
 ``build/pd_analyzer/target_checks``.
 
 .. list-table::
@@ -77,6 +93,10 @@ so they run once those exist, while the others stand alone. Results go to
      - the final netlist with chain 2 cut in its middle by ``tests/cases/checks/cut_scan_chain.py``
    * - ``check-reset-bad``
      - the final netlist with rst_core_n tied high inside by ``tests/cases/checks/tie_reset.py``
+   * - ``check-views-bad``
+     - the view set with drv_valid moved to the north edge of the abstract by
+       ``tests/cases/checks/move_lef_pin.py``, and once more with the slow model's
+       clk_core latency raised by 0.3 ns by ``tests/cases/checks/shift_model_latency.py``
 
 The simulator's command lines for the two benches and for the activity runs are
 in ``tools/checks_sim.mk``.
@@ -85,17 +105,42 @@ Clock report
 ------------
 
 The design is read from the routed DEF with the slow Liberty of the cells and
-SRAMs, the func mode of the SDC and the slow SPEF. Clocks are propagated and
-derated by 5% (0.95 early, 1.05 late), as in sign-off. A leaf is every register
-clock pin that clk_core reaches, SRAM A_CLK and B_CLK included, and every SRAM
-clock pin must be one. The insertion of a leaf is the arrival of the rising edge
-there, early and late, and the skew is the largest late insertion less the
-smallest early one. Leaves are sorted into regions by the regional gate on
-their path, and the leaves under none belong to the ungated control tap.
+SRAMs, the func mode of the SDC and the final stage's
+``build/pd_analyzer/final/pd_analyzer_slow.spef``. That file holds the
+parasitics at sign-off's max RC. Sign-off extracts the routed design once with
+the kit's rules file and the via resistances of the technology LEF, and writes
+its slow corner with the SPEF's capacitance unit set to 1.12 pF (its fast
+corner 0.88 pF, the resistance unchanged). The final stage does the same with
+one extraction of its own, so its slow, typical and fast files differ only in
+the ``*C_UNIT`` line. The route stage trims the branches on the same kind of
+file. Clocks are propagated and derated by 5% (0.95 early, 1.05 late), as in
+sign-off. A leaf is every register clock pin that clk_core reaches, SRAM A_CLK
+and B_CLK included, and every SRAM clock pin must be one. The insertion of a
+leaf is the arrival of the rising edge there, early and late, and the skew is
+the largest late insertion less the smallest early one. Leaves are sorted into
+regions by the regional gate on their path, and the leaves under none belong to
+the ungated control tap.
+
+The router's extraction and sign-off's are different programs. On the final
+layout of this flow they give the same resistance to within 1% and a little
+more capacitance in the router's (3.4% over all nets, 6.6% over the clock
+nets, and up to about 10% on short nets). The clock report on the router's
+file therefore reads the insertion a little late. On that layout it gave 2.218
+to 2.618 ns with a mean of 2.443 ns, and on OpenROAD's extraction, made as
+sign-off makes it, 2.213 to 2.604 ns with a mean of 2.432 ns.
+
+The report also runs at the typical and fast corners with that corner's
+Liberty and SPEF (``--corner typ --figures-only``). Those runs judge no limit,
+since the specification sets the insertion window at the slow corner only, but
+they still fail on a missing gate, an SRAM pin off the tree or a clock driver
+without parasitics. Their mean insertion feeds the view check.
 
 The report lists the gates on their taps, every leaf out of limit, the ten
-earliest and latest leaves, and a table by region. ``leaves.tsv`` beside it
-holds every leaf.
+earliest and latest leaves, and a table by region with each region's mean
+insertion (the mean of the early and late arrivals, which with equal derates is
+the nominal insertion). The reports are ``clock_report_slow.txt``,
+``clock_report_typ.txt`` and ``clock_report_fast.txt``, and
+``leaves_CORNER.tsv`` beside each holds every leaf.
 
 The tap plan ``flow/clock_taps.csv`` has one line per tap. The gate is a
 pattern that must match exactly one sg13g2_slgcp_1 instance, its CLK pin must be
@@ -111,6 +156,41 @@ ungated tap, whose region name labels the leaves under no gate.
 
 The points are the tap offsets that the clock tree stage uses, measured from the
 clk_core pin.
+
+View check
+----------
+
+``make views`` writes the hand-off set and then runs ``flow/check_views.py`` on
+it. The checksum list is written first, and a check that fails removes it. The
+check fails on a missing or empty file, a model that does not parse, a missing
+corner and a clock report without a verdict or a mean insertion.
+
+Every port of the final netlist must be a pin of the abstract with the same
+direction, a pin of each of the three models and a line of
+``flow/pin_order.csv``. The side of a pin is the die edge that its shapes touch,
+and it must be the side of the pin order. VDD and VSS must be on TopMetal1
+alone, and the abstract must have obstructions.
+
+The latency of a model is the mean of its clk_core min_clock_tree_path and
+max_clock_tree_path rise values at the first index of the table, an input slew
+of 0. It must lie within 0.1 ns of the clock report's mean insertion at that
+corner. The two are not measured alike. The model's arcs bound the leaves
+without derate and start from a clock pin with no slew, while the report drives
+the pin with sg13g2_buf_8 and averages every leaf. On the final layout the
+model reads 46 ps below the report at slow, 32 ps at typical and 14 ps at
+fast. 0.1 ns leaves room for that and is a fifth of the 0.5 ns skew budget,
+which is what an error in the latency costs the chip's tree.
+
+The hand-off SDC must not name /opt/signoff or the sign-off procedures. Each of
+its six parts (two modes at three corners) is read in a plain OpenSTA session
+(``sta``) with the slow Liberty and the final netlist, and any line of error or
+warning fails the check. The checksum list must hold every other file of the set
+with a matching SHA-256.
+
+.. code-block:: text
+
+   pd_analyzer_slow.lib: clk_core clock tree path at the lowest input slew, rise: min 2.319, max 2.475, latency (their mean) 2.397 ns
+     slow: model latency 2.397 ns, clock report mean insertion 2.443 ns, difference -0.046 ns (tolerance 0.1) ok
 
 Power ratio
 -----------

@@ -12,12 +12,11 @@ source $::env(FLOW_DIR)/save.tcl
 write_verilog -remove_cells [get_lib_cells sg13g2_fill_*] $::env(OUTPUT_DIR)/$::env(DESIGN).v
 
 # Parasitics
-# The kit's rules hold one model, so the slow and the typical file are the
-# same extraction.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OUTPUT_DIR)/$::env(DESIGN)_slow.spef
-file copy -force $::env(OUTPUT_DIR)/$::env(DESIGN)_slow.spef $::env(OUTPUT_DIR)/$::env(DESIGN)_typ.spef
-read_spef $::env(OUTPUT_DIR)/$::env(DESIGN)_slow.spef
+# One extraction gives all three files. They differ only in the capacitance
+# unit (slow 1.12, typical 1.0, fast 0.88), because the kit's rules hold a
+# single nominal model and sign-off makes its max and min RC corners by
+# scaling the capacitance of that one extraction.
+extract_corners $::env(OUTPUT_DIR)/$::env(DESIGN)
 
 # Timing on the extracted wires
 report_slack extracted

@@ -45,10 +45,11 @@ detailed_route -output_drc $::env(OUTPUT_DIR)/route_drc.rpt -verbose 1
 # counts allow for.
 source $::env(FLOW_DIR)/clock_branches.tcl
 
+# The slow scenes read the extraction at the slow corner's max RC, as the
+# clock report and sign-off do, so that the pads bring the registers to
+# the target at the RC on which they are judged.
 proc read_extraction {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OUTPUT_DIR)/route.spef
-  read_spef $::env(OUTPUT_DIR)/route.spef
+  extract_corners $::env(OUTPUT_DIR)/route
 }
 
 set pad_stage route

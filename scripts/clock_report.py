@@ -19,6 +19,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--corner", default="slow", choices=["slow", "typ", "fast"])
+    parser.add_argument("--figures-only", action="store_true",
+                        help="report the insertion without judging the limits, for the typical and fast corners")
     parser.add_argument("--leaves", help="write every leaf to this TSV file")
     parser.add_argument("--report", help="copy of the report")
     parser.add_argument("--insertion-min", type=float, default=2.2)
@@ -42,6 +45,8 @@ def main():
         "CLOCK_INSERTION_MAX_NS": str(args.insertion_max),
         "CLOCK_SKEW_MAX_NS": str(args.skew_max),
         "SDC_MODE": args.mode,
+        "CLOCK_CORNER": args.corner,
+        "CLOCK_JUDGE_LIMITS": "0" if args.figures_only else "1",
     })
     command = [args.openroad, "-no_init", "-no_splash", "-threads", str(args.threads),
                "-exit", str(SCRIPT)]
@@ -62,9 +67,10 @@ def main():
         Path(args.report).write_text(output)
 
     verdicts = [line for line in output.splitlines() if line.startswith("CLOCK REPORT ")]
-    if code == 0 and verdicts and verdicts[-1] == "CLOCK REPORT PASS":
+    expected = "CLOCK REPORT DONE" if args.figures_only else "CLOCK REPORT PASS"
+    if code == 0 and verdicts and verdicts[-1] == expected:
         return 0
-    if not verdicts or verdicts[-1] == "CLOCK REPORT PASS":
+    if not verdicts or verdicts[-1] == expected:
         print(f"clock_report: FAIL, OpenROAD exited with {code} before a verdict")
     return 1
 

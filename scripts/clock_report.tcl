@@ -31,7 +31,11 @@ proc ns {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }
 
-# Limits of the specification
+# Limits of the specification, judged at the slow corner only. At the other
+# corners the report gives its figures and judges only the design's own
+# faults (taps, SRAM pins, parasitics).
+set judge_limits [setting CLOCK_JUDGE_LIMITS 1]
+set corner [setting CLOCK_CORNER slow]
 set clock_name [setting CLOCK_NAME clk_core]
 set insertion_min [setting CLOCK_INSERTION_MIN_NS 2.2]
 set insertion_max [setting CLOCK_INSERTION_MAX_NS 2.7]
@@ -240,18 +244,21 @@ incr failures [dict size $bare_drivers]
 
 # Leaf misses and the worst leaves
 set misses 0
+set leaf_label [expr {$judge_limits ? "MISS" : "outside"}]
 foreach row $rows {
   lassign $row name region early late
   if {$early < $insertion_min || $late > $insertion_max} {
     if {[incr misses] <= 50} {
-      puts [format "MISS: %-60s %-12s early %6.3f late %6.3f ns" $name $region $early $late]
+      puts [format "%s: %-60s %-12s early %6.3f late %6.3f ns" $leaf_label $name $region $early $late]
     }
   }
 }
 if {$misses > 50} {
-  puts "MISS: [expr {$misses - 50}] more leaves outside $insertion_min to $insertion_max ns"
+  puts "$leaf_label: [expr {$misses - 50}] more leaves outside $insertion_min to $insertion_max ns"
 }
-incr failures $misses
+if {$judge_limits} {
+  incr failures $misses
+}
 
 puts ""
 puts "Earliest leaves (early insertion)"
@@ -276,53 +283,68 @@ if {[info exists ::env(CLOCK_LEAVES)] && $::env(CLOCK_LEAVES) ne ""} {
 }
 
 # Summary by region
+# The mean insertion is that of the leaves' early and late arrivals taken
+# together, which with equal derates either side is the nominal insertion.
 proc region_line {label rows} {
   set early_values [lmap row $rows {lindex $row 2}]
   set late_values [lmap row $rows {lindex $row 3}]
   set early_min [tcl::mathfunc::min {*}$early_values]
   set late_max [tcl::mathfunc::max {*}$late_values]
-  return [list [format "%-12s %7d %9.3f %9.3f %9.3f %9.3f %7.3f" $label [llength $rows] \
+  set mean [expr {([tcl::mathop::+ {*}$early_values] + [tcl::mathop::+ {*}$late_values]) / (2.0 * [llength $rows])}]
+  return [list [format "%-12s %7d %9.3f %9.3f %9.3f %9.3f %7.3f %8.3f" $label [llength $rows] \
     $early_min [tcl::mathfunc::max {*}$early_values] [tcl::mathfunc::min {*}$late_values] \
-    $late_max [expr {$late_max - $early_min}]] $early_min $late_max]
+    $late_max [expr {$late_max - $early_min}] $mean] $early_min $late_max $mean]
 }
 
 if {[llength $rows] == 0} {
   stop_run "no leaf has a clock arrival"
 }
 puts ""
-puts "Insertion by region (ns)"
-puts [format "%-12s %7s %9s %9s %9s %9s %7s" region leaves early_min early_max late_min late_max skew]
+puts "Insertion by region at the $corner corner (ns)"
+puts [format "%-12s %7s %9s %9s %9s %9s %7s %8s" region leaves early_min early_max late_min late_max skew mean]
 set regions [lsort -unique [lmap row $rows {lindex $row 1}]]
 foreach region $regions {
   set region_rows [lsearch -all -inline -index 1 -exact $rows $region]
   puts [lindex [region_line $region $region_rows] 0]
 }
-lassign [region_line all $rows] total_line early_min late_max
+lassign [region_line all $rows] total_line early_min late_max mean
 puts $total_line
 set skew [expr {$late_max - $early_min}]
 
+# Limits are shown only where they are judged.
+proc summary_line {label value limit pass} {
+  if {!$::judge_limits} {
+    set limit -
+    set result information
+  } else {
+    set result [expr {$pass ? "ok" : "MISS"}]
+  }
+  puts [format "%-36s %9.3f %15s  %s" $label $value $limit $result]
+}
+
 puts ""
-puts "Summary"
+puts "Summary at the $corner corner"
 puts [format "%-36s %9s %15s  %s" figure value limit result]
-set result [expr {$early_min >= $insertion_min ? "ok" : "MISS"}]
-puts [format "%-36s %9.3f %15s  %s" "smallest early insertion (ns)" $early_min ">= $insertion_min" $result]
-set result [expr {$late_max <= $insertion_max ? "ok" : "MISS"}]
-puts [format "%-36s %9.3f %15s  %s" "largest late insertion (ns)" $late_max "<= $insertion_max" $result]
-set result [expr {$skew <= $skew_max ? "ok" : "MISS"}]
-if {$result ne "ok"} {
+summary_line "smallest early insertion (ns)" $early_min ">= $insertion_min" [expr {$early_min >= $insertion_min}]
+summary_line "largest late insertion (ns)" $late_max "<= $insertion_max" [expr {$late_max <= $insertion_max}]
+summary_line "skew (ns)" $skew "<= $skew_max" [expr {$skew <= $skew_max}]
+if {$judge_limits && $skew > $skew_max} {
   incr failures
 }
-puts [format "%-36s %9.3f %15s  %s" "skew (ns)" $skew "<= $skew_max" $result]
+puts [format "%-36s %9.3f" "mean insertion (ns)" $mean]
 puts [format "%-36s %9d" "leaves" [llength $rows]]
 puts [format "%-36s %9d" "SRAM clock pins" $sram_pins]
-puts [format "%-36s %9d" "leaves outside the insertion window" $misses]
+if {$judge_limits} {
+  puts [format "%-36s %9d" "leaves outside the insertion window" $misses]
+}
 puts "FIGURE clock_insertion_early_min_ns $early_min"
 puts "FIGURE clock_insertion_late_max_ns $late_max"
 puts "FIGURE clock_leaf_skew_ns [format %.3f $skew]"
+puts "FIGURE clock_insertion_mean_ns [format %.3f $mean]"
 
 if {$failures > 0} {
   puts "CLOCK REPORT FAIL ($failures misses)"
   exit 1
 }
-puts "CLOCK REPORT PASS"
+puts [expr {$judge_limits ? "CLOCK REPORT PASS" : "CLOCK REPORT DONE"}]
 exit 0

@@ -139,7 +139,7 @@ SDC holds only clocks, derates, drivers, loads and port delays.
      - nothing samples a chain's last flop while scan_en is low; the hold check stays
    * - func
      - maximum delay 8.0 ns from the reset pins, hold removed
-     - the pins are asynchronous and reach only the reset synchronizers
+     - the pins are asynchronous and reach only the reset synchronizers and the level synchronizers of the other domains
    * - func
      - maximum delay 8.0 ns between clk_adc, clk_core and ring_clk in both directions, hold removed
      - the clocks are asynchronous, and every crossing has a synchronizer or is held data
@@ -160,14 +160,17 @@ differ by the 0.5 ns skew limit, so the bound is 8.0 ns (8.0 + 0.5 is below
 
 The held data has far more room. A FIFO word is written on the same clk_adc edge
 as the write pointer that covers it, and the core reads it only after the
-pointer has passed two clk_core stages, that is at least 2 x 8.696 = 17.4 ns
+pointer has passed three clk_core stages, that is at least 3 x 8.696 = 26.1 ns
 later. The ring request and the read data are held the same way behind a toggle
-that passes two stages of the receiving clock. The 8.0 ns bound on those paths
-therefore leaves at least 9 ns of margin.
+that passes three stages of the receiving clock. The 8.0 ns bound on those paths
+therefore leaves at least 18 ns of margin.
 
-The reset pins carry the same 8.0 ns bound to every synchronizer stage. A
-reset's minimum length (40 ns for rst_adc_n) covers it with room for two clock
-edges of the slowest domain that it reaches.
+The reset pins carry the same 8.0 ns bound to every synchronizer stage, the level
+synchronizers of the other domains included. The level's two stages and the
+three-stage copies of pointers and toggles count on the pin arriving within one
+receiving period, and 8.0 ns is less than the shortest, 8.696 ns. A reset's
+minimum length (40 ns for rst_adc_n) covers three edges of the slowest domain that
+it reaches, plus one.
 
 Crossings by scheme
 -------------------
@@ -182,7 +185,7 @@ signoff/pd_analyzer.toml lists every crossing for the crossing check:
      - Scheme
    * - FIFO write pointer and overflow count (Gray)
      - clk_adc, clk_core
-     - two-stage synchronizer
+     - three-stage synchronizer
    * - armed echo (write_armed)
      - clk_adc, clk_core
      - two-stage synchronizer
@@ -197,13 +200,13 @@ signoff/pd_analyzer.toml lists every crossing for the crossing check:
      - held, read behind the synchronized write pointer
    * - ring request toggle
      - ring_clk, clk_core
-     - two-stage synchronizer
+     - three-stage synchronizer
    * - ring request write flag, address and data
      - ring_clk, clk_core
      - held, taken behind the synchronized toggle
    * - ring answer toggle
      - clk_core, ring_clk
-     - two-stage synchronizer
+     - three-stage synchronizer
    * - core ready (clear done)
      - clk_core, ring_clk
      - two-stage synchronizer
@@ -211,5 +214,8 @@ signoff/pd_analyzer.toml lists every crossing for the crossing check:
      - clk_core, ring_clk
      - held, taken behind the synchronized toggle
    * - rst_core_n, rst_adc_n, rst_ring_n
-     - pins, every domain they reach
+     - pins, their own domains
      - reset synchronizers in func, passed through by scan_mode in shift
+   * - rst_adc_n, rst_ring_n (into clk_core), rst_core_n (into ring_clk)
+     - pins, the domains that keep running
+     - two-stage level synchronizers (adc_in_reset, ring_in_reset, core_in_reset)

@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and
 worked concrete cases through it. A second set of cases, found by reading the plan
-against the requirements, followed (C1 to C3). Each row gives the failing case as
+against the requirements, followed (C1 to C5). The fixes of C4 and C5 changed the
+architecture after RTL freeze, so each was reviewed again, on the specification
+and the change alone, before its RTL was written; what those reviews found is in
+the rows' fix column. Each row gives the failing case as
 found on the plan, the fix now in the specification, and what covers it. Bench
 runs are named by their plusargs; the runs themselves are described in the
 verification document.
@@ -92,3 +95,13 @@ verification document.
      - medium
      - A maximum pulse length (MAX_LENGTH). Reaching it ends the pulse; the floor averages again and no pulse starts until the magnitude is below the end threshold of the running floor.
      - Bench run baseline: a baseline step, PULSES_TRUNCATED counts, and later pulses are found.
+   * - C4
+     - rst_adc_n cleared the FIFO read side, and rst_ring_n the core side of the ring handshake, asynchronously while the rest of clk_core ran and read them; rst_core_n did the same to the ring side of the handshake while ring forwarding ran. A clear at any phase of the running clock lets its readers capture a mix of old and new values.
+     - high
+     - Each domain's flops are reset only by the reset that resets the whole domain. A reset of another domain arrives as a level through a two-stage synchronizer and acts as a synchronous clear and a block of pops or requests; pointers and toggles from that domain take three stages, so they change no earlier than the level. The review of the change added: no reset on data held for the other domain (FIFO words, the ring request, the answer data), the capture region's gate forced on during the clear, RESULT_VALID and a just-accepted frame dropped by the ring side's clear, and first accesses given as an edge that is always served and one that may be.
+     - Bench run reset_cross: rst_adc_n at four phases of the clk_core cycle inside an open window, rst_ring_n during a ring access, rst_core_n with frames passing, checked against the model with template readback; sign-off's crossings check on the new entries.
+   * - C5
+     - A host that takes one beat in five with one pulse every four cycles: records between segments always went first and the next header waited for an empty log, which never came, so the dump never ended.
+     - high
+     - At most 48 records go before the first header and between two segments, none between the last word and the result beat, so the result beat is at most beat 3,617 (plus two already in the output registers) after the DUMP takes effect. The review of the change raised the cap from 16 to 48, since with 16 back-to-back dumps at full host rate overflowed the log.
+     - Bench run dump_slow_host: the slow host with a dump, the bound, at most 48 records per gap, LOG_OVERWRITES against the records lost; and a dump at full host rate from an empty log with no overwrite; an assertion in the DMA path on the records per gap.

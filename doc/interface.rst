@@ -202,10 +202,24 @@ Order of beats
 
 Records leave in the order in which they were written to the event log. A dump is
 32 segments, 0 to 31, each a header and 64 words, followed by one result beat. No
-record is sent inside a segment. Between segments, and before the first and after
-the result, a record held in the log always goes first, so the next header waits
-until the log is empty. With dma_ready always 1 and one pulse every four cycles,
-the log never overflows during a dump.
+record is sent inside a segment, and none between the last word of segment 31 and
+the result beat.
+
+Before the first header and between two segments, records held in the log go
+first, but at most 48 of them (RECORDS_PER_GAP). The next header follows the 48th
+record of the gap, or comes earlier once the log has nothing to send, so a gap with
+fewer than 48 records means that the log was empty. After the result beat records
+leave without limit.
+
+A dump therefore ends within a bound that does not depend on the host's pace.
+Counting the beats that the host accepts (dma_valid and dma_ready both 1) from
+the cycle in which the DUMP command takes effect, the result beat is at most beat
+32 x (1 + 64 + 48) + 1 = 3,617, plus the beats already in the output and skid
+registers at that cycle (at most two). With a host that takes one beat in five
+and one pulse every four cycles, records arrive faster than they leave, so the log
+fills and LOG_OVERWRITES counts every record that is lost. With dma_ready always 1
+and one pulse every four cycles the log empties in every gap, so it never
+overflows during a dump, also when dumps follow each other.
 
 Histogram
 ---------
@@ -488,9 +502,10 @@ Conflicts and ordering
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously in every domain
-that it reaches. Minimum lengths cover the slowest clock involved plus its
-two-stage release.
+Each reset is asserted asynchronously and released through a synchronizer in its
+own domain. The domains that keep running see it as a level through two stages and
+clear their half of each crossing on their own clock edges. Minimum lengths cover
+three edges of the slowest receiving clock plus one.
 
 .. list-table::
    :header-rows: 1
@@ -501,29 +516,34 @@ two-stage release.
      - What it clears
    * - rst_adc_n
      - 40 ns
-     - converter input registers and both sides of the FIFO; pairs in the FIFO are lost. The core keeps its state, windows and pulses in progress continue with the next pair.
+     - converter input registers and the FIFO write side; pairs presented while it is low are lost. Of the pairs in the FIFO, up to three may still reach the core and the rest are lost. The core keeps its state, and windows and pulses in progress continue with the next pair that reaches the core. FIFO_OVERFLOWS keeps its value, but a drop in the last few core cycles before the assertion may be missing from it.
    * - rst_core_n
      - 200 ns
-     - all core logic, both sides of the FIFO, and both sides of the ring handshake. A ring access in progress is abandoned and RESULT_VALID is cleared. The clear sweep runs after release (512 cycles), then CLEAR_DONE is set. dma_valid is 0 from assertion.
+     - all core logic and the converter side. The ring keeps forwarding. NOT_READY rises within three ring_clk edges of the assertion, and a frame accepted in that window starts nothing. A ring access in progress is abandoned and RESULT_VALID is cleared; the result bytes keep the last read. The clear sweep runs after release (512 cycles), then CLEAR_DONE is set. dma_valid is 0 from assertion.
    * - rst_ring_n
      - 200 ns
-     - the ring node and both sides of the ring handshake. ring_out_frame is 0 while it is low. A core access in progress completes inside the core but is not reported.
+     - the ring node. ring_out_frame is 0 while it is low. A core access already taken completes inside the core and is not reported.
 
-A reset ends for each domain when its synchronizer releases, and the first
-access after that is served as in any other cycle:
+A synchronizer may resolve its release one edge late, so for each reset there is an
+edge from which the first access is always served and an edge before it on which
+it may be:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 40 40
 
    * - Reset
-     - First access served after the pin rises
+     - Always served
+     - May be served
    * - rst_adc_n
-     - the pair on the fourth clk_adc edge (two edges of reset release, then the armed level is synchronized again)
+     - the pair on the fifth clk_adc edge after the pin rises
+     - the pair on the fourth
    * - rst_ring_n
-     - a frame whose byte 0 arrives on the third ring_clk edge
+     - a frame whose byte 0 arrives on the fifth ring_clk edge
+     - byte 0 on the fourth
    * - rst_core_n
-     - a drive input or dma_ready on the third clk_core edge; ring frames answer NOT_READY until the clear is done, and the first frame after CLEAR_DONE is accepted
+     - a drive input or dma_ready on the fourth clk_core edge; ring frames answer NOT_READY until the clear is done, and the first frame after CLEAR_DONE is accepted
+     - the third clk_core edge
 
 Scan
 ----

@@ -43,16 +43,17 @@ Input registers on clk_adc take the pins on every edge; a pair is written into t
 FIFO when adc_valid is set and acquisition is armed. The armed level comes from the
 core through a two-stage synchronizer, so the converter side starts and stops
 taking pairs two to three clk_adc cycles after the core decides. The FIFO holds 8
-pairs of 24 bits in flip-flops, with 4-bit Gray pointers that cross through
-two-stage synchronizers. The core pops a pair in every cycle in which the FIFO
+pairs of 24 bits in flip-flops without reset, with 4-bit Gray pointers. The write
+pointer crosses into clk_core through three stages and the read pointer into
+clk_adc through two (see Resets for why). The core pops a pair in every cycle in which the FIFO
 holds one, so the core drains 115 M pairs/s against at most 100 M, with 15% spare.
 A write to a full FIFO is counted by a 4-bit Gray overflow counter on clk_adc whose
 synchronized value the core differences into FIFO_OVERFLOWS.
 
 Pop to pair at the canceller input is one cycle. The synchronizer delay in the
-other direction is why the FIFO has 8 entries: with 2 clk_adc and 2 clk_core cycles
-of pointer delay plus one write and one read register, at most 6 entries are in
-flight before the core sees them.
+other direction is why the FIFO has 8 entries: with 2 clk_adc and 3 clk_core cycles
+of pointer delay plus one write and one read register (about 65 ns), at most 7
+entries are in flight before the core sees them.
 
 Edge canceller
 ~~~~~~~~~~~~~~
@@ -217,11 +218,21 @@ beat is taken from upstream only while the registered ready is high, which means
 the output register was loaded at the edge before, so one skid entry is enough. dma_ready is registered for all decisions upstream of the skid buffer;
 only the output register's load enable uses the pin directly, which is an ordinary
 input path of 3.9 ns plus the wire from the east edge. Records go first whenever
-the classifier is between segments. A header also waits until the log has shown
-no record for two cycles, because the log's read-ahead leaves gaps of up to two
-cycles while a record write takes the port. During a dump at one pulse every four cycles,
-a segment of 65 beats lets about 16 records gather, which then leave in 16 cycles
-while 4 more arrive, so the log holds at most about 25 records and never fills.
+the classifier is between segments, up to 48 record beats in a gap (a 6-bit count
+of the beats that the output takes, so records read ahead count too), and none
+between the last word and the result beat. A header waits until that count reaches
+48 or the log has shown no record for two cycles, because the log's read-ahead
+leaves gaps of up to two cycles while a record write takes the port.
+
+The cap of 48 comes from the dump at one pulse every four cycles. A segment with
+its gap takes about 85 to 90 cycles when the pulses spread over the banks, and
+about 129 cycles at a steady drive angle, when every update takes two cycles of the
+bank being dumped and dump reads get at most two cycles in four. Up to about 32
+records arrive per segment, so with 48 per gap the log empties in every gap while
+dma_ready is 1, also over dumps that follow each other. With 16 the backlog grew
+by up to 16 records a segment and a fourth dump in a row overflowed the log. The
+cap keeps the dump's length bounded when the host is slower than the pulses (see
+the interface's order of beats).
 
 Ring node
 ~~~~~~~~~
@@ -230,10 +241,11 @@ The ring node runs on ring_clk. It registers the input byte and frame, recognize
 frame byte positions with a 3-bit counter, and replaces bytes as the interface
 describes, so that every byte leaves one cycle after it arrives. A register access
 crosses to the core as a held request (write flag, address, data) with a toggle
-that passes a two-stage synchronizer; the core performs the access and answers with
-a toggle and held read data. The core's ready level crosses with a two-stage
-synchronizer. The handshake on both sides is reset by either rst_core_n or
-rst_ring_n, while the forwarding path is reset by rst_ring_n alone.
+that passes a three-stage synchronizer. The core performs the access and answers
+with a toggle, also through three stages, and held read data. The core's ready
+level (CLEAR_DONE) crosses with a two-stage synchronizer and is taken together with
+core_in_reset. Everything in the ring node is reset by rst_ring_n alone, and the
+core's half of the handshake by rst_core_n alone (see Resets).
 
 Control
 ~~~~~~~
@@ -383,52 +395,72 @@ Region enables, each an OR of registered terms:
    * - classifier
      - a dump starting or running with a free output slot (by registered ready), a read outstanding, or the tree walk
 
+adc_in_reset also holds the capture gate open, directly rather than as a registered
+term, so that the read side's clear and its pointer synchronizers are clocked from
+the first edge at which the level is 1.
+
 Resets
 ------
 
-Each of rst_core_n, rst_adc_n and rst_ring_n is asserted asynchronously and
-released through a two-stage reset synchronizer in each domain that it reaches.
-A reset of one side of a crossing also clears the other side of it:
+Every clock domain has one reset, asserted asynchronously and released through
+its own two-stage reset synchronizer. clk_core takes rst_core_n. clk_adc (input
+registers, FIFO write side, overflow counter, armed synchronizer) takes rst_adc_n
+or rst_core_n, so a core reset also empties the converter side and nothing in
+clk_adc runs while either is low. ring_clk takes rst_ring_n, so the ring keeps
+forwarding through a core reset.
+
+A domain that keeps running sees another domain's reset only as a level, from a
+two-stage synchronizer on its ungated branch whose flops its own reset clears to
+"in reset" (pd_reset_level). While the level is 1 it clears that domain's half of
+the crossing on clock edges and blocks it:
 
 .. list-table::
    :header-rows: 1
 
-   * - Synchronized reset
+   * - Level
      - Domain
-     - Sources
-   * - core
+     - From
+     - While 1
+   * - adc_in_reset
      - clk_core
-     - rst_core_n
-   * - FIFO read side
+     - rst_adc_n
+     - read pointer, its Gray copy and the overflow base go to 0, no pair is popped, and the capture region's gate is held open so that all of this is clocked
+   * - ring_in_reset
      - clk_core
-     - rst_core_n and rst_adc_n
-   * - FIFO write side and input registers
-     - clk_adc
-     - rst_adc_n and rst_core_n
-   * - ring forwarding
-     - ring_clk
      - rst_ring_n
-   * - ring handshake, ring side
-     - ring_clk
-     - rst_ring_n and rst_core_n
-   * - ring handshake, core side
-     - clk_core
-     - rst_core_n and rst_ring_n
-   * - core-ready synchronizer in the ring node
+     - answer toggle and request edge go to 0 and no request is taken; an access already taken finishes and is not reported
+   * - core_in_reset
      - ring_clk
      - rst_core_n
+     - request toggle, BUSY, RESULT_VALID and a just-accepted frame are cleared, no request is sent, and frames for this node are answered NOT_READY
 
-The ready synchronizer in the ring node is cleared by the core reset alone, so
-that a frame right after a ring reset alone is answered from the core's real
-state rather than NOT_READY.
+The FIFO words, the ring request (write flag, address, data) and the answer's read
+data have no reset, so that a reset of their own side cannot change them while the
+other side takes them. A reset also clears a Gray pointer or a toggle in several
+bits at once. The FIFO write pointer, the overflow count and both handshake toggles
+therefore pass three stages, one more than the level, so that the change reaches
+the logic no earlier than the block. For example, when rst_adc_n falls between
+core edges 0 and 1, adc_in_reset is 1 after edge 2, or after edge 3 if its first
+stage resolves late, while the three-stage write pointer can change only after edge
+3. The pairs popped at edges 1 to 3 are still the pairs that were written.
 
-With scan_mode at 1 each synchronizer passes its pin straight through, so the
-resets are controllable from the pins in test.
+Two cases are left as they are. A FIFO drop in the last few core cycles before
+rst_adc_n falls may be missing from FIFO_OVERFLOWS, because the level clears the
+overflow base before the count arrives. And if rst_adc_n falls right at a clk_adc
+edge that writes the FIFO, the write of that edge may land partly or not at all;
+it matters only when the core then pops that entry, within three core cycles.
 
-Minimum lengths: the slowest clock that a reset reaches must see it for two edges
-plus the synchronizer's release, with margin: rst_adc_n (clk_adc, clk_core) 40 ns,
-that is four clk_adc cycles; rst_core_n and rst_ring_n (which reach ring_clk) 200
-ns, four ring_clk cycles.
+With scan_mode at 1 every reset synchronizer and every level synchronizer passes
+its pin straight through, so the resets are controllable from the pins in test.
+
+Minimum lengths: a reset must stay low until the three-stage copies in the domains
+that keep running have settled, at least three edges of the slowest receiving
+clock plus one. rst_adc_n needs 40 ns, four clk_adc cycles or 4.6 clk_core cycles;
+the core's copy of the write pointer has settled after core edge 5 at the latest,
+and the converter side does not release before the core's read pointer is 0.
+rst_core_n and rst_ring_n need 200 ns, four ring_clk cycles. Each reset pin reaches
+its synchronizers within 8 ns, less than the fastest receiving period, by a maximum
+delay in the constraints.
 
 Scan
 ----
@@ -442,8 +474,20 @@ Size
 ----
 
 The TAPS parameter moves the size most: two lanes of TAPS 16 x 8 multipliers with
-registered products. The plan is 8, accepted 6 to 10 after trial synthesis, chosen
-to come nearest 32,000 instances. The runs record gives each count.
+registered products. The plan was 8, accepted 6 to 10 after trial synthesis, chosen
+to come nearest the estimate of 32,000 instances. The trial synthesis gave 38,716,
+42,074 and 45,517 instances at TAPS 6, 8 and 10 (runs record), so TAPS is 6, the
+smallest accepted value, and the planned size is about 38,000 instances plus the
+seven macros. The design of this release synthesizes to 38,141 instances, 0.630
+mm2 of cells; the reset and dump changes after RTL freeze added about 500.
+
+The estimate took about 0.62 mm2 of cells at about 19 um2 an instance. The area
+came out as estimated, but the average instance is 16.5 um2, because the netlist
+is made mostly of small cells: 7,000 flops, 6,653 two-input AND-OR-inverts (word
+and register selection), 6,099 single inverters and 1,939 buffers, and most of the
+rest two-input gates. The count is therefore 19% over the estimate with the area
+on it. Nothing was added or left out to move it, and it stays well under the
+ceiling of 64,000.
 
 Floorplan
 ---------

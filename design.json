@@ -83,7 +83,8 @@
       "+test=dump",
       "+test=reset_alone",
       "+test=reset_min",
-      "+test=ring"
+      "+test=ring",
+      "+test=reset_cross,dump_slow_host"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,8 +31,18 @@ pattern, or reads back templates. The converter stream holds one entry per
 clk_adc cycle with both samples, adc_valid, the drive flags to raise in that
 cycle, the phase bin to drive on drv_angle, and a marker that holds rst_adc_n low.
 A few stages are too long or too closely timed for vectors, and the bench plays
-them itself: the reset sweeps of reset_min, the core reset of reset_alone and the
-long impulse trains at the end of hist_burst.
+them itself: the reset sweeps of reset_min, the core reset of reset_alone, the
+ring and core resets and the overflow burst of reset_cross, and the long impulse
+trains at the end of hist_burst.
+
+A stream slot can also mark a converter reset whose timing the script gives: the
+bench asserts rst_adc_n a set time after the next clk_core edge and for a set
+length. The slots before the mark are a gap, so the FIFO is empty when the pin
+falls. From the assertion to the third clk_adc edge after the pin rises the
+bench holds the stream back and offers pairs of 400 and -400, which must not be
+taken. The next slot comes on the fourth edge, the first one served. The model
+therefore sees the stream unbroken, and a pair that was lost, repeated or taken
+from the refused ones shows in PAIRS, in the records and in the templates.
 
 The bench checks the following on every run.
 
@@ -95,6 +105,12 @@ differs between them is left out of the comparison, and a template half must lie
 between their values. In the present runs only phase bins are ever left out, for
 the reason given above.
 
+In reset_cross pulses fall inside windows of a trained type again and again,
+and a reach between the two ends rounds the template differently from edge to
+edge, so that the two ends alone no longer bound it (the RTL read one
+count outside them). That run therefore adds models with reaches of 6 to 18
+pairs back and 0, 5 or 10 pairs past the end.
+
 Inside untrained windows whole transients are detected and dropped, and a flag
 that lands a pair earlier or later can split or join them, so PULSES_IGNORED is
 checked against the range of the variants. PULSES_TRUNCATED is checked as a range
@@ -118,12 +134,23 @@ The bench takes the following readings where the documents leave room.
      - It covers the 4 pairs after the last pair of a pulse, so a pulse ending with m < E at pair q allows a new start at q + 4.
    * - Result register after a reset
      - It is not compared until the next read completes.
+   * - A frame for this block just after rst_core_n falls
+     - It may be answered from the core's state until the in-reset level has crossed to the ring node, so NOT_READY is required from 200 ns (four ring_clk cycles) after the assertion.
+   * - Ring status once the clear after rst_core_n is done
+     - The read in flight at the assertion is abandoned: neither BUSY nor RESULT_VALID.
+   * - Records before the first segment header of a dump
+     - At most 18, the 16 of the gap and the two beats already past the log when the command took effect.
+   * - Records between the last segment and the result beat
+     - The bound leaves no gap there, so the bench allows at most 16 and the bound catches the rest.
 
 Runs
 ----
 
-Each run is one plusargs entry, +test=NAME. The two throughput figures come from
-the workload run. The idle run's markers give the power window.
+Each run is one plusargs entry, +test=NAME. Sign-off takes at most twelve runs,
+so the last entry, +test=reset_cross,dump_slow_host, runs two tests one after the
+other, each from a fresh reset of all three domains. Either can be run alone. The
+two throughput figures come from the workload run. The idle run's markers give
+the power window.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +192,12 @@ the workload run. The idle run's markers give the power window.
    * - ring
      - ID, reset values, the implemented bits of every register, and taps at or beyond TAPS (COEFF_6 to COEFF_15 read 0 at the default). Read-only and unlisted addresses ignore writes. Frames for other nodes pass through untouched. Also checked: NOT_READY during the clear, POLL and RESULT_VALID, frames back to back, a frame cut short, and the timebase snapshot. Last, clk_adc runs at 6 ns for a burst of 600 pairs, and every pair must be either taken (PAIRS) or counted in FIFO_OVERFLOWS.
      - register map, ring protocol, FIFO overflow
+   * - reset_cross
+     - Types 0 and 1 are trained, and then rst_adc_n is asserted inside eight windows, 0, 2.2, 4.4 and 6.5 ns after a clk_core edge, for 40 ns and for 55 to 130 ns, as a marked stream slot. Two of these fall inside a pulse of six pairs. Records, both types' templates in both lanes (every offset must be refreshed from its own pair) and the counters are exact. Next, rst_ring_n for 200 ns is swept over a write and a read handshake in whole ring cycles after byte 7 while windows run. The frame with byte 0 on the third ring_clk edge must be accepted with RESULT_VALID at 0, a cut write leaves the old or the new value, and records and templates stay exact. Then rst_core_n for 200 ns comes with a read in flight while frames for other nodes and POLL frames for this block pass back to back. Forwarding never stops, and the POLLs answer NOT_READY until the clear can be done. After the block is armed again, one more converter reset in a window is exact. Last, a converter burst at 6 ns overflows the FIFO, and FIFO_OVERFLOWS must keep its value across four converter resets with the FIFO empty (PAIRS exact) and one in a full stream (up to 8 pairs lost).
+     - C4, each reset alone while the other domains run
+   * - dump_slow_host
+     - Pulses in lane 0 every 6 pairs and in lane 1 every 8, one every 3.94 core cycles, for 17,000 pairs, with dma_ready 1 in every fifth cycle and a DUMP 2,000 cycles in. dma_ready is also held low from just before the DUMP frame until 1.7 us later, past the 12 ring cycles in which the command takes effect, so the count of accepted beats starts before the command and misses none after it. The result beat must be at most beat 2,595, that is 32 x (1 + 64 + 16) + 1 plus the two beats past the log. At most 16 records may come between two headers. The log overflows, records arrive in the model's order with only overwritten ones missing, LOG_OVERWRITES equals the number missing, and the histogram counts them all. A second dump at the same pulse rate, with dma_ready always 1 and the log empty at the start, must leave LOG_OVERWRITES unchanged, with every record exact. When the vectors are written, a beat-level model of the log and one dump (HostPort in the model) confirms that these rates fill the log, that the dump ends within the bound with the limit of 16 and never without it, and that the second dump leaves the log far from full.
+     - C5, R5
 
 Running the bench
 -----------------
@@ -181,8 +214,10 @@ $error, so that the simulator's exit code shows the failure too. +max_errors set
 how many errors end a run early (20 by default). The same sources run unchanged in
 the four-state simulator, where every run passes as well.
 
-The eleven runs take about 7 s together once built, and hist_burst alone takes
-half of that for its 3 ms of simulated time:
+The twelve runs take about 9 s together once built, and hist_burst alone takes
+close to half of that for its 3 ms of simulated time. The last entry runs
+reset_cross and then dump_slow_host. The time of dump_slow_host was taken on the
+RTL from before its change, where it fails:
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +259,12 @@ half of that for its 3 ms of simulated time:
    * - ring
      - 204 us
      - 0.22 s
+   * - reset_cross
+     - 790 us
+     - 1.02 s
+   * - dump_slow_host
+     - 366 us
+     - 0.54 s
 
 Mutants
 -------
@@ -271,3 +312,12 @@ The bench does not check the following:
 * a canceller read and a refresh write of the same template word in one cycle
   (see the surviving mutant above)
 * scan, which has its own shift simulation
+* metastability, or a flop that captures a mix of old and new values when a
+  reset of another domain lands in the middle of its cycle. A zero-delay
+  simulation applies an asynchronous reset between clock edges, and every flop
+  then sees either the old or the new value. The fault that the in-reset
+  synchronizers remove therefore cannot show, and reset_cross passes on the RTL
+  from before them. What the run checks is the behaviour at the ports around
+  each reset, at four phases of clk_core.
+* the exact ring cycle in which the core takes an access that a ring reset cuts,
+  so a cut write may leave either value

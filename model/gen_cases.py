@@ -42,6 +42,8 @@ DUMP_IGNORED = 0x19
 OVERWRITES = 0x1A
 SAME = 0x1B
 SATURATE = 0x1C
+ADC_PULSE = 0x1D
+DUMP_COUNTED = 0x1E
 
 # DMA ready patterns
 READY_ALWAYS = 0
@@ -50,10 +52,18 @@ READY_RANDOM = 2
 READY_STALL_EVERY = 3
 READY_STALL_SPARSE = 4
 READY_HOLD = 5
+READY_ONE_IN = 6
 
 # Bench tasks reached by CALL
 CALL_RING_RESET = 1
 CALL_CORE_RESET = 2
+CALL_RING_CROSS = 3
+CALL_CORE_CROSS = 4
+CALL_OVERFLOW_KEEP = 5
+
+# Counted dumps: hold dma_ready low around the DUMP command, check the beat bound
+DUMP_HOLD = 1
+DUMP_BOUND = 2
 
 # FIGURE markers
 MARK_WORKLOAD_START = 0
@@ -74,6 +84,12 @@ PHASE_SETTLE = 40
 # estimate is four, from the FIFO's write register, two-stage pointer
 # synchronizer, pop and canceller input, and the bench allows two either way.
 JITTER_ALIGN = (-6, -5, -4, -3, -2)
+
+# Cancellation reaches between the shortest and the longest, for runs in
+# which pulses fall inside windows of one trained type again and again.
+# The template then rounds differently from edge to edge, and the two ends
+# alone no longer bound it.
+CANCEL_REACH = [(back, past) for back in range(pm.TAPS, pm.LAG + 2, 3) for past in (0, 5, 10)]
 
 FULL_MASK = (1 << 64) - 1
 TIMESTAMP_BITS = 0x3FF
@@ -124,11 +140,13 @@ class World:
 class Case:
     """Builds one run: script, sample stream, expected records and templates."""
 
-    def __init__(self, name, jitter=False):
+    def __init__(self, name, jitter=False, reach=False):
         self.name = name
         settings = [("min", -4), ("max", -4)]
         if jitter:
             settings += [("min", align) for align in JITTER_ALIGN if align != -4]
+        if reach:
+            settings += [(policy, -4) for policy in CANCEL_REACH]
         self.worlds = [World(*setting) for setting in settings]
         self.script = []
         self.stream = []
@@ -169,7 +187,7 @@ class Case:
             keys = [records[index].key() if index < len(records) else None for records in lists]
             if len(set(keys)) != 1:
                 for world, key in zip(self.worlds, keys):
-                    print("  world %s/%d: %s" % (world.core.cancel_policy, world.align, key))
+                    print("  world %s/%d: %s" % (str(world.core.cancel_policy), world.align, key))
                 break
 
     def agree(self, function):
@@ -215,11 +233,12 @@ class Case:
         self.phase = phase
 
     def slot(self, samples=(0, 0), valid=True, flags=0, jitter=False, adc_reset=False,
-             taken=True):
+             taken=True, marker=False):
         x0, x1 = (sample12(samples[0]), sample12(samples[1]))
         position = len(self.stream)
         entry = ((x0 & 0xFFF) | ((x1 & 0xFFF) << 12) | (int(valid) << 24)
-                 | ((flags & 0x3F) << 25) | (int(adc_reset) << 31) | ((self.phase & 0x7F) << 32))
+                 | ((flags & 0x3F) << 25) | (int(adc_reset) << 31) | ((self.phase & 0x7F) << 32)
+                 | (int(marker) << 39))
         self.stream.append(entry)
         self.slots_pending += 1
         if flags:
@@ -484,7 +503,7 @@ def window_pairs(delay, tail=24):
 
 
 def edge_stream(case, signals, edges, delay, noise=0.0, pulses=None, length=None, variant=None,
-                scale=1.0, baseline=None):
+                scale=1.0, baseline=None, resets=None):
     """One or more flags and the transients they cause, with optional pulses.
 
     edges is a list of (pair, mask): flags taken before the given pair of the
@@ -513,7 +532,22 @@ def edge_stream(case, signals, edges, delay, noise=0.0, pulses=None, length=None
     for pair in range(length):
         if pair in flags_at:
             case.flag(flags_at[pair])
+        if resets and pair in resets:
+            converter_reset(case, *resets[pair])
         case.slot((lanes[0][pair] + signals.noise(noise), lanes[1][pair] + signals.noise(noise)))
+
+
+def converter_reset(case, offset_ns, length_ns):
+    """A converter reset in a stream gap, at offset_ns after a clk_core edge.
+
+    The gap empties the FIFO first, so no pair is lost and the models see
+    the stream unbroken. The bench holds the rest of the stream back until
+    the third clk_adc edge after the pin rises and offers pairs that must
+    not be taken meanwhile, so the next slot is the pair on the fourth edge."""
+    assert length_ns >= pm.ADC_RESET_MIN_NS
+    case.op(ADC_PULSE, int(round(offset_ns * 1000)), int(round(length_ns * 1000)))
+    case.gap(GAP_BEFORE)
+    case.slot(valid=False, marker=True)
 
 
 def train(case, signals, edge_types, delay, count, noise=0.0, spacing_tail=24, variant=None,
@@ -1115,6 +1149,174 @@ def make_reset_alone():
     case.finish()
 
 
+def make_reset_cross():
+    """Resets of one domain while the others run on."""
+    case = Case("reset_cross", reach=True)
+    signals = Signals(808)
+    delay = 2
+    case.write(pm.WINDOW, delay)
+    program_tree(case, 13)
+    case.arm()
+    case.angle(12)
+    train(case, signals, [0, 1], delay, 4, noise=0.5)
+    case.quiet(30)
+    case.play()
+    case.expect_records()
+    case.check_trained(0x03)
+
+    # Converter resets inside windows of trained types, at four phases of
+    # clk_core, at the minimum length and longer. Two of them fall inside
+    # a pulse of six pairs, which must come out whole.
+    plans = [(0.0, 40.0), (2.2, 40.0), (4.4, 40.0), (6.5, 40.0),
+             (0.0, 97.0), (2.2, 63.0), (4.4, 130.0), (6.5, 55.0)]
+    for index, (offset, length) in enumerate(plans):
+        edge = index % 2
+        reset_pair = delay + 20 + 17 * index
+        pulses = [(1 - edge, reset_pair + 30, [110])]
+        if index in (1, 6):
+            pulses.append((edge, reset_pair - 3, [140] * 6))
+        else:
+            pulses.append((edge, reset_pair + 1, [-125]))
+        case.angle(20 + index)
+        edge_stream(case, signals, [(0, 1 << edge)], delay, 0.5, pulses=pulses,
+                    length=window_pairs(delay, 30), resets={reset_pair: (offset, length)})
+        case.quiet(30)
+    case.play()
+    case.expect_records()
+    for lane in (0, 1):
+        for edge in (0, 1):
+            case.check_templates(lane, edge)
+    case.check_counters()
+
+    # Ring resets across write and read handshakes while windows refresh
+    case.angle(40)
+    for index in range(26):
+        edge = index % 2
+        edge_stream(case, signals, [(0, 1 << edge)], delay, 0.5,
+                    pulses=[(edge, 45 + 4 * index, [-130]), (1 - edge, 170, [115])],
+                    length=window_pairs(delay, 30))
+        case.quiet(20)
+    case.play_async()
+    case.op(CALL, CALL_RING_CROSS)
+    case.play_wait()
+    case.expect_records()
+    for lane in (0, 1):
+        for edge in (0, 1):
+            case.check_templates(lane, edge)
+    case.check_counters()
+
+    # Core reset while frames for other nodes and for this one pass and
+    # the converter streams
+    impulse_train(case, signals, 2500, 10, 10, log_uniform(signals, 40, 900), 1.0, offset1=5)
+    case.play_async()
+    case.op(CALL, CALL_CORE_CROSS)
+    case.play_wait()
+    core_reset(case)
+    case.op(DISCARD, 0, case.record_count())
+    for address, value in ((pm.CONTROL, 0), (pm.STATUS, 0x1), (pm.WINDOW, 0), (pm.TREE + 4, 0),
+                           (pm.TREE + 6, 0)):
+        case.read(address, value)
+    case.snapshot()
+    for address in range(pm.PAIRS, pm.LOG_OVERWRITES + 1):
+        case.read(address, 0)
+    for lane in (0, 1):
+        case.read(pm.TEMPLATE | (lane << 9) | 40, 0)
+
+    # Traffic after it is exact, with one more converter reset in a window
+    case.write(pm.WINDOW, delay)
+    case.arm()
+    case.angle(90)
+    train(case, signals, [3], delay, 4, noise=0.5)
+    edge_stream(case, signals, [(0, 1 << 3)], delay, 0.5, pulses=[(0, 90, [160])],
+                length=window_pairs(delay, 30), resets={70: (4.4, 40.0)})
+    impulse_train(case, signals, 600, 7, 9, log_uniform(signals, 40, 900), 1.0, offset1=2)
+    case.quiet(40)
+    case.play()
+    case.expect_records()
+    case.check_templates(0, 3)
+    case.check_templates(1, 3)
+    case.check_counters()
+    case.dump()
+
+    # Last, since the pairs taken in an overflow burst are not known:
+    # FIFO_OVERFLOWS keeps its value across converter resets.
+    case.op(CALL, CALL_OVERFLOW_KEEP)
+    case.finish()
+
+
+def host_port_check(rate_cycles, ready_period, lead_cycles, cycles, records_per_gap):
+    """Beat-level run of the log and one dump, for the stated rates."""
+    port = pm.HostPort(records_per_gap)
+    due = 0.0
+    for cycle in range(cycles):
+        due += 1.0 / rate_cycles
+        while due >= 1.0:
+            port.arrive()
+            due -= 1.0
+        if cycle == lead_cycles:
+            port.dump()
+        if cycle % ready_period == 0:
+            port.beat()
+    return port
+
+
+def make_dump_slow_host():
+    """A dump with a host that takes one beat in five, at one pulse every four cycles."""
+    case = Case("dump_slow_host")
+    signals = Signals(909)
+    case.arm()
+    program_tree(case, 14)
+
+    # Lane 0 every 6 pairs and lane 1 every 8 is one pulse every 3.43 pairs,
+    # or 3.94 core cycles. The odd offset keeps the lanes out of one pair,
+    # whose order a skipped record would hide.
+    pulse_cycles = 1.0 / (1.0 / 6 + 1.0 / 8) * 10.0 / 8.696
+    lead = 2000
+    slow = host_port_check(pulse_cycles, 5, lead, 20000, pm.RECORDS_PER_GAP)
+    assert slow.result_beat is not None and slow.result_beat <= pm.dump_beat_bound()
+    assert slow.overwrites > 0, "dump_slow_host: the log never fills"
+    before = host_port_check(pulse_cycles, 5, lead, 20000, None)
+    assert before.result_beat is None, "dump_slow_host: the dump also ends without the limit"
+    fast = host_port_check(pulse_cycles, 1, 300, 4000, pm.RECORDS_PER_GAP)
+    assert fast.overwrites == 0 and fast.peak < pm.LOG_ENTRIES
+
+    case.angle(77)
+    case.op(DMA_MODE, READY_ONE_IN, 5)
+    case.op(SUBSEQ, 0, 1)
+    impulse_train(case, signals, 17000, 6, 8, log_uniform(signals, 40, 1500), 1.0, offset1=3)
+    case.quiet(40)
+    case.play_async()
+    case.wait(lead)
+    case.flush()
+    case.op(DUMP_COUNTED, DUMP_HOLD | DUMP_BOUND, pm.dump_beat_bound())
+    case.op(DUMP_WAIT)
+    case.play_wait()
+    case.op(DMA_MODE, READY_ALWAYS, 0)
+    case.expect_records()
+    case.op(SUBSEQ, 0, 0)
+    case.check_counters(overwrites=None)
+    case.op(OVERWRITES)
+    case.dump_check(exact=False)
+
+    # The same pulses with the host always ready, from an empty log: no
+    # record is overwritten during the dump.
+    case.read_range(pm.LOG_OVERWRITES, 0, 0xFFFFFFFF)
+    case.angle(33)
+    impulse_train(case, signals, 3600, 6, 8, log_uniform(signals, 40, 1500), 1.0, offset1=3)
+    case.quiet(40)
+    case.play_async()
+    case.wait(300)
+    case.flush()
+    case.op(DUMP_COUNTED, 0, 0)
+    case.op(DUMP_WAIT)
+    case.play_wait()
+    case.expect_records()
+    case.check_counters(overwrites=None)
+    case.op(SAME, pm.LOG_OVERWRITES)
+    case.dump_check(exact=False)
+    case.finish()
+
+
 def make_reset_min():
     """Expected records of the bench's own impulses in the reset sweeps."""
     records = []
@@ -1149,6 +1351,8 @@ def main():
     make_dump()
     make_reset_alone()
     make_reset_min()
+    make_reset_cross()
+    make_dump_slow_host()
 
 
 if __name__ == "__main__":

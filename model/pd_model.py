@@ -11,6 +11,16 @@ EDGE_TYPES = 6
 HOLD_OFF = 4
 NO_WINDOW = 7
 
+# Event log and dump
+LOG_ENTRIES = 512
+DUMP_SEGMENTS = 32
+SEGMENT_WORDS = 64
+RECORDS_PER_GAP = 16
+BEATS_PAST_LOG = 2
+
+# Minimum converter reset
+ADC_RESET_MIN_NS = 40.0
+
 # Register addresses
 ID = 0x0000
 CONTROL = 0x0001
@@ -136,7 +146,9 @@ class Core:
 
     The specification leaves open which pending refresh writes a pulse
     cancels, so cancel_policy selects 'min' (only those that must be) or
-    'max' (all that may be), and a case can be checked under both.
+    'max' (all that may be), and a case can be checked under both. A pair
+    (back, past) gives a reach in between: back pairs before the start
+    pair and past pairs after the last one.
     """
 
     def __init__(self, cancel_policy="min"):
@@ -369,8 +381,10 @@ class Core:
         # reach as far back as the lag line and the write buffer still hold.
         if self.cancel_policy == "min":
             first = start - TAPS + 1
-        else:
+        elif self.cancel_policy == "max":
             first = start - LAG - 1
+        else:
+            first = start - self.cancel_policy[0]
         for entry in lane.lag:
             if entry[0] >= first and self.trained[entry[1]]:
                 entry[4] = True
@@ -384,7 +398,12 @@ class Core:
         lane.pulse = None
         # Pairs that enter while the detector still works through the pulse
         # may be cancelled too, up to its pipeline depth after the last pair.
-        lane.cancel_until = last if self.cancel_policy == "min" else last + 10
+        if self.cancel_policy == "min":
+            lane.cancel_until = last
+        elif self.cancel_policy == "max":
+            lane.cancel_until = last + 10
+        else:
+            lane.cancel_until = last + self.cancel_policy[1]
         if truncated:
             self.counters["PULSES_TRUNCATED"] += 1
         if pulse.ignored:
@@ -460,6 +479,69 @@ def dump_beats(histogram, dump_number, tree, leaf_labels):
     leaf, label = classify(values, tree, leaf_labels)
     beats.append(result_beat(dump_number, leaf, label, values[7]))
     return beats
+
+
+def dump_beat_bound():
+    """Last possible position of the result beat among the beats the host accepts after DUMP."""
+    return DUMP_SEGMENTS * (1 + SEGMENT_WORDS + RECORDS_PER_GAP) + 1 + BEATS_PAST_LOG
+
+
+class HostPort:
+    """Beats at the DMA port, one per accepted cycle, from the event log and one dump.
+
+    Whole beats only: the log's read-ahead, the output registers and the dump
+    reads that wait for bank slots are left out. records_per_gap of None
+    gives the rule before the limit, in which records always go first.
+    """
+
+    def __init__(self, records_per_gap=RECORDS_PER_GAP):
+        self.records_per_gap = records_per_gap
+        self.log = 0
+        self.overwrites = 0
+        self.peak = 0
+        self.accepted = 0
+        self.result_beat = None
+        self.backlog_at_result = None
+        self.largest_gap = 0
+        self.dumping = False
+        self.segment = 0
+        self.words_left = 0
+        self.in_gap = 0
+
+    def arrive(self, count=1):
+        for _ in range(count):
+            if self.log == LOG_ENTRIES:
+                self.overwrites += 1
+            else:
+                self.log += 1
+        self.peak = max(self.peak, self.log)
+
+    def dump(self):
+        self.dumping = True
+        self.accepted = 0
+        self.segment = 0
+        self.words_left = 0
+        self.in_gap = 0
+
+    def beat(self):
+        """One beat accepted by the host."""
+        self.accepted += 1
+        if not self.dumping:
+            self.log = max(0, self.log - 1)
+        elif self.words_left:
+            self.words_left -= 1
+        elif self.segment == DUMP_SEGMENTS:
+            self.dumping = False
+            self.result_beat = self.accepted
+            self.backlog_at_result = self.log
+        elif self.log and (self.records_per_gap is None or self.in_gap < self.records_per_gap):
+            self.log -= 1
+            self.in_gap += 1
+            self.largest_gap = max(self.largest_gap, self.in_gap)
+        else:
+            self.segment += 1
+            self.words_left = SEGMENT_WORDS
+            self.in_gap = 0
 
 
 if __name__ == "__main__":

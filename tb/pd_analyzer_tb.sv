@@ -63,6 +63,8 @@ module pd_analyzer_tb;
   localparam logic [7:0] OP_OVERWRITES = 8'h1A;
   localparam logic [7:0] OP_SAME = 8'h1B;
   localparam logic [7:0] OP_SATURATE = 8'h1C;
+  localparam logic [7:0] OP_ADC_PULSE = 8'h1D;
+  localparam logic [7:0] OP_DUMP_COUNTED = 8'h1E;
 
   // DMA ready patterns
   localparam int READY_ALWAYS = 0;
@@ -71,6 +73,9 @@ module pd_analyzer_tb;
   localparam int READY_STALL_EVERY = 3;
   localparam int READY_STALL_SPARSE = 4;
   localparam int READY_HOLD = 5;
+  localparam int READY_ONE_IN = 6;
+
+  localparam int RECORDS_PER_GAP = 16;
 
   localparam int SCRIPT_WORDS = 4096;
   localparam int STREAM_SLOTS = 32768;
@@ -218,15 +223,60 @@ module pd_analyzer_tb;
     flag_request = '0;
   end
 
+  // Converter resets at a set time after a clk_core edge. From the
+  // assertion to the third clk_adc edge after the pin rises the converter
+  // offers pairs that must not be taken, and the pair on the fourth edge
+  // is the first one served.
+  real pulse_offset [$];
+  real pulse_length [$];
+  bit pulse_asserted = 1'b0;
+  bit pulse_released = 1'b0;
+  int edges_after_release = 0;
+
+  always @(posedge clk_adc) if (pulse_released) edges_after_release++;
+
+  task automatic converter_pulse(input real offset, input real length);
+    @(posedge clk_core);
+    #(offset);
+    adc_reset = 1'b1;
+    pulse_asserted = 1'b1;
+    #(length);
+    adc_reset = 1'b0;
+    edges_after_release = 0;
+    pulse_released = 1'b1;
+  endtask
+
+  function automatic bit pulse_served();
+    return pulse_released && edges_after_release >= 3;
+  endfunction
+
+  task automatic offer_refused();
+    adc_valid = pulse_asserted;
+    adc_sample0 = 12'd400;
+    adc_sample1 = -12'sd400;
+  endtask
+
+  task automatic pulse_done();
+    pulse_asserted = 1'b0;
+    pulse_released = 1'b0;
+  endtask
+
   // Converter stream: one slot of the vectors per clk_adc cycle
   int stream_position = 0;
   int stream_left = 0;
   bit direct_drive = 1'b0;
+  bit stream_held = 1'b0;
 
   always @(posedge clk_adc) begin
     logic [39:0] entry;
     #2;
-    if (stream_left > 0) begin
+    if (stream_held && pulse_served()) begin
+      stream_held = 1'b0;
+      pulse_done();
+    end
+    if (stream_held) begin
+      offer_refused();
+    end else if (stream_left > 0) begin
       entry = stream_mem[stream_position];
       slot_cycle[stream_position] = core_cycle;
       adc_valid = entry[24];
@@ -235,6 +285,16 @@ module pd_analyzer_tb;
       adc_reset_stream = entry[31];
       angle_bin = entry[38:32];
       if (entry[30:25] != 0) flag_request = entry[30:25];
+      if (entry[39]) begin
+        if (pulse_offset.size() == 0) begin
+          fail("a converter reset in the stream has no timing");
+        end else begin
+          stream_held = 1'b1;
+          fork
+            converter_pulse(pulse_offset.pop_front(), pulse_length.pop_front());
+          join_none
+        end
+      end
       stream_position++;
       stream_left--;
     end else if (!direct_drive) begin
@@ -532,6 +592,7 @@ module pd_analyzer_tb;
       READY_THROTTLE: return (throttle_count % ready_parameter) != 0;
       READY_RANDOM: return int'(lfsr[7:0]) < ready_parameter;
       READY_HOLD: return 1'b0;
+      READY_ONE_IN: return (throttle_count % ready_parameter) == 0;
       default: return 1'b1;
     endcase
   endfunction
@@ -550,7 +611,19 @@ module pd_analyzer_tb;
   int histogram [8192];
   int histogram_low [8192];
 
+  // Counted dumps: beats the host accepts from the DUMP command on, and
+  // records between segment headers
+  bit dump_counted = 1'b0;
+  bit count_beats = 1'b0;
+  bit first_gap_known = 1'b0;
+  bit bound_checked = 1'b0;
+  int host_beats = 0;
+  int beat_bound = 0;
+  int gap_records = 0;
+  int gap_largest = 0;
+
   task automatic handle_beat(input logic [63:0] beat);
+    if (count_beats) host_beats++;
     if (words_left > 0) begin
       dump_words[word_index] = beat;
       word_index++;
@@ -588,6 +661,8 @@ module pd_analyzer_tb;
     logic [63:0] expected;
     expected = {2'b10, 6'd0, 8'(dump_number), 11'd0, 5'(next_segment), 21'd0,
                 2'(next_segment / 8), 9'((next_segment % 8) * 64)};
+    if (dump_counted) count_gap(next_segment == 0 ? RECORDS_PER_GAP + 2 : RECORDS_PER_GAP,
+                                next_segment > 0 || first_gap_known);
     if (!dump_expected) fail($sformatf("segment header %016x with no dump running", beat));
     else if (beat !== expected)
       fail($sformatf("segment header %016x, expected %016x", beat, expected));
@@ -605,6 +680,7 @@ module pd_analyzer_tb;
       fail($sformatf("result beat %016x after %0d segments", beat, next_segment));
       return;
     end
+    if (dump_counted) finish_count();
     compute_features(features);
     classify(features, leaf, label);
     expected = {2'b11, 6'd0, 8'(dump_number), 5'd0, leaf, 6'd0, label, 8'd0, features[7]};
@@ -612,6 +688,32 @@ module pd_analyzer_tb;
     dump_result = beat;
     dump_expected = 1'b0;
     dump_finished = 1'b1;
+  endtask
+
+  // The records before the first header may include the two beats that
+  // were already past the log when the command took effect.
+  task automatic count_gap(input int limit, input bit checked);
+    if (checked && gap_records > limit)
+      fail($sformatf("dump %0d: %0d records before segment %0d, at most %0d", dump_number,
+                     gap_records, next_segment, limit));
+    if (gap_records > gap_largest) gap_largest = gap_records;
+    gap_records = 0;
+  endtask
+
+  task automatic finish_count();
+    if (gap_records > RECORDS_PER_GAP)
+      fail($sformatf("dump %0d: %0d records between the last segment and the result beat",
+                     dump_number, gap_records));
+    if (count_beats)
+      $display("dump %0d: result beat is beat %0d accepted since the command (bound %0d)", dump_number,
+               host_beats, beat_bound);
+    $display("dump %0d: at most %0d records between headers, %0d after the last segment",
+             dump_number, gap_largest, gap_records);
+    if (bound_checked && host_beats > beat_bound)
+      fail($sformatf("dump %0d: result beat is beat %0d accepted since the command, the bound is %0d",
+                     dump_number, host_beats, beat_bound));
+    dump_counted = 1'b0;
+    count_beats = 1'b0;
   endtask
 
   task automatic compute_features(output logic [23:0] features [8]);
@@ -681,6 +783,7 @@ module pd_analyzer_tb;
     int search;
     lane = beat[61];
     if (records_barred) fail($sformatf("record %016x after a core reset, before the block was armed", beat));
+    if (dump_counted && dump_expected) gap_records++;
     if (impulse_mode) begin
       if ((beat & ~64'h3FF) !== (impulse_mem[lane] & ~64'h3FF))
         fail($sformatf("record %016x, the impulse of lane %0d gives %016x", beat, lane,
@@ -811,6 +914,25 @@ module pd_analyzer_tb;
     dump_finished = 1'b0;
     dump_expected = 1'b1;
     ring_write(COMMAND, 32'h1);
+  endtask
+
+  // With HOLD, dma_ready stays low from before the DUMP frame until well
+  // past the 12 ring cycles in which the command takes effect, so the count
+  // that starts before the frame misses no beat after the command.
+  task automatic start_counted_dump(input int flags, input int bound);
+    host_beats = 0;
+    gap_records = 0;
+    gap_largest = 0;
+    beat_bound = bound;
+    bound_checked = flags[1];
+    first_gap_known = flags[0];
+    if (flags[0]) begin
+      stall_left = 200;
+      repeat (2) @(posedge clk_core);
+      count_beats = 1'b1;
+    end
+    dump_counted = 1'b1;
+    start_dump();
   endtask
 
   task automatic wait_dump();
@@ -955,6 +1077,11 @@ module pd_analyzer_tb;
         OP_DISCARD: discard_records(b);
         OP_SNAPSHOT: ring_write(COMMAND, 32'h2);
         OP_DUMP: start_dump();
+        OP_DUMP_COUNTED: start_counted_dump(a, b);
+        OP_ADC_PULSE: begin
+          pulse_offset.push_back(real'(a) / 1000.0);
+          pulse_length.push_back(real'(b) / 1000.0);
+        end
         OP_DUMP_WAIT: wait_dump();
         OP_DUMP_CHECK: check_dump(b);
         OP_DUMP_IGNORED: dump_while_dumping();
@@ -970,6 +1097,9 @@ module pd_analyzer_tb;
         OP_CALL: begin
           if (a == 1) ring_reset_in_traffic();
           else if (a == 2) core_reset_in_traffic();
+          else if (a == 3) ring_reset_cross();
+          else if (a == 4) core_reset_cross();
+          else if (a == 5) overflows_kept();
           else fail($sformatf("unknown bench task %0d", a));
         end
         OP_SUBSEQ: subsequence = b[0];
@@ -1255,6 +1385,193 @@ module pd_analyzer_tb;
     end
     ring_write(CONTROL, 32'h0);
     drive_on = 1'b1;
+  endtask
+
+  // Ring resets at the minimum length while the core runs, swept over a
+  // write and a read handshake in whole ring cycles after byte 7, released
+  // 4 ns or 29 ns after a ring_clk edge. The first frame after each one
+  // has its byte 0 on the third edge and must be accepted.
+  task automatic ring_reset_cross();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] first;
+    bit accepted;
+    ring_write(TREE + 6, 32'h0000_0100);
+    previous = 32'h0000_0100;
+    for (int step = 0; step < 24; step++) begin
+      if (step % 2 == 0)
+        ring_send(8'h00, CMD_WRITE, TREE + 6, 32'h0000_0200 + 32'(step), 8, 1);
+      else
+        ring_send(8'h00, 8'h00, step % 4 == 1 ? ID : TEMPLATE | 16'(7 * step), 32'h0, 8, 1);
+      repeat (step / 2) @(posedge ring_clk);
+      #(step % 4 < 2 ? 4.0 : 29.0);
+      ring_reset = 1'b1;
+      #200;
+      ring_reset = 1'b0;
+      ring_settle();
+      first = 32'h0000_0300 + 32'(step);
+      ring_frame(CMD_WRITE, TREE + 4, first, 3);
+      accepted = ring_status[ACCEPTED];
+      if (!accepted)
+        fail($sformatf("step %0d: frame with byte 0 on the third ring_clk edge after rst_ring_n not accepted, status %02x",
+                       step, ring_status));
+      if (ring_status[RESULT_VALID])
+        fail($sformatf("step %0d: an access cut by rst_ring_n was reported", step));
+      ring_wait_ready();
+      ring_read(TREE + 4, value);
+      if (accepted && value !== first)
+        fail($sformatf("step %0d: TREE_4 reads %08x after the first write after rst_ring_n", step,
+                       value));
+      note_write(TREE + 4, value);
+      if (step % 2 == 0) begin
+        ring_read(TREE + 6, value);
+        if (value !== previous && value !== 32'h0000_0200 + 32'(step))
+          fail($sformatf("step %0d: TREE_6 reads %08x after a write cut by rst_ring_n", step, value));
+        previous = value;
+        note_write(TREE + 6, value);
+      end
+    end
+  endtask
+
+  // Core reset at the minimum length, with a read in flight, while frames
+  // for other nodes and POLL frames for this one pass back to back. The
+  // in-reset level reaches the ring node within three ring_clk edges.
+  bit cross_frames_on;
+  realtime cross_asserted;
+  realtime cross_released;
+
+  task automatic cross_frames();
+    realtime clear_low;
+    realtime clear_high;
+    bit ready_again;
+    int frame;
+    ready_again = 1'b0;
+    frame = 0;
+    while (cross_frames_on) begin
+      if (frame % 2 == 0) begin
+        ring_send(8'(1 + frame % 4), frame % 4 == 0 ? CMD_WRITE : 8'h00, TREE + 16'(frame % 7),
+                  32'hA500_0000 + 32'(frame), 8, 2);
+      end else begin
+        ring_poll();
+        if (cross_asserted > 0 && ring_byte1_time > cross_asserted + 200.0) begin
+          clear_low = cross_released + 514 * core_period + 50.0;
+          clear_high = cross_released + 520 * core_period + 4 * 50.0;
+          if ((cross_released == 0 || ring_byte1_time < clear_low) && !ring_status[NOT_READY])
+            fail($sformatf("status %02x %0.0f ns after rst_core_n fell, before the clear can be done",
+                           ring_status, ring_byte1_time - cross_asserted));
+          if (cross_released > 0 && ring_byte1_time > clear_high) begin
+            if (ring_status[NOT_READY])
+              fail($sformatf("status %02x %0.0f ns after rst_core_n rose, after the clear was done",
+                             ring_status, ring_byte1_time - cross_released));
+            if (ring_status[BUSY] || ring_status[RESULT_VALID])
+              fail($sformatf("status %02x: the read in flight at rst_core_n was not abandoned",
+                             ring_status));
+            ready_again = 1'b1;
+          end
+        end
+        if (ready_again) cross_frames_on = 1'b0;
+      end
+      frame++;
+      if (frame > 80) begin
+        fail("the core never became ready on the ring after its reset");
+        cross_frames_on = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic core_reset_cross();
+    logic [31:0] status;
+    ring_frame(8'h00, ID, 32'h0, 1);
+    if (!ring_status[ACCEPTED]) fail($sformatf("read before the core reset refused, status %02x", ring_status));
+    cross_asserted = 0;
+    cross_released = 0;
+    cross_frames_on = 1'b1;
+    fork
+      cross_frames();
+      begin
+        @(posedge clk_core);
+        #2.2;
+        core_reset = 1'b1;
+        records_barred = 1'b1;
+        cross_asserted = $realtime;
+        #200;
+        core_reset = 1'b0;
+        cross_released = $realtime;
+        clear_bench_state();
+      end
+    join
+    ring_read(STATUS, status);
+    if (status !== 32'h0000_0001)
+      fail($sformatf("STATUS %08x after the core reset, expected CLEAR_DONE alone", status));
+  endtask
+
+  // FIFO_OVERFLOWS keeps its value across converter resets. Four come with
+  // the FIFO empty at four phases of clk_core, and every pair offered from
+  // the fourth clk_adc edge after the rise is taken. One comes in a full
+  // stream, where the pairs in the FIFO may be lost.
+  task automatic overflows_kept();
+    real phases [4] = '{0.0, 2.2, 4.4, 6.5};
+    logic [31:0] overflows;
+    logic [31:0] pairs;
+    logic [31:0] value;
+    int offered;
+    direct_drive = 1'b1;
+    adc_half = 3.0;
+    quiet_pairs(600);
+    stop_pairs();
+    adc_half = 5.0;
+    repeat (50) @(posedge clk_core);
+    ring_write(COMMAND, 32'h2);
+    ring_read(FIFO_OVERFLOWS, overflows);
+    ring_read(PAIRS, pairs);
+    if (overflows == 0) fail("the 6 ns burst dropped no pair");
+    for (int step = 0; step < 5; step++) begin
+      offered = 0;
+      if (step < 4) begin
+        quiet_pairs(30);
+        stop_pairs();
+        offered += 30;
+        repeat (12) @(posedge clk_adc);
+      end
+      fork
+        converter_pulse(step < 4 ? phases[step] : 3.3, 40.0 + 15.0 * step);
+      join_none
+      forever begin
+        @(posedge clk_adc);
+        #2;
+        if (pulse_served()) break;
+        if (pulse_asserted) begin
+          offer_refused();
+        end else begin
+          adc_valid = step == 4;
+          adc_sample0 = '0;
+          adc_sample1 = '0;
+          if (step == 4) offered++;
+        end
+      end
+      pulse_done();
+      adc_valid = 1'b1;
+      adc_sample0 = '0;
+      adc_sample1 = '0;
+      quiet_pairs(49);
+      stop_pairs();
+      offered += 50;
+      repeat (50) @(posedge clk_core);
+      ring_write(COMMAND, 32'h2);
+      ring_read(FIFO_OVERFLOWS, value);
+      if (value !== overflows)
+        fail($sformatf("FIFO_OVERFLOWS moved from %0d to %0d across rst_adc_n, step %0d", overflows,
+                       value, step));
+      ring_read(PAIRS, value);
+      if (step < 4 && value - pairs != offered)
+        fail($sformatf("step %0d: %0d pairs taken around rst_adc_n, %0d offered outside it", step,
+                       value - pairs, offered));
+      if (step == 4 && (value - pairs > offered || value - pairs + 8 < offered))
+        fail($sformatf("%0d pairs taken around rst_adc_n in a full stream, %0d offered outside it",
+                       value - pairs, offered));
+      pairs = value;
+    end
+    direct_drive = 1'b0;
   endtask
 
   // Register checks that need no vectors
@@ -1613,8 +1930,58 @@ module pd_analyzer_tb;
     end
   endtask
 
-  // Run selection
+  // Bench state back to its start, for the next test of a list
+  task automatic restart_bench();
+    ready_mode = READY_ALWAYS;
+    ready_parameter = 0;
+    stall_left = 0;
+    subsequence = 1'b0;
+    impulse_mode = 1'b0;
+    direct_drive = 1'b0;
+    stream_position = 0;
+    stream_left = 0;
+    stream_held = 1'b0;
+    pulse_offset.delete();
+    pulse_length.delete();
+    pulse_done();
+    drive_on = 1'b1;
+    records_barred = 1'b0;
+    dump_counted = 1'b0;
+    count_beats = 1'b0;
+    skipped_total = 0;
+    read_mask = '1;
+    range_low = '0;
+    adc_half = 5.0;
+    for (int i = 0; i < 64; i++) shadow[i] = '0;
+    adc_valid = 1'b0;
+    adc_sample0 = '0;
+    adc_sample1 = '0;
+  endtask
+
+  task automatic run_test(input string name);
+    $display("test %s", name);
+    if (name == "ring") begin
+      test_ring();
+    end else if (name == "reset_min") begin
+      test_reset_min();
+    end else if (name == "workload" || name == "idle" || name == "windows"
+                 || name == "training" || name == "refresh_lag"
+                 || name == "baseline" || name == "hist_burst" || name == "dump"
+                 || name == "reset_alone" || name == "reset_cross" || name == "dump_slow_host") begin
+      power_up();
+      run_script(name);
+    end else begin
+      fail($sformatf("unknown test %s", name));
+    end
+    repeat (50) @(posedge clk_core);
+    $display("test %s: %0d records received, %0d errors so far", name, received_total, errors);
+  endtask
+
+  // Run selection. A run may name several tests, separated by commas,
+  // which follow each other from a fresh reset of all three domains.
   initial begin
+    string tests [$];
+    int first;
     $timeformat(-9, 1, " ns", 12);
     for (int i = 0; i < 8; i++) tree_shadow[i] = '0;
     for (int i = 0; i < 64; i++) shadow[i] = '0;
@@ -1622,27 +1989,24 @@ module pd_analyzer_tb;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
     $readmemh("tests/cases/parameters.hex", parameters);
     $display("run %s, clk_core period %0.3f ns", test_name, core_period);
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
 
     // The reset pins start inactive and fall just after time 0, so that
     // every asynchronous reset sees an edge from the unknown start state.
     #0.5;
-    core_reset = 1'b1;
-    adc_reset = 1'b1;
-    ring_reset = 1'b1;
-    if (test_name == "ring") begin
-      test_ring();
-    end else if (test_name == "reset_min") begin
-      test_reset_min();
-    end else if (test_name == "workload" || test_name == "idle" || test_name == "windows"
-                 || test_name == "training" || test_name == "refresh_lag"
-                 || test_name == "baseline" || test_name == "hist_burst" || test_name == "dump"
-                 || test_name == "reset_alone") begin
-      power_up();
-      run_script(test_name);
-    end else begin
-      fail($sformatf("unknown test %s", test_name));
+    foreach (tests[i]) begin
+      if (i > 0) restart_bench();
+      core_reset = 1'b1;
+      adc_reset = 1'b1;
+      ring_reset = 1'b1;
+      run_test(tests[i]);
     end
-    repeat (50) @(posedge clk_core);
     $display("run %s: %0d records received, %0d errors", test_name, received_total, errors);
     finish_bench();
   end

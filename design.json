@@ -15,11 +15,13 @@
     "rtl/pd_dma_out.sv",
     "rtl/pd_event_log.sv",
     "rtl/pd_hist_updater.sv",
+    "rtl/pd_reset_level.sv",
     "rtl/pd_reset_sync.sv",
     "rtl/pd_ring_node.sv",
     "rtl/pd_sram_1p_512x64.sv",
     "rtl/pd_sram_2p_512x32.sv",
     "rtl/pd_sync2.sv",
+    "rtl/pd_sync3.sv",
     "rtl/pd_tagger.sv"
   ],
   "inc": [],

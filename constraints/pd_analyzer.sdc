@@ -119,9 +119,11 @@ if {$sdc_mode eq "func"} {
   set_false_path -setup -to [get_ports {scan_out[*]}]
 
   # Resets
-  # The reset pins are asynchronous and reach only the first two stages of
-  # their reset synchronizers. The bound keeps assertion to within one core
-  # period of every synchronizer, and a hold check has no edge to refer to.
+  # The reset pins are asynchronous. Each reaches the two stages of its own
+  # domain's reset synchronizer and the first stage of the level synchronizers
+  # in the domains that keep running. The bound keeps every arrival within one
+  # core period, which the three-stage pointer and toggle copies rely on, and a
+  # hold check has no edge to refer to.
   set reset_inputs [get_ports {rst_core_n rst_adc_n rst_ring_n}]
   set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
   # Hold of an asynchronous pin, see above

@@ -1,14 +1,14 @@
 // Converter capture and the dual-clock pair FIFO.
 // The pins are registered on every clk_adc edge, and a pair goes into an
 // 8-entry flop FIFO when adc_valid is set and the synchronized armed level is
-// high. Gray pointers cross both ways through two-flop synchronizers, and the
-// core pops one pair in every cycle in which its view of the FIFO is not
-// empty. A write into a full FIFO advances a Gray overflow counter, which the
-// core differences into a count per cycle. The storage flops sit behind a
-// leaf clock gate on clk_adc, since the converter streams while the block
-// is disarmed and would otherwise clock them on every edge. The gate is also
-// open during reset, so that the storage takes its reset value on a clock
-// edge in a simulation that sees no reset edge.
+// high. Gray pointers cross both ways through synchronizers, and the core
+// pops one pair in every cycle in which its view of the FIFO is not empty.
+// A write into a full FIFO advances a Gray overflow counter, which the core
+// differences into a count per cycle. The storage flops sit behind a leaf
+// clock gate on clk_adc, since the converter streams while the block is
+// disarmed and would otherwise clock them on every edge. A converter reset
+// alone reaches the read side only as adc_in_reset, which clears it on core
+// edges.
 module pd_adc_capture (
   input  logic        clk_adc,
   input  logic        rst_adc_n,
@@ -18,6 +18,7 @@ module pd_adc_capture (
   input  logic        scan_en,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        adc_in_reset,
   input  logic        armed,
   output logic        pair_valid,
   output logic [11:0] pair_sample0,
@@ -98,17 +99,15 @@ module pd_adc_capture (
 
   pd_clock_gate u_gate_fifo (
     .clk         (clk_adc),
-    .enable      (write_enable | ~rst_adc_n),
+    .enable      (write_enable),
     .test_enable (scan_en),
     .gclk        (clk_fifo)
   );
 
-  always_ff @(posedge clk_fifo or negedge rst_adc_n) begin
-    if (!rst_adc_n) begin
-      storage <= '0;
-    end else begin
-      storage[write_binary[2:0]] <= {sample1_q, sample0_q};
-    end
+  // The storage has no reset. Up to three pairs already written may still be
+  // popped by the core after rst_adc_n falls, and they must stay as written.
+  always_ff @(posedge clk_fifo) begin
+    storage[write_binary[2:0]] <= {sample1_q, sample0_q};
   end
 
   always_ff @(posedge clk_adc or negedge rst_adc_n) begin
@@ -141,14 +140,17 @@ module pd_adc_capture (
   logic [3:0] overflow_seen;
   logic [3:0] overflow_total;
 
-  pd_sync2 #(.WIDTH(4)) u_write_pointer_sync (
+  // A converter reset clears the write pointer and the overflow count in
+  // several bits at once. Their third stage holds that change back until
+  // adc_in_reset, which has two stages, blocks the read side.
+  pd_sync3 #(.WIDTH(4)) u_write_pointer_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (write_gray),
     .q     (write_gray_core)
   );
 
-  pd_sync2 #(.WIDTH(4)) u_overflow_sync (
+  pd_sync3 #(.WIDTH(4)) u_overflow_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (overflow_gray),
@@ -162,11 +164,14 @@ module pd_adc_capture (
     .q     (write_armed_core)
   );
 
-  assign nonempty = write_gray_core != read_gray;
+  assign nonempty = (write_gray_core != read_gray) & ~adc_in_reset;
   assign read_binary_next = read_binary + 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (adc_in_reset) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (nonempty) begin
@@ -202,6 +207,9 @@ module pd_adc_capture (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      overflow_seen <= '0;
+      overflow_count_inc <= '0;
+    end else if (adc_in_reset) begin
       overflow_seen <= '0;
       overflow_count_inc <= '0;
     end else begin

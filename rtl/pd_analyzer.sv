@@ -3,11 +3,14 @@ module pd_analyzer #(
   parameter int TAPS = 6
 ) (
   input  logic        clk_core,
+  // The reset pins are also sampled as data, by the reset level synchronizers.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_core_n,
   input  logic        clk_adc,
   input  logic        rst_adc_n,
   input  logic        ring_clk,
   input  logic        rst_ring_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic [11:0] adc_sample0,
   input  logic [11:0] adc_sample1,
   input  logic        adc_valid,
@@ -60,33 +63,20 @@ module pd_analyzer #(
   );
 
   // Reset synchronizers
-  // A reset of one side of a crossing also clears the other side, so the
-  // pins are combined before the synchronizer of the destination domain.
+  // Each domain has one reset. The converter side is reset with the core as
+  // well, because a core reset clears the FIFO read side without warning.
   logic rst_core_sync_n;
-  logic rst_fifo_read_n;
   logic rst_fifo_write_n;
   logic rst_ring_sync_n;
-  logic rst_ring_hs_n;
-  logic rst_ring_core_n;
-  logic rst_core_hs_n;
   logic core_and_adc_n;
-  logic core_and_ring_n;
 
   assign core_and_adc_n = rst_core_n & rst_adc_n;
-  assign core_and_ring_n = rst_core_n & rst_ring_n;
 
   pd_reset_sync u_rst_core_sync (
     .clk       (clk_core_root),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
     .rst_out_n (rst_core_sync_n)
-  );
-
-  pd_reset_sync u_rst_fifo_read_sync (
-    .clk       (clk_core_root),
-    .rst_in_n  (core_and_adc_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_fifo_read_n)
   );
 
   pd_reset_sync u_rst_fifo_write_sync (
@@ -103,25 +93,36 @@ module pd_analyzer #(
     .rst_out_n (rst_ring_sync_n)
   );
 
-  pd_reset_sync u_rst_ring_hs_sync (
-    .clk       (ring_clk_root),
-    .rst_in_n  (core_and_ring_n),
+  // Reset levels of the other side
+  // A domain that keeps running sees the other side's reset only as a
+  // synchronized level, which clears its half of the crossing on a clock
+  // edge. These sit on the ungated branches.
+  logic adc_in_reset;
+  logic ring_in_reset;
+  logic core_in_reset;
+
+  pd_reset_level u_adc_in_reset_sync (
+    .clk       (clk_core_root),
+    .rst_n     (rst_core_sync_n),
+    .rst_in_n  (rst_adc_n),
     .scan_mode (scan_mode),
-    .rst_out_n (rst_ring_hs_n)
+    .in_reset  (adc_in_reset)
   );
 
-  pd_reset_sync u_rst_ring_core_sync (
+  pd_reset_level u_ring_in_reset_sync (
+    .clk       (clk_core_root),
+    .rst_n     (rst_core_sync_n),
+    .rst_in_n  (rst_ring_n),
+    .scan_mode (scan_mode),
+    .in_reset  (ring_in_reset)
+  );
+
+  pd_reset_level u_core_in_reset_sync (
     .clk       (ring_clk_root),
+    .rst_n     (rst_ring_sync_n),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
-    .rst_out_n (rst_ring_core_n)
-  );
-
-  pd_reset_sync u_rst_core_hs_sync (
-    .clk       (clk_core_root),
-    .rst_in_n  (core_and_ring_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_core_hs_n)
+    .in_reset  (core_in_reset)
   );
 
   // Regional gates
@@ -253,6 +254,7 @@ module pd_analyzer #(
   logic [63:0] beat_data;
   logic        beat_ready;
   logic        at_boundary;
+  logic        header_next;
   logic        dump_busy;
   logic [1:0]  label;
   logic        label_valid;
@@ -278,7 +280,8 @@ module pd_analyzer #(
     .adc_valid          (adc_valid),
     .scan_en            (scan_en),
     .clk                (clk_capture),
-    .rst_n              (rst_fifo_read_n),
+    .rst_n              (rst_core_sync_n),
+    .adc_in_reset       (adc_in_reset),
     .armed              (armed),
     .pair_valid         (pair_valid),
     .pair_sample0       (pair_sample0),
@@ -439,6 +442,7 @@ module pd_analyzer #(
     .beat_data          (beat_data),
     .beat_ready         (beat_ready),
     .at_boundary        (at_boundary),
+    .header_next        (header_next),
     .busy               (dump_busy),
     .label              (label),
     .label_valid        (label_valid),
@@ -470,6 +474,7 @@ module pd_analyzer #(
     .cls_data        (beat_data),
     .cls_ready       (beat_ready),
     .cls_at_boundary (at_boundary),
+    .cls_header_next (header_next),
     .dma_data        (dma_data),
     .dma_valid       (dma_valid),
     .dma_ready       (dma_ready),
@@ -481,8 +486,7 @@ module pd_analyzer #(
   pd_ring_node u_ring (
     .ring_clk       (ring_clk_root),
     .rst_ring_n     (rst_ring_sync_n),
-    .rst_hs_n       (rst_ring_hs_n),
-    .rst_core_n     (rst_ring_core_n),
+    .core_in_reset  (core_in_reset),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
@@ -502,7 +506,8 @@ module pd_analyzer #(
   ) u_control (
     .clk                         (clk_core_root),
     .rst_n                       (rst_core_sync_n),
-    .rst_hs_n                    (rst_core_hs_n),
+    .adc_in_reset                (adc_in_reset),
+    .ring_in_reset               (ring_in_reset),
     .scan_en                     (scan_en),
     .drv_flag                    (drv_flag),
     .drv_angle                   (drv_angle),

@@ -25,6 +25,7 @@ module pd_classifier
   output logic [63:0]      beat_data,
   input  logic             beat_ready,
   output logic             at_boundary,
+  output logic             header_next,
   output logic             busy,
   output logic [1:0]       label,
   output logic             label_valid,
@@ -359,12 +360,14 @@ module pd_classifier
   // Clock request and boundary
   // The request covers our own work for the next cycle: a start, reads, returning words, the
   // feature adders and the walk. Beats leave only while the output's registered ready is set,
-  // and the region's gate is held open for that by the same registered ready.
+  // and the region's gate is held open for that by the same registered ready. Records may
+  // leave before a header and while idle, but not while the result beat waits for the walk.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_request <= 1'b0;
       read_outstanding <= 1'b0;
       at_boundary <= 1'b1;
+      header_next <= 1'b0;
     end else begin
       clock_request <= begin_dump
                        || (busy_next && (rd_req_next
@@ -373,7 +376,8 @@ module pd_classifier
                                          || pair_valid
                                          || (return_index_next[11] && !result_ready_next)));
       read_outstanding <= rd_req_next || (in_flight_next != 2'd0);
-      at_boundary <= (send_state_next != SEND_DATA);
+      at_boundary <= (send_state_next == SEND_HEADER) || (send_state_next == SEND_IDLE);
+      header_next <= (send_state_next == SEND_HEADER);
     end
   end
 

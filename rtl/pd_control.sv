@@ -15,7 +15,8 @@ module pd_control
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                rst_hs_n,
+  input  logic                adc_in_reset,
+  input  logic                ring_in_reset,
   input  logic                scan_en,
 
   // Drive timer
@@ -198,14 +199,16 @@ module pd_control
   logic        register_write;
   logic [31:0] read_data;
 
-  pd_sync2 u_req_sync (
+  // A ring reset clears the request toggle at once. The third stage holds
+  // that change back until ring_in_reset blocks the take.
+  pd_sync3 u_req_sync (
     .clk   (clk),
-    .rst_n (rst_hs_n),
+    .rst_n (rst_n),
     .d     (req_toggle),
     .q     (req_sync)
   );
 
-  assign take = (req_sync != req_seen) & ~access_active;
+  assign take = (req_sync != req_seen) & ~access_active & ~ring_in_reset;
   assign template_read = (access_addr[15:10] == REG_TEMPLATE[15:10]) & ~access_write;
   assign execute = access_active & ~tpl_req;
   assign tpl_issue = execute & template_read;
@@ -215,9 +218,9 @@ module pd_control
   assign register_write = register_done & access_write;
   assign tpl_addr = access_addr[9:0];
 
-  // The engine is on the core reset alone, so an access that a ring reset
-  // interrupts still finishes here and keeps the template port handshake
-  // whole. access_owned is on the handshake reset and drops its answer.
+  // An access that a ring reset interrupts still finishes here and keeps
+  // the template port handshake whole. ring_in_reset clears access_owned,
+  // which drops its answer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_active <= 1'b0;
@@ -236,12 +239,15 @@ module pd_control
     end
   end
 
-  always_ff @(posedge clk or negedge rst_hs_n) begin
-    if (!rst_hs_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       req_seen <= 1'b0;
       access_owned <= 1'b0;
       ack_toggle <= 1'b0;
-      ack_rdata <= '0;
+    end else if (ring_in_reset) begin
+      req_seen <= 1'b0;
+      access_owned <= 1'b0;
+      ack_toggle <= 1'b0;
     end else if (take) begin
       req_seen <= req_sync;
       access_owned <= 1'b1;
@@ -249,11 +255,18 @@ module pd_control
       access_owned <= 1'b0;
       if (access_owned) begin
         ack_toggle <= ~ack_toggle;
-        if (template_done) begin
-          ack_rdata <= tpl_rdata;
-        end else if (!access_write) begin
-          ack_rdata <= read_data;
-        end
+      end
+    end
+  end
+
+  // The read data has no reset. The ring node may still be taking it when
+  // the core is reset, so it changes only together with the answer toggle.
+  always_ff @(posedge clk) begin
+    if (access_done && access_owned && !ring_in_reset) begin
+      if (template_done) begin
+        ack_rdata <= tpl_rdata;
+      end else if (!access_write) begin
+        ack_rdata <= read_data;
       end
     end
   end
@@ -415,7 +428,9 @@ module pd_control
     end
   end
 
-  assign en_capture = region_enable[CAPTURE];
+  // A converter reset clears the FIFO read side, which needs its clock
+  // whatever the region terms say.
+  assign en_capture = region_enable[CAPTURE] | adc_in_reset;
   assign en_hist = region_enable[HIST];
   assign en_log = region_enable[LOG];
   assign en_classifier = region_enable[CLASSIFIER];

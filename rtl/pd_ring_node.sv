@@ -3,12 +3,13 @@
 // arrives. A frame whose hop count is zero here gets 0xFF in byte 0, our
 // status in byte 1 and the result register in bytes 4 to 7. An accepted
 // frame hands its access to the core after byte 7 as held request data and
-// a toggle, and the core answers with a toggle and held read data.
+// a toggle, and the core answers with a toggle and held read data. A core
+// reset reaches us only as core_in_reset, which clears our half of the
+// handshake on ring_clk edges while forwarding goes on.
 module pd_ring_node (
   input  logic        ring_clk,
   input  logic        rst_ring_n,
-  input  logic        rst_hs_n,
-  input  logic        rst_core_n,
+  input  logic        core_in_reset,
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_frame,
   output logic [7:0]  ring_out_data,
@@ -30,6 +31,7 @@ module pd_ring_node (
   logic [31:0] result;
   logic        result_valid;
   logic        ready_sync;
+  logic        core_ready_ring;
   logic        ack_sync;
   logic        frame_byte;
   logic        accept_now;
@@ -39,28 +41,30 @@ module pd_ring_node (
   logic [7:0]  out_next;
 
   // Crossings from the core
-  // The ready level is cleared by the core reset alone. A ring reset then
-  // leaves it standing, and a frame right after the ring reset is accepted.
   pd_sync2 u_ready_sync (
     .clk   (ring_clk),
-    .rst_n (rst_core_n),
+    .rst_n (rst_ring_n),
     .d     (core_ready),
     .q     (ready_sync)
   );
 
-  pd_sync2 u_ack_sync (
+  // A core reset clears the answer toggle at once. The third stage holds
+  // that change back until core_in_reset has cleared the request side.
+  pd_sync3 u_ack_sync (
     .clk   (ring_clk),
-    .rst_n (rst_hs_n),
+    .rst_n (rst_ring_n),
     .d     (ack_toggle),
     .q     (ack_sync)
   );
 
+  assign core_ready_ring = ready_sync & ~core_in_reset;
+
   // Frame decode
   // Bytes after byte 7 of an overlong frame are passed on untouched.
   assign frame_byte = ring_in_frame & ~past_end;
-  assign accept_now = ~ring_in_data[6] & ready_sync & ~busy;
-  assign status = {ring_in_data[7:6], accept_now, ~ready_sync, busy, result_valid, 2'b00};
-  assign launch = frame_byte & (position == 3'd7) & accepted;
+  assign accept_now = ~ring_in_data[6] & core_ready_ring & ~busy;
+  assign status = {ring_in_data[7:6], accept_now, ~core_ready_ring, busy, result_valid, 2'b00};
+  assign launch = frame_byte & (position == 3'd7) & accepted & ~core_in_reset;
   assign complete = busy & (ack_sync == req_toggle);
 
   // Byte replacement
@@ -110,41 +114,45 @@ module pd_ring_node (
   // Request capture
   // Only an accepted frame writes the request registers, and acceptance
   // needs an idle handshake, so they never change under a running access.
-  always_ff @(posedge ring_clk or negedge rst_hs_n) begin
-    if (!rst_hs_n) begin
+  always_ff @(posedge ring_clk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
       accepted <= 1'b0;
-      req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
-    end else begin
-      if (!ring_in_frame) begin
-        accepted <= 1'b0;
-      end else if (frame_byte & (position == 3'd1)) begin
-        accepted <= for_us & accept_now;
-      end
-      if (frame_byte & (position == 3'd1) & for_us & accept_now) begin
-        req_write <= ring_in_data[7];
-      end
-      if (frame_byte & accepted) begin
-        case (position)
-          3'd2: req_addr[15:8] <= ring_in_data;
-          3'd3: req_addr[7:0] <= ring_in_data;
-          3'd4: req_wdata[31:24] <= ring_in_data;
-          3'd5: req_wdata[23:16] <= ring_in_data;
-          3'd6: req_wdata[15:8] <= ring_in_data;
-          3'd7: req_wdata[7:0] <= ring_in_data;
-          default: ;
-        endcase
-      end
+    end else if (!ring_in_frame || core_in_reset) begin
+      accepted <= 1'b0;
+    end else if (frame_byte & (position == 3'd1)) begin
+      accepted <= for_us & accept_now;
+    end
+  end
+
+  // The request registers have no reset. The core may still take a request
+  // after a ring reset, so they change only on an accepted frame.
+  always_ff @(posedge ring_clk) begin
+    if (frame_byte & (position == 3'd1) & for_us & accept_now) begin
+      req_write <= ring_in_data[7];
+    end
+    if (frame_byte & accepted) begin
+      case (position)
+        3'd2: req_addr[15:8] <= ring_in_data;
+        3'd3: req_addr[7:0] <= ring_in_data;
+        3'd4: req_wdata[31:24] <= ring_in_data;
+        3'd5: req_wdata[23:16] <= ring_in_data;
+        3'd6: req_wdata[15:8] <= ring_in_data;
+        3'd7: req_wdata[7:0] <= ring_in_data;
+        default: ;
+      endcase
     end
   end
 
   // Handshake and result
-  always_ff @(posedge ring_clk or negedge rst_hs_n) begin
-    if (!rst_hs_n) begin
+  always_ff @(posedge ring_clk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
       req_toggle <= 1'b0;
       busy <= 1'b0;
       result <= '0;
+      result_valid <= 1'b0;
+    end else if (core_in_reset) begin
+      req_toggle <= 1'b0;
+      busy <= 1'b0;
       result_valid <= 1'b0;
     end else if (launch) begin
       req_toggle <= ~req_toggle;

@@ -208,14 +208,16 @@ the result beat.
 Before the first header and between two segments, records held in the log go
 first, but at most 48 of them (RECORDS_PER_GAP). The next header follows the 48th
 record of the gap, or comes earlier once the log has nothing to send, so a gap with
-fewer than 48 records means that the log was empty. After the result beat records
-leave without limit.
+fewer than 48 records means that the log was empty. Ahead of the first header, up
+to four records that were already on their way to the port when the DUMP took
+effect (in the output and skid registers, or taken in the cycles before the
+classifier starts) may come in addition. After the result beat records leave
+without limit.
 
 A dump therefore ends within a bound that does not depend on the host's pace.
 Counting the beats that the host accepts (dma_valid and dma_ready both 1) from
 the cycle in which the DUMP command takes effect, the result beat is at most beat
-32 x (1 + 64 + 48) + 1 = 3,617, plus the beats already in the output and skid
-registers at that cycle (at most two). With a host that takes one beat in five
+32 x (1 + 64 + 48) + 1 = 3,617, plus those four, so at most beat 3,621. With a host that takes one beat in five
 and one pulse every four cycles, records arrive faster than they leave, so the log
 fills and LOG_OVERWRITES counts every record that is lost. With dma_ready always 1
 and one pulse every four cycles the log empties in every gap, so it never

@@ -103,5 +103,5 @@ verification document.
    * - C5
      - A host that takes one beat in five with one pulse every four cycles: records between segments always went first and the next header waited for an empty log, which never came, so the dump never ended.
      - high
-     - At most 48 records go before the first header and between two segments, none between the last word and the result beat, so the result beat is at most beat 3,617 (plus two already in the output registers) after the DUMP takes effect. The review of the change raised the cap from 16 to 48, since with 16 back-to-back dumps at full host rate overflowed the log.
+     - At most 48 records go before the first header and between two segments, none between the last word and the result beat, so the result beat is at most beat 3,617 after the DUMP takes effect, 3,621 at the port with the records already in flight. The review of the change raised the cap from 16 to 48, since with 16 back-to-back dumps at full host rate overflowed the log.
      - Bench run dump_slow_host: the slow host with a dump, the bound, at most 48 records per gap, LOG_OVERWRITES against the records lost; and a dump at full host rate from an empty log with no overwrite; an assertion in the DMA path on the records per gap.

@@ -107,7 +107,8 @@ Converter
 
 On each rising edge of clk_adc with adc_valid at 1 the block takes one pair
 (adc_sample0, adc_sample1). Pairs are accepted only while acquisition is armed
-(STATUS.ARMED, below) and rst_adc_n is high. A pair that arrives while the input
+(STATUS.ARMED, below) and rst_adc_n is high. The converter side follows ARMED two
+to three clk_adc cycles after it changes, in both directions. A pair that arrives while the input
 FIFO is full is dropped and counted in FIFO_OVERFLOWS. The FIFO is drained at one
 pair per core cycle, so at 100 MHz with adc_valid always 1 it never overflows.
 
@@ -169,7 +170,7 @@ P = 0x0180 gives {8, 2'b10} = 34, P = 0xFFFF gives 63.
    * - Bits
      - Field
    * - 55:48
-     - dump number, counted from 0 after reset, one per DUMP command
+     - dump number, counted from 0 after reset, one per DUMP command that starts a dump (an ignored DUMP is not counted), wrapping after 255
    * - 36:32
      - segment number, 0 to 31
    * - 10:9
@@ -280,12 +281,13 @@ as follows.
      - the result register: data of the last completed read, most significant byte first
 
 A frame without POLL is accepted when the core is ready and no access is in
-progress. NOT_READY is 1 while the core is in reset or its post-reset clear runs,
+progress; in a POLL frame ACCEPTED reads 0. NOT_READY is 1 while the core is in reset or its post-reset clear runs,
 and BUSY while an earlier access is still in progress. The access (a write of
 bytes 4 to 7, or a read) starts after byte 7 and takes at most 12 ring_clk cycles
 with the core running. A POLL frame starts nothing and returns the status and the
-result register. RESULT_VALID is 1 from the completion of a read until the next
-frame is accepted. A read is thus a read frame, then a POLL frame once BUSY has
+result register. RESULT_VALID is 1 from the completion of a read until the access
+of the next accepted frame starts after its byte 7, so a frame cut short before
+byte 7 leaves it set. A read is thus a read frame, then a POLL frame once BUSY has
 dropped. The status bits in byte 1 are taken when byte 1 passes.
 
 A frame received while rst_ring_n is low, or cut short by ring_in_frame falling
@@ -320,7 +322,7 @@ ignore writes. Fields not listed read 0.
    * - 0x0003
      - STATUS
      - RO
-     - bit 0 CLEAR_DONE, bit 1 ARMED, bit 2 DUMP_BUSY, bit 3 LABEL_VALID, bits 5:4 LABEL, bits 21:16 TRAINED, bits 31:24 DUMP_NUMBER
+     - bit 0 CLEAR_DONE, bit 1 ARMED, bit 2 DUMP_BUSY, bit 3 LABEL_VALID, bits 5:4 LABEL, bits 21:16 TRAINED, bits 31:24 DUMP_NUMBER. DUMP_BUSY rises when a DUMP starts a dump; LABEL_VALID falls then. When the result beat enters the DMA output, DUMP_BUSY falls and LABEL_VALID rises with LABEL, the result's label.
    * - 0x0004
      - WINDOW
      - RW
@@ -338,7 +340,7 @@ ignore writes. Fields not listed read 0.
      - RW
      - bits 15:0 start threshold offset (200)
    * - 0x0010 + i
-     - COEFF_i
+     - COEFF_i, i = 0 to 15
      - RW
      - bits 7:0, tap i of the matched filter, two's complement (tap 0: 0x40, others 0). Taps at or beyond TAPS read 0.
    * - 0x0020 + n
@@ -443,7 +445,10 @@ Refresh. For a pair covered by exactly one window of type e at offset o, the
 template sample becomes T + ((16 x - T) >>> k), with k = TRAIN_RATE while e is
 untrained and RATE once trained. The new value is written behind a lag of LAG =
 TAPS + 12 pairs. While a lane's detector is inside a pulse, every pending write of
-a trained type in that lane is cancelled. Offsets covered by two or three windows
+a trained type in that lane is cancelled. The cancellation reaches back at least to
+the first pair of the start pair's filter window (TAPS - 1 pairs before the start),
+and may reach as far as the writes still held behind the lag and up to 10 pairs
+past the pulse's end; how far within that is the design's choice. Offsets covered by two or three windows
 are not refreshed.
 
 Training. After the clear and after RETRAIN an edge type is untrained. A window of
@@ -468,8 +473,10 @@ and includes every following pair until the first pair with m < E, which is not
 part of it. The peak is the first pair with the largest m. Charge sums h[0] over
 the pulse's pairs. A pulse that reaches MAX_LENGTH pairs ends at that pair, counts
 in PULSES_TRUNCATED, and no new pulse can start until m < E with E taken from the
-running floor. After every pulse the lane starts nothing for 4 pairs. MAX_LENGTH
-of 0 acts as 63.
+running floor. After every pulse the lane starts nothing for 4 pairs: a pulse whose
+first pair with m < E is pair q allows a new start at pair q + 4 at the earliest.
+MAX_LENGTH of 0 acts as 63. Whether a dropped pulse (PULSES_IGNORED) that reaches
+MAX_LENGTH also counts in PULSES_TRUNCATED is free.
 
 Conflicts and ordering
 ----------------------
@@ -498,8 +505,10 @@ Conflicts and ordering
      - The frame returns NOT_READY and starts nothing.
    * - DUMP while a dump runs
      - Ignored; DUMP_NUMBER does not change.
-   * - Ring write to a register that the core changes in the same cycle
-     - A ring write wins over a command's own clearing.
+   * - Ring write against the core's own register changes
+     - None can meet: the core writes no register, and COMMAND bits act for one cycle and read 0.
+   * - Canceller read on port A and refresh write on port B of one template word in one cycle (two windows of one type about LAG pairs apart)
+     - The read returns the word before or after the write; which one is free.
 
 Resets
 ------

@@ -131,10 +131,10 @@ if {$sdc_mode eq "func"} {
 
   # Crossings
   # The three functional clocks are asynchronous. Each crossing goes through
-  # a two-stage synchronizer, or is held data whose use waits for one, so the
-  # paths are bounded below the shortest period (clk_core, 8.696 ns) that
-  # ignores both trees. That keeps the bits of a Gray pointer or of a held
-  # word within one cycle of each other.
+  # a synchronizer of two or three stages, or is held data whose use waits
+  # for one, so the paths are bounded below the shortest period (clk_core,
+  # 8.696 ns) that ignores both trees. That keeps the bits of a Gray pointer
+  # or of a held word within one cycle of each other.
   set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
   # FIFO pointers and pair words, clk_adc to clk_core: no common edge for hold
   set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]

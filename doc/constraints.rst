@@ -141,7 +141,7 @@ SDC holds only clocks, derates, drivers, loads and port delays.
      - maximum delay 8.0 ns from the reset pins, hold removed
      - the pins are asynchronous and reach only the reset synchronizers and the level synchronizers of the other domains
    * - func
-     - maximum delay 8.0 ns between clk_adc, clk_core and ring_clk in both directions, hold removed
+     - maximum delay 8.0 ns between clk_core and each of clk_adc and ring_clk, in both directions, hold removed
      - the clocks are asynchronous, and every crossing has a synchronizer or is held data
    * - shift
      - case analysis 1 on scan_en and scan_mode

@@ -11,7 +11,7 @@ records, histogram dumps and labels from a 64-bit DMA stream, and sets the block
 up over the chip's register ring.
 
 The block is flat, in IHP SG13G2, on a 115 MHz core clock, with seven SRAM macros
-and about 32,000 standard cells. What is visible at the ports and registers is
+and about 38,000 standard cells. What is visible at the ports and registers is
 defined in the interface document; this one explains how the block does it, and
 why its sizes and margins are what they are.
 
@@ -362,15 +362,28 @@ buffer, and feeds a planned trunk with five taps near the root:
      - none
 
 Each gated branch is a buffered trunk to the centre of its region, where the leaf
-tree starts. The histogram and classifier branches enter the bank channel from its
-west mouth and from the gap between banks 2 and 3, since the macros block Metal1 to
-Metal4. Synthesis may add leaf clock gates on register load enables.
+tree starts. The histogram branch enters the bank channel from its west mouth, since
+the macros block Metal1 to Metal4. The placer puts the classifier's registers south
+of the banks, beside the DMA output, so the classifier branch runs to them directly
+from its tap and does not pass the channel; the channel then carries only the
+histogram branch and the bank signals, and routing finished with no violation.
+Below the regional gates the RTL has five leaf gates of its own: the control unit's
+request, configuration, counter and snapshot registers, and the FIFO storage on
+clk_adc.
 
 Insertion. The limit is 2.2 to 2.7 ns at every clk_core flop and SRAM clock pin,
 with 0.5 ns of skew, at the slow corner with OCV. A leaf of nominal latency L reads
 0.95 L early and 1.05 L late, so L must lie in 2.2 / 0.95 = 2.32 to 2.7 / 1.05 =
-2.57 ns. We aim every leaf at 2.44 ns and the SRAM clock pins at 2.32 to 2.36 ns,
-slightly early, which helps the read path and the SRAM input hold.
+2.57 ns. Every leaf is aimed at 2.44 ns, and the route stage trims the branches on
+the slow corner's own parasitics (maximum RC) until they are there.
+
+The plan put the SRAM clock pins at 2.32 to 2.36 ns, a little ahead of the
+registers. As built they are only held at 2.33 ns or later, and the tree puts them
+at 2.35 to 2.45 ns, level with the registers, because each macro hangs on its
+region's leaf tree. Neither reason for the early pins binds: the SRAM read paths
+keep 1.05 ns of setup slack at the slow corner, and the SRAM input hold, the
+tighter of the two, keeps 0.22 ns at the slow corner and 0.08 ns at the fast one
+after hold repair.
 
 Gate enables. Every enable is decoded from registered state in the cycle before the
 gated edge. An enable launched at a leaf leaves at about 2.56 ns late and must reach
@@ -394,6 +407,12 @@ Region enables, each an OR of registered terms:
      - clear running, queue not empty, log not empty, a beat in the DMA output, or a classifier beat waiting
    * - classifier
      - a dump starting or running with a free output slot (by registered ready), a read outstanding, or the tree walk
+
+Each enable stays on for 15 edges after its last term falls, which covers units
+that show busy late and the FIFO writes that follow the fall of armed. The histogram
+and event-log regions are also on while the classifier's enable is, since the dump
+reads the banks and sends its beats through the log's output. The classifier's
+enable also takes a waiting beat while the dma_ready pin is 1.
 
 adc_in_reset also holds the capture gate open, directly rather than as a registered
 term, so that the read side's clear and its pointer synchronizers are clocked from
@@ -494,7 +513,10 @@ Floorplan
 
 x runs east and y north. The outline is a rectangle of about 1.4:1 at a starting
 utilisation of 52%, counted as synthesized cells with scan flops plus macros over
-the core area. The macros take 1.05 mm2 (5 x 784.48 x 191.34 um plus 2 x 685.49 x
+the core area. It was sized so at RTL freeze and is now held at 413 rows by 4557
+sites (core 2187.36 x 1561.14 um, die 2207.52 x 1583.82 um, 3.50 mm2), so a later
+netlist moves the utilisation rather than the die; the netlist of this release fills
+52.2%. The macros take 1.05 mm2 (5 x 784.48 x 191.34 um plus 2 x 685.49 x
 219.77 um).
 
 .. list-table::
@@ -520,12 +542,13 @@ the core area. The macros take 1.05 mm2 (5 x 784.48 x 191.34 um plus 2 x 685.49 
      - MX, pins north
 
 The template column is 2 x 685.49 + 40 um plus halos, about 1,430 um, so the core
-must be at least that high. If the first synthesis gives a lower outline, template
-1 moves to the west end of the south edge in MX orientation. Capture sits at the
+must be at least that high. It is (1,561 um), so both templates stand on the west
+edge; a lower outline would have moved template 1 to the west end of the south edge
+in MX orientation. Capture sits at the
 west edge between the templates; each lane's canceller and detector along its
 template's pin edge; the tagger east of centre towards the bank channel; the
-updater, bank registers and classifier in the channel between the bank rows,
-which opens to the east edge; the log and DMA output east and south-east; the ring
+updater and bank registers in the channel between the bank rows, which opens to the
+east edge; the classifier south of the lower banks, beside the DMA output; the log and DMA output east and south-east; the ring
 node and register file east, below the DMA pins. Soft blockages keep random logic
 out of the channel mouths. Macro halos are at least 10 um.
 

@@ -1,91 +1,226 @@
 Integration notes
 =================
 
-These notes are for the chip team that places pd_analyzer. The block is a flat
-hard macro with seven SRAMs inside, its supplies on TopMetal1, and signal pins on
-Metal2 and Metal3 along three of its edges. Everything it needs from the chip is
-listed below: clocks with their latencies, resets, supply feed points, the pin
-order and the scan chains.
+pd_analyzer is a flat hard macro of 2207.52 x 1583.82 um with seven SRAMs inside,
+its supplies on TopMetal1 and its signal pins on Metal2 and Metal3 along the west,
+south and east edges. These notes give the chip team what the block needs from the
+chip and what the views hold. Figures come from the release run named in the README.
 
 Views
 -----
 
 ``make views`` builds the hand-off set from the final database into
-build/pd_analyzer/views/. The set is rebuilt only when the layout, the
-constraints or the view script change, and pd_analyzer.sha256 lists the
-checksums of the files once they have passed their check.
+build/pd_analyzer/views/ and checks it (flow/check_views.py, described in the
+checks document). pd_analyzer.sha256 lists the checksums of the set; it is written
+before the check and removed if the check fails, so it stands only beside a
+checked set.
 
 .. list-table::
    :header-rows: 1
+   :widths: 32 68
 
    * - File
      - Content
    * - pd_analyzer.gds
      - layout, kit cells and SRAMs merged
    * - pd_analyzer.lef
-     - abstract: outline, signal pins on Metal2 and Metal3, VDD and VSS pins
-       on the TopMetal1 straps, obstructions over the whole block on Metal1 to
-       TopMetal1
+     - outline, signal pins by side and layer, VDD and VSS pins on the TopMetal1
+       straps, obstructions over the whole block on Metal1 to TopMetal1
    * - pd_analyzer_slow.lib, pd_analyzer_typ.lib, pd_analyzer_fast.lib
-     - timing models of the functional mode, one corner each, with the
-       clock latencies inside the block
+     - timing models of the functional mode, one corner each, with the clk_core
+       insertion as clock tree path arcs
    * - pd_analyzer.v
      - final netlist with the scan chains, without fill cells
    * - pd_analyzer_slow.spef, pd_analyzer_typ.spef, pd_analyzer_fast.spef
-     - extracted parasitics
+     - parasitics at each corner's RC: one extraction with the capacitance
+       scaled by 1.12, 1.0 and 0.88, as sign-off times the corners
    * - pd_analyzer.sdc
-     - the constraints of both modes
+     - both modes at the three corners, with every port budget as a number
    * - pin_order.csv
-     - pin side and order, which the chip's floorplan follows
+     - side and order of every pin
+   * - scan_chains.txt
+     - every chain's flops in shift order, with their clock domain
 
-Each Liberty view is written in a session of its own, because a view
-written with several corners loaded takes the slow clock-to-output for all
-of them. The models are written from a copy of the constraints without the
-port drivers (model_constraints.sdc, kept beside them), since
-write_timing_model would otherwise count the clock port's driving cell into
-every arc. Each model gives the insertion delay of clk_core as its
-min_clock_tree_path and max_clock_tree_path arcs, so the chip's tree can
-balance against them directly. scan_clk has no arcs in the models, and
-shift timing at the chip level needs the netlist with its parasitics.
-
-The kit's extraction rules hold one model, so the three SPEF files are the
-same extraction. The constraints take their port budgets from the sign-off installation's
-sdc.tcl, which must be present wherever they are read.
+Each model is written in a session with only its corner loaded, because with
+several corners loaded the fast model takes the slow clock-to-output. The models
+are written from constraints without the port drivers, since the driver of the
+clock port would otherwise be counted into every arc.
 
 Clocks
 ------
 
-clk_core must arrive at the centre of the south edge. Inside the block every
-clk_core flop and SRAM clock pin sits at about 2.44 ns after the pin at the slow
-corner, which matches the drive timer and DMA trees that share single-cycle
-paths with the block. The chip's tree should balance the clk_core pin against
-those blocks' leaves with that latency. clk_adc comes with the converter data on
-the west edge and ring_clk on the east edge with the ring; both are
-asynchronous. scan_clk enters beside clk_core.
+clk_core enters at the centre of the south edge. Inside the block every clk_core
+flop and SRAM clock pin sits within 2.2 to 2.7 ns of the pin at the slow corner
+with OCV, to match the drive timer and DMA trees that share single-cycle paths
+with the block. The chip's tree should balance the clk_core pin against those
+blocks' leaves with the latency of the model at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model latency (ns)
+     - Clock report mean (ns)
+     - Leaves, early to late with OCV (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.404 (2.333 to 2.475)
+     - 2.447
+     - 2.231 to 2.616
+   * - typical, 1.20 V, 25 C
+     - 1.514 (1.460 to 1.568)
+     - 1.536
+     -
+   * - fast, 1.32 V, -40 C
+     - 1.017 (0.974 to 1.059)
+     - 1.025
+     -
+
+The model latency is the mean of its min and max clock tree path at the lowest
+input slew. clk_adc comes with the converter data on the west edge and ring_clk
+with the ring on the east edge; both are asynchronous to clk_core and to each
+other. scan_clk enters beside clk_core on the south edge and is used only in
+shift.
+
+Port budgets
+------------
+
+The drive timer, DMA and ring budgets count from the mean clock arrival at the
+block's own registers, so those neighbours see the block as if its registers sat
+at the clock pin. The converter's budget counts from the clk_adc pin, since clk_adc
+is forwarded with the data. pd_analyzer.sdc gives each delay as a plain number against the
+clock at the block's pin: for an input the budget plus the block's clock arrival
+at that corner, for an output the budget minus it (drv_angle -max is 6.052 ns at
+the slow corner, that is 3.5 + 2.552). Select the mode and corner with SDC_MODE
+(func or shift) and SDC_CORNER (slow, typ or fast), as Tcl or environment
+variables, before reading; without them it reads func at slow. Inputs time
+exactly as in the project's constraints; outputs come out 30 to 170 ps more
+pessimistic, because the reference register's common clock path is not credited.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Clock
+     - Budget
+   * - adc_sample0, adc_sample1, adc_valid
+     - west
+     - clk_adc
+     - input delay 0.8 to 4.5 ns
+   * - drv_flag, drv_angle, drv_valid
+     - south
+     - clk_core
+     - input delay 3.5 ns
+   * - dma_data, dma_valid
+     - east
+     - clk_core
+     - output delay 3.9 ns
+   * - dma_ready
+     - east
+     - clk_core
+     - input delay 3.9 ns
+   * - ring_in_data, ring_in_frame, ring_out_data, ring_out_frame
+     - east
+     - ring_clk
+     - 17.5 ns each way
+   * - rst_core_n, rst_adc_n, rst_ring_n
+     - south, west, east
+     - none
+     - asynchronous, at most 8.0 ns from the pin to the synchronizers inside
+   * - scan_in, scan_out, scan_en, scan_mode
+     - south
+     - scan_clk in shift
+     - timed in shift (see Scan); in func scan_out keeps its hold check and scan_en, scan_mode are held at 0
 
 Resets
 ------
 
-rst_core_n, rst_adc_n and rst_ring_n are asynchronous, active low, and
-synchronized inside. Minimum lengths are 200 ns for rst_core_n and rst_ring_n
-and 40 ns for rst_adc_n. During scan test scan_mode must be 1 so that the resets
-are taken straight from their pins.
+rst_core_n, rst_adc_n and rst_ring_n are asynchronous and active low. Each resets
+its own domain, and the domains that keep running clear their half of each
+crossing on their own clock edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Minimum
+     - A reset of this domain alone
+   * - rst_core_n
+     - 200 ns
+     - resets the core and the converter side; the ring keeps forwarding, and
+       frames for the block are answered NOT_READY until CLEAR_DONE, 512 cycles
+       after release; dma_valid is 0 from assertion
+   * - rst_adc_n
+     - 40 ns
+     - resets the converter side; pairs presented meanwhile are lost, up to three
+       already in the FIFO may still reach the core, and the core keeps its state
+   * - rst_ring_n
+     - 200 ns
+     - resets the ring node; ring_out_frame is 0, and a core access already taken
+       completes unreported
+
+The interface document gives the first access served after each reset. During scan
+test scan_mode must be 1 so that every reset is taken straight from its pin.
 
 Power
 -----
 
-VDD and VSS are vertical TopMetal1 straps 4 um wide at a 72 um pitch per net,
-over the whole core. TopMetal2 is free for the chip. The static drop was taken
-with feed points where chip TopMetal2 straps, assumed 200 um apart per net (VDD
-at y = 50 + 200k um, VSS at y = 150 + 200k um), cross our straps; the points are
-generated by scripts/power_sources.py from the final DEF. The block's limit is
-3% per rail; at the chip level the chip's own drop adds to it.
+VDD and VSS are vertical TopMetal1 straps 4 um wide at a 72 um pitch per net over
+the whole core. TopMetal2 is free for the chip. The static drop was computed with
+feed points where chip TopMetal2 straps, assumed 200 um apart per net (VDD at
+y = 50 + 200k um, VSS at y = 150 + 200k um), cross the block's straps: 242 VDD and
+240 VSS points, generated by scripts/power_sources.py from the final DEF. At the
+workload's power the drop is within the figures that the README gives, against the
+block's limit of 3% per rail; the chip's own drop adds to it.
 
 Scan
 ----
 
-Eight chains, scan_in[i] to scan_out[i]: chain 0 on clk_adc, chain 1 on
-ring_clk, chains 2 to 7 on clk_core. Shift with scan_mode and scan_en at 1 and
-scan_clk at up to 25 MHz; capture on the functional clocks with scan_en at 0,
-one domain per capture. The chain order is written by the flow to
-build/pd_analyzer/scan_stitch/scan_chains.txt.
+Eight chains, scan_in[i] to scan_out[i], each inside one clock domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+   * - 0
+     - clk_adc
+     - 246
+   * - 1
+     - ring_clk
+     - 103
+   * - 2 to 7
+     - clk_core
+     - 1108 or 1109 each
+
+Shift with scan_mode and scan_en at 1 and scan_clk at up to 25 MHz: the three root
+muxes then take scan_clk, every clock gate is held open and every reset comes from
+its pin. Capture with scan_en at 0 on the functional clocks, one domain per capture,
+so that no crossing is captured. The SRAMs are not in the chains.
+
+Pin order
+---------
+
+flow/pin_order.csv, copied into the views, lists every pin with its interface and
+side: the converter (27 pins) on the west edge; the drive timer (24), clk_core and
+the test pins (19) on the south edge; the DMA (66) and the ring (20) on the east
+edge. The view check holds the LEF's pins to those sides.
+
+What the chip team must confirm
+-------------------------------
+
+- The TopMetal2 strap pitch and positions. The drop figures assume straps every
+  200 um per net at the positions above.
+- The clk_core latency that its tree allows for, from the table above, and that the
+  drive timer and DMA trees meet the block's leaves within their own skew budget.
+- The port budgets as given, measured from the block's pins.
+
+What the views leave out
+------------------------
+
+- Shift timing. The models hold the functional mode only, so scan_clk has no arcs;
+  shift timing at the chip needs the netlist with its SPEF and the SDC's shift mode.
+- The SRAMs' internals. They are the kit's macros and are checked at their pins.
+- Signal integrity. No crosstalk analysis was run; no limit asks for one.

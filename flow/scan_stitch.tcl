@@ -100,8 +100,9 @@ proc remove_constant_driver {net} {
 }
 
 # Stitch
-# Each flop's scan input takes the Q of the one before; the chain's last Q
-# reaches its scan output through a buffer.
+# Each flop's scan input takes the Q of the one before. A buffer beside the
+# port drives the chain's first flop, and the chain's last Q reaches its scan
+# output through another, so that no port meets a flop directly.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 set listing [open $::env(OUTPUT_DIR)/scan_chains.txt w]
 puts $listing "# chain position domain instance"
@@ -109,11 +110,21 @@ set chain 0
 foreach {clock order} $chains {
   set order [end_clear_of_synchronizers $order]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $previous
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $in_net
   }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer$chain"]
+  set previous [odb::dbNet_create $block "scan_chain${chain}_in"]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm X] connect $previous
+  lassign [$scan_in getFirstPinLocation] found x y
+  if {!$found} {
+    error "scan_in\[$chain\] has no pin"
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   set position 0
   foreach inst $order {
     [$inst findITerm SCD] connect $previous

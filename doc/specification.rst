@@ -331,7 +331,11 @@ mux at each of the three roots selects scan_clk, and every clock gate is held op
 through its test pin. Capture uses the functional clocks with scan_en at 0, one
 domain per capture, so no crossing is ever captured. The scan_clk inputs of the
 clk_adc and ring_clk muxes are padded so that in shift all three trees reach their
-flops at about the clk_core insertion.
+flops at about the clk_core insertion. The padding comes in whole buffers, so it is
+not exact: in shift the chains' port registers sit up to 0.41 ns from the mean
+scan_clk arrival of 2.67 ns at the slow corner,
+against sign-off's bound of 3% of the 40 ns period (1.2 ns). Shift hold is the
+tighter margin, 0.053 ns at the fast corner after hold repair.
 
 Clock trunk
 ~~~~~~~~~~~

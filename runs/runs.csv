@@ -12,3 +12,6 @@ route_first,final,1.198,0.000,-0.135,0,0,,,6,c761f86
 route_modes,final,1.054,0.000,0.043,0,0,,,6,c761f86
 route_balanced,final,1.033,0.000,0.066,0,0,813835,46034,6,10dca71
 signoff_pass,sign-off,1.033,0.000,0.066,0,0,813835,46034,6,e718225
+clock_max_rc,final,1.033,0.000,0.077,0,0,,,6,4316f98
+signoff_resets,sign-off,1.052,0.000,0.053,0,0,800277,46179,6,74f21ea
+route_scan_in,final,0.988,0.000,0.082,0,0,,,6,2608a67

@@ -530,14 +530,18 @@ three edges of the slowest receiving clock plus one.
      - converter input registers and the FIFO write side; pairs presented while it is low are lost. Of the pairs in the FIFO, up to three may still reach the core and the rest are lost. The core keeps its state, and windows and pulses in progress continue with the next pair that reaches the core. FIFO_OVERFLOWS keeps its value, but a drop in the last few core cycles before the assertion may be missing from it.
    * - rst_core_n
      - 200 ns
-     - all core logic and the converter side. The ring keeps forwarding. NOT_READY rises within three ring_clk edges of the assertion, and a frame accepted in that window starts nothing. A ring access in progress is abandoned and RESULT_VALID is cleared; the result bytes keep the last read. The clear sweep runs after release (512 cycles), then CLEAR_DONE is set. dma_valid is 0 from assertion.
+     - all core logic and the converter side. The ring keeps forwarding. A frame whose byte 1 passes on the fourth ring_clk edge after the assertion or later answers NOT_READY; a frame accepted before that starts nothing. A ring access in progress is abandoned and RESULT_VALID is cleared. The result bytes keep the last read, except that a read whose answer was already on its way may still change them once. The clear sweep runs after release (512 cycles), then CLEAR_DONE is set. dma_valid is 0 from assertion.
    * - rst_ring_n
      - 200 ns
      - the ring node. ring_out_frame is 0 while it is low. A core access already taken completes inside the core and is not reported.
 
 A synchronizer may resolve its release one edge late, so for each reset there is an
 edge from which the first access is always served and an edge before it on which
-it may be:
+it may be; an access on an earlier edge is never served. For the ring, served means
+accepted: ring_out_frame stays 0 on the first three ring_clk edges after
+rst_ring_n rises, forwarding starts again with the byte of the third or the fourth
+edge, and a frame whose byte 0 is forwarded on the third edge is answered
+NOT_READY.
 
 .. list-table::
    :header-rows: 1

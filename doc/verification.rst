@@ -38,11 +38,15 @@ trains at the end of hist_burst.
 A stream slot can also mark a converter reset whose timing the script gives: the
 bench asserts rst_adc_n a set time after the next clk_core edge and for a set
 length. The slots before the mark are a gap, so the FIFO is empty when the pin
-falls. From the assertion to the third clk_adc edge after the pin rises the
-bench holds the stream back and offers pairs of 400 and -400, which must not be
-taken. The next slot comes on the fourth edge, the first one served. The model
-therefore sees the stream unbroken, and a pair that was lost, repeated or taken
-from the refused ones shows in PAIRS, in the records and in the templates.
+falls, and the case of pairs still in the FIFO at the assertion (up to three of
+which may reach the core) does not arise in these resets. From the assertion to
+the third clk_adc edge after the pin rises the bench holds the stream back and
+offers pairs of 400 and -400, which must not be taken. On the fourth edge, where
+a pair may be taken or not, it offers nothing, since an extra pair would shift
+the open windows. The next slot comes on the fifth edge, the first one always
+served. The model therefore sees the stream unbroken, and a pair that was lost,
+repeated or taken from the refused ones shows in PAIRS, in the records and in the
+templates.
 
 The bench checks the following on every run.
 
@@ -62,7 +66,8 @@ The bench checks the following on every run.
   two bits of byte 1 come back unchanged.
 * ACCEPTED is 1 exactly when neither NOT_READY nor BUSY is. BUSY must clear within
   12 ring_clk cycles of an access. A write leaves RESULT_VALID at 0 and the result
-  register at the last read's data.
+  register at the last read's data, and so does a core reset (see the readings
+  below for a read in flight).
 * Template words read over the ring must lie within the model's bounds.
 
 The snapshot counters are compared with the model after each phase. PAIRS,
@@ -129,19 +134,19 @@ The bench takes the following readings where the documents leave room.
    * - Point
      - Reading
    * - Before the first access served after a reset
-     - Pairs on the first three clk_adc edges after rst_adc_n rises are not taken, so PAIRS must not count them. ring_out_frame stays 0 until the node takes its first byte on the third ring_clk edge.
+     - Pairs on the first three clk_adc edges after rst_adc_n rises are never taken, so PAIRS must not count them, and one on the fourth may be. A ring frame is served when it is accepted. A frame whose byte 0 comes on the third ring_clk edge after rst_ring_n rises may already be forwarded and answered, but is never accepted. Since the node's own reset passes a two-stage synchronizer, ring_out_frame stays 0 for the bytes of the first two edges, and forwarding restarts with the byte of the third or the fourth. drv_valid on the second clk_core edge after rst_core_n rises, before the edge that may be served, is never taken.
    * - Hold-off
      - It covers the 4 pairs after the last pair of a pulse, so a pulse ending with m < E at pair q allows a new start at q + 4.
    * - Result register after a reset
-     - It is not compared until the next read completes.
+     - After rst_ring_n it is not compared until the next read completes. After rst_core_n it keeps the last read. A read whose byte 1 had passed before the assertion may still complete, so the first value that differs is then taken once as that read's data.
    * - A frame for this block just after rst_core_n falls
-     - It may be answered from the core's state until the in-reset level has crossed to the ring node, so NOT_READY is required from 200 ns (four ring_clk cycles) after the assertion.
+     - The three ring_clk edges are counted to the edge on which the node takes byte 1. A frame whose byte 1 comes on the fourth edge after the assertion or later must answer NOT_READY with BUSY and RESULT_VALID clear (in time, from 200 ns after the assertion). An earlier frame may be accepted, and a write accepted then must leave its register at the reset value once the clear is done.
    * - Ring status once the clear after rst_core_n is done
      - The read in flight at the assertion is abandoned: neither BUSY nor RESULT_VALID.
-   * - Records before the first segment header of a dump
-     - At most 18, the 16 of the gap and the two beats already past the log when the command took effect.
-   * - Records between the last segment and the result beat
-     - The bound leaves no gap there, so the bench allows at most 16 and the bound catches the rest.
+   * - Records in the gaps of a dump
+     - At most 52 before the first header and 48 before each later one. Where the beat-level model keeps at least 16 records in the log at every header (the first dump of dump_slow_host), the log cannot run dry, so the first gap must hold 48 to 52 records and every later one exactly 48.
+   * - Dumps back to back
+     - A DUMP sent once the result beat has left the port starts the next dump.
 
 Runs
 ----
@@ -184,40 +189,53 @@ the power window.
      - A dump with records every 3 pairs, first with dma_ready always 1 and then low one cycle in 8, expecting every record and LOG_OVERWRITES = 0. A DUMP during a dump is ignored. Next come stalls of 1 to 8 cycles after every beat of a dump, covering each length at each of the 65 positions of a segment, then sparse stalls with records between segments, then random ready. Finally dma_ready is held low while 700 records arrive. LOG_OVERWRITES must equal the records that never arrived, and the histogram still counts them.
      - R5, R6
    * - reset_alone
-     - rst_ring_n in the middle of a frame, during an access and during a read while records flow. After each release the next frame has its byte 0 on the third ring_clk edge and must be served, the first one a write that must be accepted. rst_adc_n in a quiet stretch: pairs of zeros on the first three clk_adc edges after the pin rises, and a pulse pair on the fourth that must be taken. rst_core_n while records flow: dma_valid falls at once, a frame during the reset and frames back to back from the release answer NOT_READY until the clear can be done (514 core cycles) and are accepted from 520 core cycles and three ring cycles on, and the first accepted read returns STATUS = CLEAR_DONE. drv_valid is 1 on the third clk_core edge after the release and never again, which alone must arm the block once ENABLE is set, and it must disarm 4096 cycles later (within 8). Every register, counter, template and histogram word is then back at its reset value, and traffic after each reset is exact.
+     - rst_ring_n in the middle of a frame, during an access and during a read while records flow. After the first release a write has its byte 0 on the fifth ring_clk edge and must be accepted. After the second a write on the fourth edge may be accepted or not, and TREE_4 must agree with its answer. After the third a write on the third edge may be answered but never accepted, and TREE_4 keeps its value. rst_adc_n in a quiet stretch: pairs of 400 on the first three clk_adc edges after the pin rises, which must not be taken, zeros on the fourth, which may be, and a pulse pair on the fifth that must be taken. rst_core_n while records flow: dma_valid falls at once, and a write whose byte 1 comes on the third ring_clk edge after the assertion may be accepted but must start nothing (TREE_3 reads 0 after the clear). A POLL after it answers NOT_READY with BUSY and RESULT_VALID clear and the last read in the result bytes. Frames back to back from the release answer NOT_READY until the clear can be done (514 core cycles) and are accepted from 520 core cycles and three ring cycles on, and the first accepted read returns STATUS = CLEAR_DONE. drv_valid is 1 on the fourth clk_core edge after the release and never again, which alone must arm the block once ENABLE is set, and it must disarm 4096 cycles later (within 8). Every register, counter, template and histogram word is then back at its reset value, and traffic after each reset is exact.
      - resets alone, first access after each reset
    * - reset_min
-     - All three resets at their minimum lengths from the power-up state. rst_ring_n swept in half ring cycles across a write handshake, rst_core_n in core and then ring cycles across a read handshake, and both together, each followed by a frame with byte 0 on the third ring_clk edge. rst_adc_n swept in 2.5 ns steps across a pair in the FIFO: the pair is taken or lost, never repeated, and the pulse pair on the fourth clk_adc edge after the release is taken exactly. rst_core_n alone and all three together across FIFO traffic.
+     - All three resets at their minimum lengths from the power-up state. rst_ring_n swept in half ring cycles across a write handshake, followed by a POLL on the fifth ring_clk edge, which must be answered, or on the fourth, which may be. rst_core_n in core and then ring cycles across a read handshake, and both together, each followed by a frame with byte 0 on the fifth ring_clk edge. rst_adc_n swept in 2.5 ns steps across a pair in the FIFO: the pair is taken or lost, never repeated, and the pulse pair on the fifth clk_adc edge after the release is taken exactly. rst_core_n alone and all three together across FIFO traffic. Last, rst_core_n twice with drv_valid only on one clk_core edge after the release: on the second edge it must not arm the block, and on the third it may, in which case the block must disarm 4096 cycles later.
      - resets at minimum length
    * - ring
      - ID, reset values, the implemented bits of every register, and taps at or beyond TAPS (COEFF_6 to COEFF_15 read 0 at the default). Read-only and unlisted addresses ignore writes. Frames for other nodes pass through untouched. Also checked: NOT_READY during the clear, POLL and RESULT_VALID, frames back to back, a frame cut short, and the timebase snapshot. Last, clk_adc runs at 6 ns for a burst of 600 pairs, and every pair must be either taken (PAIRS) or counted in FIFO_OVERFLOWS.
      - register map, ring protocol, FIFO overflow
    * - reset_cross
-     - Types 0 and 1 are trained, and then rst_adc_n is asserted inside eight windows, 0, 2.2, 4.4 and 6.5 ns after a clk_core edge, for 40 ns and for 55 to 130 ns, as a marked stream slot. Two of these fall inside a pulse of six pairs. Records, both types' templates in both lanes (every offset must be refreshed from its own pair) and the counters are exact. Next, rst_ring_n for 200 ns is swept over a write and a read handshake in whole ring cycles after byte 7 while windows run. The frame with byte 0 on the third ring_clk edge must be accepted with RESULT_VALID at 0, a cut write leaves the old or the new value, and records and templates stay exact. Then rst_core_n for 200 ns comes with a read in flight while frames for other nodes and POLL frames for this block pass back to back. Forwarding never stops, and the POLLs answer NOT_READY until the clear can be done. After the block is armed again, one more converter reset in a window is exact. Last, a converter burst at 6 ns overflows the FIFO, and FIFO_OVERFLOWS must keep its value across four converter resets with the FIFO empty (PAIRS exact) and one in a full stream (up to 8 pairs lost).
+     - Types 0 and 1 are trained, and then rst_adc_n is asserted inside eight windows, 0, 2.2, 4.4 and 6.5 ns after a clk_core edge, for 40 ns and for 55 to 130 ns, as a marked stream slot. Two of these fall inside a pulse of six pairs. Records, both types' templates in both lanes (every offset must be refreshed from its own pair) and the counters are exact. Next, rst_ring_n for 200 ns is swept over a write and a read handshake in whole ring cycles after byte 7 while windows run. The frame with byte 0 on the fifth ring_clk edge must be accepted with RESULT_VALID at 0, a cut write leaves the old or the new value, and records and templates stay exact. Then rst_core_n for 200 ns comes with a read in flight while frames for other nodes and POLL frames for this block pass back to back. Forwarding never stops, and the POLLs answer NOT_READY, with BUSY and RESULT_VALID clear and the result bytes kept, from the fourth ring_clk edge after the assertion until the clear can be done. After the block is armed again, one more converter reset in a window is exact. Last, a converter burst at 6 ns overflows the FIFO, and FIFO_OVERFLOWS must keep its value across four converter resets with the FIFO empty (PAIRS exact, give or take the pair on the fourth clk_adc edge) and one in a full stream (up to 8 pairs lost).
      - C4, each reset alone while the other domains run
    * - dump_slow_host
-     - Pulses in lane 0 every 6 pairs and in lane 1 every 8, one every 3.94 core cycles, for 17,000 pairs, with dma_ready 1 in every fifth cycle and a DUMP 2,000 cycles in. dma_ready is also held low from just before the DUMP frame until 1.7 us later, past the 12 ring cycles in which the command takes effect, so the count of accepted beats starts before the command and misses none after it. The result beat must be at most beat 2,595, that is 32 x (1 + 64 + 16) + 1 plus the two beats past the log. At most 16 records may come between two headers. The log overflows, records arrive in the model's order with only overwritten ones missing, LOG_OVERWRITES equals the number missing, and the histogram counts them all. A second dump at the same pulse rate, with dma_ready always 1 and the log empty at the start, must leave LOG_OVERWRITES unchanged, with every record exact. When the vectors are written, a beat-level model of the log and one dump (HostPort in the model) confirms that these rates fill the log, that the dump ends within the bound with the limit of 16 and never without it, and that the second dump leaves the log far from full.
+     - Pulses in lane 0 every 6 pairs and in lane 1 every 8, one every 3.94 core cycles, for 17,000 pairs, with dma_ready 1 in every fifth cycle and a DUMP 2,000 cycles in. dma_ready is also held low from just before the DUMP frame until 1.7 us later, past the 12 ring cycles in which the command takes effect, so the count of accepted beats starts before the command and misses none after it. The result beat must be at most beat 3,621, that is 32 x (1 + 64 + 48) + 1 plus the four records in flight. The log never runs dry during this dump, so the first gap must hold 48 to 52 records and every later gap exactly 48, and no record may come between the last segment and the result beat. The log overflows, records arrive in the model's order with only overwritten ones missing, LOG_OVERWRITES equals the number missing, and the histogram counts them all. Then, with dma_ready always 1 and the log empty, 10,000 pairs at the same pulse rate carry three dumps back to back, each DUMP sent as soon as the result beat of the one before has come. No gap may exceed 48, no record may precede a result beat, LOG_OVERWRITES must not change, and every record is exact. When the vectors are written, a beat-level model of the log and the dumps (HostPort in the model) confirms that the slow host fills the log and leaves at least 16 records in it at every header, that the dump ends within the bound with the limit of 48 and never without it, and that the three dumps at full host rate leave the log far from full.
      - C5, R5
+
+Before the reset change (C4), reset_alone and reset_min expected the first access
+one edge earlier for each reset: a ring frame with byte 0 on the third ring_clk
+edge after rst_ring_n had to be accepted, the pair on the fourth clk_adc edge after
+rst_adc_n had to be taken, and so did drv_valid on the third clk_core edge after
+rst_core_n. C4 moved the ring side's synchronizer of the core's ready level under
+rst_ring_n, so that after the release the node answers NOT_READY until that level
+has passed its two stages again, and the interface now gives every reset an edge
+that is always served and the edge before it, which may be, because a synchronizer
+may resolve its release one edge late. The two runs now check the edge that is
+always served exactly, accept either outcome on the one before it, and check that
+the ring's third edge and the converter's first three edges are never served.
 
 Running the bench
 -----------------
 
 Sign-off builds the bench with Verilator (--binary --timing) from the project's
-root and runs it once per plusargs entry with +period_ns=8.696 added. The RTL list
-is rtl/pd_pkg.sv and then rtl/*.sv. Besides the RTL, the build needs the kit's SRAM
-models with FUNCTIONAL defined (RM_IHPSG13_1P_512x64_c2_bm_bist.v,
-RM_IHPSG13_1P_core_behavioral_bm_bist.v, RM_IHPSG13_2P_512x32_c2_bm_bist.v,
-RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) and the standard cells
+root and runs it once per plusargs entry with +period_ns=8.696 added, with SRAM
+and cell models of its own. The RTL list is rtl/pd_pkg.sv and then every other file in rtl/. A
+build outside sign-off also needs the kit's SRAM models with FUNCTIONAL defined
+(RM_IHPSG13_1P_512x64_c2_bm_bist.v, RM_IHPSG13_1P_core_behavioral_bm_bist.v,
+RM_IHPSG13_2P_512x32_c2_bm_bist.v, RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) and the standard cells
 (sg13g2_udp.v and sg13g2_stdcell.v). Every run has a watchdog (+watchdog_us,
 6 ms by default). A run ends with BENCH PASS, or with BENCH FAIL followed by an
 $error, so that the simulator's exit code shows the failure too. +max_errors sets
 how many errors end a run early (20 by default). The same sources run unchanged in
 the four-state simulator, where every run passes as well.
 
-The twelve runs take about 9 s together once built, and hist_burst alone takes
-close to half of that for its 3 ms of simulated time. The last entry runs
-reset_cross and then dump_slow_host. The time of dump_slow_host was taken on the
-RTL from before its change, where it fails:
+The twelve runs take about 10 s together once built, and hist_burst alone takes
+close to half of that for its 3 ms of simulated time. The times below are from
+sign-off's Verilator build on the RTL with the reset and dump changes. The last
+entry took 1.90 s for both of its tests, and they were timed apart in a build of
+the bench with the kit's cell models.
 
 .. list-table::
    :header-rows: 1
@@ -227,52 +245,54 @@ RTL from before its change, where it fails:
      - Simulated time
      - Wall time
    * - workload
-     - 269 us
-     - 0.43 s
+     - 265 us
+     - 0.29 s
    * - idle
      - 121 us
-     - 0.17 s
+     - 0.28 s
    * - windows
      - 194 us
-     - 0.31 s
+     - 0.27 s
    * - training
-     - 358 us
-     - 0.44 s
+     - 359 us
+     - 0.52 s
    * - refresh_lag
      - 259 us
-     - 0.31 s
+     - 0.35 s
    * - baseline
      - 135 us
-     - 0.17 s
+     - 0.23 s
    * - hist_burst
      - 3.0 ms
-     - 3.55 s
+     - 4.19 s
    * - dump
      - 352 us
-     - 0.47 s
+     - 0.65 s
    * - reset_alone
-     - 238 us
-     - 0.31 s
+     - 247 us
+     - 0.44 s
    * - reset_min
-     - 616 us
-     - 0.55 s
+     - 676 us
+     - 0.82 s
    * - ring
-     - 204 us
-     - 0.22 s
+     - 210 us
+     - 0.25 s
    * - reset_cross
-     - 790 us
-     - 1.02 s
+     - 793 us
+     - 0.99 s
    * - dump_slow_host
-     - 366 us
-     - 0.54 s
+     - 329 us
+     - 0.41 s
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic and runs every
-run against each. The bench catches 28 of 30 (93%, the bar is 26) and 20 of 20
-(the bar is 14). Four mutants that first survived were answered with the tests
-below, and two survive:
+run against each. On the RTL with the reset and dump changes the bench catches 28
+of 30 (93%, the bar is 26), with two more proved equivalent, and 19 of 20 (95%,
+the bar is 14), with one more set aside by sign-off's rule for RAM pins. The runs
+reach 98.6% of the RTL's lines (1467 of 1488) and 97.2% of its branches (553 of
+569). These mutants that survived a draw were answered with tests:
 
 .. list-table::
    :header-rows: 1
@@ -286,10 +306,30 @@ below, and two survive:
      - baseline runs pulses longer than 48 and 63 pairs in both lanes at MAX_LENGTH 48 and 0.
    * - A window that is not the first never closes as a training edge
      - training trains type 4 in the second and the third window.
-   * - u_detector1: bit 4 of the scaled charge stuck at 1 in the compare with -2048 (survives)
-     - None is possible. For a value below -2048 with bit 4 clear the value is below -2064, so adding 16 keeps it below -2048, and a value at or above -2048 only grows. The compare never changes, but the proof did not finish in sign-off's time.
-   * - Port B clock of the lane 1 template macro inverted (survives)
-     - Port B then writes half a cycle early. That shows only where a canceller read on port A meets a refresh write of the same word in the same cycle, which needs two windows of one type about LAG pairs apart, and the specification does not fix which value such a read returns to the pair.
+   * - First stage of the core's reset synchronizer never reset, so the core leaves reset one edge early
+     - reset_min drives drv_valid on the second clk_core edge after rst_core_n alone, which must not arm the block.
+
+Three mutants of the present draw survive, and no test at the ports can catch
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Why no test catches it
+   * - u_detector1: bit 4 of the scaled charge stuck at 1 in the compare with -2048
+     - For a value below -2048 with bit 4 clear the value is below -2064, so adding 16 keeps it below -2048, and a value at or above -2048 only grows. The compare never changes, but the proof did not finish in sign-off's time.
+   * - u_control: bit 26 of the held answer data stuck at 0 on the path that keeps it (pd_control.sv, the ack_rdata register)
+     - It clears the bit only when an access that is not a read completes. The ring node loads its result register from that data only for a read, and the next read writes all of it, so the change never reaches a port. The ring run reads bit 26 back from every TREE register, which shows that the read path itself is intact.
+   * - u_capture: the FIFO read pointer (read_binary) never reset
+     - rst_core_n also sets adc_in_reset, which clears the pointer on the first clock edge of the reset, since that level holds the capture gate open, and blocks every pop until it falls. The pointer is therefore 0 before it can matter.
+
+An earlier draw also left the port B clock of the lane 1 template macro inverted
+as a survivor. Port B then writes half a cycle early, which shows only where a
+canceller read on port A meets a refresh write of the same word in the same
+cycle. That needs two windows of one type about LAG pairs apart, and the
+specification does not fix which value such a read returns to the pair.
 
 Not checked
 -----------
@@ -301,16 +341,20 @@ The bench does not check the following:
 * a window that continues across a converter reset, since the pairs lost in the
   FIFO are not known
 * feature saturation, which needs 16.7 million counts
-* dma_ready on the third clk_core edge after rst_core_n, since no beat can be
-  waiting then (dma_valid is 0 until the block is armed and makes a record or a
-  dump)
-* that a frame or a pair offered before the first served cycle is refused, beyond
-  PAIRS and ring_out_frame (only the first served cycle itself is checked)
+* dma_ready on the third and fourth clk_core edges after rst_core_n, since no
+  beat can be waiting then (dma_valid is 0 until the block is armed and makes a
+  record or a dump)
+* pairs still in the FIFO when rst_adc_n falls, of which up to three may reach
+  the core, beyond PAIRS in reset_alone and the single pair of the reset_min
+  sweep, since the marked converter resets come with the FIFO empty
+* the count of each dumped word in the back-to-back dumps other than the last,
+  whose headers, result beats and gaps are checked (the words of the last one
+  are checked against the bench's histogram)
 * BUSY on a frame that follows an access, which with legal frame spacing can only
   be seen if the access takes more than two ring_clk cycles (the bench counts
   the BUSY answers and checks ACCEPTED against them)
 * a canceller read and a refresh write of the same template word in one cycle
-  (see the surviving mutant above)
+  (see the port B mutant above)
 * scan, which has its own shift simulation
 * metastability, or a flop that captures a mix of old and new values when a
   reset of another domain lands in the middle of its cycle. A zero-delay

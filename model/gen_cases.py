@@ -61,9 +61,20 @@ CALL_RING_CROSS = 3
 CALL_CORE_CROSS = 4
 CALL_OVERFLOW_KEEP = 5
 
-# Counted dumps: hold dma_ready low around the DUMP command, check the beat bound
+# Counted dumps: hold dma_ready low around the DUMP command, check the beat
+# bound, and expect every gap full because the log never runs dry
 DUMP_HOLD = 1
 DUMP_BOUND = 2
+DUMP_FULL_GAPS = 4
+
+# Records that the beat-level model must leave in the log at every header
+# before the bench expects full gaps, against the log's read-ahead and the
+# bank slots that it leaves out
+FULL_GAP_MARGIN = 16
+
+# Core cycles from one dump's result beat to the next DUMP taking effect:
+# the write frame takes 11 ring_clk cycles and its access up to 12 more
+DUMP_COMMAND_CYCLES = 150
 
 # FIGURE markers
 MARK_WORKLOAD_START = 0
@@ -427,7 +438,7 @@ class Case:
     def write_files(self):
         # Sizes of the bench's vector memories
         assert len(self.script) <= 4096 and len(self.stream) <= 32768
-        assert len(self.records) < 8192 and len(self.templates) < 2048
+        assert len(self.records) < 16384 and len(self.templates) < 2048
         os.makedirs(CASES, exist_ok=True)
         with open(os.path.join(CASES, self.name + "_script.hex"), "w") as handle:
             handle.write(BANNER)
@@ -541,9 +552,10 @@ def converter_reset(case, offset_ns, length_ns):
     """A converter reset in a stream gap, at offset_ns after a clk_core edge.
 
     The gap empties the FIFO first, so no pair is lost and the models see
-    the stream unbroken. The bench holds the rest of the stream back until
-    the third clk_adc edge after the pin rises and offers pairs that must
-    not be taken meanwhile, so the next slot is the pair on the fourth edge."""
+    the stream unbroken. The bench holds the rest of the stream back and
+    offers pairs that must not be taken up to the third clk_adc edge after
+    the pin rises, offers none on the fourth, which may be served, and
+    plays the next slot on the fifth, the first edge always served."""
     assert length_ns >= pm.ADC_RESET_MIN_NS
     case.op(ADC_PULSE, int(round(offset_ns * 1000)), int(round(length_ns * 1000)))
     case.gap(GAP_BEFORE)
@@ -1090,15 +1102,17 @@ def make_reset_alone():
     case.play_wait()
     case.expect_records()
 
-    # Converter reset in a quiet stretch. The pairs on the first three edges
-    # after the pin rises are offered but not served, and the pulse on the
-    # fourth is the first pair that must be taken.
+    # Converter reset in a quiet stretch. Pairs of 400 on the first three
+    # edges after the pin rises must not be taken, since each would make a
+    # record. A pair of zeros on the fourth may be taken or not, and the
+    # pulse on the fifth is the first pair that must be taken.
     impulse_train(case, signals, 300, 10, 10, log_uniform(signals, 40, 900), 0.0, offset1=5)
     case.quiet(100)
     for _ in range(5):
         case.slot((0, 0), adc_reset=True)
     for _ in range(3):
-        case.slot((0, 0), taken=False)
+        case.slot((400, -400), taken=False)
+    case.slot((0, 0), taken=False)
     case.release_slots.add(len(case.stream))
     case.slot((120, -90))
     case.quiet(60)
@@ -1106,10 +1120,11 @@ def make_reset_alone():
     case.quiet(40)
     case.play()
     case.expect_records()
-    # The FIFO may hold a few pairs when the reset comes; they are lost
+    # The FIFO may hold a few pairs when the reset comes, which may be lost,
+    # and the pair on the fourth edge may add one
     case.snapshot()
     pairs = case.agree(lambda core: core.counters["PAIRS"])
-    case.read_range(pm.PAIRS, pairs - 8, pairs)
+    case.read_range(pm.PAIRS, pairs - 8, pairs + 1)
     case.read(pm.FIFO_OVERFLOWS, 0)
     # A missing pair of the first cycle after the release is reported by
     # its records alone, so its two records may be absent here.
@@ -1244,19 +1259,30 @@ def make_reset_cross():
     case.finish()
 
 
-def host_port_check(rate_cycles, ready_period, lead_cycles, cycles, records_per_gap):
-    """Beat-level run of the log and one dump, for the stated rates."""
+def host_port_check(rate_cycles, ready_period, lead_cycles, cycles, records_per_gap,
+                    stream_cycles=None, dumps=1, pause=0):
+    """Beat-level run of the log and dumps, for the stated rates.
+
+    Pulses arrive for stream_cycles; each further dump starts pause cycles
+    after the previous result beat, as the ring command takes that long."""
     port = pm.HostPort(records_per_gap)
     due = 0.0
+    started = 0
+    next_dump = lead_cycles
     for cycle in range(cycles):
-        due += 1.0 / rate_cycles
+        if stream_cycles is None or cycle < stream_cycles:
+            due += 1.0 / rate_cycles
         while due >= 1.0:
             port.arrive()
             due -= 1.0
-        if cycle == lead_cycles:
+        if started < dumps and not port.dumping and cycle >= next_dump:
             port.dump()
+            started += 1
         if cycle % ready_period == 0:
+            finished = len(port.result_beats)
             port.beat()
+            if len(port.result_beats) > finished:
+                next_dump = cycle + pause
     return port
 
 
@@ -1269,26 +1295,39 @@ def make_dump_slow_host():
 
     # Lane 0 every 6 pairs and lane 1 every 8 is one pulse every 3.43 pairs,
     # or 3.94 core cycles. The odd offset keeps the lanes out of one pair,
-    # whose order a skipped record would hide.
+    # whose order a skipped record would hide. The beat-level model must
+    # show the log filling, every gap full, and the dump ending within the
+    # bound, which it never does without the limit.
     pulse_cycles = 1.0 / (1.0 / 6 + 1.0 / 8) * 10.0 / 8.696
     lead = 2000
-    slow = host_port_check(pulse_cycles, 5, lead, 20000, pm.RECORDS_PER_GAP)
-    assert slow.result_beat is not None and slow.result_beat <= pm.dump_beat_bound()
+    slow_pairs = 17000
+    slow_cycles = int(slow_pairs * 10.0 / 8.696)
+    slow = host_port_check(pulse_cycles, 5, lead, 24000, pm.RECORDS_PER_GAP,
+                           stream_cycles=slow_cycles)
+    assert slow.result_beats and slow.result_beats[0] <= pm.dump_beat_bound()
     assert slow.overwrites > 0, "dump_slow_host: the log never fills"
-    before = host_port_check(pulse_cycles, 5, lead, 20000, None)
-    assert before.result_beat is None, "dump_slow_host: the dump also ends without the limit"
-    fast = host_port_check(pulse_cycles, 1, 300, 4000, pm.RECORDS_PER_GAP)
-    assert fast.overwrites == 0 and fast.peak < pm.LOG_ENTRIES
+    assert slow.lowest_at_header >= FULL_GAP_MARGIN, \
+        "dump_slow_host: the log runs dry during the dump (%d)" % slow.lowest_at_header
+    before = host_port_check(pulse_cycles, 5, lead, 24000, None)
+    assert not before.result_beats, "dump_slow_host: the dump also ends without the limit"
+
+    # Three dumps back to back with the host always ready, from an empty
+    # log: the log empties in every gap and never overflows.
+    fast_pairs = 10000
+    fast = host_port_check(pulse_cycles, 1, 300, int(fast_pairs * 10.0 / 8.696),
+                           pm.RECORDS_PER_GAP, dumps=3, pause=DUMP_COMMAND_CYCLES)
+    assert len(fast.result_beats) == 3, "dump_slow_host: the pulses stop before the third dump ends"
+    assert fast.overwrites == 0 and fast.peak < pm.LOG_ENTRIES // 4
 
     case.angle(77)
     case.op(DMA_MODE, READY_ONE_IN, 5)
     case.op(SUBSEQ, 0, 1)
-    impulse_train(case, signals, 17000, 6, 8, log_uniform(signals, 40, 1500), 1.0, offset1=3)
+    impulse_train(case, signals, slow_pairs, 6, 8, log_uniform(signals, 40, 1500), 1.0, offset1=3)
     case.quiet(40)
     case.play_async()
     case.wait(lead)
     case.flush()
-    case.op(DUMP_COUNTED, DUMP_HOLD | DUMP_BOUND, pm.dump_beat_bound())
+    case.op(DUMP_COUNTED, DUMP_HOLD | DUMP_BOUND | DUMP_FULL_GAPS, pm.dump_beat_bound())
     case.op(DUMP_WAIT)
     case.play_wait()
     case.op(DMA_MODE, READY_ALWAYS, 0)
@@ -1298,17 +1337,18 @@ def make_dump_slow_host():
     case.op(OVERWRITES)
     case.dump_check(exact=False)
 
-    # The same pulses with the host always ready, from an empty log: no
-    # record is overwritten during the dump.
+    # The same pulses with the host always ready, from an empty log, and
+    # each DUMP sent as soon as the result beat of the one before has come
     case.read_range(pm.LOG_OVERWRITES, 0, 0xFFFFFFFF)
     case.angle(33)
-    impulse_train(case, signals, 3600, 6, 8, log_uniform(signals, 40, 1500), 1.0, offset1=3)
+    impulse_train(case, signals, fast_pairs, 6, 8, log_uniform(signals, 40, 1500), 1.0, offset1=3)
     case.quiet(40)
     case.play_async()
     case.wait(300)
     case.flush()
-    case.op(DUMP_COUNTED, 0, 0)
-    case.op(DUMP_WAIT)
+    for _ in range(3):
+        case.op(DUMP_COUNTED, 0, 0)
+        case.op(DUMP_WAIT)
     case.play_wait()
     case.expect_records()
     case.check_counters(overwrites=None)

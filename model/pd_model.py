@@ -15,8 +15,8 @@ NO_WINDOW = 7
 LOG_ENTRIES = 512
 DUMP_SEGMENTS = 32
 SEGMENT_WORDS = 64
-RECORDS_PER_GAP = 16
-BEATS_PAST_LOG = 2
+RECORDS_PER_GAP = 48
+RECORDS_IN_FLIGHT = 4
 
 # Minimum converter reset
 ADC_RESET_MIN_NS = 40.0
@@ -483,15 +483,17 @@ def dump_beats(histogram, dump_number, tree, leaf_labels):
 
 def dump_beat_bound():
     """Last possible position of the result beat among the beats the host accepts after DUMP."""
-    return DUMP_SEGMENTS * (1 + SEGMENT_WORDS + RECORDS_PER_GAP) + 1 + BEATS_PAST_LOG
+    return DUMP_SEGMENTS * (1 + SEGMENT_WORDS + RECORDS_PER_GAP) + 1 + RECORDS_IN_FLIGHT
 
 
 class HostPort:
-    """Beats at the DMA port, one per accepted cycle, from the event log and one dump.
+    """Beats at the DMA port, one per accepted cycle, from the event log and dumps.
 
     Whole beats only: the log's read-ahead, the output registers and the dump
     reads that wait for bank slots are left out. records_per_gap of None
     gives the rule before the limit, in which records always go first.
+    lowest_at_header is the fewest records left in the log as a header
+    left, so a value above 0 means that every gap was full.
     """
 
     def __init__(self, records_per_gap=RECORDS_PER_GAP):
@@ -500,9 +502,9 @@ class HostPort:
         self.overwrites = 0
         self.peak = 0
         self.accepted = 0
-        self.result_beat = None
-        self.backlog_at_result = None
+        self.result_beats = []
         self.largest_gap = 0
+        self.lowest_at_header = None
         self.dumping = False
         self.segment = 0
         self.words_left = 0
@@ -532,13 +534,14 @@ class HostPort:
             self.words_left -= 1
         elif self.segment == DUMP_SEGMENTS:
             self.dumping = False
-            self.result_beat = self.accepted
-            self.backlog_at_result = self.log
+            self.result_beats.append(self.accepted)
         elif self.log and (self.records_per_gap is None or self.in_gap < self.records_per_gap):
             self.log -= 1
             self.in_gap += 1
             self.largest_gap = max(self.largest_gap, self.in_gap)
         else:
+            if self.lowest_at_header is None or self.log < self.lowest_at_header:
+                self.lowest_at_header = self.log
             self.segment += 1
             self.words_left = SEGMENT_WORDS
             self.in_gap = 0

@@ -75,11 +75,12 @@ module pd_analyzer_tb;
   localparam int READY_HOLD = 5;
   localparam int READY_ONE_IN = 6;
 
-  localparam int RECORDS_PER_GAP = 16;
+  localparam int RECORDS_PER_GAP = 48;
+  localparam int RECORDS_IN_FLIGHT = 4;
 
   localparam int SCRIPT_WORDS = 4096;
   localparam int STREAM_SLOTS = 32768;
-  localparam int RECORD_ENTRIES = 8192;
+  localparam int RECORD_ENTRIES = 16384;
   localparam int TEMPLATE_ENTRIES = 2048;
 
   // Ports
@@ -225,8 +226,8 @@ module pd_analyzer_tb;
 
   // Converter resets at a set time after a clk_core edge. From the
   // assertion to the third clk_adc edge after the pin rises the converter
-  // offers pairs that must not be taken, and the pair on the fourth edge
-  // is the first one served.
+  // offers pairs that must not be taken. A pair on the fourth edge may be
+  // taken or not, and the pair on the fifth is the first one always served.
   real pulse_offset [$];
   real pulse_length [$];
   bit pulse_asserted = 1'b0;
@@ -246,8 +247,13 @@ module pd_analyzer_tb;
     pulse_released = 1'b1;
   endtask
 
+  // What is driven now is sampled on edge edges_after_release + 1
   function automatic bit pulse_served();
-    return pulse_released && edges_after_release >= 3;
+    return pulse_released && edges_after_release >= 4;
+  endfunction
+
+  function automatic bit pulse_may_serve();
+    return pulse_released && edges_after_release == 3;
   endfunction
 
   task automatic offer_refused();
@@ -275,7 +281,10 @@ module pd_analyzer_tb;
       pulse_done();
     end
     if (stream_held) begin
-      offer_refused();
+      // Nothing is offered on the fourth edge, so that the stream's windows
+      // keep their pairs whichever way the design takes it.
+      if (pulse_may_serve()) adc_valid = 1'b0;
+      else offer_refused();
     end else if (stream_left > 0) begin
       entry = stream_mem[stream_position];
       slot_cycle[stream_position] = core_cycle;
@@ -322,43 +331,84 @@ module pd_analyzer_tb;
   longint ring_byte1_cycle = 0;
   realtime ring_byte1_time = 0;
 
+  // Edge after the release of rst_ring_n on which the current input frame
+  // began (0 while the pin is low), and a frame whose start the node missed
+  int ring_start_edge = 0;
+  bit ring_partial = 1'b0;
+
+  // Reads the core has accepted and not yet answered, and the last result
+  logic [31:0] last_read_data = '0;
+  bit result_unknown = 1'b1;
+  bit read_in_flight = 1'b0;
+
   always @(posedge ring_clk) begin
+    int edge_number;
     ring_cycle++;
+    edge_number = ring_quiet + 1;
     if (!rst_ring_n) begin
       if (ring_out_frame !== 1'b0) fail("ring_out_frame is not 0 while rst_ring_n is low");
       ring_quiet = 0;
       ring_position = 0;
+      ring_partial = 1'b0;
+    end else if (edge_number <= 3) begin
+      // The node's reset passes a two-stage synchronizer, so it forwards no
+      // byte taken before the third edge after the pin rises. A byte taken
+      // on an edge shows at ring_out on the next one.
+      if (ring_out_frame !== 1'b0)
+        fail($sformatf("ring_out_frame is 1 on ring_clk edge %0d after rst_ring_n rose",
+                       edge_number));
+      ring_quiet++;
     end else begin
-      // The node leaves reset two edges after the pin rises and takes its
-      // first byte on the third, which shows at ring_out one edge later.
-      if (ring_quiet < 3 && ring_out_frame !== 1'b0)
-        fail("ring_out_frame is not 0 before the ring reset has ended");
-      if (ring_quiet >= 3) begin
-        if (ring_out_frame !== ring_in_frame_q)
-          fail($sformatf("ring_out_frame %b, the frame bit one cycle earlier was %b",
-                         ring_out_frame, ring_in_frame_q));
-        if (ring_in_frame_q && ring_out_frame === 1'b1) begin
-          if (ring_position == 0) ring_hop = ring_in_data_q;
-          check_forwarded(ring_position, ring_in_data_q, ring_out_data);
-          if (ring_position < 8) ring_response[ring_position] = ring_out_data;
-          if (ring_position == 1) begin
-            ring_byte1_cycle = ring_cycle;
-            ring_byte1_time = $realtime;
-          end
-          ring_position++;
-          if (ring_position == 8) begin
-            for (int i = 0; i < 8; i++) ring_last[i] = ring_response[i];
-            ring_frames_done++;
-          end
-        end else begin
-          ring_position = 0;
-        end
+      // Forwarding restarts with the byte of the third or the fourth edge.
+      // A frame whose byte 0 the node did not take is followed only for its
+      // frame bit.
+      if (edge_number <= 5 && ring_out_frame === 1'b0 && ring_in_frame_q) begin
+        ring_partial = 1'b1;
+      end else if (ring_out_frame !== ring_in_frame_q) begin
+        fail($sformatf("ring_out_frame %b, the frame bit one cycle earlier was %b",
+                       ring_out_frame, ring_in_frame_q));
+      end
+      if (ring_in_frame_q && ring_out_frame === 1'b1) begin
+        if (ring_position == 0 && ring_start_edge < 3) ring_partial = 1'b1;
+        if (!ring_partial) take_response_byte();
+      end else if (!ring_in_frame_q) begin
+        ring_position = 0;
+        ring_partial = 1'b0;
       end
       ring_quiet++;
     end
+    if (ring_in_frame && !ring_in_frame_q) ring_start_edge = rst_ring_n ? edge_number : 0;
     ring_in_frame_q = ring_in_frame;
     ring_in_data_q = ring_in_data;
   end
+
+  task automatic take_response_byte();
+    if (ring_position == 0) ring_hop = ring_in_data_q;
+    check_forwarded(ring_position, ring_in_data_q, ring_out_data);
+    if (ring_position < 8) ring_response[ring_position] = ring_out_data;
+    if (ring_position == 1) begin
+      ring_byte1_cycle = ring_cycle;
+      ring_byte1_time = $realtime;
+      if (ring_hop == 8'h00) note_status(ring_out_data);
+    end
+    ring_position++;
+    if (ring_position == 8) begin
+      for (int i = 0; i < 8; i++) ring_last[i] = ring_response[i];
+      ring_frames_done++;
+      if (ring_hop == 8'h00 && ring_last[1][RESULT_VALID]) begin
+        last_read_data = {ring_last[4], ring_last[5], ring_last[6], ring_last[7]};
+        result_unknown = 1'b0;
+      end
+    end
+  endtask
+
+  // A frame for this block tells whether a read is in flight. A read
+  // counts from its byte 1, ahead of its acceptance, because a core reset
+  // soon after it may or may not see it.
+  task automatic note_status(input logic [7:0] status);
+    if (!status[NOT_READY] && !status[BUSY])
+      read_in_flight = status[ACCEPTED] && status[7:6] == 2'b00;
+  endtask
 
   task automatic check_forwarded(input int position, input logic [7:0] sent,
                                  input logic [7:0] seen);
@@ -385,12 +435,31 @@ module pd_analyzer_tb;
   // Ring driver
   logic [7:0] ring_status;
   logic [31:0] ring_result;
-  logic [31:0] last_read_data = '0;
-  bit result_unknown = 1'b1;
+  bit frame_served;
 
-  // What the result register holds after a reset of its node or of the
-  // core is not given, so it is not compared until the next read completes.
-  always @(negedge rst_core_n or negedge rst_ring_n) result_unknown = 1'b1;
+  // What the result register holds after a reset of its node is not given,
+  // so it is not compared until the next read completes. A core reset
+  // keeps it, but a read in flight may still complete before the reset
+  // reaches the node.
+  bit result_may_move = 1'b0;
+
+  always @(negedge rst_ring_n) begin
+    result_unknown = 1'b1;
+    read_in_flight = 1'b0;
+  end
+
+  always @(negedge rst_core_n) result_may_move = read_in_flight;
+
+  task automatic check_result_kept(input string when);
+    if (result_unknown || ring_result === last_read_data) return;
+    if (result_may_move) begin
+      last_read_data = ring_result;
+      result_may_move = 1'b0;
+      return;
+    end
+    fail($sformatf("result bytes %08x %s, the last read gave %08x", ring_result, when,
+                   last_read_data));
+  endtask
 
   longint access_byte7_cycle = -1000;
   int busy_seen = 0;
@@ -423,18 +492,20 @@ module pd_analyzer_tb;
     end
   endtask
 
-  // One frame for this block; returns its status byte and result bytes
+  // One frame for this block; returns its status byte and result bytes.
+  // With optional set, a frame that the node does not answer is no error.
   task automatic ring_frame(input logic [7:0] command, input logic [15:0] address,
                             input logic [31:0] data, input int gap = 1,
-                            input bit immediate = 0);
+                            input bit immediate = 0, input bit optional = 0);
     int done;
     longint byte7;
     done = ring_frames_done;
     ring_send(8'h00, command, address, data, 8, gap, immediate);
     byte7 = ring_cycle - gap;
     for (int i = 0; i < 4 && ring_frames_done == done; i++) @(posedge ring_clk);
-    if (ring_frames_done == done) begin
-      fail($sformatf("no response to the frame for address %04x", address));
+    frame_served = ring_frames_done != done;
+    if (!frame_served) begin
+      if (!optional) fail($sformatf("no response to the frame for address %04x", address));
       ring_status = 8'h18;
       ring_result = '0;
       return;
@@ -473,6 +544,7 @@ module pd_analyzer_tb;
     start = $realtime;
     forever begin
       ring_poll();
+      if (ring_status[NOT_READY]) check_result_kept("while the core is not ready");
       if (!ring_status[NOT_READY] && !ring_status[BUSY]) return;
       if ($realtime - start > limit_us * 1000.0) begin
         fail("the core never became ready on the ring");
@@ -617,6 +689,7 @@ module pd_analyzer_tb;
   bit count_beats = 1'b0;
   bit first_gap_known = 1'b0;
   bit bound_checked = 1'b0;
+  bit gaps_full = 1'b0;
   int host_beats = 0;
   int beat_bound = 0;
   int gap_records = 0;
@@ -661,8 +734,7 @@ module pd_analyzer_tb;
     logic [63:0] expected;
     expected = {2'b10, 6'd0, 8'(dump_number), 11'd0, 5'(next_segment), 21'd0,
                 2'(next_segment / 8), 9'((next_segment % 8) * 64)};
-    if (dump_counted) count_gap(next_segment == 0 ? RECORDS_PER_GAP + 2 : RECORDS_PER_GAP,
-                                next_segment > 0 || first_gap_known);
+    if (dump_counted) count_gap();
     if (!dump_expected) fail($sformatf("segment header %016x with no dump running", beat));
     else if (beat !== expected)
       fail($sformatf("segment header %016x, expected %016x", beat, expected));
@@ -690,18 +762,26 @@ module pd_analyzer_tb;
     dump_finished = 1'b1;
   endtask
 
-  // The records before the first header may include the two beats that
-  // were already past the log when the command took effect.
-  task automatic count_gap(input int limit, input bit checked);
+  // Records ahead of a header. The first gap may also hold up to four
+  // records that were on their way to the port when the command took
+  // effect. With gaps_full the log never runs dry, so each gap is full.
+  task automatic count_gap();
+    int limit;
+    bit checked;
+    limit = next_segment == 0 ? RECORDS_PER_GAP + RECORDS_IN_FLIGHT : RECORDS_PER_GAP;
+    checked = next_segment > 0 || first_gap_known;
     if (checked && gap_records > limit)
       fail($sformatf("dump %0d: %0d records before segment %0d, at most %0d", dump_number,
                      gap_records, next_segment, limit));
+    if (checked && gaps_full && gap_records < RECORDS_PER_GAP)
+      fail($sformatf("dump %0d: %0d records before segment %0d with records waiting in the log, expected %0d",
+                     dump_number, gap_records, next_segment, RECORDS_PER_GAP));
     if (gap_records > gap_largest) gap_largest = gap_records;
     gap_records = 0;
   endtask
 
   task automatic finish_count();
-    if (gap_records > RECORDS_PER_GAP)
+    if (gap_records != 0)
       fail($sformatf("dump %0d: %0d records between the last segment and the result beat",
                      dump_number, gap_records));
     if (count_beats)
@@ -771,9 +851,12 @@ module pd_analyzer_tb;
     end
   endtask
 
+  // Where records may be missing, a candidate must also have the timestamp
+  // of its own pair, since equal records of one lane occur.
   function automatic bit record_matches(input int index, input logic [63:0] beat);
     logic [63:0] mask;
     mask = record_mem[index][127:64];
+    if (subsequence && !timestamp_fits(beat, record_mem[index][191:160])) return 1'b0;
     return (beat & mask) === (record_mem[index][63:0] & mask);
   endfunction
 
@@ -801,7 +884,7 @@ module pd_analyzer_tb;
     if (!record_matches(index, beat) && record_mem[index][130]
         && lane_pointer[lane] + 1 < lane_count[lane]
         && record_matches(lane_list[lane][lane_pointer[lane] + 1], beat)) begin
-      fail($sformatf("the pair on the fourth clk_adc edge after rst_adc_n rose was not taken (record %0d of lane %0d)",
+      fail($sformatf("the pair on the fifth clk_adc edge after rst_adc_n rose was not taken (record %0d of lane %0d)",
                      index, lane));
       lane_pointer[lane]++;
       index = lane_list[lane][lane_pointer[lane]];
@@ -862,18 +945,22 @@ module pd_analyzer_tb;
   // The peak is found some cycles after its pair left the converter; the
   // timebase starts a few cycles after the reset pin rises, through its
   // synchronizer, so the window allows for both.
+  function automatic int timestamp_low(input logic [31:0] slot);
+    return int'((slot_cycle[slot] - release_cycle - 8) >>> 6);
+  endfunction
+
+  function automatic int timestamp_span(input logic [31:0] slot);
+    return int'((slot_cycle[slot] - release_cycle + 200) >>> 6) - timestamp_low(slot);
+  endfunction
+
+  function automatic bit timestamp_fits(input logic [63:0] beat, input logic [31:0] slot);
+    return ((int'(beat[9:0]) - timestamp_low(slot)) & 1023) <= timestamp_span(slot);
+  endfunction
+
   task automatic check_timestamp(input logic [63:0] beat, input logic [31:0] slot);
-    longint earliest;
-    longint latest;
-    int low;
-    int span;
-    earliest = slot_cycle[slot] - release_cycle - 8;
-    latest = slot_cycle[slot] - release_cycle + 200;
-    low = int'(earliest >>> 6);
-    span = int'(latest >>> 6) - low;
-    if (((int'(beat[9:0]) - low) & 1023) > span)
-      fail($sformatf("timestamp %0d of record %016x outside %0d to %0d", beat[9:0], beat, low,
-                     low + span));
+    if (!timestamp_fits(beat, slot))
+      fail($sformatf("timestamp %0d of record %016x outside %0d to %0d", beat[9:0], beat,
+                     timestamp_low(slot), timestamp_low(slot) + timestamp_span(slot)));
   endtask
 
   task automatic wait_records(input int limit);
@@ -926,6 +1013,7 @@ module pd_analyzer_tb;
     beat_bound = bound;
     bound_checked = flags[1];
     first_gap_known = flags[0];
+    gaps_full = flags[2];
     if (flags[0]) begin
       stall_left = 200;
       repeat (2) @(posedge clk_core);
@@ -989,13 +1077,13 @@ module pd_analyzer_tb;
     dumps_started = 0;
     dump_expected = 1'b0;
     words_left = 0;
-    last_read_data = '0;
   endtask
 
   // Called as a reset pin rises: the next frame sent has its byte 0 taken
-  // on the third ring_clk edge after the rise, the first one served.
-  task automatic ring_settle();
-    @(posedge ring_clk);
+  // on the given ring_clk edge after the rise. A frame is always served
+  // from the fifth, may be on the fourth and never is on the third.
+  task automatic ring_settle(input int edge_number = 5);
+    repeat (edge_number - 2) @(posedge ring_clk);
   endtask
 
   task automatic power_up();
@@ -1234,6 +1322,7 @@ module pd_analyzer_tb;
 
   task automatic ring_reset_in_traffic();
     logic [31:0] value;
+    logic [31:0] previous;
     bit accepted;
     ring_write(TREE + 6, 32'h0000_0123);
     ring_write(TREE + 5, 32'h0000_0456);
@@ -1254,11 +1343,11 @@ module pd_analyzer_tb;
     #4;
     ring_reset = 1'b0;
     if (!cut_sent) fail("the cut frame was still being sent at the ring reset's release");
-    ring_settle();
+    ring_settle(5);
     ring_frame(CMD_WRITE, TREE + 4, 32'h0000_0999, 3);
     accepted = ring_status[ACCEPTED];
     if (!accepted)
-      fail($sformatf("write with byte 0 on the third ring_clk edge after rst_ring_n not accepted, status %02x",
+      fail($sformatf("write with byte 0 on the fifth ring_clk edge after rst_ring_n not accepted, status %02x",
                      ring_status));
     ring_wait_ready();
     ring_read(TREE + 6, value);
@@ -1267,70 +1356,139 @@ module pd_analyzer_tb;
     if (accepted && value != 32'h0000_0999)
       fail($sformatf("TREE_4 reads %08x after its write", value));
     note_write(TREE + 4, value);
+    previous = value;
 
+    // A write on the fourth edge may be served or not, but whichever
+    // happens shows consistently in its response and in TREE_4.
     ring_send(8'h00, CMD_WRITE, TREE + 5, 32'h0000_0555, 8, 1);
     ring_reset = 1'b1;
     #250;
     @(posedge ring_clk);
     #4;
     ring_reset = 1'b0;
-    ring_settle();
+    ring_settle(4);
+    ring_frame(CMD_WRITE, TREE + 4, 32'h0000_0AAA, 3, 0, 1);
+    accepted = frame_served && ring_status[ACCEPTED];
+    $display("write with byte 0 on the fourth ring_clk edge after rst_ring_n: %s",
+             !frame_served ? "not taken" : accepted ? "accepted" : "refused");
     ring_wait_ready();
     if (ring_status[RESULT_VALID]) fail("RESULT_VALID is 1 after rst_ring_n");
     ring_read(TREE + 5, value);
     if (value != 32'h0000_0456 && value != 32'h0000_0555)
       fail($sformatf("TREE_5 reads %08x after a write cut by rst_ring_n", value));
     note_write(TREE + 5, value);
+    ring_read(TREE + 4, value);
+    if (value !== (accepted ? 32'h0000_0AAA : previous))
+      fail($sformatf("TREE_4 reads %08x after a write on the fourth edge that was %s", value,
+                     accepted ? "accepted" : "not accepted"));
+    note_write(TREE + 4, value);
+    previous = value;
 
+    // A write whose byte 0 comes on the third edge is never served. The
+    // node may already forward it and answer, but not accept it.
     ring_send(8'h00, 8'h00, ID, 32'h0, 8, 2);
     ring_reset = 1'b1;
     #250;
     @(posedge ring_clk);
     #4;
     ring_reset = 1'b0;
-    ring_settle();
+    ring_settle(3);
+    ring_frame(CMD_WRITE, TREE + 4, 32'h0000_0BBB, 3, 0, 1);
+    $display("write with byte 0 on the third ring_clk edge after rst_ring_n: %s",
+             frame_served ? $sformatf("answered with status %02x", ring_status) : "not taken");
+    if (frame_served && ring_status[ACCEPTED])
+      fail($sformatf("write with byte 0 on the third ring_clk edge after rst_ring_n accepted, status %02x",
+                     ring_status));
     ring_wait_ready();
     if (ring_status[RESULT_VALID]) fail("a read cut by rst_ring_n was reported");
+    ring_read(TREE + 4, value);
+    if (value !== previous)
+      fail($sformatf("TREE_4 reads %08x after a write on the third edge, it held %08x", value,
+                     previous));
+    note_write(TREE + 4, value);
   endtask
 
-  // Core reset while records flow. A ring frame comes during it and frames
-  // follow back to back from the release until one is accepted. The drive
-  // timer is quiet except for drv_valid on the third clk_core edge, which
-  // alone must arm the block once ENABLE is set, until 4096 cycles later.
+  // Core reset while records flow. A write comes within three ring_clk
+  // edges of the assertion, a POLL after them, and frames follow back to
+  // back from the release until one is accepted. The drive timer is quiet
+  // except for drv_valid on the fourth clk_core edge, which alone must arm
+  // the block once ENABLE is set, until 4096 cycles later.
   longint drive_pulse_cycle;
 
-  task automatic drive_first_cycle();
+  task automatic drive_first_cycle(input int edge_number);
     drive_on = 1'b0;
     @(posedge rst_core_n);
-    repeat (2) @(posedge clk_core);
+    repeat (edge_number - 1) @(posedge clk_core);
     drive_on = 1'b1;
     @(posedge clk_core);
     drive_pulse_cycle = core_cycle;
     drive_on = 1'b0;
   endtask
 
-  task automatic core_reset_in_traffic();
-    longint start;
-    realtime released;
-    realtime clear_low;
-    realtime clear_high;
+  // ENABLE after a single drv_valid, which must arm the block (ALWAYS),
+  // may (MAY) or must not (NEVER). ARMED holds until 4096 cycles after it.
+  localparam int NEVER = 0;
+  localparam int MAY = 1;
+  localparam int ALWAYS = 2;
+
+  task automatic check_single_drive(input int expected, input string which);
     logic [31:0] status;
     longint read_start;
     longint disarm_cycle;
+    ring_write(CONTROL, 32'h1);
+    ring_read(STATUS, status);
+    if (expected == ALWAYS && status[1:0] !== 2'b11)
+      fail($sformatf("STATUS %08x: drv_valid on the %s clk_core edge after the core reset did not arm the block",
+                     status, which));
+    if (expected == NEVER && status[1] !== 1'b0)
+      fail($sformatf("STATUS %08x: drv_valid on the %s clk_core edge after the core reset armed the block",
+                     status, which));
+    $display("drv_valid on the %s clk_core edge after the core reset: %s", which,
+             status[1] ? "taken" : "not taken");
+    disarm_cycle = drive_pulse_cycle + 4096;
+    while (status[1] && core_cycle < disarm_cycle + 300) begin
+      read_start = core_cycle;
+      ring_read(STATUS, status);
+      if (core_cycle < disarm_cycle - 8 && !status[1])
+        fail($sformatf("disarmed %0d cycles after the only drv_valid", read_start - drive_pulse_cycle));
+      if (read_start > disarm_cycle + 8 && status[1])
+        fail($sformatf("still armed %0d cycles after the only drv_valid", read_start - drive_pulse_cycle));
+    end
+    ring_write(CONTROL, 32'h0);
+    drive_on = 1'b1;
+  endtask
+
+  task automatic core_reset_in_traffic();
+    longint start;
+    realtime asserted;
+    realtime released;
+    realtime clear_low;
+    realtime clear_high;
+    bit window_accepted;
     start = core_cycle;
     while (!(dma_valid === 1'b1) && core_cycle - start < 20000) @(posedge clk_core);
     if (dma_valid !== 1'b1) fail("no beat in flight before the core reset");
     #3;
     core_reset = 1'b1;
+    asserted = $realtime;
     records_barred = 1'b1;
     fork
-      drive_first_cycle();
+      drive_first_cycle(4);
     join_none
     #0.5;
     if (dma_valid !== 1'b0) fail("dma_valid does not fall with rst_core_n");
-    ring_frame(8'h00, STATUS, 32'h0, 1);
-    if (!ring_status[NOT_READY] || ring_status[ACCEPTED])
-      fail($sformatf("status %02x for a frame during a core reset", ring_status));
+
+    // Byte 1 of this write passes on the third ring_clk edge after the
+    // assertion, so it may still be accepted, but it must start nothing.
+    ring_frame(CMD_WRITE, TREE + 3, 32'h0000_0ABC, 1);
+    window_accepted = ring_status[ACCEPTED];
+    $display("write with byte 1 on the third ring_clk edge after rst_core_n fell: %s",
+             window_accepted ? "accepted" : "refused");
+    ring_poll();
+    if (!ring_status[NOT_READY] || ring_status[BUSY] || ring_status[RESULT_VALID])
+      fail($sformatf("status %02x %0.0f ns after rst_core_n fell", ring_status,
+                     ring_byte1_time - asserted));
+    check_result_kept("during a core reset");
     @(posedge ring_clk);
     #4;
     core_reset = 1'b0;
@@ -1346,6 +1504,7 @@ module pd_analyzer_tb;
       ring_frame(8'h00, STATUS, 32'h0, 1, frame == 0);
       if (ring_status[BUSY])
         fail($sformatf("status %02x after a core reset with no access in progress", ring_status));
+      if (ring_status[NOT_READY]) check_result_kept("while the core clears");
       if (ring_status[ACCEPTED] && ring_byte1_time < clear_low)
         fail($sformatf("frame accepted %0.0f ns after the core reset, before the clear can be done",
                        ring_byte1_time - released));
@@ -1365,32 +1524,18 @@ module pd_analyzer_tb;
     last_read_data = ring_result;
     result_unknown = 1'b0;
     expect_read(CONTROL, 32'h0);
+    expect_read(TREE + 3, 32'h0);
 
     // The rest of the stream must leave no pair behind before ENABLE is set
     wait (stream_left == 0);
     repeat (20) @(posedge clk_core);
-    ring_write(CONTROL, 32'h1);
-    ring_read(STATUS, status);
-    if (status[1:0] !== 2'b11)
-      fail($sformatf("STATUS %08x: drv_valid on the third clk_core edge after the core reset did not arm the block",
-                     status));
-    disarm_cycle = drive_pulse_cycle + 4096;
-    while (core_cycle < disarm_cycle + 300) begin
-      read_start = core_cycle;
-      ring_read(STATUS, status);
-      if (core_cycle < disarm_cycle - 8 && !status[1])
-        fail($sformatf("disarmed %0d cycles after the only drv_valid", read_start - drive_pulse_cycle));
-      if (read_start > disarm_cycle + 8 && status[1])
-        fail($sformatf("still armed %0d cycles after the only drv_valid", read_start - drive_pulse_cycle));
-    end
-    ring_write(CONTROL, 32'h0);
-    drive_on = 1'b1;
+    check_single_drive(ALWAYS, "fourth");
   endtask
 
   // Ring resets at the minimum length while the core runs, swept over a
   // write and a read handshake in whole ring cycles after byte 7, released
   // 4 ns or 29 ns after a ring_clk edge. The first frame after each one
-  // has its byte 0 on the third edge and must be accepted.
+  // has its byte 0 on the fifth edge and must be accepted.
   task automatic ring_reset_cross();
     logic [31:0] value;
     logic [31:0] previous;
@@ -1413,7 +1558,7 @@ module pd_analyzer_tb;
       ring_frame(CMD_WRITE, TREE + 4, first, 3);
       accepted = ring_status[ACCEPTED];
       if (!accepted)
-        fail($sformatf("step %0d: frame with byte 0 on the third ring_clk edge after rst_ring_n not accepted, status %02x",
+        fail($sformatf("step %0d: frame with byte 0 on the fifth ring_clk edge after rst_ring_n not accepted, status %02x",
                        step, ring_status));
       if (ring_status[RESULT_VALID])
         fail($sformatf("step %0d: an access cut by rst_ring_n was reported", step));
@@ -1435,7 +1580,9 @@ module pd_analyzer_tb;
 
   // Core reset at the minimum length, with a read in flight, while frames
   // for other nodes and POLL frames for this one pass back to back. The
-  // in-reset level reaches the ring node within three ring_clk edges.
+  // in-reset level reaches the ring node within three ring_clk edges, and
+  // the result bytes keep the last read, or the read in flight if it
+  // completed before that.
   bit cross_frames_on;
   realtime cross_asserted;
   realtime cross_released;
@@ -1459,6 +1606,10 @@ module pd_analyzer_tb;
           if ((cross_released == 0 || ring_byte1_time < clear_low) && !ring_status[NOT_READY])
             fail($sformatf("status %02x %0.0f ns after rst_core_n fell, before the clear can be done",
                            ring_status, ring_byte1_time - cross_asserted));
+          if (ring_status[NOT_READY] && (ring_status[BUSY] || ring_status[RESULT_VALID]))
+            fail($sformatf("status %02x %0.0f ns after rst_core_n fell: BUSY and RESULT_VALID must be clear",
+                           ring_status, ring_byte1_time - cross_asserted));
+          if (ring_status[NOT_READY]) check_result_kept("during a core reset");
           if (cross_released > 0 && ring_byte1_time > clear_high) begin
             if (ring_status[NOT_READY])
               fail($sformatf("status %02x %0.0f ns after rst_core_n rose, after the clear was done",
@@ -1507,8 +1658,9 @@ module pd_analyzer_tb;
 
   // FIFO_OVERFLOWS keeps its value across converter resets. Four come with
   // the FIFO empty at four phases of clk_core, and every pair offered from
-  // the fourth clk_adc edge after the rise is taken. One comes in a full
-  // stream, where the pairs in the FIFO may be lost.
+  // the fifth clk_adc edge after the rise is taken, the one on the fourth
+  // may be. One comes in a full stream, where the pairs in the FIFO may be
+  // lost.
   task automatic overflows_kept();
     real phases [4] = '{0.0, 2.2, 4.4, 6.5};
     logic [31:0] overflows;
@@ -1540,7 +1692,11 @@ module pd_analyzer_tb;
         @(posedge clk_adc);
         #2;
         if (pulse_served()) break;
-        if (pulse_asserted) begin
+        if (pulse_may_serve()) begin
+          adc_valid = 1'b1;
+          adc_sample0 = '0;
+          adc_sample1 = '0;
+        end else if (pulse_asserted) begin
           offer_refused();
         end else begin
           adc_valid = step == 4;
@@ -1563,11 +1719,11 @@ module pd_analyzer_tb;
         fail($sformatf("FIFO_OVERFLOWS moved from %0d to %0d across rst_adc_n, step %0d", overflows,
                        value, step));
       ring_read(PAIRS, value);
-      if (step < 4 && value - pairs != offered)
-        fail($sformatf("step %0d: %0d pairs taken around rst_adc_n, %0d offered outside it", step,
-                       value - pairs, offered));
-      if (step == 4 && (value - pairs > offered || value - pairs + 8 < offered))
-        fail($sformatf("%0d pairs taken around rst_adc_n in a full stream, %0d offered outside it",
+      if (step < 4 && value - pairs != offered && value - pairs != offered + 1)
+        fail($sformatf("step %0d: %0d pairs taken around rst_adc_n, %0d offered outside it and one on the fourth edge",
+                       step, value - pairs, offered));
+      if (step == 4 && (value - pairs > offered + 1 || value - pairs + 8 < offered))
+        fail($sformatf("%0d pairs taken around rst_adc_n in a full stream, %0d offered outside it and one on the fourth edge",
                        value - pairs, offered));
       pairs = value;
     end
@@ -1781,7 +1937,8 @@ module pd_analyzer_tb;
     impulse_seen[1] = 0;
   endtask
 
-  task automatic reset_pulse(input bit core, input bit adc, input bit ring);
+  task automatic reset_pulse(input bit core, input bit adc, input bit ring,
+                             input int settle_edge = 5);
     fork
       if (core) begin
         core_reset = 1'b1;
@@ -1803,7 +1960,7 @@ module pd_analyzer_tb;
       clear_bench_state();
       records_barred = 1'b1;
     end
-    if (core || ring) ring_settle();
+    if (core || ring) ring_settle(settle_edge);
   endtask
 
   task automatic test_reset_min();
@@ -1836,12 +1993,15 @@ module pd_analyzer_tb;
     quiet_pairs(40);
     settle_impulses(0, 0, 1);
 
-    // rst_ring_n across a write handshake, in half ring cycles
+    // rst_ring_n across a write handshake, in half ring cycles. After odd
+    // steps a POLL has its byte 0 on the fourth ring_clk edge, which may be
+    // served or not, and after even steps on the fifth, which must be.
     previous = 32'h0;
     for (int step = 0; step < 28; step++) begin
       ring_send(8'h00, CMD_WRITE, TREE, 32'(step + 1), 8, 1);
       #(step * 25.0);
-      reset_pulse(0, 0, 1);
+      reset_pulse(0, 0, 1, step % 2 == 0 ? 5 : 4);
+      if (step % 2 == 1) ring_frame(CMD_POLL, 16'h0000, 32'h0, 1, 0, 1);
       ring_wait_ready();
       if (ring_status[RESULT_VALID]) fail("RESULT_VALID after rst_ring_n");
       ring_read(TREE, value);
@@ -1871,8 +2031,8 @@ module pd_analyzer_tb;
     end
 
     // rst_adc_n across a pair in the FIFO: the pair is taken or lost, never
-    // repeated or changed, and the pair on the fourth clk_adc edge after the
-    // pin rises, the first one served, is taken exactly
+    // repeated or changed, and the pair on the fifth clk_adc edge after the
+    // pin rises, the first one always served, is taken exactly
     arm();
     for (int step = 0; step < 24; step++) begin
       quiet_pairs(20);
@@ -1890,7 +2050,7 @@ module pd_analyzer_tb;
           reset_pulse(0, 1, 0);
         end
       join
-      repeat (3) @(posedge clk_adc);
+      repeat (4) @(posedge clk_adc);
       #2;
       adc_sample1 = -12'sd150;
       @(posedge clk_adc);
@@ -1928,6 +2088,22 @@ module pd_analyzer_tb;
       stop_pairs();
       settle_impulses(0, 0, 1);
     end
+
+    // drv_valid alone on the second clk_core edge after rst_core_n is never
+    // taken, and on the third it may be. If it is, the block stays armed
+    // for 4096 cycles after it.
+    fork
+      drive_first_cycle(2);
+    join_none
+    reset_pulse(1, 0, 0);
+    ring_wait_ready();
+    check_single_drive(NEVER, "second");
+    fork
+      drive_first_cycle(3);
+    join_none
+    reset_pulse(1, 0, 0);
+    ring_wait_ready();
+    check_single_drive(MAY, "third");
   endtask
 
   // Bench state back to its start, for the next test of a list
@@ -1948,7 +2124,10 @@ module pd_analyzer_tb;
     records_barred = 1'b0;
     dump_counted = 1'b0;
     count_beats = 1'b0;
+    gaps_full = 1'b0;
+    result_may_move = 1'b0;
     skipped_total = 0;
+    for (int i = 0; i < STREAM_SLOTS; i++) slot_cycle[i] = 0;
     read_mask = '1;
     range_low = '0;
     adc_half = 5.0;

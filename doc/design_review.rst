@@ -105,3 +105,44 @@ verification document.
      - high
      - At most 48 records go before the first header and between two segments, none between the last word and the result beat, so the result beat is at most beat 3,617 after the DUMP takes effect, 3,621 at the port with the records already in flight. The review of the change raised the cap from 16 to 48, since with 16 back-to-back dumps at full host rate overflowed the log.
      - Bench run dump_slow_host: the slow host with a dump, the bound, at most 48 records per gap, LOG_OVERWRITES against the records lost; and a dump at full host rate from an empty log with no overwrite; an assertion in the DMA path on the records per gap.
+
+Findings on the signed-off layout
+---------------------------------
+
+Reading the first signed-off layout (e718225) as a block owner gave five more
+findings. They are faults of the flow and the hand-off, not of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The clock report read the flow's nominal extraction, with a tenth of the LEF's via resistance, while sign-off times the slow corner at 1.12 times the capacitance. At that RC the latest leaf was 2.712 ns, over 2.7 ns.
+     - high
+     - One extraction with the LEF's via resistances, written per corner at 1.12, 1.0 and 0.88 times the capacitance; the route stage trims the branches on the slow file, and the clock report reads it.
+     - make check-clock on the final slow SPEF; runs/clock_max_rc.rst.
+   * - L2
+     - The three corner SPEF files and models came from one nominal extraction, so every model had the same latencies.
+     - medium
+     - Each view session reads its own corner's SPEF and Liberty.
+     - The view check: each model's latency against the clock report at its corner, within 0.1 ns.
+   * - L3
+     - The hand-off SDC sourced the sign-off installation's procedure for the port budgets, so it did not read without it.
+     - medium
+     - The views' SDC holds every budget as a number per mode and corner, selected by SDC_MODE and SDC_CORNER.
+     - The view check reads each of its six parts in a plain timing session and refuses any mention of the installation.
+   * - L4
+     - DRC with the kit's extra rules had never run.
+     - medium
+     - make drc-extra runs them on the routed GDS with a copy of the configuration.
+     - runs/drc_extra.rst.
+   * - L5
+     - The specification still planned 32,000 instances.
+     - low
+     - The size section plans about 38,000 from the trial synthesis and says why the estimate was low.
+     - The specification's size section; sign-off's size check (1.5 times the planned cells).

@@ -145,4 +145,4 @@ findings. They are faults of the flow and the hand-off, not of the plan.
      - The specification still planned 32,000 instances.
      - low
      - The size section plans about 38,000 from the trial synthesis and says why the estimate was low.
-     - The specification's size section; sign-off's size check (1.5 times the planned cells).
+     - The specification's size section, from the trial synthesis in runs/taps_trial.rst and the synthesis of each run.

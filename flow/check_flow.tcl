@@ -12,10 +12,53 @@ set block [ord::get_db_block]
 set failures {}
 
 # Endpoints
+# check_setup also lists an endpoint whose only startpoint is an unclocked
+# port, which is what the level synchronizers of the asynchronous reset pins
+# are. Those carry the reset pins' maximum delay, so an endpoint to which
+# report_checks finds a constrained path is taken off the list; every other
+# line of the report stays a gap.
 set setup_report $::env(OUTPUT_DIR)/check_setup.rpt
+set path_report $::env(OUTPUT_DIR)/check_setup_path.rpt
+set gap_report $::env(OUTPUT_DIR)/check_setup_gaps.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $setup_report
-if {[file size $setup_report] > 0} {
-  lappend failures "constraints leave gaps, see $setup_report"
+set handle [open $setup_report]
+set lines [split [read $handle] "\n"]
+close $handle
+
+set gaps {}
+set bounded 0
+set in_endpoints 0
+foreach line $lines {
+  if {[regexp {unconstrained endpoints} $line]} {
+    set in_endpoints 1
+    continue
+  }
+  if {$in_endpoints && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] == 1} {
+      report_checks -to $pin -path_delay max > $path_report
+      set handle [open $path_report]
+      set paths [read $handle]
+      close $handle
+      if {[regexp {slack \((MET|VIOLATED)\)} $paths]} {
+        incr bounded
+        continue
+      }
+    }
+    lappend gaps "unconstrained endpoint $name"
+    continue
+  }
+  set in_endpoints 0
+  if {[string trim $line] ne ""} {
+    lappend gaps $line
+  }
+}
+set handle [open $gap_report w]
+puts $handle [join $gaps "\n"]
+close $handle
+puts "endpoints: $bounded bounded by a maximum delay from an unclocked port, [llength $gaps] gap lines"
+if {[llength $gaps] > 0} {
+  lappend failures "constraints leave gaps, see $gap_report"
 }
 
 # Macros

@@ -125,9 +125,12 @@ The router's extraction and sign-off's are different programs. On the final
 layout of this flow they give the same resistance to within 1% and a little
 more capacitance in the router's (3.4% over all nets, 6.6% over the clock
 nets, and up to about 10% on short nets). The clock report on the router's
-file therefore reads the insertion a little late. On that layout it gave 2.218
-to 2.618 ns with a mean of 2.443 ns, and on OpenROAD's extraction, made as
-sign-off makes it, 2.213 to 2.604 ns with a mean of 2.432 ns.
+file therefore reads the insertion a little late. On the first layout of this
+flow (runs/clock_max_rc.rst) it gave 2.218 to 2.618 ns with a mean of 2.443 ns,
+and on OpenROAD's extraction, made as sign-off makes it, 2.213 to 2.604 ns with a
+mean of 2.432 ns. On the release layout it gives 2.247 to 2.616 ns, skew 0.369
+ns, mean 2.453 ns, and sign-off's own mean arrival at the slow corner is 2.438
+ns.
 
 The report also runs at the typical and fast corners with that corner's
 Liberty and SPEF (``--corner typ --figures-only``). Those runs judge no limit,
@@ -176,8 +179,8 @@ max_clock_tree_path rise values at the first index of the table, an input slew
 of 0. It must lie within 0.1 ns of the clock report's mean insertion at that
 corner. The two are not measured alike. The model's arcs bound the leaves
 without derate and start from a clock pin with no slew, while the report drives
-the pin with sg13g2_buf_8 and averages every leaf. On the final layout the
-model reads 46 ps below the report at slow, 32 ps at typical and 14 ps at
+the pin with sg13g2_buf_8 and averages every leaf. On the release layout the
+model reads 40 ps below the report at slow, 23 ps at typical and 11 ps at
 fast. 0.1 ns leaves room for that and is a fifth of the 0.5 ns skew budget,
 which is what an error in the latency costs the chip's tree.
 
@@ -189,8 +192,8 @@ with a matching SHA-256.
 
 .. code-block:: text
 
-   pd_analyzer_slow.lib: clk_core clock tree path at the lowest input slew, rise: min 2.319, max 2.475, latency (their mean) 2.397 ns
-     slow: model latency 2.397 ns, clock report mean insertion 2.443 ns, difference -0.046 ns (tolerance 0.1) ok
+   pd_analyzer_slow.lib: clk_core clock tree path at the lowest input slew, rise: min 2.350, max 2.475, latency (their mean) 2.413 ns
+     slow: model latency 2.413 ns, clock report mean insertion 2.453 ns, difference -0.040 ns (tolerance 0.1) ok
 
 Power ratio
 -----------

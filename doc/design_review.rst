@@ -23,7 +23,7 @@ verification document.
    * - R1
      - The insertion window ignored OCV. SRAM pins at 2.25 ns nominal read 2.14 ns early, flops at 2.62 ns read 2.75 ns late, so both limits and the 0.5 ns skew fail.
      - high
-     - Every clk_core leaf at 2.44 ns nominal within 2.32 to 2.57 ns; SRAM clock pins at 2.32 to 2.36 ns. As built the SRAM pins are held at 2.33 ns or later and sit at 2.35 to 2.45 ns (specification, clock trunk).
+     - Every clk_core leaf at 2.44 ns nominal within 2.32 to 2.57 ns; SRAM clock pins at 2.32 to 2.36 ns. As built the SRAM pins are held at 2.33 ns or later and sit at 2.37 to 2.45 ns (specification, clock trunk).
      - Clock report on the routed, extracted database at the slow corner with the derates on each leaf (scripts/clock_report.tcl).
    * - R2
      - With the templates at R90 their Metal4 supply bars run east-west, parallel to Metal5, and TopMetal1 meets only Metal5, so the templates' supplies stay open.

@@ -332,10 +332,10 @@ through its test pin. Capture uses the functional clocks with scan_en at 0, one
 domain per capture, so no crossing is ever captured. The scan_clk inputs of the
 clk_adc and ring_clk muxes are padded so that in shift all three trees reach their
 flops at about the clk_core insertion. The padding comes in whole buffers, so it is
-not exact: in shift the chains' port registers sit up to 0.41 ns from the mean
+not exact: in shift the chains' port registers sit up to 0.42 ns from the mean
 scan_clk arrival of 2.67 ns at the slow corner,
 against sign-off's bound of 3% of the 40 ns period (1.2 ns). Shift hold is the
-tighter margin, 0.053 ns at the fast corner after hold repair.
+tighter margin, 0.080 ns at the fast corner after hold repair.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -383,10 +383,10 @@ the slow corner's own parasitics (maximum RC) until they are there.
 
 The plan put the SRAM clock pins at 2.32 to 2.36 ns, a little ahead of the
 registers. As built they are only held at 2.33 ns or later, and the tree puts them
-at 2.35 to 2.45 ns, level with the registers, because each macro hangs on its
+at 2.37 to 2.45 ns, level with the registers, because each macro hangs on its
 region's leaf tree. Neither reason for the early pins binds: the SRAM read paths
-keep 1.05 ns of setup slack at the slow corner, and the SRAM input hold, the
-tighter of the two, keeps 0.22 ns at the slow corner and 0.08 ns at the fast one
+keep 1.03 ns of setup slack at the slow corner, and the SRAM input hold, the
+tighter of the two, keeps 0.23 ns at the slow corner and 0.08 ns at the fast one
 after hold repair.
 
 Gate enables. Every enable is decoded from registered state in the cycle before the

@@ -1,0 +1,27 @@
+DRC with the kit's extra rules
+==============================
+
+make signoff runs the kit's main DRC deck without its extra rules
+(decks.extra_rules = false), as the command's own release run does above 10,000
+cells, because the extra rules run on one core each and take about an hour at
+this area. ``make drc-extra`` runs the drc check once with them, from a copy of
+the configuration that differs only in that key, with its own output folder.
+
+The first attempt, on the GDS of e718225, was stopped with the session's other
+runs before the extra rules had finished, and gave no verdict.
+
+The second ran on the GDS of the reset and dump changes (RTL of 74f21ea, flow of
+4316f98), which differs from the released layout only by the eight scan_in port
+buffers of 2608a67:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3563 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+            RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The main tables took 507 s, and the six parts of the maximum rule set 675 to
+3,083 s each, every one with "Number of DRC errors for maximum rule set: 0". No
+marker was found, so nothing needed fixing. Density was not checked, because the
+block has no fill of its own; metal and active fill belong to the chip.

@@ -1,0 +1,75 @@
+Release 1.0
+===========
+
+Release 1.0 is commit a801318. Two runs were made on its layout.
+
+The release run started from a clean checkout of a801318 with an empty build
+folder and ran ``make signoff`` once: synthesis to GDS, the hand-off views with
+their check, the whole sign-off command and the own checks.
+
+::
+
+    PASS  power        6 of 6 items passed, 792 s
+    PASS  mutants      2 of 2 items passed, 814 s
+    PASS  ir           2 of 2 items passed, 987 s
+    PASS  rtl          7 of 7 items passed, 1074 s
+    PASS  lvs          11 of 11 items passed, 1152 s
+    PASS  drc          3 of 3 items passed, 1205 s
+    SIGNOFF PASS pd_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    == make signoff
+    views              passed
+    command            passed
+    check-clock        passed
+    check-power        passed
+    check-utilisation  passed
+    check-tm2          passed
+    check-scan         passed
+    check-reset        passed
+    0 of 8 steps failed
+
+The release bars, ``signoff run signoff/pd_analyzer.toml --release``, ran on the
+database of the same commit built in the working checkout, whose DEF is byte for
+byte that of the release run (the flow runs with a fixed thread count and gives
+the same layout each time). The pending list was empty. Its slowest checks:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1035 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  power        6 of 6 items passed, 1048 s
+    PASS  lvs          11 of 11 items passed, 1078 s
+    PASS  gatesim      24 of 24 items passed, 1135 s
+    PASS  ir           2 of 2 items passed, 1295 s
+    PASS  mutants      2 of 2 items passed, 1376 s
+    PASS  rtl          7 of 7 items passed, 1444 s
+            note: not a full proof: 468 of 23166 compare points rest on 20000 random cycles
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pd_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+   * - clk_core leaves, slow, maximum RC, OCV
+     - 2.247 to 2.616 ns, skew 0.369 ns, mean 2.453 ns
+   * - regional gates from their tap points
+     - 10.4 to 11.9 um (limit 25)
+   * - model latency, slow / typical / fast
+     - 2.413 / 1.516 / 1.016 ns, within 40 ps of the clock report
+   * - idle to full standard-cell power, typical
+     - 5.16 % (2.59 of 50.13 mW)
+   * - setup slack, slow / hold slack, fast
+     - +1.036 ns / +0.080 ns
+   * - static drop, VDD / VSS
+     - 0.044 % / 0.050 %
+   * - utilisation, die
+     - 52.22 %, 3,496,314 um2
+   * - coverage, lines / branches
+     - 98.6 % / 97.2 %
+   * - mutants, all / control
+     - 28 of 30 / 19 of 20
+
+Not run in the release: the kit's extra DRC rules (run apart, runs/drc_extra.rst)
+and density. The rtl check rests 468 of 23,166 compare points, the detectors'
+charge sums, on 20,000 random cycles rather than a proof.

@@ -22,6 +22,17 @@ buffers of 2608a67:
             note: density was not checked
 
 The main tables took 507 s, and the six parts of the maximum rule set 675 to
-3,083 s each, every one with "Number of DRC errors for maximum rule set: 0". No
-marker was found, so nothing needed fixing. Density was not checked, because the
+3,083 s each, every one with "Number of DRC errors for maximum rule set: 0".
+
+The third ran through ``make drc-extra`` on the release layout (commit a801318,
+the same DEF as the release run):
+
+::
+
+    PASS  drc          3 of 3 items passed, 3027 s
+            note: density was not checked
+
+Every report of the main and the extra rules held no marker, the six parts of the
+extra rules taking 463 to 2,631 s. No marker was found in either run, so nothing
+needed fixing. Density was not checked, because the
 block has no fill of its own; metal and active fill belong to the chip.

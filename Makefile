@@ -1,8 +1,17 @@
 # pd_analyzer: synthesis, layout to GDS, hand-off views, sign-off and checks
 
 DESIGN := pd_analyzer
-BUILD := build/$(DESIGN)
 TAPS ?=
+
+# ECO=1 builds the functional ECO of eco/ on the released layout, in a
+# folder of its own. Release 1.0 builds without it, as it always did.
+ECO ?=
+RELEASE_BUILD := build/$(DESIGN)
+ifeq ($(ECO),)
+BUILD := $(RELEASE_BUILD)
+else
+BUILD := build/$(DESIGN)_eco
+endif
 
 include tools/tools.mk
 include flow/config.mk
@@ -29,7 +38,17 @@ RC_TCL := $(PLATFORM)/setRC.tcl
 KIT_FILES := $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(LIB_SLOW) $(MACRO_LIBS_SLOW) $(RC_TCL)
 
 # Design
-RTL_FILES := rtl/pd_pkg.sv $(filter-out rtl/pd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The ECO reads copies of the RTL and bench with its patches applied.
+RELEASE_RTL_FILES := rtl/pd_pkg.sv $(filter-out rtl/pd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(ECO),)
+RTL_FILES := $(RELEASE_RTL_FILES)
+BENCH_FILES := rtl/pd_pkg.sv tb/$(DESIGN)_tb.sv
+SCAN_CHAIN_FILE := $(BUILD)/scan_stitch/scan_chains.txt
+else
+RTL_FILES := $(addprefix $(BUILD)/src/,$(RELEASE_RTL_FILES))
+BENCH_FILES := $(BUILD)/src/rtl/pd_pkg.sv $(BUILD)/src/tb/$(DESIGN)_tb.sv
+SCAN_CHAIN_FILE := $(BUILD)/eco/scan_chains.txt
+endif
 SDC_FILE := constraints/$(DESIGN).sdc
 SDC_DIR := /opt/signoff
 
@@ -61,11 +80,23 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/hash/synth
 	$(call synth,$(@D))
 	python3 scripts/cell_count.py $@ --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --json $(@D)/cells.json
 
+# Settings of the stages from the clock tree on, which time the slow and
+# the fast corner in one session
+SETTING_WORDS = $(PNR_VERSION) $(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))
+TREE_WORDS = $(SETTING_WORDS) $(foreach name,$(TREE_SETTINGS),$(name)=$($(name)))
+LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+export LIB_FAST MACRO_LIBS_FAST
+export MACRO_HALO
+
+ifneq ($(ECO),)
+include eco.mk
+else
+
 # Layout stages
 # $(call pnr_stage,STAGE,INPUT): runs flow/STAGE.tcl on the database of
 # stage INPUT, which saves its database and a DEF copy.
-SETTING_WORDS = $(PNR_VERSION) $(foreach name,$(FLOW_SETTINGS),$(name)=$($(name)))
-
 define pnr_stage
 $(BUILD)/hash/$(1): $(BUILD)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/load.tcl flow/save.tcl flow/config.mk $(SDC_FILE) FORCE
 	$$(call inputs_hash,$$(SETTING_WORDS))
@@ -124,13 +155,6 @@ $(BUILD)/timing/timing.rpt: $(BUILD)/hash/timing
 
 # Clock tree, routing and the final views
 # These stages time the slow and the fast corner in one session.
-LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-MACRO_LIBS_FAST := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
-export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
-export LIB_FAST MACRO_LIBS_FAST
-export MACRO_HALO
-
-TREE_WORDS = $(SETTING_WORDS) $(foreach name,$(TREE_SETTINGS),$(name)=$($(name)))
 
 define corner_stage
 $(BUILD)/hash/$(1): $(BUILD)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/load_corners.tcl flow/save.tcl flow/config.mk $(SDC_FILE) $(LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(TECH_LEF) FORCE
@@ -152,6 +176,7 @@ $(BUILD)/hash/final: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/load_corn
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/hash/final
 	rm -rf $(@D) && mkdir -p $(@D)
 	INPUT_DB=$(BUILD)/route/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/finish.log,flow/finish.tcl)
+endif
 
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/$(DESIGN).odb
 	@test -f $@
@@ -194,7 +219,7 @@ CLOCK_LIBS_slow := $(VIEW_LIBS_slow)
 CLOCK_LIBS_typ := $(VIEW_LIBS_typ)
 CLOCK_LIBS_fast := $(VIEW_LIBS_fast)
 CLOCK_REPORTS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/target_checks/clock/clock_report_$(corner).txt)
-VIEW_CHAIN_FILE := $(BUILD)/scan_stitch/scan_chains.txt
+VIEW_CHAIN_FILE := $(SCAN_CHAIN_FILE)
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef)
 VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(VIEW_MODELS) $(DESIGN).v $(VIEW_SPEFS) $(DESIGN).sdc \
@@ -259,10 +284,12 @@ taps-trial:
 	done
 
 # Layout picture
-doc/$(DESIGN).png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
+LAYOUT_PICTURE := doc/$(notdir $(BUILD)).png
+
+$(LAYOUT_PICTURE): $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=$@ $(call picture,$(BUILD)/final/picture.log,flow/picture.tcl)
 
-picture: doc/$(DESIGN).png
+picture: $(LAYOUT_PICTURE)
 
 # Flow checks for CI on the legalized placement: unconstrained endpoints,
 # constraints that match nothing, macros off the rules and supply pins
@@ -294,12 +321,20 @@ check-flow-bad: $(BUILD)/detail_place/$(DESIGN).odb
 	done
 
 # Equivalence of the placed netlist, scan chains included, with the RTL
+# (with ECO=1, the ECO's placed netlist with the patched RTL)
 EQUIV_DIR = $(realpath $(BUILD))/equivalence
+ifeq ($(ECO),)
+PLACED_NETLIST := $(BUILD)/detail_place/$(DESIGN).v
+PLACED_DB := $(BUILD)/detail_place/$(DESIGN).odb
+else
+PLACED_NETLIST := $(BUILD)/eco/$(DESIGN)_placed.v
+PLACED_DB := $(BUILD)/eco/$(DESIGN).odb
+endif
 
-$(BUILD)/equivalence/pass: $(BUILD)/detail_place/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v tools/equivalence_job.yaml tools/strip_scan_out.py
+$(BUILD)/equivalence/pass: $(PLACED_DB) $(BUILD)/synth/$(DESIGN).v $(RTL_FILES) tools/equivalence_job.yaml tools/strip_scan_out.py
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	$(call equiv_reference,$(@D)/in/ref.v,$(if $(TAPS),TAPS=$(TAPS)))
-	python3 tools/strip_scan_out.py $(BUILD)/detail_place/$(DESIGN).v $(@D)/in/net.v
+	python3 tools/strip_scan_out.py $(PLACED_NETLIST) $(@D)/in/net.v
 	cp -r $(BUILD)/synth/stages $(@D)/in/stages
 	$(call equiv_check,$(EQUIV_DIR))
 	touch $@
@@ -327,34 +362,42 @@ clean:
 include checks.mk
 
 # Sign-off
-# The layout is brought up to date first. The views, the sign-off command
-# and each own check then run even where one before them fails, so that one
-# run lists every miss, and the summary fails if any step did. The command
-# passes here with PASS or OPEN, since OPEN means that all it failed stands
-# in signoff/pending.
+# make signoff brings release 1.0 and then the ECO up to date and signs off
+# each: the views, the sign-off command and each own check run even where
+# one before them fails, so that one run lists every miss, and the target
+# fails if any step of either did. Only SIGNOFF PASS passes the command's
+# step; SIGNOFF OPEN still has failed items, which stand in signoff/pending.
 SIGNOFF_COMMAND ?= signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(notdir $(BUILD)).toml
 SIGNOFF_LOGS := $(BUILD)/signoff_run
 OWN_CHECKS := check-clock check-power check-utilisation check-tm2 check-scan check-reset
 SIGNOFF_STEPS := views command $(OWN_CHECKS)
 
-.PHONY: signoff signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
-.NOTPARALLEL: signoff-steps
+.PHONY: signoff signoff-layout signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
+.NOTPARALLEL: signoff signoff-steps
 
 signoff:
-	$(MAKE) --no-print-directory gds
+	@status=0; \
+	$(MAKE) --no-print-directory ECO= signoff-layout || status=1; \
+	$(MAKE) --no-print-directory ECO=1 signoff-layout || status=1; \
+	echo "== make signoff"; \
+	cat $(RELEASE_BUILD)/signoff_run/summary.txt build/$(DESIGN)_eco/signoff_run/summary.txt 2>/dev/null; \
+	exit $$status
+
+signoff-layout:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory gds
 	-$(MAKE) --no-print-directory -k signoff-steps
-	@echo "== make signoff"
-	@failed=0; \
+	@{ echo "$(SIGNOFF_CONFIG)"; \
+	failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if [ -f $(SIGNOFF_LOGS)/$$step.passed ]; then result=passed; else result=FAILED; failed=$$((failed + 1)); fi; \
-	  printf '%-18s %s\n' $$step $$result; \
+	  printf '  %-18s %s\n' $$step $$result; \
 	done; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/command.log 2>/dev/null | tail -n 1); \
-	echo "verdict: $${verdict:-none}, see $(SIGNOFF_LOGS)/command.log"; \
-	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
-	test $$failed -eq 0
+	echo "  verdict: $${verdict:-none}, see $(SIGNOFF_LOGS)/command.log"; \
+	echo "  $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; } | tee $(SIGNOFF_LOGS)/summary.txt
+	@grep -q '^  0 of ' $(SIGNOFF_LOGS)/summary.txt
 
 signoff-steps: $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -365,7 +408,7 @@ signoff-views: views
 signoff-command:
 	{ $(SIGNOFF_COMMAND) run $(SIGNOFF_CONFIG); echo $$? >$(SIGNOFF_LOGS)/command.status; } 2>&1 | tee $(SIGNOFF_LOGS)/command.log
 	@test "$$(cat $(SIGNOFF_LOGS)/command.status)" = 0
-	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/command.log | tail -n 1 | grep -q -E '^SIGNOFF (PASS|OPEN)'
+	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/command.log | tail -n 1 | grep -q -E '^SIGNOFF PASS$$'
 	@touch $(SIGNOFF_LOGS)/command.passed
 
 $(addprefix signoff-,$(OWN_CHECKS)): signoff-%: %
@@ -381,7 +424,7 @@ DRC_EXTRA := $(BUILD)/drc_extra
 .PHONY: drc-extra
 drc-extra: $(BUILD)/final/$(DESIGN).gds
 	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) >$(DRC_EXTRA)/$(DESIGN).toml
-	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(DESIGN).toml
-	{ $(SIGNOFF_COMMAND) run $(DRC_EXTRA)/$(DESIGN).toml --only drc --out $(DRC_EXTRA)/report; echo $$? >$(DRC_EXTRA)/status; } 2>&1 | tee $(DRC_EXTRA)/drc.log
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) >$(DRC_EXTRA)/$(notdir $(SIGNOFF_CONFIG))
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/$(notdir $(SIGNOFF_CONFIG))
+	{ $(SIGNOFF_COMMAND) run $(DRC_EXTRA)/$(notdir $(SIGNOFF_CONFIG)) --only drc --out $(DRC_EXTRA)/report; echo $$? >$(DRC_EXTRA)/status; } 2>&1 | tee $(DRC_EXTRA)/drc.log
 	@test "$$(cat $(DRC_EXTRA)/status)" = 0

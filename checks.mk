@@ -144,7 +144,7 @@ check-power-bad:
 
 # Utilisation of the floorplan once the flops are scan flops
 check-utilisation:
-	$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) --lef $(CHECK_LEFS) \
+	$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) $(UTILISATION_CHANGES) --lef $(CHECK_LEFS) \
 	  --min $(UTILISATION_MIN) --max $(UTILISATION_MAX) --aspect-min $(ASPECT_MIN) --aspect-max $(ASPECT_MAX)
 
 # A floorplan filled to 84%

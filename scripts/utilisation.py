@@ -102,6 +102,31 @@ def core_box(rows, sites):
             max(b[2] for b in boxes), max(b[3] for b in boxes))
 
 
+def apply_changes(components, path):
+    """The floorplan's cells after an ECO: its new cells in, and those of
+    its removed cells that the floorplan holds out. Fillers do not count."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    present = dict(components)
+    added = removed = 0
+    for line in lines:
+        words = line.split()
+        if not words or words[0] not in ("added", "removed", "filler_added", "filler_removed", "rerouted"):
+            raise CheckError(f"{path}: cannot read '{line}'")
+        if words[0] == "added":
+            if len(words) != 3 or words[1] in present:
+                raise CheckError(f"{path}: bad line '{line}'")
+            present[words[1]] = words[2]
+            added += 1
+        elif words[0] == "removed" and words[1] in present:
+            del present[words[1]]
+            removed += 1
+    print(f"ECO changes        {added:10d} cells in, {removed} of the floorplan's out")
+    return list(present.items())
+
+
 def check_limit(label, value, low, high):
     if low is not None and value < low:
         return f"{label} {value:.2f} is below {low}"
@@ -118,12 +143,15 @@ def main():
     parser.add_argument("--max", type=float, help="highest utilisation, percent")
     parser.add_argument("--aspect-min", type=float, help="lowest die width over height")
     parser.add_argument("--aspect-max", type=float, help="highest die width over height")
+    parser.add_argument("--changes", help="cells that an ECO added and removed, applied to the DEF's count")
     args = parser.parse_args()
 
     try:
         macros, sites = read_lefs(args.lef)
         die_box, rows, components = read_def(args.def_file)
         core = core_box(rows, sites)
+        if args.changes:
+            components = apply_changes(components, args.changes)
     except CheckError as error:
         print(f"utilisation: FAIL, {error}")
         return 1

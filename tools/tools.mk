@@ -49,6 +49,9 @@ SIM_VERSION = $(shell poppy --version 2>/dev/null | head -n 1)
 EQCHECK_TOOL := eqcheck
 EQCHECK_VERSION = $(shell eqcheck --version 2>/dev/null | head -n 1)
 EQCHECK_BUDGET_S := 1500
+# An unknown value of the RTL is held to one reading (free): the netlist
+# must agree whatever that value is. dont_care would let it stand for any.
+EQCHECK_GOLDEN_X := free
 
 # Reference of the RTL, with the scan outputs removed since the RTL ties them.
 # $(call equiv_reference,OUT,TAPS_WORD)
@@ -62,7 +65,7 @@ endef
 # $(call equiv_check,DIR): DIR holds in/ with ref.v, net.v and stages/
 define equiv_check
 	cd $(1) && sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(LIB_SLOW) $(MACRO_LIBS_SLOW)))|' \
-	  -e 's|@TOP@|$(DESIGN)|' -e 's|@BUDGET@|$(EQCHECK_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' \
+	  -e 's|@TOP@|$(DESIGN)|' -e 's|@BUDGET@|$(EQCHECK_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@GOLDEN_X@|$(EQCHECK_GOLDEN_X)|' \
 	  $(CURDIR)/tools/equivalence_job.yaml >job.yaml
 	cd $(1) && eqcheck --config job.yaml >eqcheck.log 2>&1; status=$$?; \
 	  tail -n 5 $(1)/eqcheck.log; test $$status -eq 0

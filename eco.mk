@@ -4,7 +4,7 @@
 # the patched RTL is synthesized as the release was, and the changed cones
 # go into the routed database of release 1.0, which stays as it is.
 
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_SRC := $(BUILD)/src
 
 # Sources
@@ -76,3 +76,11 @@ eco: $(BUILD)/final/$(DESIGN).odb
 # in and its removed cells out.
 UTILISATION_DEF := $(RELEASE_BUILD)/scan_swap/$(DESIGN).def
 UTILISATION_CHANGES := --changes $(BUILD)/eco/eco_changes.txt
+
+# Close-up of the new cells (red) and of the places of the removed ones
+# (blue). The scan_mode inverter of the new reset mux lies outside it.
+doc/pd_analyzer_eco_cells.png: $(BUILD)/final/$(DESIGN).def $(BUILD)/eco/eco_changes.txt scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(BUILD)/final/$(DESIGN).def --start $(RELEASE_BUILD)/final/$(DESIGN).def \
+	  --changes $(BUILD)/eco/eco_changes.txt --lef $(SC_LEF) --area 700 540 870 680 --output $@
+
+picture: doc/pd_analyzer_eco_cells.png

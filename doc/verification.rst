@@ -32,8 +32,8 @@ clk_adc cycle with both samples, adc_valid, the drive flags to raise in that
 cycle, the phase bin to drive on drv_angle, and a marker that holds rst_adc_n low.
 A few stages are too long or too closely timed for vectors, and the bench plays
 them itself: the reset sweeps of reset_min, the core reset of reset_alone, the
-ring and core resets and the overflow burst of reset_cross, and the long impulse
-trains at the end of hist_burst.
+ring and core resets and the overflow burst of reset_cross, the long impulse
+trains at the end of hist_burst, and overflow_reset and adc_reset_edge.
 
 A stream slot can also mark a converter reset whose timing the script gives: the
 bench asserts rst_adc_n a set time after the next clk_core edge and for a set
@@ -47,6 +47,18 @@ the open windows. The next slot comes on the fifth edge, the first one always
 served. The model therefore sees the stream unbroken, and a pair that was lost,
 repeated or taken from the refused ones shows in PAIRS, in the records and in the
 templates.
+
+For the converter resets of overflow_reset and adc_reset_edge the bench also
+follows the capture FIFO, from the pins alone. A pair offered on a clk_adc edge
+is written on the next edge, or dropped there when the FIFO is full as the
+converter side sees it, with the read pointer through two clk_adc stages. The core
+sees the write pointer through three clk_core stages and pops one pair in every
+cycle in which that view shows one. rst_adc_n reaches the core as a level through
+two clk_core stages, which clears the read pointer and stops the pops. The FIFO
+holds 8 pairs. On overflow bursts without a reset this model gives FIFO_OVERFLOWS
+and PAIRS exactly, and overflow_reset checks that first. It then counts the drops
+that FIFO_OVERFLOWS must show across a converter reset, and tells how many pairs
+the core had popped when rst_adc_n fell.
 
 The bench checks the following on every run.
 
@@ -147,6 +159,8 @@ The bench takes the following readings where the documents leave room.
      - At most 52 before the first header and 48 before each later one. Where the beat-level model keeps at least 16 records in the log at every header (the first dump of dump_slow_host), the log cannot run dry, so the first gap must hold 48 to 52 records and every later one exactly 48.
    * - Dumps back to back
      - A DUMP sent once the result beat has left the port starts the next dump.
+   * - The pair written on the clk_adc edge at which rst_adc_n falls
+     - Its write may land partly or not at all. The core may take it only unchanged, as the last pair before the reset, so a record that shows it changed fails.
 
 Runs
 ----
@@ -155,7 +169,14 @@ Each run is one plusargs entry, +test=NAME. Sign-off takes at most twelve runs,
 so the last entry, +test=reset_cross,dump_slow_host, runs two tests one after the
 other, each from a fresh reset of all three domains. Either can be run alone. The
 two throughput figures come from the workload run. The idle run's markers give
-the power window.
+the power window. overflow_reset and adc_reset_edge check the FIFO at a
+converter reset. overflow_reset fails on the released RTL, in which a drop shortly
+before rst_adc_n falls could be missing from FIFO_OVERFLOWS, and passes once the
+overflow count is cleared by rst_core_n alone. Neither is in the list of release
+1.0. The configuration of release 1.1 (eco/design.json) runs them behind ring and
+reset_min, as +test=ring,overflow_reset and +test=reset_min,adc_reset_edge, on the
+bench that eco/tb.patch makes. Each can join an entry as its second test, for example
+as +test=ring,overflow_reset and +test=reset_min,adc_reset_edge.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +224,12 @@ the power window.
    * - dump_slow_host
      - Pulses in lane 0 every 6 pairs and in lane 1 every 8, one every 3.94 core cycles, for 17,000 pairs, with dma_ready 1 in every fifth cycle and a DUMP 2,000 cycles in. dma_ready is also held low from just before the DUMP frame until 1.7 us later, past the 12 ring cycles in which the command takes effect, so the count of accepted beats starts before the command and misses none after it. The result beat must be at most beat 3,621, that is 32 x (1 + 64 + 48) + 1 plus the four records in flight. The log never runs dry during this dump, so the first gap must hold 48 to 52 records and every later gap exactly 48, and no record may come between the last segment and the result beat. The log overflows, records arrive in the model's order with only overwritten ones missing, LOG_OVERWRITES equals the number missing, and the histogram counts them all. Then, with dma_ready always 1 and the log empty, 10,000 pairs at the same pulse rate carry three dumps back to back, each DUMP sent as soon as the result beat of the one before has come. No gap may exceed 48, no record may precede a result beat, LOG_OVERWRITES must not change, and every record is exact. When the vectors are written, a beat-level model of the log and the dumps (HostPort in the model) confirms that the slow host fills the log and leaves at least 16 records in it at every header, that the dump ends within the bound with the limit of 48 and never without it, and that the three dumps at full host rate leave the log far from full.
      - C5, R5
+   * - overflow_reset
+     - Twelve bursts of 20 to 119 pairs at 6 to 7 ns overflow the FIFO, and FIFO_OVERFLOWS and PAIRS must equal the FIFO model's counts. Then ten bursts at 6 ns overflow it again, and each stops after a pair that the model will drop. rst_adc_n falls for 42 ns on a falling clk_adc edge, with 0 to 9 clk_core edges between the last drop and the fall, one count per burst, and at least 0.5 ns from any clk_core edge. FIFO_OVERFLOWS must rise by exactly the model's drops of the burst, and PAIRS by the pairs that the model popped before the fall plus at most three. On the released RTL the steps with 0 and 1 clk_core edges show one drop fewer, so the run fails there.
+     - FIFO_OVERFLOWS across a converter reset
+   * - adc_reset_edge
+     - A sequence of rising pairs (40 to 220 in lane 0, -30 to -165 in lane 1) makes one pulse per lane, so each record tells how many of its pairs the core took, and its peak, charge and length show a pair that was changed, repeated or left out. rst_adc_n falls in the time step of the clk_adc edge that writes pair 11, ahead of that edge and behind it, at 12 phases of clk_core 0.725 ns apart (at 0 both edges coincide), with the converter at 10 ns and at 7 ns, so that 2 to 6 pairs wait in the FIFO. Each record must be that of the first pairs in order, at least those that the model popped before the fall and at most three more, and PAIRS must agree. Pairs offered during the reset must not be taken, and no pair is dropped.
+     - pairs in the FIFO at a converter reset
 
 Before the reset change (C4), reset_alone and reset_min expected the first access
 one edge earlier for each reset: a ring frame with byte 0 on the third ring_clk
@@ -235,7 +262,8 @@ The twelve runs take about 10 s together once built, and hist_burst alone takes
 close to half of that for its 3 ms of simulated time. The times below are from
 sign-off's Verilator build on the RTL with the reset and dump changes. The last
 entry took 1.90 s for both of its tests, and they were timed apart in a build of
-the bench with the kit's cell models.
+the bench with the kit's cell models. The last two rows are from sign-off's build
+on the RTL with the FIFO_OVERFLOWS change.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +311,12 @@ the bench with the kit's cell models.
    * - dump_slow_host
      - 329 us
      - 0.41 s
+   * - overflow_reset
+     - 102 us
+     - 0.08 s
+   * - adc_reset_edge
+     - 321 us
+     - 0.46 s
 
 Mutants
 -------
@@ -344,9 +378,9 @@ The bench does not check the following:
 * dma_ready on the third and fourth clk_core edges after rst_core_n, since no
   beat can be waiting then (dma_valid is 0 until the block is armed and makes a
   record or a dump)
-* pairs still in the FIFO when rst_adc_n falls, of which up to three may reach
-  the core, beyond PAIRS in reset_alone and the single pair of the reset_min
-  sweep, since the marked converter resets come with the FIFO empty
+* pairs still in the FIFO when a marked converter reset falls, since those
+  resets come with the FIFO empty (adc_reset_edge covers such pairs with no
+  window open)
 * the count of each dumped word in the back-to-back dumps other than the last,
   whose headers, result beats and gaps are checked (the words of the last one
   are checked against the bench's histogram)
@@ -365,3 +399,8 @@ The bench does not check the following:
   each reset, at four phases of clk_core.
 * the exact ring cycle in which the core takes an access that a ring reset cuts,
   so a cut write may leave either value
+* a FIFO write that lands partly when rst_adc_n falls on its clk_adc edge. In a
+  zero-delay simulation each flop takes the write or not, so adc_reset_edge
+  shows that the core pops only whole pairs that were written before the fall,
+  in order, in both orders of the reset and the edge within their time step.
+  The four-state simulator gave no unknown value there either.

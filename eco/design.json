@@ -84,8 +84,8 @@
       "+test=hist_burst",
       "+test=dump",
       "+test=reset_alone",
-      "+test=reset_min",
-      "+test=ring",
+      "+test=reset_min,adc_reset_edge",
+      "+test=ring,overflow_reset",
       "+test=reset_cross,dump_slow_host"
     ]
   },

@@ -76,6 +76,9 @@ FULL_GAP_MARGIN = 16
 # the write frame takes 11 ring_clk cycles and its access up to 12 more
 DUMP_COMMAND_CYCLES = 150
 
+# Pairs offered around a converter reset that falls on a write edge
+EDGE_RESET_PAIRS = 16
+
 # FIGURE markers
 MARK_WORKLOAD_START = 0
 MARK_WORKLOAD_END = 1
@@ -1373,6 +1376,30 @@ def make_reset_min():
             handle.write("%016x\n" % word)
 
 
+def make_adc_reset_edge():
+    """Pairs of the converter reset on a write edge, and the records of each prefix."""
+    pairs = [(40 + 12 * index, -(30 + 9 * index)) for index in range(EDGE_RESET_PAIRS)]
+    with open(os.path.join(CASES, "adc_reset_edge_stream.hex"), "w") as handle:
+        handle.write(BANNER)
+        for sample0, sample1 in pairs:
+            handle.write("%06x\n" % (((sample1 & 0xFFF) << 12) | (sample0 & 0xFFF)))
+
+    # Entry 2 * L + lane is that lane's record when the core took the first
+    # L pairs and zeros after them.
+    words = [0, 0]
+    for length in range(1, EDGE_RESET_PAIRS + 1):
+        core = pm.Core()
+        for pair in pairs[:length] + [(0, 0)] * 20:
+            core.pair(pair)
+        assert len(core.records) == 2
+        assert all(record.length == length for record in core.records)
+        words += [record.word() for record in sorted(core.records, key=lambda r: r.lane)]
+    with open(os.path.join(CASES, "adc_reset_edge_records.hex"), "w") as handle:
+        handle.write(BANNER)
+        for word in words:
+            handle.write("%016x\n" % word)
+
+
 def write_parameters():
     with open(os.path.join(CASES, "parameters.hex"), "w") as handle:
         handle.write(BANNER)
@@ -1393,6 +1420,7 @@ def main():
     make_reset_min()
     make_reset_cross()
     make_dump_slow_host()
+    make_adc_reset_edge()
 
 
 if __name__ == "__main__":

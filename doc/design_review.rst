@@ -146,3 +146,36 @@ findings. They are faults of the flow and the hand-off, not of the plan.
      - low
      - The size section plans about 38,000 from the trial synthesis and says why the estimate was low.
      - The specification's size section, from the trial synthesis in runs/taps_trial.rst and the synthesis of each run.
+
+Findings on release 1.0
+-----------------------
+
+Two cases that the specification of release 1.0 left as they were, and the
+unknown values that the RTL's equivalence let pass, were taken up for release
+1.1. Each was run on the released RTL first. Only E1 changed the design, as an
+ECO on the released layout (eco/, runs/eco.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A FIFO overflow followed within a core cycle or two by rst_adc_n: the converter reset cleared the overflow counter before its last change had crossed, and adc_in_reset cleared the core's base, so FIFO_OVERFLOWS came out one short.
+     - medium
+     - The overflow counter on clk_adc is reset by rst_core_n alone, through a reset synchronizer of its own (u_rst_overflow_sync), and the core keeps its base through adc_in_reset, so every drop reaches the register.
+     - Bench run overflow_reset, which fails on the released RTL; the ECO's equivalence with the patched RTL.
+   * - E2
+     - The equivalence let an unknown value of the RTL stand for any value (dont_care), so a reachable x would have passed unseen.
+     - low
+     - None needed in the RTL: the reference's eight x constants are default arms that no enable reads, and no read passes an array's end since the RTL freeze. The job holds each x to one reading (free).
+     - Equivalence of the released and the ECO netlists with free (runs/equivalence.rst).
+   * - E3
+     - rst_adc_n falling exactly on a clk_adc edge that writes the FIFO may let that write land partly.
+     - low
+     - Left as specified: that write's pointer update is lost with the reset, so the core never pops the entry.
+     - Bench run adc_reset_edge on the released and the patched RTL.

@@ -527,7 +527,7 @@ three edges of the slowest receiving clock plus one.
      - What it clears
    * - rst_adc_n
      - 40 ns
-     - converter input registers and the FIFO write side; pairs presented while it is low are lost. Of the pairs in the FIFO, up to three may still reach the core and the rest are lost. The core keeps its state, and windows and pulses in progress continue with the next pair that reaches the core. FIFO_OVERFLOWS keeps its value, but a drop in the last few core cycles before the assertion may be missing from it.
+     - converter input registers and the FIFO write side; pairs presented while it is low are lost. Of the pairs in the FIFO, up to three may still reach the core and the rest are lost. The core keeps its state, and windows and pulses in progress continue with the next pair that reaches the core. FIFO_OVERFLOWS keeps its value and counts every drop before the assertion (release 1.0 could miss a drop in the last few core cycles before it).
    * - rst_core_n
      - 200 ns
      - all core logic and the converter side. The ring keeps forwarding. A frame whose byte 1 passes on the fourth ring_clk edge after the assertion or later answers NOT_READY; a frame accepted before that starts nothing. A ring access in progress is abandoned and RESULT_VALID is cleared. The result bytes keep the last read, except that a read whose answer was already on its way may still change them once. The clear sweep runs after release (512 cycles), then CLEAR_DONE is set. dma_valid is 0 from assertion.

@@ -48,7 +48,8 @@ pointer crosses into clk_core through three stages and the read pointer into
 clk_adc through two (see Resets for why). The core pops a pair in every cycle in which the FIFO
 holds one, so the core drains 115 M pairs/s against at most 100 M, with 15% spare.
 A write to a full FIFO is counted by a 4-bit Gray overflow counter on clk_adc whose
-synchronized value the core differences into FIFO_OVERFLOWS.
+synchronized value the core differences into FIFO_OVERFLOWS. Only a core reset
+clears the counter (see Resets).
 
 Pop to pair at the canceller input is one cycle. The synchronizer delay in the
 other direction is why the FIFO has 8 entries: with 2 clk_adc and 3 clk_core cycles
@@ -427,10 +428,11 @@ Resets
 
 Every clock domain has one reset, asserted asynchronously and released through
 its own two-stage reset synchronizer. clk_core takes rst_core_n. clk_adc (input
-registers, FIFO write side, overflow counter, armed synchronizer) takes rst_adc_n
-or rst_core_n, so a core reset also empties the converter side and nothing in
-clk_adc runs while either is low. ring_clk takes rst_ring_n, so the ring keeps
-forwarding through a core reset.
+registers, FIFO write side, armed synchronizer) takes rst_adc_n or rst_core_n, so a
+core reset also empties the converter side and nothing in clk_adc runs while
+either is low. The overflow counter on clk_adc takes rst_core_n alone, through a
+synchronizer of its own, so that it keeps its count through a converter reset.
+ring_clk takes rst_ring_n, so the ring keeps forwarding through a core reset.
 
 A domain that keeps running sees another domain's reset only as a level, from a
 two-stage synchronizer on its ungated branch whose flops its own reset clears to
@@ -447,7 +449,7 @@ the crossing on clock edges and blocks it:
    * - adc_in_reset
      - clk_core
      - rst_adc_n
-     - read pointer, its Gray copy and the overflow base go to 0, no pair is popped, and the capture region's gate is held open so that all of this is clocked
+     - read pointer and its Gray copy go to 0, no pair is popped, and the capture region's gate is held open so that all of this is clocked; the overflow base is kept
    * - ring_in_reset
      - clk_core
      - rst_ring_n
@@ -460,18 +462,24 @@ the crossing on clock edges and blocks it:
 The FIFO words, the ring request (write flag, address, data) and the answer's read
 data have no reset, so that a reset of their own side cannot change them while the
 other side takes them. A reset also clears a Gray pointer or a toggle in several
-bits at once. The FIFO write pointer, the overflow count and both handshake toggles
-therefore pass three stages, one more than the level, so that the change reaches
-the logic no earlier than the block. For example, when rst_adc_n falls between
+bits at once. The FIFO write pointer and both handshake toggles therefore pass
+three stages, one more than the level, so that the change reaches the logic no
+earlier than the block. The overflow count passes three stages as well, although
+only a core reset clears it, and that reset holds the read side too. For example, when rst_adc_n falls between
 core edges 0 and 1, adc_in_reset is 1 after edge 2, or after edge 3 if its first
 stage resolves late, while the three-stage write pointer can change only after edge
 3. The pairs popped at edges 1 to 3 are still the pairs that were written.
 
-Two cases are left as they are. A FIFO drop in the last few core cycles before
-rst_adc_n falls may be missing from FIFO_OVERFLOWS, because the level clears the
-overflow base before the count arrives. And if rst_adc_n falls right at a clk_adc
-edge that writes the FIFO, the write of that edge may land partly or not at all;
-it matters only when the core then pops that entry, within three core cycles.
+Release 1.0 left two cases as they were. In the first, a FIFO drop in the last
+core cycle or two before rst_adc_n fell could be missing from FIFO_OVERFLOWS,
+because the converter reset cleared the counter before its last change had
+crossed and the level cleared the core's base. Release 1.1 keeps both the count
+and the base through a converter reset, so every drop is counted (bench run
+overflow_reset). The second stays: if rst_adc_n falls right at a clk_adc edge
+that writes the FIFO, the write of that edge may land partly or not at all. The
+pointer update of that edge is lost with the reset, so the core does not pop the
+entry, and in the bench run adc_reset_edge, at 12 phases of clk_core, the pairs
+popped after the fall were those written before it, unchanged and in order.
 
 With scan_mode at 1 every reset synchronizer and every level synchronizer passes
 its pin straight through, so the resets are controllable from the pins in test.

@@ -11,7 +11,11 @@ Views
 
 ``make views`` builds the hand-off set from the final database into
 build/pd_analyzer/views/ and checks it (flow/check_views.py, described in the
-checks document). pd_analyzer.sha256 lists the checksums of the set; it is written
+checks document). ``make views ECO=1`` builds the set of release 1.1 from the
+ECO's database into build/pd_analyzer_eco/views/. The two sets have the same
+ports, pins, outline and clock latencies; release 1.1 adds two flops to chain 0
+and counts every FIFO drop across a converter reset (see the interface's
+reset table). pd_analyzer.sha256 lists the checksums of the set; it is written
 before the check and removed if the check fails, so it stands only beside a
 checked set.
 
@@ -187,7 +191,7 @@ Eight chains, scan_in[i] to scan_out[i], each inside one clock domain:
      - Flops
    * - 0
      - clk_adc
-     - 246
+     - 246 (248 in release 1.1)
    * - 1
      - ring_clk
      - 103

@@ -147,10 +147,15 @@ check-utilisation:
 	$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) $(UTILISATION_CHANGES) --lef $(CHECK_LEFS) \
 	  --min $(UTILISATION_MIN) --max $(UTILISATION_MAX) --aspect-min $(ASPECT_MIN) --aspect-max $(ASPECT_MAX)
 
-# A floorplan filled to 84%
+# A floorplan filled to 84%, and the release floorplan with an ECO change
+# list that adds 3,000 scan flops
 check-utilisation-bad:
 	$(call expect_failure,$(PYTHON) scripts/utilisation.py $(CASES)/utilisation_dense.def \
 	  --lef $(CHECK_LEFS) --min $(UTILISATION_MIN) --max $(UTILISATION_MAX),$(CHECKS_BUILD)/utilisation/bad.log,MISS: utilisation)
+	$(PYTHON) $(CASES)/eco_changes_dense.py $(CHECKS_BUILD)/utilisation/eco_changes_dense.txt
+	$(call expect_failure,$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) \
+	  --changes $(CHECKS_BUILD)/utilisation/eco_changes_dense.txt --lef $(CHECK_LEFS) \
+	  --min $(UTILISATION_MIN) --max $(UTILISATION_MAX),$(CHECKS_BUILD)/utilisation/bad_eco.log,MISS: utilisation)
 
 # TopMetal2 in the final GDS
 check-tm2:

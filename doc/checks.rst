@@ -86,7 +86,9 @@ others stand alone. Results go to
      - ``tests/cases/checks/power_full.rpt`` and ``power_idle.rpt``, power reports in
        which the idle run keeps a quarter of the cell power
    * - ``check-utilisation-bad``
-     - ``tests/cases/checks/utilisation_dense.def``, a small floorplan filled to 84%
+     - ``tests/cases/checks/utilisation_dense.def``, a small floorplan filled to 84%, and
+       the release floorplan with a change list of 3,000 added scan flops from
+       ``tests/cases/checks/eco_changes_dense.py`` (57.8%)
    * - ``check-tm2-bad``
      - two 10 um straps 3 um apart over 100 um, written by ``tests/cases/checks/tm2_case.py``
    * - ``check-scan-bad``
@@ -100,6 +102,13 @@ others stand alone. Results go to
 
 The simulator's command lines for the two benches and for the activity runs are
 in ``tools/checks_sim.mk``.
+
+With ``ECO=1`` the same targets judge release 1.1 in
+``build/pd_analyzer_eco/target_checks``: the clock, power, TopMetal2, scan and
+reset checks read the ECO's final files and its chain file, and the power runs
+use the patched bench. Utilisation has no floorplan of its own there, so it
+counts the floorplan of release 1.0 with the ECO's change list applied: its new
+cells in, and those of its removed cells that the floorplan held out.
 
 Clock report
 ------------

@@ -18,3 +18,22 @@ pd_analyzer,setup_slack_ns,1.03624
 pd_analyzer,synth_cells,38141
 pd_analyzer,timed_endpoints,42738
 pd_analyzer,wire_length_um,2.38965e+06
+pd_analyzer_eco,bench_cycles_per_pulse,1.65
+pd_analyzer_eco,bench_idle_end_ns,72511.6
+pd_analyzer_eco,bench_idle_start_ns,51641.2
+pd_analyzer_eco,bench_samples_per_cycle,2
+pd_analyzer_eco,bench_workload_end_ns,164741
+pd_analyzer_eco,bench_workload_start_ns,111882
+pd_analyzer_eco,cell_area_um2,798735
+pd_analyzer_eco,core_area_um2,3.41478e+06
+pd_analyzer_eco,die_area_um2,3.49631e+06
+pd_analyzer_eco,excepted_endpoints,278
+pd_analyzer_eco,exceptions,16
+pd_analyzer_eco,hold_slack_ns,0.079558
+pd_analyzer_eco,max_delays_ns,8
+pd_analyzer_eco,period_ns,8.696
+pd_analyzer_eco,power_mw,55.1291
+pd_analyzer_eco,setup_slack_ns,1.03624
+pd_analyzer_eco,synth_cells,38166
+pd_analyzer_eco,timed_endpoints,42749
+pd_analyzer_eco,wire_length_um,2.3915e+06

@@ -509,8 +509,10 @@ registered products. The plan was 8, accepted 6 to 10 after trial synthesis, cho
 to come nearest the estimate of 32,000 instances. The trial synthesis gave 38,716,
 42,074 and 45,517 instances at TAPS 6, 8 and 10 (runs record), so TAPS is 6, the
 smallest accepted value, and the planned size is about 38,000 instances plus the
-seven macros. The design of this release synthesizes to 38,141 instances, 0.630
-mm2 of cells; the reset and dump changes after RTL freeze added about 500.
+seven macros. The design of release 1.0 synthesizes to 38,141 instances, 0.630
+mm2 of cells; the reset and dump changes after RTL freeze added about 500. The
+patched RTL of release 1.1 synthesizes to 38,166, and its ECO adds 22 cells to the
+layout and removes 26.
 
 The estimate took about 0.62 mm2 of cells at about 19 um2 an instance. The area
 came out as estimated, but the average instance is 16.5 um2, because the netlist

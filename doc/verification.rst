@@ -359,8 +359,9 @@ them:
    * - u_capture: the FIFO read pointer (read_binary) never reset
      - rst_core_n also sets adc_in_reset, which clears the pointer on the first clock edge of the reset, since that level holds the capture gate open, and blocks every pop until it falls. The pointer is therefore 0 before it can matter.
 
-An earlier draw also left the port B clock of the lane 1 template macro inverted
-as a survivor. Port B then writes half a cycle early, which shows only where a
+The draw of release 1.1, whose patched RTL draws other mutants, leaves the same
+three and one more: the port B clock of the lane 1 template macro inverted
+(mutant 20, 27 of 30 caught), which an earlier draw also left as a survivor. Port B then writes half a cycle early, which shows only where a
 canceller read on port A meets a refresh write of the same word in the same
 cycle. That needs two windows of one type about LAG pairs apart, and the
 specification does not fix which value such a read returns to the pair.

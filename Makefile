@@ -408,8 +408,18 @@ signoff-views: views
 signoff-command:
 	{ $(SIGNOFF_COMMAND) run $(SIGNOFF_CONFIG); echo $$? >$(SIGNOFF_LOGS)/command.status; } 2>&1 | tee $(SIGNOFF_LOGS)/command.log
 	@test "$$(cat $(SIGNOFF_LOGS)/command.status)" = 0
-	@grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/command.log | tail -n 1 | grep -q -E '^SIGNOFF PASS$$'
+	@$(call signoff_passed,$(SIGNOFF_LOGS)/command.log)
 	@touch $(SIGNOFF_LOGS)/command.passed
+
+# $(call signoff_passed,LOG): the last verdict of LOG is SIGNOFF PASS
+signoff_passed = grep -E '^SIGNOFF [A-Z]+' $(1) | tail -n 1 | grep -q -E '^SIGNOFF PASS( |$$)'
+
+# The verdict test must pass a PASS line and refuse an OPEN one.
+.PHONY: check-verdict-bad
+check-verdict-bad:
+	$(call signoff_passed,tests/cases/signoff_pass.log)
+	! $(call signoff_passed,tests/cases/signoff_open.log)
+	@echo "check-verdict-bad: PASS taken, OPEN refused"
 
 $(addprefix signoff-,$(OWN_CHECKS)): signoff-%: %
 	@touch $(SIGNOFF_LOGS)/$*.passed

@@ -1,7 +1,7 @@
 # Continuous integration steps, included by the Makefile
 
 PLACED_DEF ?= build/pd_analyzer/place/pd_analyzer.def
-CI_STEPS := ci-signoff-rtl ci-flow ci-equivalence ci-signoff-early check-floorplan ci-eco-signoff-rtl ci-eco-equivalence
+CI_STEPS := check-verdict-bad ci-signoff-rtl ci-flow ci-equivalence ci-signoff-early check-floorplan ci-eco-signoff-rtl ci-eco-equivalence
 
 .PHONY: ci ci-signoff-rtl ci-signoff-early ci-eco-signoff-rtl ci-eco-equivalence
 

@@ -36,3 +36,15 @@ Every report of the main and the extra rules held no marker, the six parts of th
 extra rules taking 463 to 2,631 s. No marker was found in either run, so nothing
 needed fixing. Density was not checked, because the
 block has no fill of its own; metal and active fill belong to the chip.
+
+The fourth ran through ``make ECO=1 drc-extra`` on the GDS of release 1.1, the
+ECO's layout (commit 62a3999, the same DEF as its sign-off runs):
+
+::
+
+    PASS  drc          3 of 3 items passed, 3801 s
+            note: density was not checked
+
+Each of the six parts of the extra rules reported "Number of DRC errors for
+maximum rule set: 0". It ran beside two sign-off runs, which is why it took
+longer.

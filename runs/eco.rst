@@ -136,4 +136,5 @@ What was not checked
 - The ECO's placed netlist is proved against the patched RTL with the scan
   enable held at 0; the new flops' place in chain 0 is covered by the scan
   shift simulation, not by a proof.
-- DRC with the kit's extra rules and density DRC were not run on the ECO's GDS.
+- Density DRC was not run on the ECO's GDS; the kit's extra rules passed with 0
+  markers (``make ECO=1 drc-extra``, runs/drc_extra.rst).

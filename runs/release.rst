@@ -73,3 +73,67 @@ the same layout each time). The pending list was empty. Its slowest checks:
 Not run in the release: the kit's extra DRC rules (run apart, runs/drc_extra.rst)
 and density. The rtl check rests 468 of 23,166 compare points, the detectors'
 charge sums, on 20,000 random cycles rather than a proof.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 36d1c20: release 1.0 with the ECO of eco/ (runs/eco.rst).
+The release run started from a clean checkout of 36d1c20 with an empty build
+folder and ran ``make signoff``. It rebuilt release 1.0 from synthesis and signed
+it off, then built the ECO on that routed database:
+
+::
+
+    signoff/pd_analyzer.toml
+      verdict: SIGNOFF PASS pd_analyzer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+      0 of 8 steps failed
+
+The ECO's half of that run stopped at once with "SIGNOFF ERROR:
+build/signoff/pd_analyzer_eco holds files that signoff did not write": a run
+stopped earlier in a checkout at the same path had left a traceback there. That
+folder was removed and the ECO's half, ``make ECO=1 signoff-layout``, ran again in
+the same checkout and build folder:
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        10 of 10 items passed
+    SIGNOFF PASS pd_analyzer_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    signoff/pd_analyzer_eco.toml
+      0 of 8 steps failed
+
+The lock check had nothing to compare in that checkout, which has no lock beside
+it; in the working checkout it passes. Both final DEFs are byte for byte those of
+the working checkout. There, ``signoff run signoff/pd_analyzer_eco.toml --release``
+on the ECO's layout gave SIGNOFF PASS with nothing open, the lock and the record
+included:
+
+::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pd_analyzer_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - clk_core leaves, slow, maximum RC, OCV
+     - 2.247 to 2.616 ns, skew 0.369 ns
+     - 2.247 to 2.616 ns, skew 0.369 ns
+   * - regional gates from their tap points
+     - 10.4 to 11.9 um
+     - 10.4 to 11.9 um
+   * - idle to full standard-cell power, typical
+     - 5.16 %
+     - 5.18 %
+   * - utilisation as the floorplan counts it
+     - 52.22 %
+     - 52.23 %
+   * - setup / hold slack
+     - +1.036 / +0.080 ns
+     - +1.036 / +0.080 ns
+   * - scan shift
+     - 8 chains
+     - 8 chains, chain 0 two flops longer

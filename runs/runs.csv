@@ -17,3 +17,6 @@ signoff_resets,sign-off,1.052,0.000,0.053,0,0,800277,46179,6,74f21ea
 route_scan_in,final,0.988,0.000,0.082,0,0,,,6,2608a67
 release_1_0,sign-off,1.036,0.000,0.080,0,0,798630,46038,6,a801318
 drc_extra_release,drc extra rules,,,,,0,,,6,a801318
+eco_1_1,eco and final,1.036,0.000,0.080,0,0,798735,46034,6,36d1c20
+release_1_1,sign-off,1.036,0.000,0.080,0,0,798735,46034,6,36d1c20
+drc_extra_eco,drc extra rules,,,,,0,,,6,62a3999

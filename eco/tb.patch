@@ -1,8 +1,7 @@
-diff --git a/tb/pd_analyzer_tb.sv b/tb/pd_analyzer_tb.sv
-index 2423a89..7786648 100644
+diff -u a/tb/pd_analyzer_tb.sv b/tb/pd_analyzer_tb.sv
 --- a/tb/pd_analyzer_tb.sv
 +++ b/tb/pd_analyzer_tb.sv
-@@ -151,10 +151,27 @@ module pd_analyzer_tb;
+@@ -152,10 +152,27 @@
    real adc_half = 5.0;
  
    // The converter and ring clocks start off the core edges so that no edge
@@ -32,7 +31,16 @@ index 2423a89..7786648 100644
    end
  
    initial begin
-@@ -312,9 +329,74 @@ module pd_analyzer_tb;
+@@ -176,7 +193,7 @@
+   always @(posedge ring_clk) ring_rise = $realtime;
+ 
+   function automatic realtime next_adc_rise();
+-    return clk_adc ? adc_rise + 2.0 * adc_half : adc_fall + adc_half;
++    return clk_adc ? adc_rise + 2.0 * adc_half + adc_stretch : adc_fall + adc_half + adc_stretch;
+   endfunction
+ 
+   // Core cycles in a time that the ring, the converter stream or the bench
+@@ -378,6 +395,68 @@
      end
    end
  
@@ -99,15 +107,9 @@ index 2423a89..7786648 100644
 +  end
 +
    // Core cycle count and reset release
-+  realtime core_edge_time = 0;
-+
    always @(posedge clk_core) begin
      core_cycle++;
-+    core_edge_time = $realtime;
-   end
- 
-   always @(posedge rst_core_n) release_cycle = core_cycle;
-@@ -835,6 +917,8 @@ module pd_analyzer_tb;
+@@ -902,6 +981,8 @@
    bit subsequence = 1'b0;
    bit impulse_mode = 1'b0;
    int impulse_seen [2];
@@ -116,7 +118,7 @@ index 2423a89..7786648 100644
  
    task automatic load_records();
      int count;
-@@ -867,6 +951,12 @@ module pd_analyzer_tb;
+@@ -934,6 +1015,12 @@
      lane = beat[61];
      if (records_barred) fail($sformatf("record %016x after a core reset, before the block was armed", beat));
      if (dump_counted && dump_expected) gap_records++;
@@ -129,7 +131,7 @@ index 2423a89..7786648 100644
      if (impulse_mode) begin
        if ((beat & ~64'h3FF) !== (impulse_mem[lane] & ~64'h3FF))
          fail($sformatf("record %016x, the impulse of lane %0d gives %016x", beat, lane,
-@@ -2106,6 +2196,307 @@ module pd_analyzer_tb;
+@@ -2185,6 +2272,339 @@
      check_single_drive(MAY, "third");
    endtask
  
@@ -147,7 +149,7 @@ index 2423a89..7786648 100644
 +  function automatic int core_edges_between(input realtime first, input realtime last);
 +    realtime edge_time;
 +    int count;
-+    edge_time = core_edge_time;
++    edge_time = core_rise;
 +    while (edge_time <= first + 0.0005) edge_time += core_period;
 +    count = 0;
 +    while (edge_time < last) begin
@@ -159,7 +161,7 @@ index 2423a89..7786648 100644
 +
 +  function automatic real core_phase(input realtime moment);
 +    real phase;
-+    phase = moment - core_edge_time;
++    phase = moment - core_rise;
 +    while (phase >= core_period - 0.0005) phase -= core_period;
 +    while (phase < -0.0005) phase += core_period;
 +    return phase < 0.0 ? 0.0 : phase;
@@ -213,7 +215,10 @@ index 2423a89..7786648 100644
 +    adc_sample1 = '0;
 +
 +    // Overflow, then stop offering once the pair in the input register
-+    // will be dropped at a phase that gives the wanted distance
++    // will be dropped at a phase that gives the wanted distance. Where the
++    // two periods lock the drops to phases that never give it, the
++    // converter slows by 0.1 ns every 48 pairs, up to 6.8 ns, which still
++    // overflows the FIFO at 7.4 ns and longer core periods.
 +    offered = 0;
 +    fall = 0;
 +    while (fall == 0) begin
@@ -225,6 +230,7 @@ index 2423a89..7786648 100644
 +      end
 +      adc_valid = fall == 0;
 +      if (adc_valid) offered++;
++      if (fall == 0 && offered % 48 == 47 && adc_half < 3.35) adc_half += 0.1;
 +      if (offered > 400) begin
 +        fail($sformatf("no FIFO drop placed %0d core cycles before a falling clk_adc edge", cycles));
 +        adc_valid = 1'b0;
@@ -242,7 +248,7 @@ index 2423a89..7786648 100644
 +      fail($sformatf("the model's last drop is at %0.3f ns, the bench placed it at %0.3f ns",
 +                     fifo_drop_time, drop_time));
 +    #41.9;
-+    adc_reset = 1'b0;
++    set_adc_reset(1'b0);
 +    repeat (60) @(posedge clk_core);
 +    adc_half = 5.0;
 +    step_label = $sformatf("rst_adc_n %0d core cycles after the last drop (%0.1f ns)", cycles,
@@ -261,6 +267,8 @@ index 2423a89..7786648 100644
 +  logic [23:0] edge_pairs [EDGE_RESET_PAIRS];
 +  logic [63:0] edge_records [2 * EDGE_RESET_PAIRS + 2];
 +  int edge_pair_taken = 0;
++  int core_edge_steps = 0;
++  int core_edge_before = 0;
 +
 +  task automatic edge_reset_step(input int step);
 +    int order;
@@ -271,6 +279,8 @@ index 2423a89..7786648 100644
 +    int popped;
 +    int popped_at_fall;
 +    int taken_pairs;
++    bit core_coincides;
++    string shared_edge;
 +    order = 1 + step % 2;
 +    target = real'((step / 2) % 12) * core_period / 12.0;
 +    adc_half = step < 24 ? 5.0 : 3.5;
@@ -304,17 +314,30 @@ index 2423a89..7786648 100644
 +    #0.1;
 +    popped_at_fall = fifo_popped - popped;
 +    phase = core_phase(fall_time);
++
++    // The fall shares its time step with this clk_adc edge on purpose, and
++    // at phase 0 with a clk_core edge as well. Each edge is counted on both
++    // sides of the fall:
++    // - the clk_adc edge writes pair EDGE_RESET_FALL if it counts before
++    //   the fall and nothing if after, so the core takes at most
++    //   EDGE_RESET_FALL + 1 pairs, and that many only if it counted before;
++    // - the core pops on the clk_core edges before its in-reset view rises,
++    //   two edges after the fall. A clk_core edge in the fall's time step
++    //   pops from the state before it (counted in popped_at_fall), and then
++    //   counts as the first of the two if it samples the pin low, or before
++    //   the fall if it does not: at most 1 or 2 more pairs.
++    core_coincides = phase < 0.0005 || core_period - phase < 0.0005;
 +    if (!adc_reset || adc_rises != edge_reset_rise + 1)
 +      fail($sformatf("step %0d: rst_adc_n did not fall on the planned clk_adc edge", step));
 +    edge_reset_rise = -1;
 +
 +    // Refused pairs until the third edge after the release, nothing on the
 +    // fourth, then zeros. The pin rises mid-cycle, 40 ns or more after the
-+    // fall.
++    // fall, at the first moment clear of the clk_core edges.
 +    fork
 +      begin
 +        #(2.0 * adc_half * $ceil(20.0 / adc_half) + adc_half - 0.1);
-+        adc_reset = 1'b0;
++        set_adc_reset(1'b0);
 +        edges_after_release = 0;
 +        pulse_released = 1'b1;
 +      end
@@ -357,13 +380,19 @@ index 2423a89..7786648 100644
 +        for (int length = popped_at_fall; length <= popped_at_fall + 3 && length <= EDGE_RESET_PAIRS; length++)
 +          $display("  the first %0d pairs give %016x and %016x", length, edge_records[2 * length],
 +                   edge_records[2 * length + 1]);
-+      end else if (taken_pairs < popped_at_fall || taken_pairs > popped_at_fall + 3
++      end else if (taken_pairs < popped_at_fall || taken_pairs > popped_at_fall + 2
 +                   || taken_pairs > EDGE_RESET_FALL + 1) begin
-+        fail($sformatf("step %0d: the core took %0d pairs, %0d before the fall and at most 3 after it",
-+                       step, taken_pairs, popped_at_fall));
++        shared_edge = "";
++        if (core_coincides) shared_edge = " (1 if the clk_core edge of the fall's time step saw the pin low)";
++        fail($sformatf("step %0d: the core took %0d pairs, %0d before the fall, at most 2 after it%s and at most %0d with the pair of the clk_adc edge",
++                       step, taken_pairs, popped_at_fall, shared_edge, EDGE_RESET_FALL + 1));
 +      end
 +    end
 +    if (taken_pairs == EDGE_RESET_FALL + 1) edge_pair_taken++;
++    if (core_coincides && taken_pairs >= 0) begin
++      core_edge_steps++;
++      if (taken_pairs - popped_at_fall == 2) core_edge_before++;
++    end
 +
 +    step_label = $sformatf("step %0d, rst_adc_n on a write edge, order %0d, %0.3f ns after clk_core: %0d pairs in the FIFO, %0d taken before the fall, %0d after",
 +                           step, order, phase, EDGE_RESET_FALL - popped_at_fall, popped_at_fall,
@@ -389,6 +418,8 @@ index 2423a89..7786648 100644
 +      $readmemh("tests/cases/adc_reset_edge_records.hex", edge_records);
 +      prefix_mode = 1'b1;
 +      edge_pair_taken = 0;
++      core_edge_steps = 0;
++      core_edge_before = 0;
 +    end
 +    power_up();
 +    arm();
@@ -425,9 +456,12 @@ index 2423a89..7786648 100644
 +
 +    $display("FIFO_OVERFLOWS rose by %0d over the run, the model dropped %0d pairs",
 +             overflows - first_overflows, fifo_dropped - first_dropped);
-+    if (edge_run)
-+      $display("the pair of the edge on which rst_adc_n fell reached the core in %0d of %0d steps",
-+               edge_pair_taken, steps);
++    if (edge_run) begin
++      $display("the clk_adc edge on which rst_adc_n fell counted before the fall (its pair reached the core) in %0d of %0d steps, after it in %0d",
++               edge_pair_taken, steps, steps - edge_pair_taken);
++      $display("a clk_core edge shared the fall's time step in %0d steps: 2 pairs taken after it (the edge counted before the fall) in %0d, fewer in %0d",
++               core_edge_steps, core_edge_before, core_edge_steps - core_edge_before);
++    end
 +    else if (fifo_dropped == first_dropped)
 +      fail("the bursts dropped no pair");
 +    prefix_mode = 1'b0;
@@ -437,7 +471,7 @@ index 2423a89..7786648 100644
    // Bench state back to its start, for the next test of a list
    task automatic restart_bench();
      ready_mode = READY_ALWAYS;
-@@ -2113,6 +2504,9 @@ module pd_analyzer_tb;
+@@ -2192,6 +2612,9 @@
      stall_left = 0;
      subsequence = 1'b0;
      impulse_mode = 1'b0;
@@ -447,7 +481,7 @@ index 2423a89..7786648 100644
      direct_drive = 1'b0;
      stream_position = 0;
      stream_left = 0;
-@@ -2143,6 +2537,8 @@ module pd_analyzer_tb;
+@@ -2222,6 +2645,8 @@
        test_ring();
      end else if (name == "reset_min") begin
        test_reset_min();

@@ -44,6 +44,7 @@ SAME = 0x1B
 SATURATE = 0x1C
 ADC_PULSE = 0x1D
 DUMP_COUNTED = 0x1E
+WAIT_NS = 0x1F
 
 # DMA ready patterns
 READY_ALWAYS = 0
@@ -72,9 +73,22 @@ DUMP_FULL_GAPS = 4
 # bank slots that it leaves out
 FULL_GAP_MARGIN = 16
 
-# Core cycles from one dump's result beat to the next DUMP taking effect:
-# the write frame takes 11 ring_clk cycles and its access up to 12 more
-DUMP_COMMAND_CYCLES = 150
+# The specified clk_core period, and the periods at which the bench runs.
+# A wait that the converter stream or the ring paces is written in ns, and
+# the bench waits the core cycles that it spans at the run's period, as
+# core_cycles() counts them; at 8.696 ns that is the count that it stands for.
+REFERENCE_PERIOD_NS = 8.696
+BENCH_PERIODS_NS = (8.696, 8.0, 7.692, 7.4)
+
+
+def core_cycles(ns, period_ns):
+    return math.ceil(ns / period_ns - 0.001)
+
+
+# Time from one dump's result beat to the next DUMP taking effect: the write
+# frame takes 11 ring_clk cycles and its access up to 12 more (1,150 ns),
+# with margin
+DUMP_COMMAND_NS = 150 * REFERENCE_PERIOD_NS
 
 # Pairs offered around a converter reset that falls on a write edge
 EDGE_RESET_PAIRS = 16
@@ -237,7 +251,12 @@ class Case:
         self.op(ARM)
 
     def wait(self, cycles):
+        """Core cycles, for work that the core paces."""
         self.op(WAIT, 0, cycles)
+
+    def wait_ns(self, ns):
+        """A time that the stream or the ring paces, in ps in the script."""
+        self.op(WAIT_NS, 0, int(round(ns * 1000)))
 
     # Stream
 
@@ -551,8 +570,10 @@ def edge_stream(case, signals, edges, delay, noise=0.0, pulses=None, length=None
         case.slot((lanes[0][pair] + signals.noise(noise), lanes[1][pair] + signals.noise(noise)))
 
 
-def converter_reset(case, offset_ns, length_ns):
-    """A converter reset in a stream gap, at offset_ns after a clk_core edge.
+def converter_reset(case, phase, length_ns):
+    """A converter reset in a stream gap, at phase (a fraction of the period,
+    above 0 and below 1) after a clk_core edge; the bench then moves it on to
+    the first moment 0.5 ns or more from every clk_core and clk_adc edge.
 
     The gap empties the FIFO first, so no pair is lost and the models see
     the stream unbroken. The bench holds the rest of the stream back and
@@ -560,7 +581,8 @@ def converter_reset(case, offset_ns, length_ns):
     the pin rises, offers none on the fourth, which may be served, and
     plays the next slot on the fifth, the first edge always served."""
     assert length_ns >= pm.ADC_RESET_MIN_NS
-    case.op(ADC_PULSE, int(round(offset_ns * 1000)), int(round(length_ns * 1000)))
+    assert 0.0 < phase < 1.0
+    case.op(ADC_PULSE, int(round(phase * 1000)), int(round(length_ns * 1000)))
     case.gap(GAP_BEFORE)
     case.slot(valid=False, marker=True)
 
@@ -632,7 +654,8 @@ def make_workload():
                   phase_step=400, offset1=2)
     case.quiet(40)
     case.play_async()
-    case.op(WAIT, 0, 1500)
+    # The dump starts 1,500 cycles at 8.696 ns into the stretch
+    case.wait_ns(1500 * REFERENCE_PERIOD_NS)
     case.dump(wait=True, check=False)
     case.play_wait()
     case.op(MARK, MARK_WORKLOAD_END)
@@ -697,7 +720,8 @@ def make_idle():
     # Disarmed, the block takes no pair although the converter streams on
     case.stream.extend(case.stream[stream_start:stream_start + 1000])
     case.op(STREAM_ASYNC, 0, 1000)
-    case.wait(1000)
+    # The snapshot comes 870 pairs into the 1,000
+    case.wait_ns(1000 * REFERENCE_PERIOD_NS)
     case.snapshot()
     case.op(SAME, pm.PAIRS)
     case.play_wait()
@@ -1047,7 +1071,7 @@ def make_dump():
                       phase_step=300, offset1=3)
         case.quiet(40)
         case.play_async()
-        case.op(WAIT, 0, 200)
+        case.wait_ns(200 * REFERENCE_PERIOD_NS)
         case.dump(wait=False, check=False)
         case.op(DUMP_IGNORED)
         case.op(DUMP_WAIT)
@@ -1185,8 +1209,8 @@ def make_reset_cross():
     # Converter resets inside windows of trained types, at four phases of
     # clk_core, at the minimum length and longer. Two of them fall inside
     # a pulse of six pairs, which must come out whole.
-    plans = [(0.0, 40.0), (2.2, 40.0), (4.4, 40.0), (6.5, 40.0),
-             (0.0, 97.0), (2.2, 63.0), (4.4, 130.0), (6.5, 55.0)]
+    plans = [(0.125, 40.0), (0.25, 40.0), (0.5, 40.0), (0.75, 40.0),
+             (0.125, 97.0), (0.25, 63.0), (0.5, 130.0), (0.75, 55.0)]
     for index, (offset, length) in enumerate(plans):
         edge = index % 2
         reset_pair = delay + 20 + 17 * index
@@ -1246,7 +1270,7 @@ def make_reset_cross():
     case.angle(90)
     train(case, signals, [3], delay, 4, noise=0.5)
     edge_stream(case, signals, [(0, 1 << 3)], delay, 0.5, pulses=[(0, 90, [160])],
-                length=window_pairs(delay, 30), resets={70: (4.4, 40.0)})
+                length=window_pairs(delay, 30), resets={70: (0.5, 40.0)})
     impulse_train(case, signals, 600, 7, 9, log_uniform(signals, 40, 900), 1.0, offset1=2)
     case.quiet(40)
     case.play()
@@ -1297,30 +1321,40 @@ def make_dump_slow_host():
     program_tree(case, 14)
 
     # Lane 0 every 6 pairs and lane 1 every 8 is one pulse every 3.43 pairs,
-    # or 3.94 core cycles. The odd offset keeps the lanes out of one pair,
-    # whose order a skipped record would hide. The beat-level model must
-    # show the log filling, every gap full, and the dump ending within the
-    # bound, which it never does without the limit.
-    pulse_cycles = 1.0 / (1.0 / 6 + 1.0 / 8) * 10.0 / 8.696
-    lead = 2000
+    # or 3.94 core cycles at 8.696 ns and 4.63 at 7.4 ns. The odd offset
+    # keeps the lanes out of one pair, whose order a skipped record would
+    # hide. At each period of the bench, the beat-level model must show the
+    # log filling, every gap full, and the dump ending within the bound,
+    # which it never does without the limit. The waits before the dumps
+    # are times of the stream.
+    lead_ns = 2000 * REFERENCE_PERIOD_NS
+    fast_lead_ns = 300 * REFERENCE_PERIOD_NS
     slow_pairs = 17000
-    slow_cycles = int(slow_pairs * 10.0 / 8.696)
-    slow = host_port_check(pulse_cycles, 5, lead, 24000, pm.RECORDS_PER_GAP,
-                           stream_cycles=slow_cycles)
-    assert slow.result_beats and slow.result_beats[0] <= pm.dump_beat_bound()
-    assert slow.overwrites > 0, "dump_slow_host: the log never fills"
-    assert slow.lowest_at_header >= FULL_GAP_MARGIN, \
-        "dump_slow_host: the log runs dry during the dump (%d)" % slow.lowest_at_header
-    before = host_port_check(pulse_cycles, 5, lead, 24000, None)
-    assert not before.result_beats, "dump_slow_host: the dump also ends without the limit"
-
-    # Three dumps back to back with the host always ready, from an empty
-    # log: the log empties in every gap and never overflows.
     fast_pairs = 10000
-    fast = host_port_check(pulse_cycles, 1, 300, int(fast_pairs * 10.0 / 8.696),
-                           pm.RECORDS_PER_GAP, dumps=3, pause=DUMP_COMMAND_CYCLES)
-    assert len(fast.result_beats) == 3, "dump_slow_host: the pulses stop before the third dump ends"
-    assert fast.overwrites == 0 and fast.peak < pm.LOG_ENTRIES // 4
+    for period in BENCH_PERIODS_NS:
+        pulse_cycles = 1.0 / (1.0 / 6 + 1.0 / 8) * 10.0 / period
+        lead = core_cycles(lead_ns, period)
+        span = int(24000 * REFERENCE_PERIOD_NS / period)
+        slow_cycles = int(slow_pairs * 10.0 / period)
+        slow = host_port_check(pulse_cycles, 5, lead, span, pm.RECORDS_PER_GAP,
+                               stream_cycles=slow_cycles)
+        assert slow.result_beats and slow.result_beats[0] <= pm.dump_beat_bound(), period
+        assert slow.overwrites > 0, "dump_slow_host: the log never fills at %g ns" % period
+        assert slow.lowest_at_header >= FULL_GAP_MARGIN, \
+            "dump_slow_host: the log runs dry during the dump at %g ns (%d)" % (
+                period, slow.lowest_at_header)
+        before = host_port_check(pulse_cycles, 5, lead, span, None)
+        assert not before.result_beats, \
+            "dump_slow_host: the dump also ends without the limit at %g ns" % period
+
+        # Three dumps back to back with the host always ready, from an empty
+        # log: the log empties in every gap and never overflows.
+        fast = host_port_check(pulse_cycles, 1, core_cycles(fast_lead_ns, period),
+                               int(fast_pairs * 10.0 / period), pm.RECORDS_PER_GAP, dumps=3,
+                               pause=core_cycles(DUMP_COMMAND_NS, period))
+        assert len(fast.result_beats) == 3, \
+            "dump_slow_host: the pulses stop before the third dump ends at %g ns" % period
+        assert fast.overwrites == 0 and fast.peak < pm.LOG_ENTRIES // 4, period
 
     case.angle(77)
     case.op(DMA_MODE, READY_ONE_IN, 5)
@@ -1328,7 +1362,7 @@ def make_dump_slow_host():
     impulse_train(case, signals, slow_pairs, 6, 8, log_uniform(signals, 40, 1500), 1.0, offset1=3)
     case.quiet(40)
     case.play_async()
-    case.wait(lead)
+    case.wait_ns(lead_ns)
     case.flush()
     case.op(DUMP_COUNTED, DUMP_HOLD | DUMP_BOUND | DUMP_FULL_GAPS, pm.dump_beat_bound())
     case.op(DUMP_WAIT)
@@ -1347,7 +1381,7 @@ def make_dump_slow_host():
     impulse_train(case, signals, fast_pairs, 6, 8, log_uniform(signals, 40, 1500), 1.0, offset1=3)
     case.quiet(40)
     case.play_async()
-    case.wait(300)
+    case.wait_ns(fast_lead_ns)
     case.flush()
     for _ in range(3):
         case.op(DUMP_COUNTED, 0, 0)

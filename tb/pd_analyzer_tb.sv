@@ -65,6 +65,7 @@ module pd_analyzer_tb;
   localparam logic [7:0] OP_SATURATE = 8'h1C;
   localparam logic [7:0] OP_ADC_PULSE = 8'h1D;
   localparam logic [7:0] OP_DUMP_COUNTED = 8'h1E;
+  localparam logic [7:0] OP_WAIT_NS = 8'h1F;
 
   // DMA ready patterns
   localparam int READY_ALWAYS = 0;
@@ -164,6 +165,66 @@ module pd_analyzer_tb;
 
   initial forever #20.0 scan_clk = !scan_clk;
 
+  // Rising edges of the clocks, and where the next clk_adc edge comes
+  realtime core_rise = 0.0;
+  realtime adc_rise = 0.0;
+  realtime adc_fall = 0.0;
+  realtime ring_rise = 0.0;
+
+  always @(posedge clk_adc) adc_rise = $realtime;
+  always @(negedge clk_adc) adc_fall = $realtime;
+  always @(posedge ring_clk) ring_rise = $realtime;
+
+  function automatic realtime next_adc_rise();
+    return clk_adc ? adc_rise + 2.0 * adc_half : adc_fall + adc_half;
+  endfunction
+
+  // Core cycles in a time that the ring, the converter stream or the bench
+  // sets in ns, at the run's period. Each such time is written so that it
+  // gives, at 8.696 ns, the count that the bench used before.
+  function automatic int core_cycles(input real ns);
+    return int'($ceil(ns / core_period - 0.001));
+  endfunction
+
+  // Reset pins change at least EDGE_CLEARANCE from every rising edge of the
+  // clocks that sample them, so that no clk_core period brings the two
+  // together and each domain counts its edges after the change the same way
+  // in every simulator. rst_core_n is sampled on all three clocks,
+  // rst_adc_n on clk_adc and clk_core, rst_ring_n on ring_clk and clk_core.
+  // A run that puts a pin edge on a clock edge on purpose says so.
+  localparam real EDGE_CLEARANCE = 0.5;
+
+  function automatic bit clear_of(input realtime last, input realtime next);
+    return $realtime - last > EDGE_CLEARANCE - 0.0005 && next - $realtime > EDGE_CLEARANCE - 0.0005;
+  endfunction
+
+  // Waits, in steps of 0.1 ns, for the first moment clear of the named clocks
+  task automatic clear_of_edges(input bit core, input bit adc, input bit ring);
+    for (int step = 0; step < 200; step++) begin
+      if ((!core || clear_of(core_rise, core_rise + core_period))
+          && (!adc || clear_of(adc_rise, next_adc_rise()))
+          && (!ring || clear_of(ring_rise, ring_rise + 50.0)))
+        return;
+      #0.1;
+    end
+    fail("no moment 0.5 ns clear of the clock edges within 20 ns");
+  endtask
+
+  task automatic set_core_reset(input bit value);
+    clear_of_edges(1'b1, 1'b1, 1'b1);
+    core_reset = value;
+  endtask
+
+  task automatic set_adc_reset(input bit value);
+    clear_of_edges(1'b1, 1'b1, 1'b0);
+    adc_reset = value;
+  endtask
+
+  task automatic set_ring_reset(input bit value);
+    clear_of_edges(1'b1, 1'b0, 1'b1);
+    ring_reset = value;
+  endtask
+
   // Bookkeeping
   string test_name;
   int errors = 0;
@@ -211,7 +272,9 @@ module pd_analyzer_tb;
   logic [31:0] parameters [1];
   longint slot_cycle [STREAM_SLOTS];
 
-  // Drive timer
+  // Drive timer. drv_* and dma_ready belong to clk_core: the bench drives
+  // them 1 ns after each rising edge, which no period of the bench's range
+  // (7.4 ns and longer, half periods of 3.7 ns and longer) brings to an edge.
   logic drive_on = 1'b1;
   logic [6:0] angle_bin = '0;
   logic [5:0] flag_request = '0;
@@ -224,10 +287,13 @@ module pd_analyzer_tb;
     flag_request = '0;
   end
 
-  // Converter resets at a set time after a clk_core edge. From the
-  // assertion to the third clk_adc edge after the pin rises the converter
-  // offers pairs that must not be taken. A pair on the fourth edge may be
-  // taken or not, and the pair on the fifth is the first one always served.
+  // Converter resets at a set phase of clk_core (a fraction of the period)
+  // after one of its edges, moved on to the first moment clear of the
+  // clk_core and clk_adc edges, and released likewise once the length has
+  // passed. From the assertion to the third clk_adc edge after the pin
+  // rises the converter offers pairs that must not be taken. A pair on the
+  // fourth edge may be taken or not, and the pair on the fifth is the first
+  // one always served.
   real pulse_offset [$];
   real pulse_length [$];
   bit pulse_asserted = 1'b0;
@@ -236,13 +302,13 @@ module pd_analyzer_tb;
 
   always @(posedge clk_adc) if (pulse_released) edges_after_release++;
 
-  task automatic converter_pulse(input real offset, input real length);
+  task automatic converter_pulse(input real phase, input real length);
     @(posedge clk_core);
-    #(offset);
-    adc_reset = 1'b1;
+    #(phase * core_period);
+    set_adc_reset(1'b1);
     pulse_asserted = 1'b1;
     #(length);
-    adc_reset = 1'b0;
+    set_adc_reset(1'b0);
     edges_after_release = 0;
     pulse_released = 1'b1;
   endtask
@@ -315,6 +381,7 @@ module pd_analyzer_tb;
   // Core cycle count and reset release
   always @(posedge clk_core) begin
     core_cycle++;
+    core_rise = $realtime;
   end
 
   always @(posedge rst_core_n) release_cycle = core_cycle;
@@ -974,7 +1041,7 @@ module pd_analyzer_tb;
     start = core_cycle;
     while (lane_pointer[0] < needed[0] || lane_pointer[1] < needed[1]) begin
       @(posedge clk_core);
-      if (core_cycle - start > 200000) begin
+      if (core_cycle - start > core_cycles(1739200.0)) begin
         for (int lane = 0; lane < 2; lane++)
           if (lane_pointer[lane] < needed[lane])
             fail($sformatf("record %0d of lane %0d never arrived (%0d of %0d in that lane)",
@@ -1005,7 +1072,9 @@ module pd_analyzer_tb;
 
   // With HOLD, dma_ready stays low from before the DUMP frame until well
   // past the 12 ring cycles in which the command takes effect, so the count
-  // that starts before the frame misses no beat after the command.
+  // that starts before the frame misses no beat after the command. The
+  // hold lasts 1,739.2 ns (200 cycles at 8.696 ns): the frame's eight bytes
+  // and the 12 ring cycles take at most 1,050 ns.
   task automatic start_counted_dump(input int flags, input int bound);
     host_beats = 0;
     gap_records = 0;
@@ -1015,7 +1084,7 @@ module pd_analyzer_tb;
     first_gap_known = flags[0];
     gaps_full = flags[2];
     if (flags[0]) begin
-      stall_left = 200;
+      stall_left = core_cycles(1739.2);
       repeat (2) @(posedge clk_core);
       count_beats = 1'b1;
     end
@@ -1092,11 +1161,11 @@ module pd_analyzer_tb;
     ring_reset = 1'b1;
     clear_bench_state();
     #400;
-    adc_reset = 1'b0;
+    set_adc_reset(1'b0);
     #113;
-    core_reset = 1'b0;
+    set_core_reset(1'b0);
     #37;
-    ring_reset = 1'b0;
+    set_ring_reset(1'b0);
     ring_settle();
     ring_wait_ready();
   endtask
@@ -1160,6 +1229,7 @@ module pd_analyzer_tb;
         OP_STREAM_ASYNC: stream_left = b;
         OP_STREAM_WAIT: wait (stream_left == 0);
         OP_WAIT: repeat (b) @(posedge clk_core);
+        OP_WAIT_NS: repeat (core_cycles(real'(b) / 1000.0)) @(posedge clk_core);
         OP_ARM: arm();
         OP_RECORDS: wait_records(b);
         OP_DISCARD: discard_records(b);
@@ -1168,6 +1238,7 @@ module pd_analyzer_tb;
         OP_DUMP_COUNTED: start_counted_dump(a, b);
         OP_ADC_PULSE: begin
           pulse_offset.push_back(real'(a) / 1000.0);
+          if (a == 0 || a >= 1000) fail($sformatf("converter reset at phase %0d/1000 of clk_core", a));
           pulse_length.push_back(real'(b) / 1000.0);
         end
         OP_DUMP_WAIT: wait_dump();
@@ -1326,7 +1397,8 @@ module pd_analyzer_tb;
     bit accepted;
     ring_write(TREE + 6, 32'h0000_0123);
     ring_write(TREE + 5, 32'h0000_0456);
-    repeat (4000) @(posedge clk_core);
+    // 34,784 ns (4,000 cycles at 8.696 ns) into the stream
+    repeat (core_cycles(34784.0)) @(posedge clk_core);
 
     cut_sent = 1'b0;
     fork
@@ -1337,11 +1409,11 @@ module pd_analyzer_tb;
     join_none
     repeat (4) @(posedge ring_clk);
     #10;
-    ring_reset = 1'b1;
+    set_ring_reset(1'b1);
     #300;
     @(posedge ring_clk);
     #4;
-    ring_reset = 1'b0;
+    set_ring_reset(1'b0);
     if (!cut_sent) fail("the cut frame was still being sent at the ring reset's release");
     ring_settle(5);
     ring_frame(CMD_WRITE, TREE + 4, 32'h0000_0999, 3);
@@ -1361,11 +1433,11 @@ module pd_analyzer_tb;
     // A write on the fourth edge may be served or not, but whichever
     // happens shows consistently in its response and in TREE_4.
     ring_send(8'h00, CMD_WRITE, TREE + 5, 32'h0000_0555, 8, 1);
-    ring_reset = 1'b1;
+    set_ring_reset(1'b1);
     #250;
     @(posedge ring_clk);
     #4;
-    ring_reset = 1'b0;
+    set_ring_reset(1'b0);
     ring_settle(4);
     ring_frame(CMD_WRITE, TREE + 4, 32'h0000_0AAA, 3, 0, 1);
     accepted = frame_served && ring_status[ACCEPTED];
@@ -1387,11 +1459,11 @@ module pd_analyzer_tb;
     // A write whose byte 0 comes on the third edge is never served. The
     // node may already forward it and answer, but not accept it.
     ring_send(8'h00, 8'h00, ID, 32'h0, 8, 2);
-    ring_reset = 1'b1;
+    set_ring_reset(1'b1);
     #250;
     @(posedge ring_clk);
     #4;
-    ring_reset = 1'b0;
+    set_ring_reset(1'b0);
     ring_settle(3);
     ring_frame(CMD_WRITE, TREE + 4, 32'h0000_0BBB, 3, 0, 1);
     $display("write with byte 0 on the third ring_clk edge after rst_ring_n: %s",
@@ -1466,10 +1538,10 @@ module pd_analyzer_tb;
     realtime clear_high;
     bit window_accepted;
     start = core_cycle;
-    while (!(dma_valid === 1'b1) && core_cycle - start < 20000) @(posedge clk_core);
+    while (!(dma_valid === 1'b1) && core_cycle - start < core_cycles(173920.0)) @(posedge clk_core);
     if (dma_valid !== 1'b1) fail("no beat in flight before the core reset");
     #3;
-    core_reset = 1'b1;
+    set_core_reset(1'b1);
     asserted = $realtime;
     records_barred = 1'b1;
     fork
@@ -1491,7 +1563,7 @@ module pd_analyzer_tb;
     check_result_kept("during a core reset");
     @(posedge ring_clk);
     #4;
-    core_reset = 1'b0;
+    set_core_reset(1'b0);
     released = $realtime;
     clear_bench_state();
 
@@ -1550,9 +1622,9 @@ module pd_analyzer_tb;
         ring_send(8'h00, 8'h00, step % 4 == 1 ? ID : TEMPLATE | 16'(7 * step), 32'h0, 8, 1);
       repeat (step / 2) @(posedge ring_clk);
       #(step % 4 < 2 ? 4.0 : 29.0);
-      ring_reset = 1'b1;
+      set_ring_reset(1'b1);
       #200;
-      ring_reset = 1'b0;
+      set_ring_reset(1'b0);
       ring_settle();
       first = 32'h0000_0300 + 32'(step);
       ring_frame(CMD_WRITE, TREE + 4, first, 3);
@@ -1642,11 +1714,11 @@ module pd_analyzer_tb;
       begin
         @(posedge clk_core);
         #2.2;
-        core_reset = 1'b1;
+        set_core_reset(1'b1);
         records_barred = 1'b1;
         cross_asserted = $realtime;
         #200;
-        core_reset = 1'b0;
+        set_core_reset(1'b0);
         cross_released = $realtime;
         clear_bench_state();
       end
@@ -1657,12 +1729,13 @@ module pd_analyzer_tb;
   endtask
 
   // FIFO_OVERFLOWS keeps its value across converter resets. Four come with
-  // the FIFO empty at four phases of clk_core, and every pair offered from
+  // the FIFO empty at four phases of clk_core (1/8, 1/4, 1/2 and 3/4 of the
+  // period after an edge), and every pair offered from
   // the fifth clk_adc edge after the rise is taken, the one on the fourth
   // may be. One comes in a full stream, where the pairs in the FIFO may be
   // lost.
   task automatic overflows_kept();
-    real phases [4] = '{0.0, 2.2, 4.4, 6.5};
+    real phases [4] = '{0.125, 0.25, 0.5, 0.75};
     logic [31:0] overflows;
     logic [31:0] pairs;
     logic [31:0] value;
@@ -1686,7 +1759,7 @@ module pd_analyzer_tb;
         repeat (12) @(posedge clk_adc);
       end
       fork
-        converter_pulse(step < 4 ? phases[step] : 3.3, 40.0 + 15.0 * step);
+        converter_pulse(step < 4 ? phases[step] : 0.375, 40.0 + 15.0 * step);
       join_none
       forever begin
         @(posedge clk_adc);
@@ -1753,12 +1826,12 @@ module pd_analyzer_tb;
     ring_reset = 1'b1;
     clear_bench_state();
     #300;
-    adc_reset = 1'b0;
-    ring_reset = 1'b0;
+    set_adc_reset(1'b0);
+    set_ring_reset(1'b0);
     #200;
     @(posedge ring_clk);
     #4;
-    core_reset = 1'b0;
+    set_core_reset(1'b0);
     ring_frame(CMD_WRITE, OFFSET, 32'h0000_0055, 1, 1);
     if (!ring_status[NOT_READY] || ring_status[ACCEPTED])
       fail($sformatf("status %02x for a write during the clear", ring_status));
@@ -1861,19 +1934,25 @@ module pd_analyzer_tb;
     if (ring_status[BUSY]) fail("a frame cut before byte 7 started an access");
     expect_read(TREE + 3, tree3);
 
-    // Snapshot of the timebase
+    // Snapshot of the timebase. The snapshot is taken at most 1,304.4 ns
+    // (150 cycles at 8.696 ns) before the write returns: its access and the
+    // POLL frame that sees it done, about 26 ring cycles. Between the two
+    // snapshots lie 1,000 core cycles and at most 3,478.4 ns of frames (400
+    // cycles at 8.696 ns): two reads and the second write, about 65 ring
+    // cycles.
     ring_write(COMMAND, 32'h2);
     time_first = core_cycle - release_cycle;
     ring_read(TIME_LO, first);
     expect_read(TIME_HI, 32'h0);
-    if (longint'(first) > time_first + 2 || longint'(first) < time_first - 150)
-      fail($sformatf("TIME_LO %0d, about %0d cycles since reset", first, time_first));
+    if (longint'(first) > time_first + 2 || longint'(first) < time_first - core_cycles(1304.4))
+      fail($sformatf("TIME_LO %0d, %0d cycles since reset when the snapshot returned, at most %0d before",
+                     first, time_first, core_cycles(1304.4)));
     repeat (1000) @(posedge clk_core);
     ring_write(COMMAND, 32'h2);
     ring_read(TIME_LO, value);
-    if (value - first < 1000 || value - first > 1400)
-      fail($sformatf("timebase moved %0d cycles between snapshots 1000 or more cycles apart",
-                     value - first));
+    if (value - first < 1000 || value - first > 1000 + core_cycles(3478.4))
+      fail($sformatf("timebase moved %0d cycles between snapshots 1000 cycles and the frames apart, expected 1000 to %0d",
+                     value - first, 1000 + core_cycles(3478.4)));
     ring_write(CONTROL, 32'h1);
     expect_read(CONTROL, 32'h1);
 
@@ -1941,19 +2020,19 @@ module pd_analyzer_tb;
                              input int settle_edge = 5);
     fork
       if (core) begin
-        core_reset = 1'b1;
+        set_core_reset(1'b1);
         #200;
-        core_reset = 1'b0;
+        set_core_reset(1'b0);
       end
       if (adc) begin
-        adc_reset = 1'b1;
+        set_adc_reset(1'b1);
         #40;
-        adc_reset = 1'b0;
+        set_adc_reset(1'b0);
       end
       if (ring) begin
-        ring_reset = 1'b1;
+        set_ring_reset(1'b1);
         #200;
-        ring_reset = 1'b0;
+        set_ring_reset(1'b0);
       end
     join
     if (core) begin
@@ -1976,12 +2055,12 @@ module pd_analyzer_tb;
     fork
       begin
         #40;
-        adc_reset = 1'b0;
+        set_adc_reset(1'b0);
       end
       begin
         #200;
-        core_reset = 1'b0;
-        ring_reset = 1'b0;
+        set_core_reset(1'b0);
+        set_ring_reset(1'b0);
       end
     join
     ring_settle();
@@ -2180,7 +2259,10 @@ module pd_analyzer_tb;
     // every asynchronous reset sees an edge from the unknown start state.
     #0.5;
     foreach (tests[i]) begin
-      if (i > 0) restart_bench();
+      if (i > 0) begin
+        restart_bench();
+        clear_of_edges(1'b1, 1'b1, 1'b1);
+      end
       core_reset = 1'b1;
       adc_reset = 1'b1;
       ring_reset = 1'b1;

@@ -40,7 +40,7 @@ diff -u a/tb/pd_analyzer_tb.sv b/tb/pd_analyzer_tb.sv
    endfunction
  
    // Core cycles in a time that the ring, the converter stream or the bench
-@@ -378,6 +395,68 @@
+@@ -386,6 +403,68 @@
      end
    end
  
@@ -109,7 +109,7 @@ diff -u a/tb/pd_analyzer_tb.sv b/tb/pd_analyzer_tb.sv
    // Core cycle count and reset release
    always @(posedge clk_core) begin
      core_cycle++;
-@@ -902,6 +981,8 @@
+@@ -910,6 +989,8 @@
    bit subsequence = 1'b0;
    bit impulse_mode = 1'b0;
    int impulse_seen [2];
@@ -118,7 +118,7 @@ diff -u a/tb/pd_analyzer_tb.sv b/tb/pd_analyzer_tb.sv
  
    task automatic load_records();
      int count;
-@@ -934,6 +1015,12 @@
+@@ -942,6 +1023,12 @@
      lane = beat[61];
      if (records_barred) fail($sformatf("record %016x after a core reset, before the block was armed", beat));
      if (dump_counted && dump_expected) gap_records++;
@@ -131,7 +131,7 @@ diff -u a/tb/pd_analyzer_tb.sv b/tb/pd_analyzer_tb.sv
      if (impulse_mode) begin
        if ((beat & ~64'h3FF) !== (impulse_mem[lane] & ~64'h3FF))
          fail($sformatf("record %016x, the impulse of lane %0d gives %016x", beat, lane,
-@@ -2185,6 +2272,339 @@
+@@ -2193,6 +2280,339 @@
      check_single_drive(MAY, "third");
    endtask
  
@@ -471,7 +471,7 @@ diff -u a/tb/pd_analyzer_tb.sv b/tb/pd_analyzer_tb.sv
    // Bench state back to its start, for the next test of a list
    task automatic restart_bench();
      ready_mode = READY_ALWAYS;
-@@ -2192,6 +2612,9 @@
+@@ -2200,6 +2620,9 @@
      stall_left = 0;
      subsequence = 1'b0;
      impulse_mode = 1'b0;
@@ -481,7 +481,7 @@ diff -u a/tb/pd_analyzer_tb.sv b/tb/pd_analyzer_tb.sv
      direct_drive = 1'b0;
      stream_position = 0;
      stream_left = 0;
-@@ -2222,6 +2645,8 @@
+@@ -2230,6 +2653,8 @@
        test_ring();
      end else if (name == "reset_min") begin
        test_reset_min();

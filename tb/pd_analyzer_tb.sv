@@ -357,7 +357,6 @@ module pd_analyzer_tb;
       adc_valid = entry[24];
       adc_sample0 = entry[11:0];
       adc_sample1 = entry[23:12];
-      adc_reset_stream = entry[31];
       angle_bin = entry[38:32];
       if (entry[30:25] != 0) flag_request = entry[30:25];
       if (entry[39]) begin
@@ -372,9 +371,18 @@ module pd_analyzer_tb;
       end
       stream_position++;
       stream_left--;
+      // A reset slot changes rst_adc_n 2 ns after the clk_adc edge, or at
+      // the first moment after that 0.5 ns clear of the clk_core edges
+      if (adc_reset_stream != entry[31]) begin
+        clear_of_edges(1'b1, 1'b1, 1'b0);
+        adc_reset_stream = entry[31];
+      end
     end else if (!direct_drive) begin
       adc_valid = 1'b0;
-      adc_reset_stream = 1'b0;
+      if (adc_reset_stream) begin
+        clear_of_edges(1'b1, 1'b1, 1'b0);
+        adc_reset_stream = 1'b0;
+      end
     end
   end
 

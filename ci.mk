@@ -1,7 +1,7 @@
 # Continuous integration steps, included by the Makefile
 
 PLACED_DEF ?= build/pd_analyzer/place/pd_analyzer.def
-CI_STEPS := check-verdict-bad ci-signoff-rtl ci-flow ci-equivalence ci-signoff-early check-floorplan ci-eco-signoff-rtl ci-eco-equivalence
+CI_STEPS := check-verdict-bad ci-signoff-rtl ci-flow ci-equivalence ci-signoff-early check-floorplan ci-eco-signoff-rtl ci-eco-bench-7.692 ci-eco-equivalence
 
 .PHONY: ci ci-signoff-rtl ci-signoff-early ci-eco-signoff-rtl ci-eco-equivalence
 
@@ -37,3 +37,48 @@ ci-eco-signoff-rtl:
 
 ci-eco-equivalence:
 	$(MAKE) --no-print-directory ECO=1 equivalence
+
+# The bench of release 1.1 at clk_core periods other than the specified
+# 8.696 ns, each run in a configuration that scripts/bench_periods.py writes
+# from the release's, with only the period changed
+BENCH_PERIODS := 8.696 8.0 7.692 7.4
+BENCH_PERIODS_DIR := build/bench_periods
+
+.PHONY: bench-periods ci-eco-bench-7.692
+
+bench-periods:
+	$(MAKE) --no-print-directory ECO=1 eco-src
+	$(MAKE) --no-print-directory $(addprefix bench-period-,$(BENCH_PERIODS))
+
+bench-period-%:
+	config=$$(python3 scripts/bench_periods.py signoff/pd_analyzer_eco.toml $* $(BENCH_PERIODS_DIR)/$*) && \
+	signoff run $$config --only bench --out $(BENCH_PERIODS_DIR)/$*/report
+
+ci-eco-bench-7.692:
+	$(MAKE) --no-print-directory ECO=1 eco-src
+	$(MAKE) --no-print-directory bench-period-7.692
+
+# Bad inputs for the bench checks that follow the period: each case in
+# tests/cases/bench_bad_*.sed edits a scratch copy of the release 1.1 RTL,
+# and the bench must fail with the case's message at 7.692 and 8.696 ns.
+BENCH_BAD_CASES := $(basename $(notdir $(wildcard tests/cases/bench_bad_*.sed)))
+BENCH_BAD_PERIODS := 7.692 8.696
+BENCH_BAD_DIR := build/bench_bad
+
+.PHONY: bench-bad
+
+bench-bad:
+	$(MAKE) --no-print-directory ECO=1 eco-src
+	$(MAKE) --no-print-directory $(foreach case,$(BENCH_BAD_CASES),$(addprefix $(case)@,$(BENCH_BAD_PERIODS)))
+
+bench_bad_%:
+	@set -- $(subst @, ,bench_bad_$*); case=tests/cases/$$1.sed; out=$(BENCH_BAD_DIR)/$$1/$$2; \
+	config=$$(python3 scripts/bench_periods.py signoff/pd_analyzer_eco.toml $$2 $$out --sed $$case \
+	  --plusargs "$$(sed -n 's/^# plusargs: //p' $$case)") || exit 1; \
+	expect=$$(sed -n 's/^# expect: //p' $$case); \
+	if signoff run $$config --only bench --out $$out/report >$$out/signoff.log 2>&1; then \
+	  echo "$$1 at $$2 ns: the bench passed on a bad input"; exit 1; \
+	fi; \
+	grep -q '^FAIL  bench' $$out/signoff.log || { echo "$$1 at $$2 ns: no bench verdict"; exit 1; }; \
+	if grep -hE "^ERROR.*($$expect)" $$out/report/bench/run.*.log | head -1 | sed "s/^/$$1 at $$2 ns: /" | grep .; then \
+	  :; else echo "$$1 at $$2 ns: the bench failed, but not with '$$expect'"; exit 1; fi

@@ -36,8 +36,9 @@ ring and core resets and the overflow burst of reset_cross, the long impulse
 trains at the end of hist_burst, and overflow_reset and adc_reset_edge.
 
 A stream slot can also mark a converter reset whose timing the script gives: the
-bench asserts rst_adc_n a set time after the next clk_core edge and for a set
-length. The slots before the mark are a gap, so the FIFO is empty when the pin
+bench asserts rst_adc_n at a set fraction of the clk_core period after the next
+clk_core edge and for a set length, each pin edge moved on to the first moment
+0.5 ns clear of the clock edges (see "The bench at any core clock" below). The slots before the mark are a gap, so the FIFO is empty when the pin
 falls, and the case of pairs still in the FIFO at the assertion (up to three of
 which may reach the core) does not arise in these resets. From the assertion to
 the third clk_adc edge after the pin rises the bench holds the stream back and
@@ -77,7 +78,8 @@ The bench checks the following on every run.
   other than 0 decrements it and leaves the rest alone. Bytes 2 and 3 and the top
   two bits of byte 1 come back unchanged.
 * ACCEPTED is 1 exactly when neither NOT_READY nor BUSY is. BUSY must clear within
-  12 ring_clk cycles of an access. A write leaves RESULT_VALID at 0 and the result
+  12 ring_clk cycles of an access (the bench allows 14 from byte 7 to the byte 1
+  of the POLL that sees it). A write leaves RESULT_VALID at 0 and the result
   register at the last read's data, and so does a core reset (see the readings
   below for a read in flight).
 * Template words read over the ring must lie within the model's bounds.
@@ -97,7 +99,9 @@ alone. The two fields that depend on cycle timing are handled as follows:
 * The phase bin is compared whenever drv_angle has not changed within 40 pairs
   after the peak.
 * The timestamp must fall between 8 cycles before and 200 cycles after the core
-  cycle in which the peak pair was driven.
+  cycle in which the peak pair was driven. Both are core cycles at any period:
+  the timebase starts through the core's reset synchronizer, and from the FIFO
+  on the pair moves through the pipeline one stage per core cycle.
 
 A window's pair 0 is only known to one pair when the flag comes in a running
 stream. The bench therefore raises flags in gaps of the stream, 12 clk_adc cycles
@@ -219,16 +223,16 @@ as +test=ring,overflow_reset and +test=reset_min,adc_reset_edge.
      - ID, reset values, the implemented bits of every register, and taps at or beyond TAPS (COEFF_6 to COEFF_15 read 0 at the default). Read-only and unlisted addresses ignore writes. Frames for other nodes pass through untouched. Also checked: NOT_READY during the clear, POLL and RESULT_VALID, frames back to back, a frame cut short, and the timebase snapshot. Last, clk_adc runs at 6 ns for a burst of 600 pairs, and every pair must be either taken (PAIRS) or counted in FIFO_OVERFLOWS.
      - register map, ring protocol, FIFO overflow
    * - reset_cross
-     - Types 0 and 1 are trained, and then rst_adc_n is asserted inside eight windows, 0, 2.2, 4.4 and 6.5 ns after a clk_core edge, for 40 ns and for 55 to 130 ns, as a marked stream slot. Two of these fall inside a pulse of six pairs. Records, both types' templates in both lanes (every offset must be refreshed from its own pair) and the counters are exact. Next, rst_ring_n for 200 ns is swept over a write and a read handshake in whole ring cycles after byte 7 while windows run. The frame with byte 0 on the fifth ring_clk edge must be accepted with RESULT_VALID at 0, a cut write leaves the old or the new value, and records and templates stay exact. Then rst_core_n for 200 ns comes with a read in flight while frames for other nodes and POLL frames for this block pass back to back. Forwarding never stops, and the POLLs answer NOT_READY, with BUSY and RESULT_VALID clear and the result bytes kept, from the fourth ring_clk edge after the assertion until the clear can be done. After the block is armed again, one more converter reset in a window is exact. Last, a converter burst at 6 ns overflows the FIFO, and FIFO_OVERFLOWS must keep its value across four converter resets with the FIFO empty (PAIRS exact, give or take the pair on the fourth clk_adc edge) and one in a full stream (up to 8 pairs lost).
+     - Types 0 and 1 are trained, and then rst_adc_n is asserted inside eight windows, 1/8, 1/4, 1/2 and 3/4 of the clk_core period after a clk_core edge (1.087 to 6.522 ns at 8.696 ns), for 40 ns and for 55 to 130 ns, as a marked stream slot. Two of these fall inside a pulse of six pairs. Records, both types' templates in both lanes (every offset must be refreshed from its own pair) and the counters are exact. Next, rst_ring_n for 200 ns is swept over a write and a read handshake in whole ring cycles after byte 7 while windows run. The frame with byte 0 on the fifth ring_clk edge must be accepted with RESULT_VALID at 0, a cut write leaves the old or the new value, and records and templates stay exact. Then rst_core_n for 200 ns comes with a read in flight while frames for other nodes and POLL frames for this block pass back to back. Forwarding never stops, and the POLLs answer NOT_READY, with BUSY and RESULT_VALID clear and the result bytes kept, from the fourth ring_clk edge after the assertion until the clear can be done. After the block is armed again, one more converter reset in a window is exact. Last, a converter burst at 6 ns overflows the FIFO, and FIFO_OVERFLOWS must keep its value across four converter resets with the FIFO empty (at the same four phases) (PAIRS exact, give or take the pair on the fourth clk_adc edge) and one in a full stream (up to 8 pairs lost).
      - C4, each reset alone while the other domains run
    * - dump_slow_host
-     - Pulses in lane 0 every 6 pairs and in lane 1 every 8, one every 3.94 core cycles, for 17,000 pairs, with dma_ready 1 in every fifth cycle and a DUMP 2,000 cycles in. dma_ready is also held low from just before the DUMP frame until 1.7 us later, past the 12 ring cycles in which the command takes effect, so the count of accepted beats starts before the command and misses none after it. The result beat must be at most beat 3,621, that is 32 x (1 + 64 + 48) + 1 plus the four records in flight. The log never runs dry during this dump, so the first gap must hold 48 to 52 records and every later gap exactly 48, and no record may come between the last segment and the result beat. The log overflows, records arrive in the model's order with only overwritten ones missing, LOG_OVERWRITES equals the number missing, and the histogram counts them all. Then, with dma_ready always 1 and the log empty, 10,000 pairs at the same pulse rate carry three dumps back to back, each DUMP sent as soon as the result beat of the one before has come. No gap may exceed 48, no record may precede a result beat, LOG_OVERWRITES must not change, and every record is exact. When the vectors are written, a beat-level model of the log and the dumps (HostPort in the model) confirms that the slow host fills the log and leaves at least 16 records in it at every header, that the dump ends within the bound with the limit of 48 and never without it, and that the three dumps at full host rate leave the log far from full.
+     - Pulses in lane 0 every 6 pairs and in lane 1 every 8, one every 3.94 core cycles at 8.696 ns, for 17,000 pairs, with dma_ready 1 in every fifth cycle and a DUMP 17.4 us in (2,000 cycles at 8.696 ns). dma_ready is also held low from just before the DUMP frame until 1.7 us later, past the 12 ring cycles in which the command takes effect, so the count of accepted beats starts before the command and misses none after it. The result beat must be at most beat 3,621, that is 32 x (1 + 64 + 48) + 1 plus the four records in flight. The log never runs dry during this dump, so the first gap must hold 48 to 52 records and every later gap exactly 48, and no record may come between the last segment and the result beat. The log overflows, records arrive in the model's order with only overwritten ones missing, LOG_OVERWRITES equals the number missing, and the histogram counts them all. Then, with dma_ready always 1 and the log empty, 10,000 pairs at the same pulse rate carry three dumps back to back, each DUMP sent as soon as the result beat of the one before has come. No gap may exceed 48, no record may precede a result beat, LOG_OVERWRITES must not change, and every record is exact. When the vectors are written, a beat-level model of the log and the dumps (HostPort in the model) confirms at each of the four bench periods (8.696, 8.0, 7.692 and 7.4 ns) that the slow host fills the log and leaves at least 16 records in it at every header, that the dump ends within the bound with the limit of 48 and never without it, and that the three dumps at full host rate leave the log far from full.
      - C5, R5
    * - overflow_reset
-     - Twelve bursts of 20 to 119 pairs at 6 to 7 ns overflow the FIFO, and FIFO_OVERFLOWS and PAIRS must equal the FIFO model's counts. Then ten bursts at 6 ns overflow it again, and each stops after a pair that the model will drop. rst_adc_n falls for 42 ns on a falling clk_adc edge, with 0 to 9 clk_core edges between the last drop and the fall, one count per burst, and at least 0.5 ns from any clk_core edge. FIFO_OVERFLOWS must rise by exactly the model's drops of the burst, and PAIRS by the pairs that the model popped before the fall plus at most three. On the released RTL the steps with 0 and 1 clk_core edges show one drop fewer, so the run fails there.
+     - Twelve bursts of 20 to 119 pairs at 6 to 7 ns overflow the FIFO, and FIFO_OVERFLOWS and PAIRS must equal the FIFO model's counts. Then ten bursts at 6 ns overflow it again, and each stops after a pair that the model will drop. rst_adc_n falls for 42 ns on a falling clk_adc edge, with 0 to 9 clk_core edges between the last drop and the fall, one count per burst, and at least 0.5 ns from any clk_core edge. Where the two clock periods lock the drops to phases that never give the wanted distance, the converter slows by 0.1 ns every 48 pairs, up to 6.8 ns. FIFO_OVERFLOWS must rise by exactly the model's drops of the burst, and PAIRS by the pairs that the model popped before the fall plus at most three. On the released RTL the steps with 0 and 1 clk_core edges show one drop fewer, so the run fails there.
      - FIFO_OVERFLOWS across a converter reset
    * - adc_reset_edge
-     - A sequence of rising pairs (40 to 220 in lane 0, -30 to -165 in lane 1) makes one pulse per lane, so each record tells how many of its pairs the core took, and its peak, charge and length show a pair that was changed, repeated or left out. rst_adc_n falls in the time step of the clk_adc edge that writes pair 11, ahead of that edge and behind it, at 12 phases of clk_core 0.725 ns apart (at 0 both edges coincide), with the converter at 10 ns and at 7 ns, so that 2 to 6 pairs wait in the FIFO. Each record must be that of the first pairs in order, at least those that the model popped before the fall and at most three more, and PAIRS must agree. Pairs offered during the reset must not be taken, and no pair is dropped.
+     - A sequence of rising pairs (40 to 220 in lane 0, -30 to -165 in lane 1) makes one pulse per lane, so each record tells how many of its pairs the core took, and its peak, charge and length show a pair that was changed, repeated or left out. rst_adc_n falls in the time step of the clk_adc edge that writes pair 11, ahead of that edge and behind it, at 12 phases of clk_core 0.725 ns apart (at 0 both edges coincide), with the converter at 10 ns and at 7 ns, so that 2 to 6 pairs wait in the FIFO. Each record must be that of the first pairs in order, at least those that the model popped before the fall and at most two more, and PAIRS must agree. Both edges in the fall's time step are counted on both sides of it: the clk_adc edge writes its pair only if it counts before the fall, so the core takes at most pair 11 and that only then; a clk_core edge in that step pops from the state before it and then counts as the first of the two edges after the fall on which the core may still pop, if it samples the pin low, or before the fall if not. The run prints how often each side occurred. Pairs offered during the reset must not be taken, and no pair is dropped.
      - pairs in the FIFO at a converter reset
 
 Before the reset change (C4), reset_alone and reset_min expected the first access
@@ -243,11 +247,174 @@ may resolve its release one edge late. The two runs now check the edge that is
 always served exactly, accept either outcome on the one before it, and check that
 the ring's third edge and the converter's first three edges are never served.
 
+The bench at any core clock
+---------------------------
+
+Sign-off adds +period_ns from the design description to every run, and the bench
+runs clk_core at that period. The bench is written to hold at any period from
+7.4 ns to the specified 8.696 ns, and was run at the periods below and on a sweep
+of that range (at the end of this section). ``make bench-periods`` runs release 1.1's bench and RTL
+through ``signoff run ... --only bench`` at 8.696, 8.0, 7.692 and 7.4 ns, each in
+a configuration that scripts/bench_periods.py writes from signoff/pd_analyzer_eco.toml
+with only the period changed, and CI runs it at 7.692 ns (ci-eco-bench-7.692).
+Release 1.0's bench is the same tb/ without eco/tb.patch, and sign-off runs it at
+8.696 ns. The clk_adc (10 ns), ring_clk (50 ns) and scan_clk periods are the
+interface's and stay.
+
+Two kinds of place in the bench and its vectors depended on the period, and each
+was handled as follows.
+
+**Counts of core cycles that stood for a time set in ns.** Each is now written
+as a time and turned into core cycles at the run's period by core_cycles(), which
+rounds up. Every such time is the old count times 8.696 ns, so at 8.696 ns each
+bound and wait is what it was, and no check there is looser. The values at the
+other periods are for 7.692 and 7.4 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 33 20 20
+
+   * - Place
+     - What sets the time
+     - At 8.696 ns, old and new
+     - At 7.692 / 7.4 ns
+   * - ring: lower bound of the first TIME_LO snapshot, below the cycles since reset when the write returns
+     - the write's access and the POLL frame that sees it done, about 26 ring cycles: 1,304.4 ns
+     - 150 cycles, 150 cycles
+     - 170 / 177
+   * - ring: upper bound of the timebase between two snapshots taken 1,000 core cycles and some frames apart (the failure reported at 7.692 ns)
+     - two reads and the next write on the ring, about 65 ring cycles: 3,478.4 ns on top of the 1,000 cycles
+     - 1,400 cycles, 1,400 cycles
+     - 1,453 / 1,471
+   * - dump_slow_host: dma_ready held low around the counted DUMP
+     - the DUMP frame's eight bytes and the 12 ring cycles in which it takes effect (at most 1,050 ns): 1,739.2 ns
+     - 200 cycles, 200 cycles
+     - 227 / 236
+   * - reset_alone: wait before the ring reset in traffic
+     - how far into the converter stream it comes: 34,784 ns
+     - 4,000 cycles, 4,000 cycles
+     - 4,523 / 4,701
+   * - every run: time-out while waiting for the records of a stream
+     - the stream's length in clk_adc cycles: 1.7392 ms
+     - 200,000 cycles, 200,000 cycles
+     - 226,106 / 235,028
+   * - reset_alone: time-out while waiting for a beat in flight before the core reset
+     - the stream's pulse rate: 173.92 us
+     - 20,000 cycles, 20,000 cycles
+     - 22,611 / 23,503
+   * - script waits inside a running stream (new step WAIT_NS, in ps): the dump in workload, the snapshot of the disarmed block in idle, the first dump in dump, the two dump phases of dump_slow_host
+     - how far into the stream the step comes: 13.044, 8.696, 1.7392, 17.392 and 2.6088 us
+     - 1,500, 1,000, 200, 2,000 and 300 cycles, unchanged
+     - scaled by 8.696 / period
+   * - gen_cases.py: the beat-level model of dump_slow_host
+     - pulse rate, DUMP lead and the gap between back-to-back DUMPs (1,304.4 ns) in core cycles at each bench period
+     - the model ran at 8.696 ns only; it now asserts its premises at all four periods
+     - as for 8.696 ns
+
+These stay in core cycles because the design counts them in core cycles: the
+timestamp window (8 before, 200 after), the disarm 4,096 cycles after drv_valid
+(within 8, read until 300 after), the clear of 512 cycles (the accept window of
+514 and 520 cycles was already written with the run's period), the sweep of
+rst_core_n in core periods in reset_min, the phases of adc_reset_edge (twelfths
+of the period), the 1,000 cycles between the two timebase snapshots, the pauses
+of 20 to 400 cycles once a stream has stopped (FIFO and pipeline), the time-outs
+of a dump (60,000) and of the saturation impulses (2,000), and the idle run's
+waits for the disarm (4,296) and the power window (2,400). These stay in
+other clocks or in ns: the 6 clk_adc edges after ARMED, the ring_clk edges after
+a reset, the BUSY bound of 14 ring cycles (the interface states 12 ring cycles
+with the core running, and the core's part only shrinks at a shorter period),
+the 20 us and 80-frame limits while the core clears, the reset lengths, and the
+6 ms watchdog.
+
+**Asynchronous stimulus that could land on a clock edge.** A reset pin is
+sampled by more than one clock: rst_core_n by all three (the core's
+synchronizer, the converter side's write reset and the ring node's view of the
+core's reset), rst_adc_n by clk_adc and clk_core, and rst_ring_n by ring_clk and
+clk_core. The bench used to change the pins at fixed times, such as 513 ns after
+the start or 200 ns after the assertion. At some periods in the range that put
+an edge of the pin in the time step of a clk_core edge, and the bench's own
+count of edges then raced the design's synchronizer: at 8.0 ns, 200 ns is
+exactly 25 periods, so the release in reset_min's last sweep came on a clk_core
+edge, and drv_valid on what the bench counted as the second edge after it was
+taken (the failure reported at 8.0 ns). Every change of a reset pin now goes
+through set_core_reset, set_adc_reset or set_ring_reset, which wait, in steps of
+0.1 ns, for the first moment at least 0.5 ns from every rising edge of the
+clocks that sample that pin. Minimum lengths then only grow, by about a ns at
+most. The places are power-up, the start of each test in a list,
+the starts of ring and reset_min, reset_pulse (all of reset_min's sweeps), the
+three ring resets and the core reset of reset_alone, the ring sweep and the
+core reset of reset_cross, the converter resets that a script marks or
+overflow_reset's steps place, the releases in overflow_reset and
+adc_reset_edge, and the reset slots of a script's converter stream (reset_alone),
+which changed the pin 2 ns after their clk_adc edge and now do so at the first
+moment after that clear of the clk_core edges, within the same clk_adc cycle.
+
+The converter resets that reset_cross and the script of reset_cross mark came at
+0, 2.2, 4.4 and 6.5 ns after a clk_core edge, and the one in a full stream at 3.3
+ns: the first was on the edge at every period, and 6.5 ns is 88% of 7.4 ns. They
+now come at 1/8, 1/4, 1/2, 3/4 and 3/8 of the period (1.087, 2.174, 4.348, 6.522
+and 3.261 ns at 8.696 ns), the script's as thousandths of the period.
+
+These were already placed off the edges at every period and stay: drv_flag,
+drv_angle, drv_valid and dma_ready 1 ns after each rising clk_core edge, whose
+shortest half period in the range is 3.7 ns; converter pairs 2 ns after a
+clk_adc edge and ring bytes 5 ns after a ring_clk edge, each sampled by its own
+clock alone; overflow_reset's fall on a falling clk_adc edge 0.5 ns or more from
+any clk_core edge; and the reset pins' first fall at 0.5 ns, before any clock
+rises.
+
+adc_reset_edge puts rst_adc_n in the time step of a clk_adc edge on purpose,
+and at its phase 0 in that of a clk_core edge too. That stays, and the check now
+counts each of those edges on both sides of the fall, as described under the
+run: the pairs taken after the fall are at most two (at most three before),
+one of them only if the clk_core edge of the fall's time step counted before the
+fall, and the pair of the clk_adc edge only if that edge counted before it. At
+8.696 ns the run shows the clk_adc edge after the fall in all 48 steps and the
+clk_core edge (4 steps) after it each time.
+
+**Bad inputs.** ``make bench-bad`` edits a scratch copy of release 1.1's RTL with
+each of tests/cases/bench_bad_*.sed and runs the bench through sign-off at 7.692
+and 8.696 ns. Each must end with the bench failing on the changed check that it
+names, and make fails if the bench passes or fails only elsewhere. The
+messages below are from that target on commit a657f43's bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Bad input
+     - Changed check that must fail
+     - Seen
+   * - bench_bad_timebase_step2: the timebase steps by two
+     - ring: upper bound between the two snapshots
+     - timebase moved 2,748 cycles (8.696 ns, bound 1,400) and 2,846 cycles (7.692 ns, bound 1,453)
+   * - bench_bad_timebase_armed: the timebase counts only while armed, so it stands still until ENABLE
+     - ring: lower bound of the first snapshot
+     - TIME_LO 0 with 20,831 cycles since reset (8.696 ns, at most 150 before) and 23,478 (7.692 ns, at most 170 before)
+   * - bench_bad_level_sync3: each domain sees another's reset through three stages, so the core pops one cycle longer after a converter reset
+     - adc_reset_edge: at most two pairs after the fall (the old bound of three passes it)
+     - the core took 11 pairs, 8 before the fall, at most 2 after it (8.696 ns, step 12; 7.692 ns, step 22)
+   * - bench_bad_dma_silent: the DMA port never offers a beat
+     - the time-outs for records and for a beat in flight
+     - workload: record 0 of lane 0 never arrived, at 1.795 ms at both periods; reset_alone: no beat in flight before the core reset, at 3.72 ms at both
+
+The waits that only place stimulus (the DUMP hold, the wait before the ring
+reset, the script's waits in a stream) are no checks, and no bad input was run
+for them. Where such a wait carries a premise of a check, the generator asserts
+that premise at each bench period (dump_slow_host's full gaps and beat bound).
+
+Not covered here: reset_xcheck_tb.sv and scan_shift_tb.sv are own checks on the
+netlist and run at fixed periods of their own; they are not the sign-off bench.
+A sweep of 28 periods from 7.400 to 8.696 ns in 48 ps steps ran all twelve runs
+of release 1.1's bench, built as sign-off builds it, and every run passed
+(the bench of commit a657f43, run directly with the same Verilator options as sign-off; 336 runs).
+
 Running the bench
 -----------------
 
 Sign-off builds the bench with Verilator (--binary --timing) from the project's
-root and runs it once per plusargs entry with +period_ns=8.696 added, with SRAM
+root and runs it once per plusargs entry with +period_ns from the design
+description added (8.696 ns in both releases' descriptions), with SRAM
 and cell models of its own. The RTL list is rtl/pd_pkg.sv and then every other file in rtl/. A
 build outside sign-off also needs the kit's SRAM models with FUNCTIONAL defined
 (RM_IHPSG13_1P_512x64_c2_bm_bist.v, RM_IHPSG13_1P_core_behavioral_bm_bist.v,
@@ -365,6 +532,13 @@ three and one more: the port B clock of the lane 1 template macro inverted
 canceller read on port A meets a refresh write of the same word in the same
 cycle. That needs two windows of one type about LAG pairs apart, and the
 specification does not fix which value such a read returns to the pair.
+
+The bench change of commits 4e6de9f and a657f43 (the bench at any core clock)
+left both draws and their survivors as they were: sign-off's bench, coverage,
+mutants and gatesim checks on the bench of a657f43 gave 28 of 30 and 19 of 20 with survivors 24, 26 and 108 for
+release 1.0, 27 of 30 and 19 of 20 with survivors 20, 24, 26 and 108 for release
+1.1, lines 98.6% and branches 97.2% in both, and every gate-level run passing on
+the synthesized and the final netlists from all four starting states.
 
 Not checked
 -----------

@@ -223,7 +223,7 @@ as +test=ring,overflow_reset and +test=reset_min,adc_reset_edge.
      - ID, reset values, the implemented bits of every register, and taps at or beyond TAPS (COEFF_6 to COEFF_15 read 0 at the default). Read-only and unlisted addresses ignore writes. Frames for other nodes pass through untouched. Also checked: NOT_READY during the clear, POLL and RESULT_VALID, frames back to back, a frame cut short, and the timebase snapshot. Last, clk_adc runs at 6 ns for a burst of 600 pairs, and every pair must be either taken (PAIRS) or counted in FIFO_OVERFLOWS.
      - register map, ring protocol, FIFO overflow
    * - reset_cross
-     - Types 0 and 1 are trained, and then rst_adc_n is asserted inside eight windows, 1/8, 1/4, 1/2 and 3/4 of the clk_core period after a clk_core edge (1.087 to 6.522 ns at 8.696 ns), for 40 ns and for 55 to 130 ns, as a marked stream slot. Two of these fall inside a pulse of six pairs. Records, both types' templates in both lanes (every offset must be refreshed from its own pair) and the counters are exact. Next, rst_ring_n for 200 ns is swept over a write and a read handshake in whole ring cycles after byte 7 while windows run. The frame with byte 0 on the fifth ring_clk edge must be accepted with RESULT_VALID at 0, a cut write leaves the old or the new value, and records and templates stay exact. Then rst_core_n for 200 ns comes with a read in flight while frames for other nodes and POLL frames for this block pass back to back. Forwarding never stops, and the POLLs answer NOT_READY, with BUSY and RESULT_VALID clear and the result bytes kept, from the fourth ring_clk edge after the assertion until the clear can be done. After the block is armed again, one more converter reset in a window is exact. Last, a converter burst at 6 ns overflows the FIFO, and FIFO_OVERFLOWS must keep its value across four converter resets with the FIFO empty (at the same four phases) (PAIRS exact, give or take the pair on the fourth clk_adc edge) and one in a full stream (up to 8 pairs lost).
+     - Types 0 and 1 are trained, and then rst_adc_n is asserted inside eight windows, 1/8, 1/4, 1/2 and 3/4 of the clk_core period after a clk_core edge (1.087 to 6.522 ns at 8.696 ns), for 40 ns and for 55 to 130 ns, as a marked stream slot. Two of these fall inside a pulse of six pairs. Records, both types' templates in both lanes (every offset must be refreshed from its own pair) and the counters are exact. Next, rst_ring_n for 200 ns is swept over a write and a read handshake in whole ring cycles after byte 7 while windows run. The frame with byte 0 on the fifth ring_clk edge must be accepted with RESULT_VALID at 0, a cut write leaves the old or the new value, and records and templates stay exact. Then rst_core_n for 200 ns comes with a read in flight while frames for other nodes and POLL frames for this block pass back to back. Forwarding never stops, and the POLLs answer NOT_READY, with BUSY and RESULT_VALID clear and the result bytes kept, from the fourth ring_clk edge after the assertion until the clear can be done. After the block is armed again, one more converter reset in a window is exact. Last, a converter burst at 6 ns overflows the FIFO, and FIFO_OVERFLOWS must keep its value across four converter resets with the FIFO empty, at the same four phases (PAIRS exact, give or take the pair on the fourth clk_adc edge), and one in a full stream (up to 8 pairs lost).
      - C4, each reset alone while the other domains run
    * - dump_slow_host
      - Pulses in lane 0 every 6 pairs and in lane 1 every 8, one every 3.94 core cycles at 8.696 ns, for 17,000 pairs, with dma_ready 1 in every fifth cycle and a DUMP 17.4 us in (2,000 cycles at 8.696 ns). dma_ready is also held low from just before the DUMP frame until 1.7 us later, past the 12 ring cycles in which the command takes effect, so the count of accepted beats starts before the command and misses none after it. The result beat must be at most beat 3,621, that is 32 x (1 + 64 + 48) + 1 plus the four records in flight. The log never runs dry during this dump, so the first gap must hold 48 to 52 records and every later gap exactly 48, and no record may come between the last segment and the result beat. The log overflows, records arrive in the model's order with only overwritten ones missing, LOG_OVERWRITES equals the number missing, and the histogram counts them all. Then, with dma_ready always 1 and the log empty, 10,000 pairs at the same pulse rate carry three dumps back to back, each DUMP sent as soon as the result beat of the one before has come. No gap may exceed 48, no record may precede a result beat, LOG_OVERWRITES must not change, and every record is exact. When the vectors are written, a beat-level model of the log and the dumps (HostPort in the model) confirms at each of the four bench periods (8.696, 8.0, 7.692 and 7.4 ns) that the slow host fills the log and leaves at least 16 records in it at every header, that the dump ends within the bound with the limit of 48 and never without it, and that the three dumps at full host rate leave the log far from full.
@@ -232,7 +232,7 @@ as +test=ring,overflow_reset and +test=reset_min,adc_reset_edge.
      - Twelve bursts of 20 to 119 pairs at 6 to 7 ns overflow the FIFO, and FIFO_OVERFLOWS and PAIRS must equal the FIFO model's counts. Then ten bursts at 6 ns overflow it again, and each stops after a pair that the model will drop. rst_adc_n falls for 42 ns on a falling clk_adc edge, with 0 to 9 clk_core edges between the last drop and the fall, one count per burst, and at least 0.5 ns from any clk_core edge. Where the two clock periods lock the drops to phases that never give the wanted distance, the converter slows by 0.1 ns every 48 pairs, up to 6.8 ns. FIFO_OVERFLOWS must rise by exactly the model's drops of the burst, and PAIRS by the pairs that the model popped before the fall plus at most three. On the released RTL the steps with 0 and 1 clk_core edges show one drop fewer, so the run fails there.
      - FIFO_OVERFLOWS across a converter reset
    * - adc_reset_edge
-     - A sequence of rising pairs (40 to 220 in lane 0, -30 to -165 in lane 1) makes one pulse per lane, so each record tells how many of its pairs the core took, and its peak, charge and length show a pair that was changed, repeated or left out. rst_adc_n falls in the time step of the clk_adc edge that writes pair 11, ahead of that edge and behind it, at 12 phases of clk_core 0.725 ns apart (at 0 both edges coincide), with the converter at 10 ns and at 7 ns, so that 2 to 6 pairs wait in the FIFO. Each record must be that of the first pairs in order, at least those that the model popped before the fall and at most two more, and PAIRS must agree. Both edges in the fall's time step are counted on both sides of it: the clk_adc edge writes its pair only if it counts before the fall, so the core takes at most pair 11 and that only then; a clk_core edge in that step pops from the state before it and then counts as the first of the two edges after the fall on which the core may still pop, if it samples the pin low, or before the fall if not. The run prints how often each side occurred. Pairs offered during the reset must not be taken, and no pair is dropped.
+     - A sequence of rising pairs (40 to 220 in lane 0, -30 to -165 in lane 1) makes one pulse per lane, so each record tells how many of its pairs the core took, and its peak, charge and length show a pair that was changed, repeated or left out. rst_adc_n falls in the time step of the clk_adc edge that writes pair 11, ahead of that edge and behind it, at 12 phases of clk_core a twelfth of its period apart (0.725 ns at 8.696 ns; at 0 both edges coincide), with the converter at 10 ns and at 7 ns, so that 2 to 6 pairs wait in the FIFO. Each record must be that of the first pairs in order, at least those that the model popped before the fall and at most two more, and PAIRS must agree. Both edges in the fall's time step are counted on both sides of it: the clk_adc edge writes its pair only if it counts before the fall, so the core takes at most pair 11 and that only then; a clk_core edge in that step pops from the state before it and then counts as the first of the two edges after the fall on which the core may still pop, if it samples the pin low, or before the fall if not. The run prints how often each side occurred. Pairs offered during the reset must not be taken, and no pair is dropped.
      - pairs in the FIFO at a converter reset
 
 Before the reset change (C4), reset_alone and reset_min expected the first access
@@ -257,6 +257,9 @@ of that range (at the end of this section). ``make bench-periods`` runs release 
 through ``signoff run ... --only bench`` at 8.696, 8.0, 7.692 and 7.4 ns, each in
 a configuration that scripts/bench_periods.py writes from signoff/pd_analyzer_eco.toml
 with only the period changed, and CI runs it at 7.692 ns (ci-eco-bench-7.692).
+CI on commit 343dba3, from a fresh clone with an empty HOME, gave 9 passed and 0
+failed; the new step took 106 s, and the steps 1,273 s in all (1,208 s at
+2cbdb52).
 Release 1.0's bench is the same tb/ without eco/tb.patch, and sign-off runs it at
 8.696 ns. The clk_adc (10 ns), ring_clk (50 ns) and scan_clk periods are the
 interface's and stay.

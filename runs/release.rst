@@ -1,3 +1,82 @@
+Both releases from one run
+==========================
+
+The clean-checkout evidence for both releases is one unbroken ``make signoff`` on
+commit 343dba3, which has the RTL, flow, constraints and sign-off configurations
+of 36d1c20 and the bench that holds at any core clock (doc/verification.rst). It
+replaces the clean-checkout run of 36d1c20 below, whose ECO half was run twice.
+
+The checkout was a fresh clone of 343dba3 beside the project's lock, with build/
+a link to a new, empty folder. ``make signoff`` ran once, from 07:58 to 09:02
+UTC, and nothing else ran on the machine meanwhile. It synthesized release 1.0,
+built it to GDS, wrote and checked its views, ran the whole sign-off command and
+the own checks, then did the same for the ECO on that routed database::
+
+    signoff/pd_analyzer.toml
+      PASS  lock         2 of 2 items passed, 0 s
+      PASS  bench        18 of 18 items passed, 142 s
+      PASS  gatesim      24 of 24 items passed, 468 s
+      PASS  mutants      2 of 2 items passed, 656 s
+      PASS  drc          3 of 3 items passed, 1031 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      views, command, check-clock, check-power, check-utilisation, check-tm2,
+      check-scan, check-reset: passed
+      0 of 8 steps failed
+    signoff/pd_analyzer_eco.toml
+      PASS  lock         1 of 1 items passed, 0 s
+      PASS  bench        18 of 18 items passed, 144 s
+      PASS  frozen       7 of 7 items passed, 356 s
+      PASS  gatesim      24 of 24 items passed, 477 s
+      PASS  mutants      2 of 2 items passed, 715 s
+      PASS  drc          3 of 3 items passed, 1326 s
+      PASS  goals        10 of 10 items passed, 0 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer_eco: 31 passed; not applicable: rebuilt, levels, faults
+      views, command, check-clock, check-power, check-utilisation, check-tm2,
+      check-scan, check-reset: passed
+      0 of 8 steps failed
+
+The final DEFs are byte for byte those of the clean run of 36d1c20 (SHA-256
+263fd3ea...6a006f6 for release 1.0, 551c29fb...a733a371d for release 1.1). Every
+figure that runs/signoff.csv records came out as recorded, bench figures
+included (workload 111,832.1 to 164,697.9 ns and idle 51,632.5 to 72,502.9 ns in
+release 1.0; 1.651 and 1.65 cycles per pulse), so the file was not renewed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - clk_core leaves, slow, maximum RC, OCV
+     - 2.247 to 2.616 ns, skew 0.369 ns
+     - 2.247 to 2.616 ns, skew 0.369 ns
+   * - model latency, slow / typical / fast
+     - 2.413 / 1.516 / 1.016 ns
+     - 2.413 / 1.516 / 1.017 ns
+   * - idle to full standard-cell power, typical
+     - 5.16 %
+     - 5.18 %
+   * - utilisation as the floorplan counts it
+     - 52.22 %
+     - 52.23 %
+   * - setup / hold slack
+     - +1.036 / +0.080 ns
+     - +1.036 / +0.080 ns
+   * - coverage, lines / branches
+     - 98.6 % / 97.2 %
+     - 98.6 % / 97.2 %
+   * - mutants, all / control
+     - 28 of 30 / 19 of 20 (survivors 24, 26, 108)
+     - 27 of 30 / 19 of 20 (survivors 20, 24, 26, 108)
+   * - scan shift / reset X check
+     - 8 chains / pass
+     - 8 chains / pass
+
+The --release runs below were made on the layouts of a801318 and 36d1c20, which
+these DEFs equal; they were not repeated for 343dba3.
+
 Release 1.0
 ===========
 

@@ -20,3 +20,5 @@ drc_extra_release,drc extra rules,,,,,0,,,6,a801318
 eco_1_1,eco and final,1.036,0.000,0.080,0,0,798735,46034,6,36d1c20
 release_1_1,sign-off,1.036,0.000,0.080,0,0,798735,46034,6,36d1c20
 drc_extra_eco,drc extra rules,,,,,0,,,6,62a3999
+release_1_0_clean,sign-off,1.036,0.000,0.080,0,0,798630,46038,6,343dba3
+release_1_1_clean,sign-off,1.036,0.000,0.080,0,0,798735,46034,6,343dba3

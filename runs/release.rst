@@ -6,8 +6,8 @@ commit 343dba3, which has the RTL, flow, constraints and sign-off configurations
 of 36d1c20 and the bench that holds at any core clock (doc/verification.rst). It
 replaces the clean-checkout run of 36d1c20 below, whose ECO half was run twice.
 
-The checkout was a fresh clone of 343dba3 beside the project's lock, with build/
-a link to a new, empty folder. ``make signoff`` ran once, from 07:58 to 09:02
+The checkout was a fresh clone of 343dba3, placed where the lock check had the
+specification's limits to compare, with build/ a link to a new, empty folder. ``make signoff`` ran once, from 07:58 to 09:02
 UTC, and nothing else ran on the machine meanwhile. It synthesized release 1.0,
 built it to GDS, wrote and checked its views, ran the whole sign-off command and
 the own checks, then did the same for the ECO on that routed database::

@@ -120,7 +120,7 @@ POWER_DIR = $(CHECKS_BUILD)/power
 
 $(POWER_DIR)/%.log: $(FINAL_NETLIST) $(BENCH_FILES)
 	@mkdir -p $(@D)
-	$(call sim_netlist,$(BENCH_TOP),$(FINAL_NETLIST) $(BENCH_FILES),+test=$* +period_ns=8.696) \
+	$(call sim_netlist,$(BENCH_TOP),$(FINAL_NETLIST) $(BENCH_FILES),+test=$* +period_ns=$(CORE_PERIOD_NS)) \
 	  >$@.run 2>&1 || { tail -n 20 $@.run; exit 1; }
 	@grep -q '^BENCH PASS' $@.run || { tail -n 20 $@.run; echo "$@: the $* run did not pass"; exit 1; }
 	mv $@.run $@
@@ -130,7 +130,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/%.log
 	end=$$(awk '$$1 == "FIGURE" && $$2 == "$*_end_ns" {print $$3}' $<); \
 	if [ -z "$$start" ] || [ -z "$$end" ]; then echo "$<: no $*_start_ns or $*_end_ns"; exit 1; fi; \
 	echo "$*: activity from $$start to $$end ns"; \
-	$(call sim_activity,$(BENCH_TOP),$(FINAL_NETLIST) $(BENCH_FILES),+test=$* +period_ns=8.696,$@,$(BENCH_TOP).dut,$$start,$$end,$(@D)/$*_activity.log)
+	$(call sim_activity,$(BENCH_TOP),$(FINAL_NETLIST) $(BENCH_FILES),+test=$* +period_ns=$(CORE_PERIOD_NS),$@,$(BENCH_TOP).dut,$$start,$$end,$(@D)/$*_activity.log)
 
 check-power: $(POWER_DIR)/workload.saif $(POWER_DIR)/idle.saif
 	$(PYTHON) scripts/power_ratio.py --full $(POWER_DIR)/workload.saif --idle $(POWER_DIR)/idle.saif \

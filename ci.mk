@@ -1,7 +1,8 @@
 # Continuous integration steps, included by the Makefile
 
 PLACED_DEF ?= build/pd_analyzer/place/pd_analyzer.def
-CI_STEPS := check-verdict-bad ci-signoff-rtl ci-flow ci-equivalence ci-signoff-early check-floorplan ci-eco-signoff-rtl ci-eco-bench-7.692 ci-eco-equivalence
+CI_STEPS := check-verdict-bad check-grade-sdc ci-signoff-rtl ci-flow ci-equivalence ci-signoff-early check-floorplan ci-eco-signoff-rtl \
+  ci-grade ci-eco-equivalence
 
 .PHONY: ci ci-signoff-rtl ci-signoff-early ci-eco-signoff-rtl ci-eco-equivalence
 
@@ -37,6 +38,21 @@ ci-eco-signoff-rtl:
 
 ci-eco-equivalence:
 	$(MAKE) --no-print-directory ECO=1 equivalence
+
+# The 130 MHz grade: its configuration's lock, design and bench checks on
+# the patched sources, its flow through placement with the placed netlist
+# against the patched RTL, and the flow checks on that placement. Its bench
+# runs the release 1.1 bench at 7.692 ns.
+.PHONY: ci-grade ci-grade-signoff-rtl ci-grade-flow
+
+ci-grade: ci-grade-signoff-rtl ci-grade-flow
+
+ci-grade-signoff-rtl:
+	$(MAKE) --no-print-directory GRADE=130 eco-src
+	signoff run signoff/pd_analyzer_130.toml --only lock,design,bench --out build/pd_analyzer_130/ci_signoff
+
+ci-grade-flow:
+	$(MAKE) --no-print-directory GRADE=130 ci-flow ci-equivalence
 
 # The bench of release 1.1 at clk_core periods other than the specified
 # 8.696 ns, each run in a configuration that scripts/bench_periods.py writes

@@ -4,27 +4,9 @@
 # the patched RTL is synthesized as the release was, and the changed cones
 # go into the routed database of release 1.0, which stays as it is.
 
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SRC := $(BUILD)/src
-
-# Sources
-$(BUILD)/hash/src: $(RELEASE_RTL_FILES) tb/$(DESIGN)_tb.sv $(ECO_PATCHES) FORCE
-	$(call inputs_hash,)
-
-$(ECO_SRC)/applied: $(BUILD)/hash/src
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp -r rtl tb $(@D)/
-	cd $(@D) && for patch in $(abspath $(ECO_PATCHES)); do patch -p1 -s --no-backup-if-mismatch <$$patch || exit 1; done
-	touch $@
-
-$(RTL_FILES) $(ECO_SRC)/tb/$(DESIGN)_tb.sv: $(ECO_SRC)/applied
-	@test -f $@
-
-.PHONY: eco-src release-layout
-eco-src: $(ECO_SRC)/applied
-
 # Released layout
 # Release 1.0 is brought up to date by its own rules first.
+.PHONY: release-layout
 release-layout:
 	$(MAKE) --no-print-directory ECO= gds
 

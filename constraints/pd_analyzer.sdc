@@ -15,10 +15,26 @@ if {$sdc_mode ni {func shift}} {
   error "pd_analyzer.sdc: unknown mode '$sdc_mode', expected func or shift"
 }
 
+# Core clock
+# The one setting of the core clock: the period of clk_core in ns, 8.696
+# (115 MHz) for releases 1.0 and 1.1. The 130 MHz grade's constraints,
+# constraints/pd_analyzer_130.sdc, are this file with 7.692 here. Its setup
+# uncertainty is 3% of the period to the ps (0.261 and 0.231 ns), and the
+# bound on crossings and reset pins below is derived from it.
+set core_period 8.696
+set core_setup_uncertainty [format %.3f [expr {0.03 * $core_period}]]
+
+# Crossings and reset pins are bounded ignoring clock latency, below the core
+# period less the 0.5 ns skew budget of the clk_core tree, to the whole ns
+# under it: floor(8.696 - 0.5) = 8.0 ns at 115 MHz, floor(7.692 - 0.5) = 7.0 ns
+# at 130 MHz. The other clocks' periods (10, 50 ns) are longer.
+set clock_skew_budget 0.5
+set crossing_bound [expr {floor($core_period - $clock_skew_budget)}]
+
 # Clocks
 if {$sdc_mode eq "func"} {
-  create_clock -name clk_core -period 8.696 [get_ports clk_core]
-  set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
+  create_clock -name clk_core -period $core_period [get_ports clk_core]
+  set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
   set_clock_uncertainty -hold 0.050 [get_clocks clk_core]
 
   create_clock -name clk_adc -period 10.0 [get_ports clk_adc]
@@ -121,36 +137,36 @@ if {$sdc_mode eq "func"} {
   # Resets
   # The reset pins are asynchronous. Each reaches the two stages of its own
   # domain's reset synchronizer and the first stage of the level synchronizers
-  # in the domains that keep running. The bound keeps every arrival within one
-  # core period, which the three-stage pointer and toggle copies rely on, and a
-  # hold check has no edge to refer to.
+  # in the domains that keep running. The bound (crossing_bound, above) keeps
+  # every arrival within one core period, which the three-stage pointer and
+  # toggle copies rely on, and a hold check has no edge to refer to.
   set reset_inputs [get_ports {rst_core_n rst_adc_n rst_ring_n}]
-  set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+  set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
   # Hold of an asynchronous pin, see above
   set_false_path -hold -from $reset_inputs
 
   # Crossings
   # The three functional clocks are asynchronous. Each crossing goes through
   # a synchronizer of two or three stages, or is held data whose use waits
-  # for one, so the paths are bounded below the shortest period (clk_core,
-  # 8.696 ns) that ignores both trees. That keeps the bits of a Gray pointer
-  # or of a held word within one cycle of each other.
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
+  # for one, so the paths are bounded below the shortest period, clk_core's,
+  # by crossing_bound (above), ignoring both trees. That keeps the bits of a
+  # Gray pointer or of a held word within one cycle of each other.
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_core]
   # FIFO pointers and pair words, clk_adc to clk_core: no common edge for hold
   set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_core]
 
   # FIFO read pointer and the armed level, clk_core to clk_adc: bounded as above
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_adc]
   # FIFO read pointer and the armed level: no common edge for hold
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_adc]
 
   # Ring request toggle and held request, ring_clk to clk_core: bounded as above
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
   # Ring request: no common edge for hold
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
 
   # Ring answer toggle, read data and core ready, clk_core to ring_clk: bounded as above
-  set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
   # Ring answer and core ready: no common edge for hold
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]
 

@@ -1,23 +1,36 @@
 # Continuous integration steps, included by the Makefile
 
 PLACED_DEF ?= build/pd_analyzer/place/pd_analyzer.def
-CI_STEPS := check-verdict-bad check-grade-sdc ci-signoff-rtl ci-flow ci-equivalence ci-signoff-early check-floorplan ci-eco-signoff-rtl \
-  ci-grade ci-eco-equivalence
+# Steps joined by + run side by side, each with its own log, since the grade's
+# flow does not wait for release 1.0's routed layout that the ECO needs.
+CI_STEPS := check-verdict-bad check-grade-sdc ci-signoff-rtl ci-flow ci-equivalence ci-signoff-early check-floorplan \
+  ci-eco-signoff-rtl ci-grade-signoff-rtl+ci-grade-flow+ci-eco-equivalence
+CI_LOGS := build/ci_logs
 
 .PHONY: ci ci-signoff-rtl ci-signoff-early ci-eco-signoff-rtl ci-eco-equivalence
 
 # Every step runs even after a failure, so one run reports them all.
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; mkdir -p $(CI_LOGS); \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); result=passed; \
-	  else \
-	    failed=$$((failed + 1)); result=FAILED; \
-	  fi; \
-	  echo "== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	  targets=$$(echo $$step | tr + ' '); \
+	  for target in $$targets; do \
+	    ( $(MAKE) --no-print-directory $$target >$(CI_LOGS)/$$target.log 2>&1; echo $$? >$(CI_LOGS)/$$target.status; \
+	      echo "$$(( $$(date +%s) - start ))" >$(CI_LOGS)/$$target.seconds ) & \
+	  done; \
+	  wait; \
+	  for target in $$targets; do \
+	    echo "== $$target"; \
+	    cat $(CI_LOGS)/$$target.log; \
+	    if [ "$$(cat $(CI_LOGS)/$$target.status)" = 0 ]; then \
+	      passed=$$((passed + 1)); result=passed; \
+	    else \
+	      failed=$$((failed + 1)); result=FAILED; \
+	    fi; \
+	    echo "== $$target $$result in $$(cat $(CI_LOGS)/$$target.seconds) s"; \
+	  done; \
+	  [ "$$step" = "$$targets" ] || echo "== $$step: side by side in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

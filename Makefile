@@ -25,6 +25,7 @@ ifneq ($(GRADE),)
 include flow/grade_$(GRADE).mk
 endif
 include ci.mk
+include flow/grade_paths.mk
 
 .DEFAULT_GOAL := place
 

@@ -22,3 +22,4 @@ release_1_1,sign-off,1.036,0.000,0.080,0,0,798735,46034,6,36d1c20
 drc_extra_eco,drc extra rules,,,,,0,,,6,62a3999
 release_1_0_clean,sign-off,1.036,0.000,0.080,0,0,798630,46038,6,343dba3
 release_1_1_clean,sign-off,1.036,0.000,0.080,0,0,798735,46034,6,343dba3
+grade_paths_r11,timing at 7.692 ns,0.014,0.000,0.082,,,798735,,6,36d1c20

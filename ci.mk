@@ -1,10 +1,12 @@
 # Continuous integration steps, included by the Makefile
 
 PLACED_DEF ?= build/pd_analyzer/place/pd_analyzer.def
-# Steps joined by + run side by side, each with its own log, since the grade's
-# flow does not wait for release 1.0's routed layout that the ECO needs.
-CI_STEPS := check-verdict-bad check-grade-sdc ci-signoff-rtl ci-flow ci-equivalence ci-signoff-early check-floorplan \
-  ci-eco-signoff-rtl ci-grade-signoff-rtl+ci-grade-flow+ci-eco-equivalence
+# Steps joined by + run side by side, each with its own log. Those of the
+# last group share no build folder, or only read the patched sources that
+# ci-sources writes before them, and the grade's flow does not wait for
+# release 1.0's routed layout that the ECO needs.
+CI_STEPS := check-verdict-bad check-grade-sdc ci-flow ci-equivalence ci-signoff-early check-floorplan ci-sources \
+  ci-signoff-rtl+ci-eco-signoff-rtl+ci-grade-signoff-rtl+ci-grade-flow+ci-eco-equivalence
 CI_LOGS := build/ci_logs
 
 .PHONY: ci ci-signoff-rtl ci-signoff-early ci-eco-signoff-rtl ci-eco-equivalence
@@ -36,18 +38,25 @@ ci:
 	test $$failed -eq 0
 
 ci-signoff-rtl:
-	signoff run signoff/pd_analyzer.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/pd_analyzer.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rtl
 
 ci-signoff-early:
 	test -f $(PLACED_DEF)
 	signoff run signoff/pd_analyzer.toml --early $(PLACED_DEF)
 
+# Patched sources of the ECO and the grade, written once before the steps
+# that read them side by side
+.PHONY: ci-sources
+ci-sources:
+	$(MAKE) --no-print-directory ECO=1 eco-src
+	$(MAKE) --no-print-directory GRADE=130 eco-src
+
 # The ECO: its configuration's lock, design and bench checks on the patched
 # sources, and its placed netlist against the patched RTL, which needs the
 # routed layout of release 1.0 first
 ci-eco-signoff-rtl:
-	$(MAKE) --no-print-directory ECO=1 eco-src
-	signoff run signoff/pd_analyzer_eco.toml --only lock,design,bench
+	test -f build/pd_analyzer_eco/src/applied || $(MAKE) --no-print-directory ECO=1 eco-src
+	signoff run signoff/pd_analyzer_eco.toml --only lock,design,bench --out build/signoff/ci_eco_rtl
 
 ci-eco-equivalence:
 	$(MAKE) --no-print-directory ECO=1 equivalence
@@ -61,7 +70,7 @@ ci-eco-equivalence:
 ci-grade: ci-grade-signoff-rtl ci-grade-flow
 
 ci-grade-signoff-rtl:
-	$(MAKE) --no-print-directory GRADE=130 eco-src
+	test -f build/pd_analyzer_130/src/applied || $(MAKE) --no-print-directory GRADE=130 eco-src
 	signoff run signoff/pd_analyzer_130.toml --only lock,design,bench --out build/pd_analyzer_130/ci_signoff
 
 ci-grade-flow:

@@ -110,6 +110,18 @@ use the patched bench. Utilisation has no floorplan of its own there, so it
 counts the floorplan of release 1.0 with the ECO's change list applied: its new
 cells in, and those of its removed cells that the floorplan held out.
 
+With ``GRADE=130`` they judge the 130 MHz grade in
+``build/pd_analyzer_130/target_checks`` with the same limits. The grade has a
+floorplan of its own (the release outline, held), so utilisation counts it as
+for release 1.0, and the power runs take the patched bench at 7.692 ns.
+``make GRADE=130 checks-bad`` runs the bad inputs above on the grade's files.
+
+``make check-grade-sdc`` writes the grade's constraints afresh from
+constraints/pd_analyzer.sdc and compares them with the committed
+constraints/pd_analyzer_130.sdc. It failed, as it must, with the committed copy's
+period edited to 7.7 ns (the files differ at line 25) and with the release's
+period edited to 8.7 ns (the rule then finds no 8.696 ns line to change).
+
 Clock report
 ------------
 

@@ -13,6 +13,31 @@ Clocks
 Every clock has a setup uncertainty of 3% of its period and a hold uncertainty
 of 50 ps. On-chip variation is a derate of 5% early and late on cells and nets.
 
+The clk_core period is one setting near the top of the SDC (core_period). The
+setup uncertainty of clk_core (3% of it, to the ps) and the crossing bound
+below are computed from it, so a speed grade changes that line alone. The
+130 MHz grade's constraints, constraints/pd_analyzer_130.sdc, are generated
+from constraints/pd_analyzer.sdc by ``make`` with 7.692 ns there, and
+``make check-grade-sdc`` fails when the committed copy is stale. Releases 1.0
+and 1.1 rebuilt on the SDC with the setting gave the same synthesized netlist,
+final netlist and final DEF byte for byte as before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derived value
+     - Formula
+     - 115 MHz (8.696 ns)
+     - 130 MHz (7.692 ns)
+   * - clk_core setup uncertainty
+     - 0.03 x period, to the ps
+     - 0.261 ns
+     - 0.231 ns
+   * - crossing and reset pin bound
+     - floor(period - 0.5 ns)
+     - 8.0 ns
+     - 7.0 ns
+
 .. list-table::
    :header-rows: 1
 
@@ -24,8 +49,8 @@ of 50 ps. On-chip variation is a derate of 5% early and late on cells and nets.
      - Driver
    * - clk_core
      - func
-     - 8.696
-     - 0.261
+     - 8.696 (grade: 7.692)
+     - 0.261 (grade: 0.231)
      - 0.050
      - sg13g2_buf_8
    * - clk_adc
@@ -80,17 +105,17 @@ treated the same way on ring_clk.
      - clk_core
      - mean arrival
      - 0.0 / 3.5
-     - 8.696 - 3.5 - 0.261 = 4.935
+     - 8.696 - 3.5 - 0.261 = 4.935 (grade: 7.692 - 3.5 - 0.231 = 3.961)
    * - dma_ready
      - clk_core
      - mean arrival
      - 0.0 / 3.9
-     - 8.696 - 3.9 - 0.261 = 4.535
+     - 8.696 - 3.9 - 0.261 = 4.535 (grade: 7.692 - 3.9 - 0.231 = 3.561)
    * - dma_data, dma_valid (30 fF)
      - clk_core
      - mean arrival
      - 0.0 / 3.9
-     - 4.535
+     - 4.535 (grade: 3.561)
    * - ring_in_data, ring_in_frame
      - ring_clk
      - mean arrival
@@ -138,10 +163,10 @@ SDC holds only clocks, derates, drivers, loads and port delays.
      - setup removed to scan_out, which is timed at 0.0 ns against its chain's clock
      - nothing samples a chain's last flop while scan_en is low; the hold check stays
    * - func
-     - maximum delay 8.0 ns from the reset pins, hold removed
+     - maximum delay 8.0 ns (grade: 7.0 ns) from the reset pins, hold removed
      - the pins are asynchronous and reach only the reset synchronizers and the level synchronizers of the other domains
    * - func
-     - maximum delay 8.0 ns between clk_core and each of clk_adc and ring_clk, in both directions, hold removed
+     - maximum delay 8.0 ns (grade: 7.0 ns) between clk_core and each of clk_adc and ring_clk, in both directions, hold removed
      - the clocks are asynchronous, and every crossing has a synchronizer or is held data
    * - shift
      - case analysis 1 on scan_en and scan_mode
@@ -155,8 +180,11 @@ covers the wire and logic between the launching flop and the first synchronizer
 stage. It must keep the bits of a Gray pointer within one period of the
 launching clock, or the synchronizer could see two steps at once. The shortest
 launching period is clk_core's, 8.696 ns, and launching flops of one domain may
-differ by the 0.5 ns skew limit, so the bound is 8.0 ns (8.0 + 0.5 is below
-8.696).
+differ by the 0.5 ns skew limit, so the bound is the whole ns below the period
+less the skew budget: floor(8.696 - 0.5) = 8.0 ns. At the grade's 7.692 ns the
+same formula gives 7.0 ns (7.0 + 0.5 is below 7.692), and every argument below
+holds with 7.692 ns in place of 8.696 ns (3 x 7.692 = 23.1 ns for the held
+data).
 
 The held data has far more room. A FIFO word is written on the same clk_adc edge
 as the write pointer that covers it, and the core reads it only after the

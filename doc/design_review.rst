@@ -179,3 +179,47 @@ ECO on the released layout (eco/, runs/eco.rst).
      - low
      - Left as specified: that write's pointer update is lost with the reset, so the core never pops the entry.
      - Bench run adc_reset_edge on the released and the patched RTL.
+
+Findings for the 130 MHz grade
+------------------------------
+
+The grade's plan was reviewed the same way, on the release 1.1 layout and bench
+run at 7.692 ns. B1 and B2 were bench faults that made the bench depend on the
+core clock; they were fixed first, in the bench, before the bench was frozen
+for the grade. G1 to G3 are covered by the grade's own sign-off run and checks
+(runs/grade.rst; the release run is named in the README).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Run ring,overflow_reset at 7.692 ns failed with the timebase moving 1,423 cycles between snapshots, because the bench's 1,400-cycle bound held ring frame time, fixed in ns, as a count of 115 MHz cycles.
+     - high
+     - Every bench bound that stands for a time is written in ns and turned into core cycles at the applied period, none looser at 8.696 ns (verification document, the bench at any core clock).
+     - The bench at 8.696, 8.0, 7.692 and 7.4 ns (make bench-periods), and the timebase bound failing on an RTL copy whose timebase steps by two (make bench-bad).
+   * - B2
+     - Run reset_min at 8.0 ns: a 200 ns reset is exactly 25 periods, so rst_core_n rose on a clock edge and the bench's edge count raced the design.
+     - medium
+     - Reset pins change at least 0.5 ns clear of the sampling clocks' edges; a test about an edge counts both sides on purpose.
+     - The same runs.
+   * - G1
+     - The classifier's enable takes the dma_ready pin. Read as a path from the pin to the gate near the root, it would leave about 0.3 ns at 7.692 ns.
+     - none as built
+     - The pin term enters the region_enable register in the control unit, and the gate takes that register an edge later, so the pin is an ordinary DMA input with 3.561 ns.
+     - Sign-off slack of the grade. In the grade's own timing dma_ready keeps 0.910 ns at the slow corner, 1.547 ns into region_enable, and region_enable keeps 4.452 ns into the classifier's gate.
+   * - G2
+     - Early SRAM clock pins and DOUT registers on the macro's own leaf cancel each other, and 2.32 ns nominal keeps only 4 ps over the 2.2 ns early limit with OCV.
+     - medium
+     - Each SRAM clock pin alone behind a pad of its own, held at 2.35 ns nominal or later; the DOUT registers on their region's leaves with no buffer on a DOUT net.
+     - Own clock report of the grade: SRAM pins at 2.393 to 2.451 ns nominal, the earliest 2.273 ns early with OCV (73 ps over 2.2 ns). The worst SRAM read path keeps 0.122 ns at sign-off (template 0, B_DOUT[19]), the worst setup path of the grade.
+   * - G3
+     - Sign-off's bound for port registers scales with the period (3% falls from 0.261 to 0.231 ns), so a DMA or drive register at the edge of the band could pass at 115 MHz and fail at 130 MHz.
+     - low
+     - Port registers held near the mean arrival.
+     - Sign-off clocks check of the grade; in the grade's own timing every port register is within 0.045 ns of the mean at the slow and fast corners.

@@ -228,3 +228,45 @@ What the views leave out
   shift timing at the chip needs the netlist with its SPEF and the SDC's shift mode.
 - The SRAMs' internals. They are the kit's macros and are checked at their pins.
 - Signal integrity. No crosstalk analysis was run; no limit asks for one.
+
+The 130 MHz grade
+-----------------
+
+pd_analyzer_130 is a drop-in for release 1.1 in the same slot. Its abstract has
+the same outline, pins, layers and obstructions (the LEFs differ only in the
+pins' antenna figures), the same pin order and the same ports and function. The
+views come from ``make views GRADE=130`` in build/pd_analyzer_130/views/, with
+the same files and the same check. What the chip changes:
+
+- clk_core runs at 7.692 ns with 0.231 ns of setup uncertainty. clk_adc, ring_clk
+  and scan_clk are unchanged.
+- The port budgets in ns are unchanged, so the room left inside the block is
+  3.961 ns on the drive timer inputs and 3.561 ns on dma_ready and the DMA
+  outputs. The reset pins are bounded at 7.0 ns to the synchronizers inside
+  instead of 8.0 ns.
+- The clk_core insertion for the chip's tree is that of the grade's models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model latency (ns)
+     - Clock report mean (ns)
+     - Leaves, early to late with OCV (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.416 (2.360 to 2.471)
+     - 2.421
+     - 2.257 to 2.613
+   * - typical, 1.20 V, 25 C
+     - 1.516 (1.475 to 1.558)
+     - 1.524
+     - 1.410 to 1.648
+   * - fast, 1.32 V, -40 C
+     - 1.014 (0.973 to 1.055)
+     - 1.020
+     - 0.929 to 1.114
+
+Scan is as in release 1.1: 248 flops on chain 0, 103 on chain 1 and 1,108 or
+1,109 on each of chains 2 to 7, though the chains' flop order follows the
+grade's own placement, so the chip takes the grade's scan_chains.txt. The
+workload's cell power is 62.2 mW at the typical corner instead of 50.2 mW.

@@ -590,3 +590,78 @@ conditioned on demand: 2 * PAIRS / FIFO_BUSY is the samples taken per cycle in
 which a pair waited (at least 2.0), and QUEUE_BUSY / RECORDS the busy cycles per
 record (at most 4.0). The same run offers pulses at one every four cycles or faster
 for a sustained stretch and loses none.
+
+Speed grade: 130 MHz
+--------------------
+
+pd_analyzer_130 is the RTL of release 1.1 laid out again with clk_core at
+7.692 ns (130 MHz), a setup uncertainty of 0.231 ns and a hold uncertainty of
+0.050 ns. Nothing else changes. clk_adc, ring_clk and scan_clk, every port
+budget in ns, the insertion window of 2.2 to 2.7 ns with 0.5 ns of skew, the
+trunk with its four regional gates on their taps, the outline, the pins and
+their order are those of release 1.1, so the chip takes the grade in the same
+slot with the same LEF footprint. The neighbours' delays do not shrink with our
+clock, so the room left inside the block does (table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Room at 115 MHz (ns)
+     - Room at 130 MHz (ns)
+   * - SRAM read into its DOUT register, from the SRAM clock edge
+     - 8.696 - 0.261 = 8.435
+     - 7.692 - 0.231 = 7.461
+   * - drive timer inputs, from the mean arrival
+     - 4.935
+     - 3.961
+   * - dma_ready and the DMA outputs, from the mean arrival
+     - 4.535
+     - 3.561
+   * - crossings and reset pins, ignoring latency
+     - 8.0
+     - 7.0
+   * - port registers from the mean clk_core arrival (3%)
+     - 0.261
+     - 0.231
+
+The SRAM read is the tight one. The two-port templates need 6.56 ns from their
+clock pin before derate, so the DOUT register must not see a buffer on its net
+or an earlier clock than the macro. We timed the routed release 1.1 layout with
+the grade's constraints before laying out the grade (runs/grade_paths.rst): it
+kept 0.044 ns on the template reads, where repair had put a buffer on 47 DOUT
+nets, and 0.014 ns on the detector products, with every port, gate enable and
+crossing far from its limit. So the grade is the same RTL through the same flow
+with synthesis, placement, the tree and every repair aimed at 7.692 ns, and
+with the SRAM clock pins held later than in release 1.1. No RTL change was
+needed.
+
+As built (``make GRADE=130``, build/pd_analyzer_130):
+
+- Every SRAM clock pin sits alone behind a pad buffer of its own, which only
+  lifts it, to at least 2.35 ns nominal (CTS_SRAM_MIN_NS in flow/grade_130.mk;
+  2.33 ns in release 1.1). 2.35 ns reads 2.35 x 0.95 = 2.233 ns early with OCV,
+  33 ps over the window's early limit. The route stage's trim lifted the four
+  bank pins by a pad on the extracted wires, and the nine pins came out at 2.393
+  to 2.451 ns nominal, the earliest reading 2.273 ns early in the clock report,
+  73 ps over 2.2 ns.
+- The DOUT registers stay on their region's leaves beside the macro pins, at
+  2.377 to 2.457 ns nominal. Each of the 448 DOUT nets runs straight from the
+  macro pin to one register's D pin, with no buffer. The plan put the registers
+  at 2.44 to 2.48 ns, about 0.1 ns behind the pins. As built the pins' pads ride
+  on their region's branch, the branches are trimmed to 2.44 ns as a whole, and
+  the leaf tree put the DOUT registers of template 0 among the earliest leaves
+  of the block (2.376 ns nominal, 2.257 ns early), just ahead of their macro's
+  pins. The path picture showed that the read paths of release 1.1 lost their
+  margin to the buffers on their DOUT nets, not to the clock, and without them
+  the grade's worst read path keeps 0.122 ns at sign-off, so the tree was left
+  as built.
+- The registers on port paths sit within 0.045 ns of the mean clk_core
+  arrival at the slow and fast corners, against the grade's 0.231 ns.
+
+The grade synthesizes to 38,041 instances (38,166 for release 1.1) and fills
+52.16% of the held outline. At 130 MHz the full-load cell power at the typical
+corner rises from 50.15 to 62.19 mW, by 24% where the plan expected about the
+13% of the clock alone; the difference has not been broken down by net or
+cell. Idle power rises less, and the idle ratio is 4.67% (5.18% in release
+1.1).

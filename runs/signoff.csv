@@ -18,6 +18,25 @@ pd_analyzer,setup_slack_ns,1.03624
 pd_analyzer,synth_cells,38141
 pd_analyzer,timed_endpoints,42738
 pd_analyzer,wire_length_um,2.38965e+06
+pd_analyzer_130,bench_cycles_per_pulse,1.25
+pd_analyzer_130,bench_idle_end_ns,65232
+pd_analyzer_130,bench_idle_start_ns,46771.2
+pd_analyzer_130,bench_samples_per_cycle,2
+pd_analyzer_130,bench_workload_end_ns,163723
+pd_analyzer_130,bench_workload_start_ns,111332
+pd_analyzer_130,cell_area_um2,810456
+pd_analyzer_130,core_area_um2,3.41478e+06
+pd_analyzer_130,die_area_um2,3.49631e+06
+pd_analyzer_130,excepted_endpoints,278
+pd_analyzer_130,exceptions,16
+pd_analyzer_130,hold_slack_ns,0.08524
+pd_analyzer_130,max_delays_ns,7
+pd_analyzer_130,period_ns,7.692
+pd_analyzer_130,power_mw,66.8088
+pd_analyzer_130,setup_slack_ns,0.121593
+pd_analyzer_130,synth_cells,38041
+pd_analyzer_130,timed_endpoints,42749
+pd_analyzer_130,wire_length_um,2.39672e+06
 pd_analyzer_eco,bench_cycles_per_pulse,1.65
 pd_analyzer_eco,bench_idle_end_ns,72511.6
 pd_analyzer_eco,bench_idle_start_ns,51641.2

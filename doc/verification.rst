@@ -256,7 +256,12 @@ runs clk_core at that period. The bench is written to hold at any period from
 of that range (at the end of this section). ``make bench-periods`` runs release 1.1's bench and RTL
 through ``signoff run ... --only bench`` at 8.696, 8.0, 7.692 and 7.4 ns, each in
 a configuration that scripts/bench_periods.py writes from signoff/pd_analyzer_eco.toml
-with only the period changed, and CI runs it at 7.692 ns (ci-eco-bench-7.692).
+with only the period changed. CI ran it at 7.692 ns (ci-eco-bench-7.692) until
+the 130 MHz grade's configuration, signoff/pd_analyzer_130.toml, took its place:
+its design description runs the same bench and RTL at 7.692 ns, in CI as
+ci-grade-signoff-rtl and in the grade's sign-off, 18 runs of 18 passing.
+CI on commit 0601029, from a fresh clone with an empty HOME, gave 12 passed and
+0 failed in 1,101 s of steps, the last five side by side in 941 s.
 CI on commit 343dba3, from a fresh clone with an empty HOME, gave 9 passed and 0
 failed; the new step took 106 s, and the steps 1,273 s in all (1,208 s at
 2cbdb52).

@@ -48,3 +48,17 @@ ECO's layout (commit 62a3999, the same DEF as its sign-off runs):
 Each of the six parts of the extra rules reported "Number of DRC errors for
 maximum rule set: 0". It ran beside two sign-off runs, which is why it took
 longer.
+
+The fifth ran through ``make GRADE=130 drc-extra`` on the GDS of the 130 MHz
+grade, built in the working tree before the release run (final DEF SHA-256
+5705370d..., which the release run named in the README reproduced):
+
+::
+
+    PASS  drc          3 of 3 items passed, 3493 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+            RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each of the six parts of the extra rules reported "Number of DRC errors for
+maximum rule set: 0". It ran beside other sign-off runs and CI.

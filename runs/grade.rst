@@ -38,7 +38,7 @@ with ideal clocks, then propagated):
      - template 0 B_DOUT[19] to b_data0[19]
    * - sign-off
      - 0.122
-     - see the README
+     - 0.085
      - the same
 
 Synthesis at 7.692 ns gave 38,041 instances against 38,166 for release 1.1 at

@@ -1,5 +1,109 @@
-Both releases from one run
-==========================
+Three releases from one run
+===========================
+
+The clean-checkout evidence for releases 1.0, 1.1 and 1.2 (the 130 MHz grade)
+is one unbroken ``make signoff`` on commit a9f62c8. That commit has the RTL,
+bench and layout scripts of 36d1c20 and 343dba3 for releases 1.0 and 1.1, and
+constraints that set the core period once with the values of 36d1c20. It
+replaces the run of 343dba3 below as the record of releases 1.0 and 1.1.
+
+The checkout was a fresh clone of a9f62c8, placed where the lock check had the
+specification's limits to compare, with build/ a link to a new, empty folder.
+``make signoff`` ran once, from 11:08 to 12:28 UTC, beside a sign-off run of the
+grade with --release and the grade's DRC with the kit's extra rules in the
+working tree. It synthesized release 1.0, built it to GDS, wrote and checked its
+views, ran the whole sign-off command and the own checks, then did the same for
+the ECO on that routed database and for the grade from synthesis::
+
+    signoff/pd_analyzer.toml
+      PASS  lock         3 of 3 items passed, 1 s
+      PASS  bench        18 of 18 items passed, 145 s
+      PASS  gatesim      24 of 24 items passed, 656 s
+      PASS  mutants      2 of 2 items passed, 784 s
+      PASS  drc          3 of 3 items passed, 1280 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_eco.toml
+      PASS  lock         2 of 2 items passed, 1 s
+      PASS  bench        18 of 18 items passed, 125 s
+      PASS  frozen       7 of 7 items passed, 320 s
+      PASS  drc          3 of 3 items passed, 1066 s
+      PASS  goals        10 of 10 items passed, 0 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer_eco: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130.toml
+      PASS  lock         3 of 3 items passed, 1 s
+      PASS  bench        18 of 18 items passed, 138 s
+      PASS  slack        42 of 42 items passed, 213 s
+      PASS  frozen       4 of 4 items passed, 315 s
+      PASS  clocks       16 of 16 items passed, 320 s
+      PASS  mutants      2 of 2 items passed, 484 s
+      PASS  drc          3 of 3 items passed, 933 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer_130: 31 passed; not applicable: rebuilt, levels, faults
+      views, command, check-clock, check-power, check-utilisation, check-tm2,
+      check-scan, check-reset: passed
+      0 of 8 steps failed
+
+The grade's own checks in that run, from their reports::
+
+    smallest early insertion (ns)            2.257          >= 2.2  ok
+    largest late insertion (ns)              2.613          <= 2.7  ok
+    skew (ns)                                0.356          <= 0.5  ok
+    1    capture      u_gate_capture.u_cell     clk_core_tap1     11.9     25.0  ok
+    CLOCK REPORT PASS
+    idle / full standard-cell power: 0.0467 (limit 0.15)
+    utilisation             52.16 %
+    check_tm2: PASS
+    SCAN SHIFT PASS: 8 chains, 1237 shifts
+    RESET XCHECK PASS: 2087 DMA beats checked
+    VIEWS PASS (12 files)
+
+The final DEFs of releases 1.0 and 1.1 are byte for byte those of 36d1c20 (SHA-256
+263fd3ea...6a006f6 and 551c29fb...a733a371d), and every own-check figure of
+both came out as in the run of 343dba3. The grade's final DEF (5705370d...)
+equals that of the layout on which ``signoff run signoff/pd_analyzer_130.toml
+--release`` gave SIGNOFF PASS with 31 checks passed and nothing open, and on
+which ``make GRADE=130 drc-extra`` found no marker (runs/drc_extra.rst). The
+grade's figures were written to runs/signoff.csv by a --record run on that
+layout before this run, whose record check then passed (21 of 21 items).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (grade)
+   * - clk_core period, setup uncertainty, crossing bound
+     - 7.692 ns, 0.231 ns, 7.0 ns
+   * - setup / hold slack, all modes and corners
+     - +0.122 / +0.085 ns
+   * - clk_core leaves, slow, maximum RC, OCV
+     - 2.257 to 2.613 ns, skew 0.356 ns
+   * - SRAM clock pins, nominal / earliest early
+     - 2.393 to 2.451 ns / 2.273 ns
+   * - model latency, slow / typical / fast
+     - 2.416 / 1.516 / 1.014 ns
+   * - idle to full standard-cell power, typical
+     - 4.67 % (2.90 of 62.19 mW)
+   * - utilisation as the floorplan counts it
+     - 52.16 %
+   * - static IR drop, worst rail, at the workload's 66.8 mW
+     - 0.072 %
+   * - coverage, lines / branches
+     - 98.6 % / 97.2 %
+   * - mutants, all / control
+     - 27 of 30 / 19 of 20 (survivors 20, 24, 26, 108)
+   * - scan shift / reset X check
+     - 8 chains, 1,237 shifts / 2,087 DMA beats
+
+Not run in this record: the kit's extra DRC rules inside make signoff (run once
+on the grade, above), density, and the --release runs of releases 1.0 and 1.1 on
+these DEFs, which equal the ones on which they passed.
+
+Both releases from one run (343dba3)
+====================================
 
 The clean-checkout evidence for both releases is one unbroken ``make signoff`` on
 commit 343dba3, which has the RTL, flow, constraints and sign-off configurations

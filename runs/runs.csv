@@ -23,3 +23,10 @@ drc_extra_eco,drc extra rules,,,,,0,,,6,62a3999
 release_1_0_clean,sign-off,1.036,0.000,0.080,0,0,798630,46038,6,343dba3
 release_1_1_clean,sign-off,1.036,0.000,0.080,0,0,798735,46034,6,343dba3
 grade_paths_r11,timing at 7.692 ns,0.014,0.000,0.082,,,798735,,6,36d1c20
+grade_130_layout,route and final,0.123,0.000,0.088,0,0,,,6,aeac580
+grade_paths_130,timing at 7.692 ns,0.123,0.000,0.088,,,,,6,534b176
+grade_130_record,sign-off,0.122,0.000,0.085,0,0,810456,46018,6,54348df
+drc_extra_130,drc extra rules,,,,,0,,,6,a9f62c8
+release_1_0_run3,sign-off,1.036,0.000,0.080,0,0,798630,46038,6,a9f62c8
+release_1_1_run3,sign-off,1.036,0.000,0.080,0,0,798735,46034,6,a9f62c8
+release_1_2_clean,sign-off,0.122,0.000,0.085,0,0,810456,46018,6,a9f62c8

@@ -236,7 +236,8 @@ pd_analyzer_130 is a drop-in for release 1.1 in the same slot. Its abstract has
 the same outline, pins, layers and obstructions (the LEFs differ only in the
 pins' antenna figures), the same pin order and the same ports and function. The
 views come from ``make views GRADE=130`` in build/pd_analyzer_130/views/, with
-the same files and the same check. What the chip changes:
+the same files and the same check. The cell keeps the name pd_analyzer, so the
+chip selects the grade by its view set. What the chip changes:
 
 - clk_core runs at 7.692 ns with 0.231 ns of setup uncertainty. clk_adc, ring_clk
   and scan_clk are unchanged.

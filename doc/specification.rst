@@ -626,15 +626,15 @@ clock, so the room left inside the block does (table).
      - 0.231
 
 The SRAM read is the tight one. The two-port templates need 6.56 ns from their
-clock pin before derate, so the DOUT register must not see a buffer on its net
-or an earlier clock than the macro. We timed the routed release 1.1 layout with
+clock pin before derate, so a buffer on a DOUT net, or a DOUT register clocked
+ahead of its macro, costs the read path directly. We timed the routed release 1.1 layout with
 the grade's constraints before laying out the grade (runs/grade_paths.rst): it
 kept 0.044 ns on the template reads, where repair had put a buffer on 47 DOUT
 nets, and 0.014 ns on the detector products, with every port, gate enable and
 crossing far from its limit. So the grade is the same RTL through the same flow
 with synthesis, placement, the tree and every repair aimed at 7.692 ns, and
-with the SRAM clock pins held later than in release 1.1. No RTL change was
-needed.
+with the SRAM clock pins held to a later minimum than in release 1.1. No RTL
+change was needed.
 
 As built (``make GRADE=130``, build/pd_analyzer_130):
 

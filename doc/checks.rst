@@ -114,7 +114,8 @@ With ``GRADE=130`` they judge the 130 MHz grade in
 ``build/pd_analyzer_130/target_checks`` with the same limits. The grade has a
 floorplan of its own (the release outline, held), so utilisation counts it as
 for release 1.0, and the power runs take the patched bench at 7.692 ns.
-``make GRADE=130 checks-bad`` runs the bad inputs above on the grade's files.
+``make GRADE=130 checks-bad`` runs the bad inputs above on the grade's files,
+and on the grade's layout every one of them failed with its expected miss.
 
 ``make check-grade-sdc`` writes the grade's constraints afresh from
 constraints/pd_analyzer.sdc and compares them with the committed

@@ -260,8 +260,9 @@ with only the period changed. CI ran it at 7.692 ns (ci-eco-bench-7.692) until
 the 130 MHz grade's configuration, signoff/pd_analyzer_130.toml, took its place:
 its design description runs the same bench and RTL at 7.692 ns, in CI as
 ci-grade-signoff-rtl and in the grade's sign-off, 18 runs of 18 passing.
-CI on commit 0601029, from a fresh clone with an empty HOME, gave 12 passed and
-0 failed in 1,101 s of steps, the last five side by side in 941 s.
+CI on commit 93bb74b, from a fresh clone with an empty HOME and nothing else
+running, gave 12 passed and 0 failed in 722 s, the last five steps side by side
+in 601 s (on 0601029, beside other runs, 1,101 s).
 CI on commit 343dba3, from a fresh clone with an empty HOME, gave 9 passed and 0
 failed; the new step took 106 s, and the steps 1,273 s in all (1,208 s at
 2cbdb52).

@@ -26,6 +26,7 @@ include flow/grade_$(GRADE).mk
 endif
 include ci.mk
 include flow/grade_paths.mk
+include flow/power_breakdown.mk
 
 .DEFAULT_GOAL := place
 

@@ -8,7 +8,8 @@ TAPS ?=
 ECO ?=
 # GRADE=130 builds the 130 MHz grade: the release 1.1 RTL (the patches of
 # eco/ on rtl/) laid out afresh by the same flow with clk_core at 7.692 ns,
-# on the release floorplan and pins, in a folder of its own.
+# on the release floorplan and pins, in a folder of its own. GRADE=130lp
+# builds the grade after power recovery (flow/grade_130lp.mk).
 GRADE ?=
 RELEASE_BUILD := build/$(DESIGN)
 ifneq ($(ECO),)
@@ -68,7 +69,7 @@ ifeq ($(GRADE),)
 SDC_FILE := constraints/$(DESIGN).sdc
 CORE_PERIOD_NS := 8.696
 else
-SDC_FILE := constraints/$(DESIGN)_$(GRADE).sdc
+SDC_FILE := constraints/$(DESIGN)_$(or $(GRADE_SDC),$(GRADE)).sdc
 endif
 SDC_DIR := /opt/signoff
 
@@ -425,8 +426,9 @@ FUNC_SDC := $(SDC_FILE)
 include checks.mk
 
 # Sign-off
-# make signoff brings release 1.0, the ECO (release 1.1) and the 130 MHz
-# grade up to date and signs off each: the views, the sign-off command and
+# make signoff brings release 1.0, the ECO (release 1.1), the 130 MHz
+# grade (release 1.2) and the grade after power recovery (release 1.3) up to
+# date and signs off each: the views, the sign-off command and
 # each own check run even where one before them fails, so that one run lists
 # every miss, and the target fails if any step of any of them did. Only SIGNOFF PASS passes the command's
 # step; SIGNOFF OPEN still has failed items, which stand in signoff/pending.
@@ -444,9 +446,10 @@ signoff:
 	$(MAKE) --no-print-directory ECO= signoff-layout || status=1; \
 	$(MAKE) --no-print-directory ECO=1 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory GRADE=130 signoff-layout || status=1; \
+	$(MAKE) --no-print-directory GRADE=130lp signoff-layout || status=1; \
 	echo "== make signoff"; \
 	cat $(RELEASE_BUILD)/signoff_run/summary.txt build/$(DESIGN)_eco/signoff_run/summary.txt \
-	  build/$(DESIGN)_130/signoff_run/summary.txt 2>/dev/null; \
+	  build/$(DESIGN)_130/signoff_run/summary.txt build/$(DESIGN)_130lp/signoff_run/summary.txt 2>/dev/null; \
 	exit $$status
 
 signoff-layout:

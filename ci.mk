@@ -6,7 +6,7 @@ PLACED_DEF ?= build/pd_analyzer/place/pd_analyzer.def
 # ci-sources writes before them, and the grade's flow does not wait for
 # release 1.0's routed layout that the ECO needs.
 CI_STEPS := check-verdict-bad check-grade-sdc ci-flow ci-equivalence ci-signoff-early check-floorplan ci-sources \
-  ci-signoff-rtl+ci-eco-signoff-rtl+ci-grade-signoff-rtl+ci-grade-flow+ci-eco-equivalence
+  ci-signoff-rtl+ci-eco-signoff-rtl+ci-grade-signoff-rtl+ci-grade-flow+ci-eco-equivalence+ci-lp-signoff-rtl+ci-lp-flow
 CI_LOGS := build/ci_logs
 
 .PHONY: ci ci-signoff-rtl ci-signoff-early ci-eco-signoff-rtl ci-eco-equivalence
@@ -50,6 +50,7 @@ ci-signoff-early:
 ci-sources:
 	$(MAKE) --no-print-directory ECO=1 eco-src
 	$(MAKE) --no-print-directory GRADE=130 eco-src
+	$(MAKE) --no-print-directory GRADE=130lp eco-src
 
 # The ECO: its configuration's lock, design and bench checks on the patched
 # sources, and its placed netlist against the patched RTL, which needs the
@@ -75,6 +76,23 @@ ci-grade-signoff-rtl:
 
 ci-grade-flow:
 	$(MAKE) --no-print-directory GRADE=130 ci-flow ci-equivalence
+
+# pd_analyzer_130lp, the grade after power recovery: its configuration's
+# lock and design checks, and its flow through placement with the placed
+# netlist against the RTL. Its RTL and bench are the grade's byte for byte,
+# which the step compares, so the grade's bench step serves both. Its
+# settings differ from the grade's only from the clock tree on.
+.PHONY: ci-lp-signoff-rtl ci-lp-flow
+
+ci-lp-signoff-rtl:
+	test -f build/pd_analyzer_130/src/applied || $(MAKE) --no-print-directory GRADE=130 eco-src
+	test -f build/pd_analyzer_130lp/src/applied || $(MAKE) --no-print-directory GRADE=130lp eco-src
+	diff -r build/pd_analyzer_130/src/rtl build/pd_analyzer_130lp/src/rtl
+	diff -r build/pd_analyzer_130/src/tb build/pd_analyzer_130lp/src/tb
+	signoff run signoff/pd_analyzer_130lp.toml --only lock,design --out build/pd_analyzer_130lp/ci_signoff
+
+ci-lp-flow:
+	$(MAKE) --no-print-directory GRADE=130lp ci-flow ci-equivalence
 
 # The bench of release 1.1 at clk_core periods other than the specified
 # 8.696 ns, each run in a configuration that scripts/bench_periods.py writes

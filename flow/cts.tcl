@@ -289,9 +289,14 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # The kit's fanout limit of 8 binds the clock nets too, the roots of the
-# leaf trees included.
+# leaf trees included. CTS_BUF_LIST, where set, names the cells that the
+# tree may use; empty, the tree builder picks them from the library.
 set_max_fanout 8 [current_design]
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+set cts_cells {}
+if {$::env(CTS_BUF_LIST) ne ""} {
+  set cts_cells [list -buf_list $::env(CTS_BUF_LIST)]
+}
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) {*}$cts_cells
 
 set ::clock_tree_built 1
 reread_constraints

@@ -315,6 +315,9 @@ def report(args):
     areas = read_areas(args.lef)
     base = side_data(args.base_signoff, args.runs, "base", areas)
     grade = side_data(args.grade_signoff, args.runs, "grade", areas)
+    L = args.label
+    the_label = f"the {L}" if L == "grade" else L
+    only_label = f"toggles only in {the_label}"
     prep = json.loads((Path(args.runs) / "prepare.json").read_text())
     ratios = expected_ratios(base["window_us"], grade["window_us"], args.base_period, args.grade_period, args.data_rate_mhz)
     tb, tg = base["window_us"], grade["window_us"]
@@ -348,7 +351,7 @@ def report(args):
                      f"{totals[5]:+.1f}", f"{totals[5] / tg:+.3f}"])
         return rows
 
-    headers = ["group", "cells 1.1", "cells grade", "area 1.1 um2", "area grade um2", "E 1.1 nJ", "E grade nJ",
+    headers = ["group", "cells 1.1", f"cells {L}", "area 1.1 um2", f"area {L} um2", "E 1.1 nJ", f"E {L} nJ",
                "ratio", "expected nJ", "excess nJ", "excess mW"]
 
     # Class table
@@ -396,13 +399,13 @@ def report(args):
             if b == 0 and density == 0:
                 bins["static in both"] += 1
             elif b == 0:
-                bins["toggles only in the grade"] += 1
+                bins[only_label] += 1
             else:
                 r = density / b
                 label = ("below 0.95" if r < 0.95 else "0.95 to 1.05" if r < 1.05 else "1.05 to 1.2" if r < 1.2
                          else "1.2 to 1.5" if r < 1.5 else "1.5 to 2.5" if r < 2.5 else "2.5 and more")
                 bins[label] += 1
-    order = ["static in both", "below 0.95", "0.95 to 1.05", "1.05 to 1.2", "1.2 to 1.5", "1.5 to 2.5", "2.5 and more", "toggles only in the grade"]
+    order = ["static in both", "below 0.95", "0.95 to 1.05", "1.05 to 1.2", "1.2 to 1.5", "1.5 to 2.5", "2.5 and more", only_label]
     act_rows = [[label, str(bins.get(label, 0))] for label in order]
     clk_b = base_act.get("clk_core", (0, 0))[0]
     clk_g = grade_act.get("clk_core", (0, 0))[0]
@@ -415,9 +418,9 @@ def report(args):
     for key in ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
                 "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "workload_ns", "workload_energy_nj"]:
         fig_rows.append([key, f"{fb[key]:.3f}", f"{fg[key]:.3f}", f"{fg[key] / fb[key]:.3f}" if fb[key] else "-"])
-    w(table(["figure", "release 1.1", "grade", "ratio"], fig_rows))
+    w(table(["figure", "release 1.1", L, "ratio"], fig_rows))
     w("")
-    w(f"Windows: {tb:.2f} us (release 1.1) and {tg:.2f} us (grade). clk_core toggle density "
+    w(f"Windows: {tb:.2f} us (release 1.1) and {tg:.2f} us ({L}). clk_core toggle density "
       f"{clk_b:.4g} and {clk_g:.4g} per second (ratio {clk_g / clk_b:.4f}).")
     w(f"Expected energy ratios over the windows: clock {ratios['clock']:.4f} (edges in the window: "
       f"{args.base_period} / {args.grade_period} x {tg:.2f} / {tb:.2f}); valid and enable at most {ratios['valid']:.4f} "
@@ -426,7 +429,7 @@ def report(args):
       f"slots of data); leakage {ratios['leakage']:.4f} (the window's length).")
     w("")
     w("By class\n")
-    w(table(["class", "E 1.1 nJ", "E grade nJ", "ratio", "expected ratio", "expected nJ", "excess nJ", "excess mW"], class_rows))
+    w(table(["class", "E 1.1 nJ", f"E {L} nJ", "ratio", "expected ratio", "expected nJ", "excess nJ", "excess mW"], class_rows))
     w("")
     w("By cell role, with cell area\n")
     w(table(headers, role_rows))
@@ -435,14 +438,14 @@ def report(args):
     w(table(headers, unit_rows))
     w("")
     w("Tree builder's cells by master\n")
-    w(table(["master", "cells 1.1", "E 1.1 nJ", "cells grade", "E grade nJ"], master_rows))
+    w(table(["master", "cells 1.1", "E 1.1 nJ", f"cells {L}", f"E {L} nJ"], master_rows))
     w("")
-    w("Activity of the registers that both netlists share (output toggle density, grade over release 1.1)\n")
+    w(f"Activity of the registers that both netlists share (output toggle density, {L} over release 1.1)\n")
     w(table(["ratio", "registers"], act_rows))
     w("")
     w(f"Valid registers (ratio {VALID_RATIO} or more, {len(acts)}); their nets, traced through buffers and inverters: "
       f"{prep['base']['valid_nets']} nets and {prep['base']['valid_pins']} pins in release 1.1, "
-      f"{prep['grade']['valid_nets']} nets and {prep['grade']['valid_pins']} pins in the grade.")
+      f"{prep['grade']['valid_nets']} nets and {prep['grade']['valid_pins']} pins in {the_label}.")
     w("")
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines[:40]))
@@ -464,6 +467,7 @@ def main():
     r.add_argument("--base-period", type=float, default=8.696)
     r.add_argument("--grade-period", type=float, default=7.692)
     r.add_argument("--data-rate-mhz", type=float, default=100.0)
+    r.add_argument("--label", default="grade", help="name of the second layout in the tables")
     r.add_argument("--out", required=True)
     args = parser.parse_args()
     prepare(args) if args.command == "prepare" else report(args)

@@ -223,3 +223,41 @@ for the grade. G1 to G3 are covered by the grade's own sign-off run and checks
      - low
      - Port registers held near the mean arrival.
      - Sign-off clocks check of the grade; in the grade's own timing every port register is within 0.045 ns of the mean at the slow and fast corners.
+
+Review of the power recovery at 130 MHz
+---------------------------------------
+
+The plan for pd_analyzer_130lp (release 1.3) was reviewed against the
+grade's records before any layout was built. The breakdown record
+(runs/power_breakdown.rst) and the recovery record (runs/power_recovery.rst)
+cover the rows; the release run is named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - One ratio (8.696 / 7.692 = 1.1305) for every group hides a data group that rose by 12%, while the valid nets and the mux selects they drive toggle twice as often with the same netlist.
+     - high
+     - Expected ratio by class: clock 1.1305 (1.1205 in energy over the windows), data and SRAM 1.0, valid and enable up to 2.0 (1.983 in energy); each group's excess as measured less expected, in energy; valid-class excess to go to RTL leaf gates, not to downsizing.
+     - Breakdown by class and unit: clock +326.7 nJ (+6.24 mW), valid +0.5 nJ at a measured ratio of 1.998, data -11.5 nJ; by unit only the top level (tree, trunk, repair buffers) is over, by 362.6 nJ. The valid class has no excess, so no leaf gates were needed (runs/power_recovery.rst, attempt 3).
+   * - P2
+     - The reset fan-out's buffers and the SRAM clock pads cost only leakage or hold the early window: sizing them down saves nothing or puts an SRAM pin or the template 0 DOUT registers under 2.2 ns early.
+     - high
+     - ECO candidates by switching plus internal power per ps of slack; static nets and clock pads left alone.
+     - ECO record (runs/power_recovery.rst, attempt 1): no candidate outside the tree holds excess; the tree's buffers sized in place on a copy (make tree-resize-judge) broke the window (late 2.803 and 3.241 ns), so the fix went to the tree's cells. Release 1.3's own clock report: SRAM pins at 2.265 ns early at the earliest, 2.265 to 2.644 ns in all; sign-off removal at the fast corner +0.255 / +0.174 ns and hold +0.088 / +0.063 ns (func / shift).
+   * - P3
+     - The workload windows are 52.86 us (release 1.1) and 52.39 us (grade), so mean powers skew every comparison by 0.9%.
+     - low
+     - Groups compared by energy over each run's own window.
+     - Breakdown record: every table in nJ over each window, excess also in mW over the grade's window.
+   * - P4
+     - A 1.5% rise in area does not rule out the netlist: 11,721 um2 as clock buffers would cost about 10 mW.
+     - low
+     - Inference dropped; cell area by role beside power by role.
+     - Breakdown record, role table: the tree builder's cells grew from 18,915 to 31,139 um2 and hold 354 nJ (6.76 mW) of excess; release 1.3's tree builder's cells take 21,225 um2.

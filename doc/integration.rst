@@ -271,3 +271,48 @@ Scan is as in release 1.1: 248 flops on chain 0, 103 on chain 1 and 1,108 or
 1,109 on each of chains 2 to 7, though the chains' flop order follows the
 grade's own placement, so the chip takes the grade's scan_chains.txt. The
 workload's cell power is 62.2 mW at the typical corner instead of 50.2 mW.
+
+Release 1.3: the grade after power recovery
+-------------------------------------------
+
+pd_analyzer_130lp is the grade with its clock tree built from inverters
+below the trunk; nothing else changes for the chip. It is a drop-in for
+release 1.1 and for the grade in the same slot: the same outline, pins,
+layers, obstructions, pin order, ports and function (its LEF differs from
+release 1.1's and the grade's only in the pins' antenna figures), the
+grade's clocks and port budgets at 7.692 ns, and the grade's scan chains
+flop for flop (its placement is the grade's; scan_chains.txt is byte for
+byte the grade's). The views come from ``make views GRADE=130lp`` in
+build/pd_analyzer_130lp/views/, with the same files and the same check; the
+cell keeps the name pd_analyzer. What the chip changes:
+
+- The power budget: 60.8 mW on the workload at the typical corner
+  (sign-off's figure on the final netlist with extracted parasitics,
+  SRAMs included), where the grade draws 66.8 mW and release 1.1 55.1 mW at
+  115 MHz. The own check's standard-cell power is 56.5 mW at full load and
+  2.94 mW idle.
+- The clk_core insertion, a little later than the grade's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model latency (ns)
+     - Clock report mean (ns)
+     - Leaves, early to late with OCV (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.435 (2.369 to 2.502)
+     - 2.452
+     - 2.265 to 2.644
+   * - typical, 1.20 V, 25 C
+     - 1.528 (1.472 to 1.584)
+     - 1.542
+     - 1.408 to 1.676
+   * - fast, 1.32 V, -40 C
+     - 1.027 (0.979 to 1.075)
+     - 1.037
+     - 0.935 to 1.136
+
+The block's own insertion is 19 ps longer than the grade's at the slow corner
+(model latency 2.435 against 2.416 ns), 12 ps at the typical and 13 ps at the
+fast corner, which the chip's clk_core tree takes from the models.

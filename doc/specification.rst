@@ -662,6 +662,46 @@ As built (``make GRADE=130``, build/pd_analyzer_130):
 The grade synthesizes to 38,041 instances (38,166 for release 1.1) and fills
 52.16% of the held outline. At 130 MHz the full-load cell power at the typical
 corner rises from 50.15 to 62.19 mW, by 24% where the plan expected about the
-13% of the clock alone; the difference has not been broken down by net or
-cell. Idle power rises less, and the idle ratio is 4.67% (5.18% in release
+13% of the clock alone. The breakdown that followed (runs/power_breakdown.rst)
+puts the difference in the tree builder's cells, which the next section
+removes. Idle power rises less, and the idle ratio is 4.67% (5.18% in release
 1.1).
+
+Power recovery at 130 MHz
+-------------------------
+
+pd_analyzer_130lp (release 1.3) is the grade with one change, the cells of
+its clock tree below the trunk; its limits are the grade's with one more
+goal, sign-off's workload power at most 62.3 mW (release 1.1's 55.13 mW
+scaled by 8.696 / 7.692, the same energy per core cycle).
+
+Over the workload window, each class of power is expected to scale by its
+own ratio: the clock network and clock pins by the clock edges (1.1305 in
+power, 1.1205 in energy over the 52.39 and 52.86 us windows), data paths
+and SRAM accesses not at all, and the valid and enable nets with the mux
+selects they drive up to twice, since cycles without a converter pair rise
+from 15 to 30 M/s. Measured so, the grade's excess was all in the tree
+builder's leaf cells: left to pick them, it built the grade's leaf level
+from 319 sg13g2_buf_16 and 350 sg13g2_buf_8, where release 1.0's tree, kept
+in release 1.1, has 776 sg13g2_inv_4 and 316 sg13g2_inv_8; the tree
+builder's cells took 31,139 um2 against 18,915 um2. Their internal power is the cost: 354 nJ
+(6.76 mW) over the clock's ratio, more than the 4.5 mW over the goal.
+
+Release 1.3 names the tree's cells: sg13g2_inv_4, sg13g2_inv_8 and
+sg13g2_inv_16 (CTS_BUF_LIST in flow/grade_130lp.mk). Synthesis, floorplan,
+pins and placement are the grade's, byte for byte. As built:
+
+- Sign-off's workload power is 60.81 mW (3,186 nJ over the window), within
+  1.6 nJ of the sum of release 1.1's classes times their ratios.
+- Setup keeps 0.197 ns at the slow corner (an SRAM read of template 1),
+  hold 0.088 ns in func and 0.063 ns in shift at the fast corner.
+- clk_core reaches every flop and SRAM clock pin between 2.265 and 2.644 ns
+  at the slow corner with OCV, skew 0.379 ns; the SRAM pins come first, at
+  2.265 to 2.327 ns early.
+- The own check's standard-cell power is 56.53 mW at full load and 2.94 mW
+  idle (5.20%).
+
+Sizing the grade's tree buffers down in place was judged first and breaks
+the insertion window (runs/power_recovery.rst), and RTL leaf clock gates on
+the valid-loaded registers were not needed: the valid class holds 1.3 mW in
+all and no excess.

@@ -32,5 +32,5 @@ release_1_1_run3,sign-off,1.036,0.000,0.080,0,0,798735,46034,6,a9f62c8
 release_1_2_clean,sign-off,0.122,0.000,0.085,0,0,810456,46018,6,a9f62c8
 breakdown_r11_g130,power breakdown,,,,,,,,6,a9f62c8
 tree_resize_g130,tree sizing judged on a copy,,,,,,,,6,a9f62c8
-lp_try1,sign-off power on a scratch copy,0.196,0.000,0.091,0,0,,,6,41a4573
+lp_try1,final stage and sign-off power on a scratch copy,0.196,0.000,0.091,0,0,,,6,41a4573
 lp_130lp_first,sign-off,0.197,0.000,0.063,0,0,799446,45986,6,dde67f5

@@ -37,6 +37,25 @@ pd_analyzer_130,setup_slack_ns,0.121593
 pd_analyzer_130,synth_cells,38041
 pd_analyzer_130,timed_endpoints,42749
 pd_analyzer_130,wire_length_um,2.39672e+06
+pd_analyzer_130lp,bench_cycles_per_pulse,1.25
+pd_analyzer_130lp,bench_idle_end_ns,65232
+pd_analyzer_130lp,bench_idle_start_ns,46771.2
+pd_analyzer_130lp,bench_samples_per_cycle,2
+pd_analyzer_130lp,bench_workload_end_ns,163723
+pd_analyzer_130lp,bench_workload_start_ns,111332
+pd_analyzer_130lp,cell_area_um2,799446
+pd_analyzer_130lp,core_area_um2,3.41478e+06
+pd_analyzer_130lp,die_area_um2,3.49631e+06
+pd_analyzer_130lp,excepted_endpoints,278
+pd_analyzer_130lp,exceptions,16
+pd_analyzer_130lp,hold_slack_ns,0.062806
+pd_analyzer_130lp,max_delays_ns,7
+pd_analyzer_130lp,period_ns,7.692
+pd_analyzer_130lp,power_mw,60.813
+pd_analyzer_130lp,setup_slack_ns,0.196676
+pd_analyzer_130lp,synth_cells,38041
+pd_analyzer_130lp,timed_endpoints,42749
+pd_analyzer_130lp,wire_length_um,2.41616e+06
 pd_analyzer_eco,bench_cycles_per_pulse,1.65
 pd_analyzer_eco,bench_idle_end_ns,72511.6
 pd_analyzer_eco,bench_idle_start_ns,51641.2

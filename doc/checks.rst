@@ -116,6 +116,17 @@ floorplan of its own (the release outline, held), so utilisation counts it as
 for release 1.0, and the power runs take the patched bench at 7.692 ns.
 ``make GRADE=130 checks-bad`` runs the bad inputs above on the grade's files,
 and on the grade's layout every one of them failed with its expected miss.
+With ``GRADE=130lp`` they judge release 1.3 in
+``build/pd_analyzer_130lp/target_checks`` in the same way, with the same
+limits; ``make GRADE=130lp checks-bad`` on its layout gave every expected miss
+(clock, power, utilisation twice, TopMetal2, scan, reset, views twice). Release
+1.3 adds no own check: its power goal is sign-off's, and the power breakdown
+(``make power-breakdown``) is a record, not a check. It stops when sign-off's
+instance table does not add up to its power_mw within 0.01 mW (seen with one
+cell's internal power raised by 0.1 mW: 66.909 against 66.809 mW), when an
+extra run lists other instances than sign-off's (seen with release 1.3's runs
+given for the grade), or when an extra run does not finish (seen with the
+Liberty path empty).
 
 ``make check-grade-sdc`` writes the grade's constraints afresh from
 constraints/pd_analyzer.sdc and compares them with the committed

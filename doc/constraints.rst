@@ -20,7 +20,9 @@ below are computed from it, so a speed grade changes that line alone. The
 from constraints/pd_analyzer.sdc by ``make`` with 7.692 ns there, and
 ``make check-grade-sdc`` fails when the committed copy is stale. Releases 1.0
 and 1.1 rebuilt on the SDC with the setting gave the same synthesized netlist,
-final netlist and final DEF byte for byte as before it.
+final netlist and final DEF byte for byte as before it. Release 1.3
+(pd_analyzer_130lp) reads the grade's constraints unchanged and adds no
+exception.
 
 .. list-table::
    :header-rows: 1

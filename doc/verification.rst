@@ -260,6 +260,12 @@ with only the period changed. CI ran it at 7.692 ns (ci-eco-bench-7.692) until
 the 130 MHz grade's configuration, signoff/pd_analyzer_130.toml, took its place:
 its design description runs the same bench and RTL at 7.692 ns, in CI as
 ci-grade-signoff-rtl and in the grade's sign-off, 18 runs of 18 passing.
+Release 1.3 (pd_analyzer_130lp) has the grade's RTL and bench byte for byte
+(CI's ci-lp-signoff-rtl compares the two patched source trees); its sign-off
+runs the bench at 7.692 ns, 18 of 18 passing, and CI does not run it twice.
+CI on commit 566817a, from a fresh clone with an empty HOME and only release
+1.3's DRC with the kit's extra rules (one core) running beside it, gave 14
+passed and 0 failed in 786 s, the last seven steps side by side in 649 s.
 CI on commit 93bb74b, from a fresh clone with an empty HOME and nothing else
 running, gave 12 passed and 0 failed in 722 s, the last five steps side by side
 in 601 s (on 0601029, beside other runs, 1,101 s).

@@ -70,8 +70,31 @@ Attempt 2: the tree's cells (a flow setting, new layout)
 The tree builder takes the cells it may use from ``-buf_list``; without it
 it picks from the library. The flow passed none, and for the same flow and
 library it picked inverters for release 1.0 at 8.696 ns and buffers for the
-grade at 7.692 ns; its log does not say why, and that was not looked into
-further. ``flow/grade_130lp.mk`` (``make GRADE=130lp``) is the grade with
+grade at 7.692 ns. Two probes ran the tree stage alone, each from a placed
+database with the other period's constraints (runs ``cts_probe_8696`` and
+``cts_probe_7692``):
+
+.. code-block:: sh
+
+   make GRADE=130 SDC_FILE=constraints/pd_analyzer.sdc --eval='cts-probe: ; \
+     INPUT_DB=build/pd_analyzer_130/detail_place/pd_analyzer.odb OUTPUT_DIR=DIR \
+     $(call pnr,DIR/cts.log,flow/cts.tcl)' cts-probe
+   make SDC_FILE=constraints/pd_analyzer_130.sdc --eval='cts-probe: ; \
+     INPUT_DB=build/pd_analyzer/detail_place/pd_analyzer.odb OUTPUT_DIR=DIR \
+     $(call pnr,DIR/cts.log,flow/cts.tcl)' cts-probe
+
+==========================================  ==========================================
+start                                       tree builder's cells
+==========================================  ==========================================
+grade's placement, 8.696 ns                 286 buf_16, 383 buf_8, 300 inv_8, 124 inv_4
+release 1.0's placement, 7.692 ns           784 inv_4, 310 inv_8, 73 inv_16, 39 buf_16
+==========================================  ==========================================
+
+So the placement that the tree builder starts from decides it, not the period.
+In the grade's tree the capture region's 3,646 clock pins fall into 450
+clusters of eight (release 1.0's: 514 leaves, most of seven), and 456 of the
+458 leaf cells there are buffers. Which property of the placement makes the
+tree builder choose buffers was not found. ``flow/grade_130lp.mk`` (``make GRADE=130lp``) is the grade with
 one setting more, CTS_BUF_LIST = sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16,
 the three sizes of release 1.0's tree; flow/cts.tcl passes it as
 ``-buf_list`` and passes nothing where it is empty, so releases 1.0 to 1.2
@@ -128,6 +151,14 @@ clk_core leaf skew (at most 0.5 ns)                    0.356             0.379
 SRAM clock pins, early with OCV (at least 2.2 ns)      2.273             2.265
 clk_core port registers from the mean, slow (0.231)    0.043             0.067
 =====================================================  ================  ================
+
+The path picture of the final folder (run ``gp_130lp``, ``make grade-paths
+GRADE_PATHS_INPUT=build/pd_analyzer_130lp/final``) gives the classes that
+sign-off does not name: no cell on any of the 448 SRAM DOUT nets, SRAM reads
+at 0.196 ns or more, port registers within 0.062 ns of the mean clk_core
+arrival (bound 0.231 ns), region enables into the four regional gates at
+3.818 ns or more, and crossings and reset pins at 5.226 ns or more against
+their 7.0 ns bound.
 
 The worst setup path is now an SRAM read of template 1 (B_DOUT[5] into
 b_data1[5]); the worst hold path in shift mode runs from scan_in[6] into a

@@ -34,3 +34,6 @@ breakdown_r11_g130,power breakdown,,,,,,,,6,a9f62c8
 tree_resize_g130,tree sizing judged on a copy,,,,,,,,6,a9f62c8
 lp_try1,final stage and sign-off power on a scratch copy,0.196,0.000,0.091,0,0,,,6,41a4573
 lp_130lp_first,sign-off,0.197,0.000,0.063,0,0,799446,45986,6,dde67f5
+cts_probe_8696,tree stage alone (grade placement at 8.696 ns),,,,,,,,6,03b0fd9
+cts_probe_7692,tree stage alone (release 1.0 placement at 7.692 ns),,,,,,,,6,03b0fd9
+gp_130lp,path picture of release 1.3's final folder at 7.692 ns,0.196,0.000,0.066,,,,,6,566817a

@@ -62,3 +62,17 @@ grade, built in the working tree before the release run (final DEF SHA-256
 
 Each of the six parts of the extra rules reported "Number of DRC errors for
 maximum rule set: 0". It ran beside other sign-off runs and CI.
+
+The sixth ran through ``make GRADE=130lp drc-extra`` on the GDS of release 1.3,
+built in the working tree from dde67f5 (final DEF SHA-256 acb461b8..., which the
+release run named in the README reproduced):
+
+::
+
+    PASS  drc          3 of 3 items passed, 3121 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+            RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each of the six parts of the extra rules reported "Number of DRC errors for
+maximum rule set: 0". It ran beside sign-off runs, CI and the release run.

@@ -7,8 +7,9 @@ grade kept. The grade draws 66.81 mW. The breakdown (runs/power_breakdown.rst)
 found the cause: the tree builder built the grade's leaf level from 319
 sg13g2_buf_16 and 350 sg13g2_buf_8 where release 1.1 has sg13g2_inv_4 and
 sg13g2_inv_8, and those cells hold 354 nJ (6.76 mW) over what the clock's ratio
-allows. Every other class, role and unit is at or under its expectation: the
-data class 11.5 nJ under, the valid class within 0.5 nJ of its doubled rate.
+allows. No other class, role or unit is more than 7 nJ (0.13 mW) over its
+expectation: the data class 11.5 nJ under, the valid class within 0.5 nJ of
+its doubled rate, the repair buffers 6.7 nJ over.
 The attempts below follow the plan's order, cheapest first, each judged before
 a routed layout was kept.
 

@@ -1,5 +1,83 @@
-Three releases from one run
-===========================
+Four releases from one run
+==========================
+
+The clean-checkout evidence for releases 1.0 to 1.3 is one unbroken ``make
+signoff`` on commit 566817a. That commit builds releases 1.0 to 1.2 from the
+same RTL, bench, constraints and layout settings as a9f62c8; the one new
+setting, CTS_BUF_LIST, is empty for them and names the tree's inverters for
+release 1.3 (pd_analyzer_130lp).
+
+The checkout was a fresh clone of 566817a, placed where the lock check had the
+specification's limits to compare, with build/ a link to a new, empty folder.
+``make signoff`` ran once, from 14:42 to 16:18 UTC, beside
+``signoff run signoff/pd_analyzer_130lp.toml --release`` and release 1.3's DRC
+with the kit's extra rules in the working tree. It built and signed off
+release 1.0 from synthesis, the ECO on its routed database, the grade from
+synthesis and release 1.3 from synthesis, each with its views and own checks::
+
+    signoff/pd_analyzer.toml
+      PASS  lock         3 of 3 items passed, 1 s
+      PASS  drc          3 of 3 items passed, 1063 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_eco.toml
+      PASS  frozen       7 of 7 items passed, 275 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer_eco: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130.toml
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer_130: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130lp.toml
+      PASS  lock         3 of 3 items passed, 1 s
+      PASS  bench        18 of 18 items passed, 111 s
+      PASS  slack        42 of 42 items passed, 185 s
+      PASS  frozen       4 of 4 items passed, 289 s
+      PASS  clocks       16 of 16 items passed, 300 s
+      PASS  power        6 of 6 items passed, 439 s
+      PASS  drc          3 of 3 items passed, 878 s
+      PASS  goals        4 of 4 items passed, 0 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer_130lp: 31 passed; not applicable: rebuilt, levels, faults
+      views, command, check-clock, check-power, check-utilisation, check-tm2,
+      check-scan, check-reset: passed
+      0 of 8 steps failed
+
+Final DEFs (SHA-256): release 1.0 263fd3ea..., release 1.1 551c29fb..., both
+byte for byte those of 36d1c20; release 1.2 5705370d..., byte for byte that of
+the run on a9f62c8; release 1.3 acb461b8..., byte for byte the layout of the
+working tree on which ``signoff run signoff/pd_analyzer_130lp.toml --release``
+gave SIGNOFF PASS with 31 checks passed and nothing open, and on which ``make
+GRADE=130lp drc-extra`` found no marker (runs/drc_extra.rst). Release 1.3's
+figures were written to runs/signoff.csv by a --record run on that layout
+before this run, whose record check then passed (21 of 21 items).
+
+Release 1.3's sign-off figures in that run: power_mw 60.813 mW (goal at most
+62.3), setup +0.197 ns, hold +0.063 ns, IR drop 0.043 % (VDD) and 0.058 %
+(VSS). Its own checks, from their reports::
+
+    smallest early insertion (ns)            2.265          >= 2.2  ok
+    largest late insertion (ns)              2.644          <= 2.7  ok
+    skew (ns)                                0.379          <= 0.5  ok
+    CLOCK REPORT PASS
+    idle / full standard-cell power: 0.0520 (limit 0.15)
+    utilisation             52.16 %
+    check_tm2: PASS
+    SCAN SHIFT PASS: 8 chains, 1237 shifts
+    RESET XCHECK PASS: 2087 DMA beats checked
+    VIEWS PASS (12 files)
+
+Its power report (sign-off's power check, typical corner, workload window
+111,332 to 163,723 ns)::
+
+    power_mw 60.813   internal 45.104   switching 15.697   leakage 0.012
+    clock 12.815   sequential 35.986   combinational 6.374   macro 5.638
+    workload_energy_nj 3186.064
+
+Three releases from one run (a9f62c8)
+=====================================
 
 The clean-checkout evidence for releases 1.0, 1.1 and 1.2 (the 130 MHz grade)
 is one unbroken ``make signoff`` on commit a9f62c8. That commit has the RTL,

@@ -37,3 +37,9 @@ lp_130lp_first,sign-off,0.197,0.000,0.063,0,0,799446,45986,6,dde67f5
 cts_probe_8696,tree stage alone (grade placement at 8.696 ns),,,,,,,,6,03b0fd9
 cts_probe_7692,tree stage alone (release 1.0 placement at 7.692 ns),,,,,,,,6,03b0fd9
 gp_130lp,path picture of release 1.3's final folder at 7.692 ns,0.196,0.000,0.066,,,,,6,566817a
+drc_extra_130lp,drc extra rules,,,,,0,,,6,dde67f5
+breakdown_r11_130lp,power breakdown,,,,,,,,6,a55b255
+release_1_0_run4,sign-off,1.036,0.000,0.080,0,0,798630,46038,6,566817a
+release_1_1_run4,sign-off,1.036,0.000,0.080,0,0,798735,46034,6,566817a
+release_1_2_run2,sign-off,0.122,0.000,0.085,0,0,810456,46018,6,566817a
+release_1_3_clean,sign-off,0.197,0.000,0.063,0,0,799446,45986,6,566817a

@@ -9,7 +9,8 @@ ECO ?=
 # GRADE=130 builds the 130 MHz grade: the release 1.1 RTL (the patches of
 # eco/ on rtl/) laid out afresh by the same flow with clk_core at 7.692 ns,
 # on the release floorplan and pins, in a folder of its own. GRADE=130lp
-# builds the grade after power recovery (flow/grade_130lp.mk).
+# builds the grade after power recovery (flow/grade_130lp.mk), GRADE=130sp
+# that with spare cells and the REVISION register (flow/grade_130sp.mk).
 GRADE ?=
 RELEASE_BUILD := build/$(DESIGN)
 ifneq ($(ECO),)
@@ -57,7 +58,7 @@ ifeq ($(ECO)$(GRADE),)
 RTL_FILES := $(RELEASE_RTL_FILES)
 BENCH_FILES := rtl/pd_pkg.sv tb/$(DESIGN)_tb.sv
 else
-RTL_FILES := $(addprefix $(BUILD)/src/,$(RELEASE_RTL_FILES))
+RTL_FILES := $(addprefix $(BUILD)/src/,$(RELEASE_RTL_FILES) $(GRADE_RTL_FILES))
 BENCH_FILES := $(BUILD)/src/rtl/pd_pkg.sv $(BUILD)/src/tb/$(DESIGN)_tb.sv
 endif
 ifeq ($(ECO),)
@@ -113,7 +114,9 @@ export MACRO_HALO
 
 # Sources of the ECO and the grade
 # The patches of eco/ are applied to copies of the released RTL and bench.
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+# A grade may add patches of its own (GRADE_PATCHES) on top of them, with
+# the new RTL files that these create (GRADE_RTL_FILES).
+ECO_PATCHES := eco/rtl.patch eco/tb.patch $(GRADE_PATCHES)
 ECO_SRC := $(BUILD)/src
 
 ifneq ($(ECO)$(GRADE),)
@@ -198,7 +201,14 @@ $(BUILD)/pins/$(DESIGN).odb: $(BUILD)/hash/pins
 $(eval $(call pnr_stage,scan_swap,pins))
 $(eval $(call pnr_stage,power_grid,scan_swap))
 $(eval $(call pnr_stage,global_place,power_grid))
+# With SPARE_CELLS set, the spare stage stands between the first global
+# placement and the scan stitch.
+ifneq ($(SPARE_CELLS),)
+$(eval $(call pnr_stage,spares,global_place))
+$(eval $(call pnr_stage,scan_stitch,spares))
+else
 $(eval $(call pnr_stage,scan_stitch,global_place))
+endif
 $(eval $(call pnr_stage,detail_place,scan_stitch))
 
 # The macro placement's DEF feeds the pin computation.
@@ -287,9 +297,14 @@ VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).spef)
 VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(VIEW_MODELS) $(DESIGN).v $(VIEW_SPEFS) $(DESIGN).sdc \
   pin_order.csv scan_chains.txt
+# A layout with spare cells hands their list over too.
+ifneq ($(SPARE_CELLS),)
+SPARE_LIST := $(BUILD)/target_checks/spares/spare_list.csv
+VIEW_FILES += spare_list.csv
+endif
 
 $(BUILD)/hash/views: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).gds \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).spef) $(VIEW_CHAIN_FILE) $(CLOCK_REPORTS) \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN)_$(corner).spef) $(VIEW_CHAIN_FILE) $(CLOCK_REPORTS) $(SPARE_LIST) \
   flow/views.tcl flow/check_views.py flow/pin_order.csv $(SDC_FILE) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner))) FORCE
 	$(call inputs_hash,$(PNR_VERSION) $(VIEW_CORNERS))
 
@@ -317,7 +332,7 @@ $(VIEWS)/$(DESIGN).sha256: $(BUILD)/hash/views
 	rm -rf $(@D) && mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FILE) >$(@D)/model_constraints.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(corner)))
-	cp flow/pin_order.csv $(VIEW_CHAIN_FILE) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds $(@D)/
+	cp flow/pin_order.csv $(VIEW_CHAIN_FILE) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds $(SPARE_LIST) $(@D)/
 	cd $(@D) && sha256sum $(VIEW_FILES) >$(notdir $@)
 	$(call view_check,$(@D),$(@D)/$(DESIGN).lef,$(@D)/$(DESIGN)_slow.lib) >$(@D)/check_views.log 2>&1 \
 	  || { cat $(@D)/check_views.log; rm -f $@; exit 1; }
@@ -424,18 +439,20 @@ clean:
 # Project checks of the targets that sign-off does not measure
 FUNC_SDC := $(SDC_FILE)
 include checks.mk
+include tools/revision_bench.mk
 
 # Sign-off
 # make signoff brings release 1.0, the ECO (release 1.1), the 130 MHz
-# grade (release 1.2) and the grade after power recovery (release 1.3) up to
-# date and signs off each: the views, the sign-off command and
+# grade (release 1.2), the grade after power recovery (release 1.3) and the
+# base with spare cells (release 1.4) up to date and signs off each: the views, the sign-off command and
 # each own check run even where one before them fails, so that one run lists
 # every miss, and the target fails if any step of any of them did. Only SIGNOFF PASS passes the command's
 # step; SIGNOFF OPEN still has failed items, which stand in signoff/pending.
 SIGNOFF_COMMAND ?= signoff
 SIGNOFF_CONFIG := signoff/$(notdir $(BUILD)).toml
 SIGNOFF_LOGS := $(BUILD)/signoff_run
-OWN_CHECKS := check-clock check-power check-utilisation check-tm2 check-scan check-reset
+OWN_CHECKS := check-clock check-power check-utilisation check-tm2 check-scan check-reset \
+  $(if $(SPARE_CELLS),check-spares revision-bench revision-bench-netlist)
 SIGNOFF_STEPS := views command $(OWN_CHECKS)
 
 .PHONY: signoff signoff-layout signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
@@ -447,9 +464,11 @@ signoff:
 	$(MAKE) --no-print-directory ECO=1 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory GRADE=130 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory GRADE=130lp signoff-layout || status=1; \
+	$(MAKE) --no-print-directory GRADE=130sp signoff-layout || status=1; \
 	echo "== make signoff"; \
 	cat $(RELEASE_BUILD)/signoff_run/summary.txt build/$(DESIGN)_eco/signoff_run/summary.txt \
-	  build/$(DESIGN)_130/signoff_run/summary.txt build/$(DESIGN)_130lp/signoff_run/summary.txt 2>/dev/null; \
+	  build/$(DESIGN)_130/signoff_run/summary.txt build/$(DESIGN)_130lp/signoff_run/summary.txt \
+	  build/$(DESIGN)_130sp/signoff_run/summary.txt 2>/dev/null; \
 	exit $$status
 
 signoff-layout:

@@ -6,7 +6,7 @@ PLACED_DEF ?= build/pd_analyzer/place/pd_analyzer.def
 # ci-sources writes before them, and the grade's flow does not wait for
 # release 1.0's routed layout that the ECO needs.
 CI_STEPS := check-verdict-bad check-grade-sdc ci-flow ci-equivalence ci-signoff-early check-floorplan ci-sources \
-  ci-signoff-rtl+ci-eco-signoff-rtl+ci-grade-signoff-rtl+ci-grade-flow+ci-eco-equivalence+ci-lp-signoff-rtl+ci-lp-flow
+  ci-signoff-rtl+ci-eco-signoff-rtl+ci-grade-signoff-rtl+ci-grade-flow+ci-eco-equivalence+ci-lp-signoff-rtl+ci-lp-flow+ci-sp-signoff-rtl+ci-sp-flow
 CI_LOGS := build/ci_logs
 
 .PHONY: ci ci-signoff-rtl ci-signoff-early ci-eco-signoff-rtl ci-eco-equivalence
@@ -51,6 +51,7 @@ ci-sources:
 	$(MAKE) --no-print-directory ECO=1 eco-src
 	$(MAKE) --no-print-directory GRADE=130 eco-src
 	$(MAKE) --no-print-directory GRADE=130lp eco-src
+	$(MAKE) --no-print-directory GRADE=130sp eco-src
 
 # The ECO: its configuration's lock, design and bench checks on the patched
 # sources, and its placed netlist against the patched RTL, which needs the
@@ -93,6 +94,20 @@ ci-lp-signoff-rtl:
 
 ci-lp-flow:
 	$(MAKE) --no-print-directory GRADE=130lp ci-flow ci-equivalence
+
+# pd_analyzer_130sp, release 1.3 with spare cells and REVISION: its
+# configuration's lock, design and bench checks, the bench with the REVISION
+# bench file, since its RTL differs from the grade's, and its flow through
+# placement, spare stage included, with the placed netlist against the RTL.
+.PHONY: ci-sp-signoff-rtl ci-sp-flow
+
+ci-sp-signoff-rtl:
+	test -f build/pd_analyzer_130sp/src/applied || $(MAKE) --no-print-directory GRADE=130sp eco-src
+	signoff run signoff/pd_analyzer_130sp.toml --only lock,design,bench --out build/pd_analyzer_130sp/ci_signoff
+	$(MAKE) --no-print-directory GRADE=130sp revision-bench
+
+ci-sp-flow:
+	$(MAKE) --no-print-directory GRADE=130sp ci-flow ci-equivalence
 
 # The bench of release 1.1 at clk_core periods other than the specified
 # 8.696 ns, each run in a configuration that scripts/bench_periods.py writes

@@ -339,6 +339,10 @@ ignore writes. Fields not listed read 0.
      - OFFSET
      - RW
      - bits 15:0 start threshold offset (200)
+   * - 0x0009
+     - REVISION
+     - RO
+     - bits 15:8 major and bits 7:0 minor release number (0x0104 for release 1.4, pd_analyzer_130sp); bits 31:16 read 0 and writes are ignored. Releases 1.0 to 1.3 do not have it and read 0 here, as at any unlisted address.
    * - 0x0010 + i
      - COEFF_i, i = 0 to 15
      - RW

@@ -28,3 +28,17 @@ revision-bench: $(RTL_FILES) tb/pd_revision_tb.sv
 revision-bench-netlist: tb/pd_revision_tb.sv
 	@test -f $(REVISION_NETLIST) || { echo "$@: no netlist at $(REVISION_NETLIST)"; exit 1; }
 	$(call revision_run,$(REVISION_NETLIST),$(REVISION_BENCH_DIR)/netlist_$(notdir $(patsubst %/,%,$(dir $(REVISION_NETLIST)))).log)
+
+# A change in metal on the final netlist: bit 0 moved to its tie-high, so
+# that REVISION reads 0x0105, which the bench must then see, while the
+# unchanged netlist must fail the same expectation.
+.PHONY: revision-metal-change
+revision-metal-change: tb/pd_revision_tb.sv tests/cases/revision_metal_change.py
+	@mkdir -p $(REVISION_BENCH_DIR)
+	python3 tests/cases/revision_metal_change.py $(REVISION_NETLIST) $(REVISION_BENCH_DIR)/metal_0105.v --set 0=1
+	$(MAKE) --no-print-directory revision-bench-netlist REVISION_NETLIST=$(REVISION_BENCH_DIR)/metal_0105.v REVISION_EXPECTED=0105
+	@if $(MAKE) --no-print-directory revision-bench-netlist REVISION_EXPECTED=0105 >$(REVISION_BENCH_DIR)/unchanged_0105.log 2>&1; then \
+	  echo "$@: the unchanged netlist passed as 0x0105"; exit 1; fi
+	@grep -q 'expected 00000105' $(REVISION_BENCH_DIR)/unchanged_0105.log $(REVISION_BENCH_DIR)/netlist_final.log \
+	  || { echo "$@: the unchanged netlist failed without the REVISION miss"; exit 1; }
+	@echo "$@: 0x0105 after the change, and the unchanged netlist refused as 0x0105"

@@ -369,6 +369,15 @@ $(LAYOUT_PICTURE): $(BUILD)/final/$(DESIGN).def flow/picture.tcl
 
 picture: $(LAYOUT_PICTURE)
 
+# Spare clusters in the colour of their clock, beside the layout picture
+SPARE_PICTURE := doc/$(notdir $(BUILD))_spares.png
+
+$(SPARE_PICTURE): $(BUILD)/final/$(DESIGN).def $(BUILD)/spares/spares.csv scripts/spare_picture.py scripts/eco_picture.py
+	python3 scripts/spare_picture.py --def $< --spares $(BUILD)/spares/spares.csv --lef $(SC_LEF) $(MACRO_LEFS) --output $@
+
+.PHONY: spare-picture
+spare-picture: $(SPARE_PICTURE)
+
 # Flow checks for CI on the legalized placement: unconstrained endpoints,
 # constraints that match nothing, macros off the rules and supply pins
 # without a grid
@@ -440,6 +449,7 @@ clean:
 FUNC_SDC := $(SDC_FILE)
 include checks.mk
 include tools/revision_bench.mk
+include cones.mk
 
 # Sign-off
 # make signoff brings release 1.0, the ECO (release 1.1), the 130 MHz

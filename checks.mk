@@ -64,8 +64,9 @@ endef
   check-utilisation check-utilisation-bad check-tm2 check-tm2-bad check-scan check-scan-bad \
   check-reset check-reset-bad check-views-bad
 
-checks: check-clock check-power check-utilisation check-tm2 check-scan check-reset
-checks-bad: check-clock-bad check-power-bad check-utilisation-bad check-tm2-bad check-scan-bad check-reset-bad check-views-bad
+checks: check-clock check-power check-utilisation check-tm2 check-scan check-reset $(if $(SPARE_CELLS),check-spares)
+checks-bad: check-clock-bad check-power-bad check-utilisation-bad check-tm2-bad check-scan-bad check-reset-bad check-views-bad \
+  $(if $(SPARE_CELLS),check-spares-bad)
 
 # Clock insertion, skew and taps
 # The report runs at each corner on the final stage's SPEF of that corner,
@@ -142,10 +143,19 @@ check-power-bad:
 	$(call expect_failure,$(PYTHON) scripts/power_ratio.py --full-report $(CASES)/power_full.rpt \
 	  --idle-report $(CASES)/power_idle.rpt,$(POWER_DIR)/bad.log,MISS: idle power is)
 
-# Utilisation of the floorplan once the flops are scan flops
+# Utilisation of the floorplan once the flops are scan flops, and with spare
+# cells once more with the spare stage's cells added
+UTILISATION_SPARES ?= $(if $(SPARE_CELLS),$(BUILD)/spares/spares.csv)
+
 check-utilisation:
 	$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) $(UTILISATION_CHANGES) --lef $(CHECK_LEFS) \
 	  --min $(UTILISATION_MIN) --max $(UTILISATION_MAX) --aspect-min $(ASPECT_MIN) --aspect-max $(ASPECT_MAX)
+ifneq ($(UTILISATION_SPARES),)
+	@mkdir -p $(CHECKS_BUILD)/utilisation
+	awk -F, 'NR > 1 {print "added", $$1, $$2}' $(UTILISATION_SPARES) >$(CHECKS_BUILD)/utilisation/spares_added.txt
+	$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) --changes $(CHECKS_BUILD)/utilisation/spares_added.txt --lef $(CHECK_LEFS) \
+	  --min $(UTILISATION_MIN) --max $(UTILISATION_MAX) --aspect-min $(ASPECT_MIN) --aspect-max $(ASPECT_MAX)
+endif
 
 # A floorplan filled to 84%, and the release floorplan with an ECO change
 # list that adds 3,000 scan flops
@@ -205,3 +215,59 @@ check-views-bad: $(VIEW_SET)/$(DESIGN).sha256
 	$(call expect_failure,$(call view_check,$(VIEW_SET),$(CHECKS_BUILD)/views/$(DESIGN).lef,$(VIEW_SET)/$(DESIGN)_slow.lib),$(CHECKS_BUILD)/views/bad_side.log,drv_valid lies on the north edge)
 	$(PYTHON) $(CASES)/shift_model_latency.py $(VIEW_SET)/$(DESIGN)_slow.lib $(CHECKS_BUILD)/views/$(DESIGN)_slow.lib --shift-ns 0.3
 	$(call expect_failure,$(call view_check,$(VIEW_SET),$(VIEW_SET)/$(DESIGN).lef,$(CHECKS_BUILD)/views/$(DESIGN)_slow.lib),$(CHECKS_BUILD)/views/bad_latency.log,latency .* from the clock report)
+
+# Spare cells and revision pairs on the final layout
+# DEF carries no dont_touch, so a dump of the same database gives the flags.
+# A failed check keeps its report and leaves no spare list.
+SPARE_DIR = $(CHECKS_BUILD)/spares
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_DB ?= $(FINAL_DIR)/$(DESIGN).odb
+SPARE_STAGE_LIST ?= $(BUILD)/spares/spares.csv
+SPARE_REACH_UM ?= 150
+# A flop taken into use may stand up to two grid pitches from the logic it
+# serves, since only two of a cluster's 22 cells are flops.
+SPARE_FLOP_REACH ?= clk_core=400 clk_adc=400 ring_clk=400
+SPARE_PAIR_REACH_UM ?= 60
+
+# $(call spare_check,DEF,DUMP)
+spare_check = $(PYTHON) scripts/check_spares.py --def $(1) --dump $(2) --spares $(SPARE_STAGE_LIST) \
+  --chains $(SCAN_CHAIN_FILE) --lef $(CHECK_LEFS) --reach-um $(SPARE_REACH_UM) \
+  $(foreach item,$(SPARE_FLOP_REACH),--flop-reach-um $(item)) --pair-reach-um $(SPARE_PAIR_REACH_UM)
+
+.PHONY: check-spares check-spares-bad
+
+$(SPARE_DIR)/spare_cells.txt: $(SPARE_DB) flow/spare_dump.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	INPUT_DB=$(SPARE_DB) OUTPUT_DIR=$(@D) $(call pnr,$(@D)/spare_dump.log,flow/spare_dump.tcl)
+
+$(SPARE_DIR)/spare_list.csv: $(SPARE_DEF) $(SPARE_DIR)/spare_cells.txt $(SPARE_STAGE_LIST) $(SCAN_CHAIN_FILE) scripts/check_spares.py
+	@rm -f $@
+	@$(call spare_check,$(SPARE_DEF),$(SPARE_DIR)/spare_cells.txt) --list $@.run >$(SPARE_DIR)/spare_report.txt 2>&1 \
+	  || { rm -f $@.run; grep -E '^(FIGURE|MISS|SPARE CHECK)' $(SPARE_DIR)/spare_report.txt || tail -n 20 $(SPARE_DIR)/spare_report.txt; \
+	  echo "see $(SPARE_DIR)/spare_report.txt"; exit 1; }
+	@mv $@.run $@
+
+check-spares: $(SPARE_DIR)/spare_list.csv
+	@sed -n '/^By kind/,/^SPARE CHECK/p' $(SPARE_DIR)/spare_report.txt | grep -v -e '^Clusters' -e '^  c[0-9]'
+
+# Each case spoils one thing in copies of the final DEF and the dump: a
+# spare tie with nine loads, a cluster taken away, a revision pair split,
+# a spare gate without dont_touch, a spare flop on the ring clock and a
+# spare gate output that drives a pin.
+# $(call spare_case,CASE,PATTERN)
+define spare_case
+	$(PYTHON) $(CASES)/spares_spoil.py $(1) $(SPARE_DEF) $(SPARE_DIR)/spare_cells.txt $(SPARE_STAGE_LIST) $(SPARE_DIR)/bad/$(1)
+	$(call expect_failure,$(call spare_check,$(SPARE_DIR)/bad/$(1).def,$(SPARE_DIR)/bad/$(1).txt),$(SPARE_DIR)/bad/$(1).log,$(2))
+
+endef
+
+check-spares-bad: $(SPARE_DEF) $(SPARE_DIR)/spare_cells.txt $(SPARE_STAGE_LIST) $(SCAN_CHAIN_FILE)
+	@mkdir -p $(SPARE_DIR)/bad
+	$(call spare_case,tie_fanout,MISS: tie spare_c00_tiehi0 drives 9 pins)
+	$(call spare_case,cluster_removed,MISS: cluster [0-9]* (.*) is missing)
+	$(call spare_case,pair_split,MISS: revision bit 5 pair is split)
+	$(call spare_case,no_dont_touch,MISS: spare_c01_nand20 has no dont_touch)
+	$(call spare_case,flop_clock,MISS: spare_c[0-9]*_flop0 is clocked from region ring)
+	$(call spare_case,output_load,MISS: spare_c02_inv0 Y drives spare_c02_nand20/A)
+	@rm -f $(SPARE_DIR)/bad/*.def

@@ -705,3 +705,74 @@ Sizing the grade's tree buffers down in place was judged first and breaks
 the insertion window (runs/power_recovery.rst), and RTL leaf clock gates on
 the valid-loaded registers were not needed: the valid class holds 1.3 mW in
 all and no excess.
+
+Spare cells and the revision register
+-------------------------------------
+
+pd_analyzer_130sp (release 1.4) is release 1.3 prepared for changes made in
+metal alone. Its limits are release 1.3's, power at most 62.3 mW included, and
+its constraints, floorplan, pins, trunk, taps and tree settings are release
+1.3's. Two things are new.
+
+REVISION (0x0009) reads 0x0104, release 1.4 in its major and minor bytes.
+Each of its 16 bits is driven by one cell of a pair, a sg13g2_tiehi and a
+sg13g2_tielo, inside pd_revision (grade/revision.patch, applied after the
+patches of eco/). Both cells of a pair are kept through synthesis, the unused
+one with its output open, and the layout places each pair side by side next to
+the register read logic. Routing starts on Metal2 and the unused cell has no
+via yet, so setting a bit another way takes a new Via1 and a Metal2 change,
+both within the pair's two cell widths. Releases 1.0 to 1.3 read 0 at 0x0009,
+as at any unlisted address. Against release 1.3's RTL only the read data of
+bits 2 and 8 changes, and only at 0x0009, since the value reads 0 in every
+other bit, as the address did before.
+
+The spare stage (flow/spares.tcl) runs after the first global placement and
+before the scan stitch. It cuts the core into 11 x 8 grid cells of 198.9 x
+195.1 um and puts a cluster at each centre. A centre that falls on a macro, its
+10 um halo or a placement blockage moves to the nearest free point, and is
+dropped if a kept cluster stands within half a pitch of it. Of the 88 centres,
+28 moved and 17 of those were dropped, which leaves 71 clusters. A cluster holds
+22 cells and about 330 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+   * - NAND2, NOR2
+     - sg13g2_nand2_2, sg13g2_nor2_2
+     - 2 each
+   * - inverter, buffer
+     - sg13g2_inv_2, sg13g2_buf_4
+     - 2, 1
+   * - AND2, OR2, XOR2, XNOR2
+     - sg13g2_and2_1, sg13g2_or2_1, sg13g2_xor2_1, sg13g2_xnor2_1
+     - 1 each
+   * - mux, AOI21, OAI21, AOI22
+     - sg13g2_mux2_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a22oi_1
+     - 1 each
+   * - scan flop with reset
+     - sg13g2_sdfrbpq_1
+     - 2
+   * - tie-high, tie-low
+     - sg13g2_tiehi, sg13g2_tielo
+     - 1, 4
+
+The gates have 32 inputs. The tie-high cell takes the first eight and the
+four tie-low cells the other 24 and the two flop data inputs, so no tie drives
+more than eight pins, the kit's fanout limit. Gate outputs stay open. Gates and
+ties are dont_touch, so no later repair sizes, buffers or removes them; the
+flops are not, because a protected flop stops the tree builder, and repair
+never removes a flop.
+
+A spare flop is an ordinary member of the clock region it stands in. A cluster
+takes the region of most of its 16 nearest scan flops: one of the four gated
+clk_core branches or the ungated control branch, the converter's clk_adc
+region, or the ring node's ring_clk region. The converter and ring regions get
+at least two clusters, taken from those nearest the middle of their flops. The
+flop's clock pin goes on the region's clock net, its reset pin on the
+synchronized reset that most of its neighbours in that region use, its data
+input on a tie-low and its scan enable on scan_en. The scan stitch then takes it
+into its domain's chain like any other flop, so every flop stays on one of the
+eight chains and a spare flop taken into use needs no new clock wire.

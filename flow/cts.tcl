@@ -206,6 +206,15 @@ while {[llength $front]} {
   }
   set front $next
 }
+# Spare flops of clk_adc join the early branch, so that the main tree,
+# which sets the domain's mean arrival, keeps the sinks it has without them.
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) ne ""} {
+  foreach iterm [$adc_loads getITerms] {
+    if {[string match spare_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend capture_pins $iterm
+    }
+  }
+}
 lassign [centre $adc_mux] adc_x adc_y
 $adc_loads rename clk_adc_main
 [$adc_mux findITerm X] disconnect

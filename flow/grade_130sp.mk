@@ -16,13 +16,17 @@ GRADE_RTL_FILES := rtl/pd_revision.sv
 
 # Spare cells
 SPARE_CELLS := 1
-# Clusters stand at the centres of a grid of at most SPARE_PITCH um. A
-# cluster takes the clock region of most of its SPARE_NEIGHBOURS nearest
-# scan flops, and the converter and ring regions get SPARE_MIN_CLUSTERS at
-# least.
+# Clusters stand at the centres of a grid of at most SPARE_PITCH um. One
+# moved off a macro or blockage is dropped within SPARE_DROP_SHARE of a
+# pitch of another, and clusters are added where a cell is farther than
+# SPARE_REACH um from every cluster. A cluster takes the clock region of most of its
+# SPARE_NEIGHBOURS nearest scan flops, and the converter and ring regions
+# get SPARE_MIN_CLUSTERS at least.
 SPARE_PITCH := 200
+SPARE_DROP_SHARE := 0.5
+SPARE_REACH := 140
 SPARE_NEIGHBOURS := 16
 SPARE_MIN_CLUSTERS := 2
-SPARE_SETTINGS := SPARE_CELLS SPARE_PITCH SPARE_NEIGHBOURS SPARE_MIN_CLUSTERS
+SPARE_SETTINGS := SPARE_CELLS SPARE_PITCH SPARE_DROP_SHARE SPARE_REACH SPARE_NEIGHBOURS SPARE_MIN_CLUSTERS
 FLOW_SETTINGS += $(SPARE_SETTINGS)
 export $(SPARE_SETTINGS)

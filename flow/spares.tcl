@@ -61,6 +61,26 @@ proc clock_source {net} {
   return {}
 }
 
+# A net is constant when its driver is a tie cell, maybe behind buffers
+# and inverters.
+proc constant {net} {
+  for {set step 0} {$step < 12} {incr step} {
+    set inst [driver $net]
+    if {$inst eq ""} {
+      return 0
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -70,8 +90,14 @@ foreach inst [$block getInsts] {
   if {$source eq ""} {
     error "[$inst getName]: no clock region"
   }
+  # A flop without a reset has its reset pin tied high, which no spare may
+  # copy, so such flops give no reset net.
+  set reset [[$inst findITerm RESET_B] getNet]
+  if {[constant $reset]} {
+    set reset {}
+  }
   lassign [centre $inst] x y
-  lappend flops [list $x $y [lindex [dict get $sources $source] 0] [[$inst findITerm RESET_B] getNet]]
+  lappend flops [list $x $y [lindex [dict get $sources $source] 0] $reset]
 }
 set counts [dict create]
 foreach flop $flops {
@@ -96,9 +122,9 @@ foreach blockage [$block getBlockages] {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# A cluster stands in two rows about 22 um wide, so its point keeps this
+# A cluster stands in two rows about 45 um long, so its point keeps this
 # distance from every obstacle and from the core's edge.
-set reach_x 14.0
+set reach_x 26.0
 set reach_y 6.0
 
 proc free {x y} {
@@ -143,7 +169,7 @@ proc nearest_free {x y} {
 # Grid
 # The core is cut into equal cells of at most SPARE_PITCH on each side, with
 # a cluster at each centre. A point that moved off an obstacle is dropped
-# where a kept cluster stands within half a pitch of it.
+# where a kept cluster stands within SPARE_DROP_SHARE of a pitch of it.
 set pitch $::env(SPARE_PITCH)
 set columns [expr {int(ceil(($core_x1 - $core_x0) / $pitch))}]
 set rows [expr {int(ceil(($core_y1 - $core_y0) / $pitch))}]
@@ -167,7 +193,7 @@ foreach point $moved {
   lassign $point x y
   set near 0
   foreach cluster $clusters {
-    if {hypot([lindex $cluster 0] - $x, [lindex $cluster 1] - $y) < $pitch / 2.0} {
+    if {hypot([lindex $cluster 0] - $x, [lindex $cluster 1] - $y) < $pitch * $::env(SPARE_DROP_SHARE)} {
       set near 1
       break
     }
@@ -181,14 +207,53 @@ foreach point $moved {
 puts [format "spare grid %d x %d at %.1f x %.1f um: %d points, %d moved off obstacles, %d of those dropped, %d clusters" \
   $columns $rows $step_x $step_y [expr {$columns * $rows}] [llength $moved] $dropped [llength $clusters]]
 
+# Cells out of reach
+# Where a standard cell lies more than SPARE_REACH from every cluster, as
+# beside the macros, a cluster is added at the free point nearest to the
+# farthest such cell, until none is left.
+set cell_points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_antenna* [$master getName]]} {
+    lappend cell_points [centre $inst]
+  }
+}
+set added 0
+while 1 {
+  set worst {}
+  foreach point $cell_points {
+    lassign $point x y
+    set near 1e9
+    foreach cluster $clusters {
+      set near [expr {min($near, hypot([lindex $cluster 0] - $x, [lindex $cluster 1] - $y))}]
+    }
+    if {$worst eq "" || $near > [lindex $worst 0]} {
+      set worst [list $near $x $y]
+    }
+  }
+  lassign $worst distance x y
+  if {$distance <= $::env(SPARE_REACH)} {
+    break
+  }
+  if {[incr added] > 20} {
+    error "a cell at $x $y stays [format %.0f $distance] um from every cluster"
+  }
+  lappend clusters [nearest_free $x $y]
+  puts [format "cluster added for a cell at %.1f %.1f, %.0f um from the nearest cluster" $x $y $distance]
+}
+puts [format "%d clusters, every cell within %.0f um of one" [llength $clusters] $distance]
+
 # Region of each cluster
 # A cluster takes the region of most of its nearest scan flops. The
 # converter and ring regions get at least SPARE_MIN_CLUSTERS each, taken
 # from the clusters nearest to the middle of their flops.
-proc nearest_flops {x y count {region {}}} {
+proc nearest_flops {x y count {region {}} {with_reset 0}} {
   set keyed {}
   foreach flop $::flops {
     if {$region ne "" && [lindex $flop 2] ne $region} {
+      continue
+    }
+    if {$with_reset && [lindex $flop 3] eq ""} {
       continue
     }
     lappend keyed [list [expr {hypot([lindex $flop 0] - $x, [lindex $flop 1] - $y)}] $flop]
@@ -316,7 +381,10 @@ foreach cluster $clusters region $cluster_region {
   set prefix [format "spare_c%02d" $index]
   set clock_net [dict get $region_net $region]
   set clock [lindex [dict get $sources $clock_net] 1]
-  set reset_net [most_common [lmap flop [nearest_flops $x $y $neighbours $region] {lindex $flop 3}]]
+  set reset_net [most_common [lmap flop [nearest_flops $x $y $neighbours $region 1] {lindex $flop 3}]]
+  if {$reset_net eq ""} {
+    error "$prefix: no reset net in region $region"
+  }
 
   # Ties
   set ties {}
@@ -372,8 +440,8 @@ foreach cluster $clusters region $cluster_region {
   set row [row_at [expr {$y - 1.9}]]
   set row_index [lsearch -exact [lmap item $row_list {lindex $item 1}] $row]
   set next_row [lindex $row_list [expr {$row_index + 1}] 1]
-  set cursor(0) [expr {$x - 11.0}]
-  set cursor(1) [expr {$x - 11.0}]
+  set cursor(0) [expr {$x - 22.0}]
+  set cursor(1) [expr {$x - 22.0}]
   set line 0
   foreach inst [concat $ties $cells] {
     set cursor($line) [place_on_row $inst [expr {$line ? $next_row : $row}] $cursor($line)]
@@ -394,49 +462,70 @@ close $listing
 puts "spare cells by kind: $created"
 
 # Revision pairs
-# The cell that drives each revision bit and its partner stand side by side
-# in rows stacked at the middle of the cells that read the bits. They are
-# fixed so that legalisation keeps each pair together.
-set pairs {}
-set readers_x {}
-set readers_y {}
+# Each pair stands side by side on the row nearest to the cell that reads
+# its bit, the driving cell first. Pairs are fixed, so that legalisation
+# keeps them together, and one that would overlap another moves a row up.
+set pairs [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^u_control\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit level]} {
     dict set pairs $bit $level $inst
+  }
+}
+if {[dict size $pairs] != 16} {
+  error "revision pairs: [dict size $pairs] bits, expected 16"
+}
+set taken {}
+foreach bit [lsort -integer [dict keys $pairs]] {
+  set cells {}
+  set reader {}
+  foreach level {high low} {
+    set inst [dict get $pairs $bit $level]
     set net [[lindex [$inst getITerms] 0] getNet]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
         set net [$iterm getNet]
       }
     }
+    set loads {}
     if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lassign [centre [$iterm getInst]] rx ry
-          lappend readers_x $rx
-          lappend readers_y $ry
-        }
-      }
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    }
+    if {[llength $loads]} {
+      set cells [linsert $cells 0 $inst]
+      set reader [lindex $loads 0]
+    } else {
+      lappend cells $inst
     }
   }
-}
-if {[dict size $pairs] != 16 || [llength $readers_x] < 16} {
-  error "revision pairs: [dict size $pairs] bits with [llength $readers_x] readers, expected 16 and at least 16"
-}
-set pair_x [lindex [lsort -real $readers_x] [expr {[llength $readers_x] / 2}]]
-set pair_y [lindex [lsort -real $readers_y] [expr {[llength $readers_y] / 2}]]
-set row_index [lsearch -exact [lmap item $row_list {lindex $item 1}] [row_at [expr {$pair_y - 15}]]]
-for {set bit 0} {$bit < 16} {incr bit} {
-  set row [lindex $row_list [expr {$row_index + $bit / 2}] 1]
-  set x [expr {$pair_x + ($bit % 2 ? 1.0 : -4.84)}]
-  foreach level {high low} {
-    set inst [dict get $pairs $bit $level]
+  if {$reader eq ""} {
+    error "revision bit $bit: neither cell of its pair is read"
+  }
+  lassign [centre $reader] x y
+  set row_index [lsearch -exact [lmap item $row_list {lindex $item 1}] [row_at [expr {$y - 1.9}]]]
+  while 1 {
+    set row [lindex $row_list $row_index 1]
+    set row_y [lindex $row_list $row_index 0]
+    set clash 0
+    foreach box $taken {
+      lassign $box box_y box_x0 box_x1
+      if {$box_y == $row_y && $x - 1.0 < $box_x1 && $x + 4.84 > $box_x0} {
+        set clash 1
+      }
+    }
+    if {!$clash} {
+      break
+    }
+    incr row_index
+  }
+  set left $x
+  foreach inst $cells {
     set x [place_on_row $inst $row $x]
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
   }
+  lappend taken [list $row_y [expr {$left - 1.0}] [expr {$x + 1.0}]]
+  puts [format "revision bit %d at %.1f %.1f, beside %s" $bit $left [expr {$row_y / double($dbu)}] [$reader getName]]
 }
-puts [format "revision pairs at %.1f %.1f" $pair_x $pair_y]
 
 global_connect
 report_design_area

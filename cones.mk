@@ -1,0 +1,40 @@
+# Register cones of release 1.3 (GRADE=130lp) against release 1.4 (GRADE=130sp)
+
+CONES_BUILD := build/revision_cones
+CONES_OLD = build/$(DESIGN)_130lp/src/rtl
+CONES_NEW = build/$(DESIGN)_130sp/src/rtl
+CONES_SCRATCH ?= /var/cache/pd_analyzer/cones_check
+CONES_LIBERTY = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CONES_MACRO_LIBERTY = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Only the two bits where 0x0104 differs from the zero of an unlisted
+# address may change. Points of pd_revision alone may be new.
+CONES_COMPARE = python3 scripts/revision_cones.py \
+  --liberty $(CONES_LIBERTY) --macro-liberty $(CONES_MACRO_LIBERTY) \
+  --expect 'u_control.ack_rdata[2]' --expect 'u_control.ack_rdata[8]' \
+  --new-only-prefix u_control.u_revision.
+
+define cones_sources
+	$(MAKE) --no-print-directory GRADE=130lp eco-src
+	$(MAKE) --no-print-directory GRADE=130sp eco-src
+	test -f $(CONES_OLD)/../applied && test -f $(CONES_NEW)/../applied
+endef
+
+.PHONY: revision-cones revision-cones-bad
+
+revision-cones: scripts/revision_cones.py scripts/revision_cones_prepare.tcl scripts/revision_cones_equiv.tcl
+	$(cones_sources)
+	$(CONES_COMPARE) --old $(CONES_OLD) --new $(CONES_NEW) \
+	  --output $(CONES_BUILD)/work --report $(CONES_BUILD)/report.txt
+
+# Release 1.4 with REVISION at 0x0105, in a copy outside the build tree
+CONES_BAD := $(CONES_SCRATCH)/bad_0105
+CONES_BAD_CASE := tests/cases/cones_bad_revision_0105.sed
+
+revision-cones-bad: scripts/revision_cones.py scripts/revision_cones_prepare.tcl scripts/revision_cones_equiv.tcl $(CONES_BAD_CASE)
+	$(cones_sources)
+	rm -rf $(CONES_BAD) && mkdir -p $(CONES_BAD)
+	cp -r $(CONES_NEW) $(CONES_BAD)/rtl
+	sed -i -f $(CONES_BAD_CASE) $(CONES_BAD)/rtl/pd_pkg.sv
+	grep -q "REVISION_VALUE = 16'h0105;" $(CONES_BAD)/rtl/pd_pkg.sv
+	$(call expect_failure,$(CONES_COMPARE) --old $(CONES_OLD) --new $(CONES_BAD)/rtl --output $(CONES_BAD)/work,$(CONES_BUILD)/bad_0105.log,u_control.ack_rdata\[0\])

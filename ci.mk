@@ -96,15 +96,17 @@ ci-lp-flow:
 	$(MAKE) --no-print-directory GRADE=130lp ci-flow ci-equivalence
 
 # pd_analyzer_130sp, release 1.3 with spare cells and REVISION: its
-# configuration's lock, design and bench checks, the bench with the REVISION
-# bench file, since its RTL differs from the grade's, and its flow through
-# placement, spare stage included, with the placed netlist against the RTL.
+# configuration's lock, design and bench checks, the REVISION bench file,
+# since its RTL differs from the grade's, the register-cone comparison with
+# release 1.3's RTL and its bad case, and its flow through placement, spare
+# stage included, with the placed netlist against the RTL.
 .PHONY: ci-sp-signoff-rtl ci-sp-flow
 
 ci-sp-signoff-rtl:
 	test -f build/pd_analyzer_130sp/src/applied || $(MAKE) --no-print-directory GRADE=130sp eco-src
 	signoff run signoff/pd_analyzer_130sp.toml --only lock,design,bench --out build/pd_analyzer_130sp/ci_signoff
 	$(MAKE) --no-print-directory GRADE=130sp revision-bench
+	$(MAKE) --no-print-directory revision-cones revision-cones-bad
 
 ci-sp-flow:
 	$(MAKE) --no-print-directory GRADE=130sp ci-flow ci-equivalence

@@ -3,7 +3,7 @@
 CONES_BUILD := build/revision_cones
 CONES_OLD = build/$(DESIGN)_130lp/src/rtl
 CONES_NEW = build/$(DESIGN)_130sp/src/rtl
-CONES_SCRATCH ?= /var/cache/pd_analyzer/cones_check
+CONES_SCRATCH ?= $(CONES_BUILD)/scratch
 CONES_LIBERTY = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CONES_MACRO_LIBERTY = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 
@@ -27,7 +27,7 @@ revision-cones: scripts/revision_cones.py scripts/revision_cones_prepare.tcl scr
 	$(CONES_COMPARE) --old $(CONES_OLD) --new $(CONES_NEW) \
 	  --output $(CONES_BUILD)/work --report $(CONES_BUILD)/report.txt
 
-# Release 1.4 with REVISION at 0x0105, in a copy outside the build tree
+# Release 1.4 with REVISION at 0x0105, in a scratch copy
 CONES_BAD := $(CONES_SCRATCH)/bad_0105
 CONES_BAD_CASE := tests/cases/cones_bad_revision_0105.sed
 

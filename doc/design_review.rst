@@ -261,3 +261,49 @@ cover the rows; the release run is named in the README.
      - low
      - Inference dropped; cell area by role beside power by role.
      - Breakdown record, role table: the tree builder's cells grew from 18,915 to 31,139 um2 and hold 354 nJ (6.76 mW) of excess; release 1.3's tree builder's cells take 21,225 um2.
+
+Review of the spare cells and revision register at 130 MHz
+----------------------------------------------------------
+
+The plan for pd_analyzer_130sp (release 1.4) was reviewed against release
+1.3's records, scripts and bench before the spare stage was written.
+REVISION is there so that software can tell the releases apart: releases 1.0
+and 1.1 read the same ID although FIFO_OVERFLOWS counts differently (row E1),
+and a change made in metal alone would otherwise be invisible. The spare
+record (runs/spares.rst) and the release run named in the README cover the
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A cluster has 40 inputs to tie and the plan gave it one tie-high and one tie-low, so one tie would drive 20 or more pins against the kit's fanout limit of 8, on protected nets that no repair touches.
+     - high
+     - Five ties a cluster (one tie-high for eight inputs, four tie-low for the other 24 and the two flop data inputs), none driving more than eight pins; the own spare check counts tie fanout.
+     - Sign-off electrical on the release layout (fanout included) passes; the spare check reads a largest spare tie fanout of 8, and fails on a tie with nine loads (make GRADE=130sp check-spares-bad).
+   * - S2
+     - Spare flops with their reset held would read 0 after the first spare in every chain, since the stitch takes every scan flop of a domain; stitched out, the floorplan check fails on scan flops outside the chains.
+     - high
+     - Spare flops on their region's clock and synchronized reset, data input tied low, stitched into their domain's chain like any flop.
+     - Own scan shift through all 8 chains of the final netlist with the 144 spare flops in them (SCAN SHIFT PASS); the spare check traces each spare flop's clock, reset and chain; the flow checks and floorplan check in CI; the reset X check passes. The first layout copied a tie-high reset net onto four clk_adc spares, which the spare check found (runs/spares.rst).
+   * - S3
+     - dont_touch on the spare flops would stop the tree builder on the nets it builds.
+     - medium
+     - dont_touch on spare gates, spare ties and the revision pairs only; spare flops left free and counted by name.
+     - The tree stage of the release layout builds every tree with the spare flops as sinks; the spare check finds dont_touch on every gate and tie and on no spare flop, and fails on a gate without it.
+   * - S4
+     - With every spare flop on clk_core, redoing release 1.1's change in metal would need a new clock wire to a clk_adc leaf, and the new flops would be off the chain; the ring node has its own clock too.
+     - medium
+     - Clusters in the converter area carry clk_adc flops and those beside the ring node ring_clk flops, at least two clusters each.
+     - Spare check by clock and region: 3 clusters (6 flops) on clk_adc, 2 (4) on ring_clk, 67 (134) on clk_core; the spare list in the views. clk_adc spares hang on the converter's early branch, since on the main tree they moved the domain's mean arrival and broke the port skew limit (0.604 ns, runs/spares.rst).
+   * - S5
+     - A change of Metal1 or Metal2 alone cannot move a revision bit, because signal routing starts at Metal2 and the unused tie of a pair has no via.
+     - medium
+     - The plan and the integration notes say Via1 and Metal2; each pair placed side by side beside its read gate.
+     - Spare check: all 16 pairs abut, the driving cell as for 0x0104 with one load, at most 19 um from the read gate; make revision-metal-change moves bit 0 to its tie-high in a copy of the final netlist, which then reads 0x0105 in the REVISION bench; integration notes, changes in metal.

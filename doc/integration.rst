@@ -316,3 +316,103 @@ cell keeps the name pd_analyzer. What the chip changes:
 The block's own insertion is 19 ps longer than the grade's at the slow corner
 (model latency 2.435 against 2.416 ns), 12 ps at the typical and 13 ps at the
 fast corner, which the chip's clk_core tree takes from the models.
+
+Release 1.4: spare cells and REVISION
+-------------------------------------
+
+pd_analyzer_130sp is release 1.3 with spare cells for changes in metal and
+a REVISION register. It is a drop-in for releases 1.1 to 1.3 in the same
+slot: the same outline, pins, layers, obstructions, pin order, ports and
+clocks, with the port budgets at 7.692 ns. The views come from ``make views
+GRADE=130sp`` in build/pd_analyzer_130sp/views/, with the same files and
+check plus spare_list.csv; the cell keeps the name pd_analyzer. What the
+chip changes:
+
+- Software reads REVISION at 0x0009: 0x0104 on this release, 0 on releases
+  1.0 to 1.3. The rest of the register map is unchanged.
+- The power budget is @POWER@ mW on the workload at the typical corner
+  (60.8 mW for release 1.3). The spare flops are clocked and the spare gates
+  only leak.
+- The scan chains hold 7,146 flops in place of 7,002: the 144 spare flops
+  shift with their domain, so the chip takes this release's scan_chains.txt.
+- The clk_core insertion is a little later than release 1.3's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model latency (ns)
+     - Clock report mean (ns)
+     - Leaves, early to late with OCV (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.448 (2.356 to 2.539)
+     - 2.460
+     - 2.253 to 2.683
+   * - typical, 1.20 V, 25 C
+     - 1.546 (1.477 to 1.615)
+     - 1.552
+     - 1.412 to 1.708
+   * - fast, 1.32 V, -40 C
+     - 1.048 (0.989 to 1.107)
+     - 1.047
+     - 0.944 to 1.168
+
+The block's own insertion is 13 ps longer than release 1.3's at the slow
+corner (model latency 2.448 against 2.435 ns), 18 ps at the typical and 21 ps
+at the fast corner, which the chip's clk_core tree takes from the models.
+
+Changes in metal
+~~~~~~~~~~~~~~~~
+
+The base layers of this release can take a later change of function with
+new metal and via masks alone. spare_list.csv lists every spare cell with
+its cell, centre, cluster, clock region and clock. There are 72 clusters of
+22 cells, on a grid of about 200 um over the standard-cell rows, so every
+standard cell lies within 150 um of a spare of each logic kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - In all
+   * - NAND2, NOR2, inverter
+     - sg13g2_nand2_2, sg13g2_nor2_2, sg13g2_inv_2
+     - 2 each
+     - 144 each
+   * - buffer, AND2, OR2, XOR2, XNOR2, mux, AOI21, OAI21, AOI22
+     - sg13g2_buf_4, sg13g2_and2_1, sg13g2_or2_1, sg13g2_xor2_1, sg13g2_xnor2_1, sg13g2_mux2_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_a22oi_1
+     - 1 each
+     - 72 each
+   * - scan flop with reset
+     - sg13g2_sdfrbpq_1
+     - 2
+     - 144 (134 on clk_core, 6 on clk_adc, 4 on ring_clk)
+   * - tie-high, tie-low
+     - sg13g2_tiehi, sg13g2_tielo
+     - 1, 4
+     - 72, 288
+
+Every gate input is tied to a tie cell of its own cluster, at most eight pins
+a tie, and every gate output is open. A change cuts the inputs it needs from
+their tie and wires them, and wires the output. A spare flop is already on
+its region's clock, on that domain's synchronized reset and on a scan chain,
+with its data input tied low. A change connects the data input in place of
+the tie and takes the output where it is needed; the output keeps feeding
+the next flop of the chain. The three clusters in the converter area (clusters 26, 36
+and 60) carry clk_adc flops on the converter's early branch, and clusters 21
+and 31, beside the ring node, carry ring_clk flops.
+
+A revision bit is moved by the same means. Each bit's net runs from one cell
+of its pair to the read gate beside it. The pair's other cell stands next to
+it with its output open and no via, so moving a bit takes a new Via1 on the
+other cell's output and a change of the Metal2 between the two cells. Bits
+15:8 give the major and bits 7:0 the minor number; a metal change of this
+base should at least raise the minor number.
+
+After such a change the chip team must extract and time the block again
+at every corner in both modes, run DRC and LVS on the new GDS, prove the
+changed netlist against the changed RTL, and shift the chains, since a used
+spare flop changes what its chain carries in capture. The views must then
+be written again, since a used spare changes the models' arcs and the power.

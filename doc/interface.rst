@@ -462,7 +462,7 @@ trained. A pulse in a lane is dropped, and counted in PULSES_IGNORED, when any p
 from TAPS - 1 pairs before its start to its end was covered by a window of an
 untrained type.
 
-Matched filter and detection, per lane and per pair, with h[0] the newest residual:
+Matched filter and detection, per lane and per pair, with h[0] the newest residual::
 
   y = sum over i < TAPS of COEFF_i * h[i]
 

@@ -718,8 +718,8 @@ REVISION (0x0009) reads 0x0104, release 1.4 in its major and minor bytes.
 Each of its 16 bits is driven by one cell of a pair, a sg13g2_tiehi and a
 sg13g2_tielo, inside pd_revision (grade/revision.patch, applied after the
 patches of eco/). Both cells of a pair are kept through synthesis, the unused
-one with its output open, and the layout places each pair side by side next to
-the register read logic. Routing starts on Metal2 and the unused cell has no
+one with its output open, and the spare stage places each pair side by side
+on the row of the read gate that takes its bit. Routing starts on Metal2 and the unused cell has no
 via yet, so setting a bit another way takes a new Via1 and a Metal2 change,
 both within the pair's two cell widths. Releases 1.0 to 1.3 read 0 at 0x0009,
 as at any unlisted address. Against release 1.3's RTL only the read data of
@@ -731,8 +731,11 @@ before the scan stitch. It cuts the core into 11 x 8 grid cells of 198.9 x
 195.1 um and puts a cluster at each centre. A centre that falls on a macro, its
 10 um halo or a placement blockage moves to the nearest free point, and is
 dropped if a kept cluster stands within half a pitch of it. Of the 88 centres,
-28 moved and 17 of those were dropped, which leaves 71 clusters. A cluster holds
-22 cells and about 330 um2:
+29 moved and 17 of those were dropped. Where a cell then stays more than
+140 um from every cluster, a cluster is added at the free point nearest to
+it, which added one beside the gap between banks 2 and 3. That makes 72
+clusters, and every standard cell lies within 148.6 um of a spare of each
+logic kind. A cluster holds 22 cells and about 330 um2:
 
 .. list-table::
    :header-rows: 1
@@ -775,4 +778,8 @@ flop's clock pin goes on the region's clock net, its reset pin on the
 synchronized reset that most of its neighbours in that region use, its data
 input on a tie-low and its scan enable on scan_en. The scan stitch then takes it
 into its domain's chain like any other flop, so every flop stays on one of the
-eight chains and a spare flop taken into use needs no new clock wire.
+eight chains and a spare flop taken into use needs no new clock wire. The
+clk_adc spares hang on the converter's early branch with the converter
+registers. On the main clk_adc tree they made that tree one inverter pair
+deeper and moved the domain's mean arrival 150 ps later, which broke the
+port skew limit of the converter registers (runs/spares.rst).

@@ -56,6 +56,25 @@ pd_analyzer_130lp,setup_slack_ns,0.196676
 pd_analyzer_130lp,synth_cells,38041
 pd_analyzer_130lp,timed_endpoints,42749
 pd_analyzer_130lp,wire_length_um,2.41616e+06
+pd_analyzer_130sp,bench_cycles_per_pulse,1.25
+pd_analyzer_130sp,bench_idle_end_ns,65232
+pd_analyzer_130sp,bench_idle_start_ns,46771.2
+pd_analyzer_130sp,bench_samples_per_cycle,2
+pd_analyzer_130sp,bench_workload_end_ns,163723
+pd_analyzer_130sp,bench_workload_start_ns,111332
+pd_analyzer_130sp,cell_area_um2,825338
+pd_analyzer_130sp,core_area_um2,3.41478e+06
+pd_analyzer_130sp,die_area_um2,3.49631e+06
+pd_analyzer_130sp,excepted_endpoints,278
+pd_analyzer_130sp,exceptions,16
+pd_analyzer_130sp,hold_slack_ns,0.081616
+pd_analyzer_130sp,max_delays_ns,7
+pd_analyzer_130sp,period_ns,7.692
+pd_analyzer_130sp,power_mw,61.4707
+pd_analyzer_130sp,setup_slack_ns,0.116565
+pd_analyzer_130sp,synth_cells,38163
+pd_analyzer_130sp,timed_endpoints,43325
+pd_analyzer_130sp,wire_length_um,2.47847e+06
 pd_analyzer_eco,bench_cycles_per_pulse,1.65
 pd_analyzer_eco,bench_idle_end_ns,72511.6
 pd_analyzer_eco,bench_idle_start_ns,51641.2

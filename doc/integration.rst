@@ -330,7 +330,7 @@ chip changes:
 
 - Software reads REVISION at 0x0009: 0x0104 on this release, 0 on releases
   1.0 to 1.3. The rest of the register map is unchanged.
-- The power budget is @POWER@ mW on the workload at the typical corner
+- The power budget is 61.5 mW on the workload at the typical corner
   (60.8 mW for release 1.3). The spare flops are clocked and the spare gates
   only leak.
 - The scan chains hold 7,146 flops in place of 7,002: the 144 spare flops

@@ -128,6 +128,42 @@ extra run lists other instances than sign-off's (seen with release 1.3's runs
 given for the grade), or when an extra run does not finish (seen with the
 Liberty path empty).
 
+With ``GRADE=130sp`` they judge release 1.4 in
+``build/pd_analyzer_130sp/target_checks`` with release 1.3's limits, and one
+check more, the spare check. Utilisation runs twice there: on the floorplan
+as synthesized, and with the spare stage's cells added from its list
+(``spares.csv``), both held to 50 to 54% and an aspect of 1.3 to 1.5.
+
+The spare check (``make GRADE=130sp check-spares``, scripts/check_spares.py)
+reads the final DEF, a dump of the final database's dont_touch flags
+(flow/spare_dump.tcl, since DEF carries none), the spare stage's list and the
+chain listing. It fails when a cell of the stage's list is missing or has
+another cell, when a standard cell lies more than 150 um from a spare of any
+logic kind or a functional flop more than 400 um from a spare flop of its
+clock, when a spare input is not tied to a tie of its own cluster or a tie
+drives more than eight pins, when a spare gate's output drives anything or a
+spare flop's output anything but its chain, when dont_touch is missing on a
+spare gate, tie or revision cell or set on a spare flop, when a spare flop's
+clock does not trace back through the tree to its cluster's clock region,
+its reset to the most common reset source of that region's flops (tie-held
+resets aside), its scan enable to scan_en, or when it is not in a chain of its
+domain, when a revision pair is not abutting on one row, is driven by the
+wrong cell for 0x0104 or lies more than 60 um from its read gate, and when
+fewer than two clusters carry clk_adc or ring_clk flops. ``make GRADE=130sp
+check-spares-bad`` spoils copies of the DEF and the dump six ways and sees the
+check fail on each with its miss: a tie with nine loads, a cluster taken
+away, a revision pair split, a spare gate without dont_touch, a spare flop on
+the ring clock and a spare gate output that drives a pin. A passing check
+writes the spare list of the hand-off views.
+
+``make revision-cones`` compares the RTL of release 1.3 with that of release
+1.4 register cone by register cone in Yosys (scripts/revision_cones.py):
+registers, output ports and macro inputs pair by name, each cone is proved
+equal one clock back to the paired points, and the check passes only when
+the points that differ are exactly u_control.ack_rdata[2] and [8] and none is
+left unpaired or unproved. ``make revision-cones-bad`` runs it on a copy of
+release 1.4 with REVISION at 0x0105, which fails with ack_rdata[0] added.
+
 ``make check-grade-sdc`` writes the grade's constraints afresh from
 constraints/pd_analyzer.sdc and compares them with the committed
 constraints/pd_analyzer_130.sdc. It failed, as it must, with the committed copy's

@@ -594,3 +594,31 @@ The bench does not check the following:
   shows that the core pops only whole pairs that were written before the fall,
   in order, in both orders of the reset and the edge within their time step.
   The four-state simulator gave no unknown value there either.
+
+REVISION bench file
+-------------------
+
+Release 1.4 adds a bench file of its own, tb/pd_revision_tb.sv (top
+pd_revision_tb), written from the interface document; the locked bench is
+unchanged and does not read 0x0009. After reset and the post-reset clear it
+reads ID, REVISION, 0x0008 and 0x000A through the ring, writes all ones and
+all zeros to REVISION and checks that REVISION, OFFSET and CONTROL keep their
+values, writes 0x0008 and 0x000A and reads 0 back, and reads each of the 16
+addresses one bit away from 0x0009, each of which must give its own value and
+never REVISION's. +revision sets the expected value (0104 by default). It
+passes on release 1.4's RTL in Verilator and in the four-state simulator, on
+its synthesized and final netlists (``make GRADE=130sp revision-bench``,
+``revision-bench-netlist``), and with bit 0 moved to its tie-high in a copy
+of the final netlist as 0x0105 (``make GRADE=130sp revision-metal-change``,
+which also sees the unchanged netlist refused as 0x0105). It fails on release
+1.3's RTL and final netlist with ``BENCH FAIL REVISION (0009) read 00000000,
+expected 00000104``.
+
+Sign-off runs it as an extra bench for coverage and mutants. Its draw for
+release 1.4 is release 1.1's, with the same survivors, and holds no mutant in
+the REVISION logic. The bench starts the resets high and pulls them low
+0.5 ns later, because in the four-state simulator the assertions of the
+canceller refresh and the histogram updater fail on the first clk_core edge
+when the resets start low: a variable that starts at 0 gives no falling edge,
+so the flops with an asynchronous reset stay unknown until that edge.
+

@@ -63,3 +63,46 @@ Second layout
 The second layout has 72 clusters. Its main clk_adc tree is 1.047 ns from
 the mux again, and the early branch carries the 25 converter registers and
 the six spare flops.
+Sign-off of the second layout (folder so_sp2, with --record) gave SIGNOFF
+PASS with 30 checks::
+
+    PASS  clocks       16 of 16 items passed, 417 s
+    PASS  slack        42 of 42 items passed, 212 s
+    PASS  electrical   19 of 19 items passed, 205 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS pd_analyzer_130sp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First layout
+     - Second layout
+   * - clusters / spare cells
+     - 71 / 1,562
+     - 72 / 1,584
+   * - clk_adc port skew (limit 0.5 ns)
+     - 0.604 ns
+     - 0.451 ns
+   * - power_mw (goal 62.3)
+     - 61.30
+     - 61.47
+   * - setup / hold slack
+     - +0.067 / +0.082 ns
+     - +0.117 / +0.082 ns
+   * - largest gate reach (about 150 um)
+     - 156.1 um
+     - 148.6 um
+   * - revision pair to its read gate
+     - up to 105.4 um
+     - up to 19.0 um
+   * - spare check
+     - 15 misses
+     - SPARE CHECK PASS
+
+The own checks, the views and the equivalence of the placed netlist passed
+on the second layout. The spare flops' reach to the functional flops of their
+clock is 281 um on clk_core, 395 um on clk_adc and 343 um on ring_clk: the
+grid points that carry converter and ring flops leave their neighbourhood
+without clk_core spare flops, and the plan gives no bound, so the check holds
+400 um (two pitches).

@@ -76,3 +76,19 @@ release run named in the README reproduced):
 
 Each of the six parts of the extra rules reported "Number of DRC errors for
 maximum rule set: 0". It ran beside sign-off runs, CI and the release run.
+
+The seventh ran on the GDS of release 1.4's second layout, built in a second
+build folder of the working tree from the files of c196d19 (final DEF SHA-256
+7e8baab5...). It ran the commands of ``make GRADE=130sp drc-extra`` by hand,
+the configuration copied with ``extra_rules = true`` and ``-D layout`` pointed
+at that folder:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3085 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+            RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each of the six parts of the extra rules reported "Number of DRC errors for
+maximum rule set: 0". It ran beside sign-off runs, CI and the release run.

@@ -1,3 +1,105 @@
+Five releases from one run
+==========================
+
+The clean-checkout evidence for releases 1.0 to 1.4 is one unbroken ``make
+signoff`` on commit ee7b8db. That commit builds releases 1.0 to 1.3 from the
+same RTL, bench, constraints and layout settings as 566817a: the spare stage
+runs only with SPARE_CELLS, which only release 1.4 (pd_analyzer_130sp) sets,
+and the tree stage's new lines for spare flops act only then.
+
+The checkout was a fresh clone of ee7b8db, placed where the lock check had
+the specification's limits to compare, with build/ a link to a new, empty
+folder. ``make signoff`` ran once, from 18:16 to 20:34 UTC, beside
+release 1.4's DRC with the kit's extra rules in the working tree. It built
+and signed off release 1.0 from synthesis, the ECO on its routed database,
+the grade, release 1.3 and release 1.4 from synthesis, each with its views
+and own checks::
+
+    signoff/pd_analyzer.toml
+      SIGNOFF PASS pd_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_eco.toml
+      SIGNOFF PASS pd_analyzer_eco: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130.toml
+      SIGNOFF PASS pd_analyzer_130: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130lp.toml
+      SIGNOFF PASS pd_analyzer_130lp: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130sp.toml
+      PASS  lock         3 of 3 items passed, 1 s
+      PASS  bench        18 of 18 items passed, 139 s
+      PASS  electrical   19 of 19 items passed, 215 s
+      PASS  slack        42 of 42 items passed, 224 s
+      PASS  frozen       4 of 4 items passed, 350 s
+      PASS  clocks       16 of 16 items passed, 404 s
+      PASS  power        6 of 6 items passed, 640 s
+      PASS  drc          3 of 3 items passed, 1131 s
+      PASS  goals        4 of 4 items passed, 0 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer_130sp: 31 passed; not applicable: rebuilt, levels, faults
+      views, command, check-clock, check-power, check-utilisation, check-tm2,
+      check-scan, check-reset, check-spares, revision-bench,
+      revision-bench-netlist: passed
+      0 of 11 steps failed
+
+Final DEFs (SHA-256): release 1.0 263fd3ea..., release 1.1 551c29fb..., both
+byte for byte those of 36d1c20; release 1.2 5705370d..., byte for byte that of
+the run on a9f62c8; release 1.3 acb461b8..., byte for byte that of the run on
+566817a; release 1.4 7e8baab5..., byte for byte the second layout of
+runs/spares.rst, built in the working tree from the files of c196d19, whose
+figures a --record run wrote to runs/signoff.csv before this run, and on
+whose GDS the kit's extra DRC rules found no marker (runs/drc_extra.rst).
+``signoff run signoff/pd_analyzer_130sp.toml --release`` on the layout of the
+clean checkout, run from 20:31 to 20:53 UTC beside the end of ``make
+signoff``, gave SIGNOFF PASS with 31 checks passed and nothing open::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pd_analyzer_130sp: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.4's sign-off figures in that run: power_mw 61.471 mW (goal at most
+62.3), setup +0.117 ns, hold +0.082 ns, clk_adc port skew 0.451 ns, IR drop
+0.053 %. Its power report (typical corner, workload window 111,332 to
+163,723 ns)::
+
+    power_mw 61.471   internal 45.752   switching 15.706   leakage 0.013
+    clock 12.718   sequential 36.697   combinational 6.418   macro 5.639
+    workload_energy_nj 3220.523
+
+Its own checks, from their reports::
+
+    smallest early insertion (ns)            2.253          >= 2.2  ok
+    largest late insertion (ns)              2.683          <= 2.7  ok
+    skew (ns)                                0.430          <= 0.5  ok
+    CLOCK REPORT PASS
+    idle / full standard-cell power: 0.0525 (limit 0.15)
+    utilisation             52.20 %
+    ECO changes              1584 cells in, 0 of the floorplan's out
+    utilisation             52.90 %
+    check_tm2: PASS
+    SCAN SHIFT PASS: 8 chains, 1259 shifts
+    RESET XCHECK PASS: 2087 DMA beats checked
+    VIEWS PASS (12 files)
+    revision-bench: BENCH PASS
+    revision-bench-netlist: BENCH PASS
+
+The spare check's report::
+
+    Reach of the spare gates from 46357 standard cells (limit 150 um)
+      nand2      148.6 um  output9608 to spare_c35_nand20
+    Reach of the spare flops from the functional flops of their clock
+      clk_core    281.2 um (limit 400)  6651 flops, 134 spare flops
+      clk_adc     394.8 um (limit 400)  248 flops, 6 spare flops
+      ring_clk    343.1 um (limit 400)  103 flops, 4 spare flops
+    Ties: 360 spare ties, largest fanout 8 (spare_c00_tiehi0), limit 8
+    Revision pairs (0x0104)
+      bit value driver  gap_um reader_um  reader
+        0     0 u_low     0.00       1.9  _36469_/B
+        2     1 u_high    0.00       1.9  _36735_/B
+       14     0 u_low     0.00      19.0  _37500_/A2
+    SPARE CHECK PASS
+
 Four releases from one run
 ==========================
 

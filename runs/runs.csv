@@ -45,3 +45,4 @@ release_1_2_run2,sign-off,0.122,0.000,0.085,0,0,810456,46018,6,566817a
 release_1_3_clean,sign-off,0.197,0.000,0.063,0,0,799446,45986,6,566817a
 sp_first,sign-off,0.067,0.000,0.082,0,0,824630,48030,6,da5bb6c
 sp_second,sign-off,0.117,0.000,0.082,0,0,825338,47941,6,c196d19
+release_1_4_clean,sign-off,0.117,0.000,0.082,0,0,825338,47941,6,ee7b8db

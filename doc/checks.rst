@@ -154,7 +154,10 @@ check-spares-bad`` spoils copies of the DEF and the dump six ways and sees the
 check fail on each with its miss: a tie with nine loads, a cluster taken
 away, a revision pair split, a spare gate without dont_touch, a spare flop on
 the ring clock and a spare gate output that drives a pin. A passing check
-writes the spare list of the hand-off views.
+writes the spare list of the hand-off views. ``make GRADE=130sp checks-bad``
+on the layout of the release run gave every expected miss: clock, power,
+utilisation twice, TopMetal2, scan, reset, views twice and the six spare
+cases.
 
 ``make revision-cones`` compares the RTL of release 1.3 with that of release
 1.4 register cone by register cone in Yosys (scripts/revision_cones.py):

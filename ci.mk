@@ -99,7 +99,8 @@ ci-lp-flow:
 # configuration's lock, design and bench checks, the REVISION bench file,
 # since its RTL differs from the grade's, the register-cone comparison with
 # release 1.3's RTL and its bad case, and its flow through placement, spare
-# stage included, with the placed netlist against the RTL.
+# stage included, with the placed netlist against the RTL and the floorplan
+# and scan rules on that placement.
 .PHONY: ci-sp-signoff-rtl ci-sp-flow
 
 ci-sp-signoff-rtl:
@@ -109,7 +110,7 @@ ci-sp-signoff-rtl:
 	$(MAKE) --no-print-directory revision-cones revision-cones-bad
 
 ci-sp-flow:
-	$(MAKE) --no-print-directory GRADE=130sp ci-flow ci-equivalence
+	$(MAKE) --no-print-directory GRADE=130sp ci-flow ci-equivalence check-floorplan
 
 # The bench of release 1.1 at clk_core periods other than the specified
 # 8.696 ns, each run in a configuration that scripts/bench_periods.py writes

@@ -291,7 +291,7 @@ rows.
      - Spare flops with their reset held would read 0 after the first spare in every chain, since the stitch takes every scan flop of a domain; stitched out, the floorplan check fails on scan flops outside the chains.
      - high
      - Spare flops on their region's clock and synchronized reset, data input tied low, stitched into their domain's chain like any flop.
-     - Own scan shift through all 8 chains of the final netlist with the 144 spare flops in them (SCAN SHIFT PASS); the spare check traces each spare flop's clock, reset and chain; the flow checks and floorplan check in CI; the reset X check passes. The first layout copied a tie-high reset net onto four clk_adc spares, which the spare check found (runs/spares.rst).
+     - Own scan shift through all 8 chains of the final netlist with the 144 spare flops in them (SCAN SHIFT PASS); the spare check traces each spare flop's clock, reset and chain; the floorplan and scan rules on the placement (make GRADE=130sp check-floorplan, chains of 254, 107 and 6 x 1,130 to 1,131 flops, also in CI); the reset X check passes. The first layout copied a tie-high reset net onto four clk_adc spares, which the spare check found (runs/spares.rst).
    * - S3
      - dont_touch on the spare flops would stop the tree builder on the nets it builds.
      - medium

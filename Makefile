@@ -10,7 +10,8 @@ ECO ?=
 # eco/ on rtl/) laid out afresh by the same flow with clk_core at 7.692 ns,
 # on the release floorplan and pins, in a folder of its own. GRADE=130lp
 # builds the grade after power recovery (flow/grade_130lp.mk), GRADE=130sp
-# that with spare cells and the REVISION register (flow/grade_130sp.mk).
+# that with spare cells and the REVISION register (flow/grade_130sp.mk), and
+# GRADE=130ar that in a smaller outline (flow/grade_130ar.mk).
 GRADE ?=
 RELEASE_BUILD := build/$(DESIGN)
 ifneq ($(ECO),)
@@ -226,6 +227,20 @@ $(BUILD)/timing/timing.rpt: $(BUILD)/hash/timing
 	rm -rf $(@D) && mkdir -p $(@D)
 	INPUT_DB=$(BUILD)/detail_place/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/timing.log,flow/report_timing.tcl)
 
+# First placement of a new floorplan, judged before the clock tree: paths by
+# class, a trial global route, density by region and the heat maps
+PLACE_JUDGE := $(BUILD)/place_judge
+
+.PHONY: place-judge
+place-judge: $(BUILD)/place/$(DESIGN).def flow/place_judge.tcl flow/picture.tcl scripts/place_density.py scripts/eco_picture.py
+	rm -rf $(PLACE_JUDGE) && mkdir -p $(PLACE_JUDGE)
+	INPUT_DB=$(BUILD)/detail_place/$(DESIGN).odb OUTPUT_DIR=$(PLACE_JUDGE) $(call pnr,$(PLACE_JUDGE)/place_judge.log,flow/place_judge.tcl)
+	PICTURE_DEF=$< PICTURE=$(PLACE_JUDGE)/placement.png $(call picture,$(PLACE_JUDGE)/picture.log,flow/picture.tcl)
+	python3 scripts/place_density.py $< --lef $(SC_LEF) $(MACRO_LEFS) --halo $(MACRO_HALO) \
+	  --png $(PLACE_JUDGE)/density.png --congestion $(PLACE_JUDGE)/congestion.rpt >$(PLACE_JUDGE)/density.txt
+	@cat $(PLACE_JUDGE)/summary.txt $(PLACE_JUDGE)/density.txt
+	@grep -E 'Total|Metal[2-5] ' $(PLACE_JUDGE)/place_judge.log | tail -n 6
+
 # Clock tree, routing and the final views
 # These stages time the slow and the fast corner in one session.
 
@@ -342,7 +357,7 @@ $(VIEWS)/$(DESIGN).sha256: $(BUILD)/hash/views
 views: $(VIEWS)/$(DESIGN).sha256
 
 # Targets
-.PHONY: synth floorplan place timing picture taps-trial ci-flow check-flow-bad ci-equivalence equivalence check-floorplan check-floorplan-bad clean
+.PHONY: synth floorplan place timing picture taps-trial ci-flow check-flow-bad ci-equivalence equivalence check-floorplan check-floorplan-bad check-floorplan-narrow-bad clean
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/pins/$(DESIGN).odb
@@ -430,11 +445,20 @@ equivalence ci-equivalence: $(BUILD)/equivalence/pass
 
 # Floorplan and scan targets on the placed design
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --pin-order flow/pin_order.csv --config flow/config.mk \
+  $(if $(GRADE),--config flow/grade_$(GRADE).mk) \
   --size $(BUILD)/floorplan/size.json --chains $(BUILD)/scan_stitch/scan_chains.txt \
   --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
 
-check-floorplan: $(BUILD)/place/$(DESIGN).def check-floorplan-bad
+check-floorplan: $(BUILD)/place/$(DESIGN).def check-floorplan-bad $(if $(filter 130ar,$(GRADE)),check-floorplan-narrow-bad)
 	$(FLOORPLAN_CHECK) $<
+
+# A cell in the one-row gap north of template 0's halo, and the template's
+# blockage stopped at the halo
+check-floorplan-narrow-bad: $(BUILD)/place/$(DESIGN).def tests/cases/floorplan_narrow_gap.sed
+	mkdir -p $(BUILD)/checks_bad
+	sed -f tests/cases/floorplan_narrow_gap.sed $< >$(BUILD)/checks_bad/floorplan_narrow_gap.def
+	$(call expect_failure,$(FLOORPLAN_CHECK) $(BUILD)/checks_bad/floorplan_narrow_gap.def,$(BUILD)/checks_bad/floorplan_narrow_gap.log,cells in the [0-9.]* um gap between the halo of u_canceller.u_template0.u_macro and the north core edge)
+	grep -q 'gap between the halo of u_canceller.u_template0.u_macro and the north core edge is not under a hard placement blockage' $(BUILD)/checks_bad/floorplan_narrow_gap.log
 
 # The check must reject the placement with bank 3 turned R0.
 check-floorplan-bad: $(BUILD)/place/$(DESIGN).def tests/cases/floorplan_bank3_r0.sed
@@ -453,8 +477,9 @@ include cones.mk
 
 # Sign-off
 # make signoff brings release 1.0, the ECO (release 1.1), the 130 MHz
-# grade (release 1.2), the grade after power recovery (release 1.3) and the
-# base with spare cells (release 1.4) up to date and signs off each: the views, the sign-off command and
+# grade (release 1.2), the grade after power recovery (release 1.3), the
+# base with spare cells (release 1.4) and that in a smaller outline (release
+# 1.5) up to date and signs off each: the views, the sign-off command and
 # each own check run even where one before them fails, so that one run lists
 # every miss, and the target fails if any step of any of them did. Only SIGNOFF PASS passes the command's
 # step; SIGNOFF OPEN still has failed items, which stand in signoff/pending.
@@ -475,10 +500,11 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=130 signoff-layout || status=1; \
 	$(MAKE) --no-print-directory GRADE=130lp signoff-layout || status=1; \
 	$(MAKE) --no-print-directory GRADE=130sp signoff-layout || status=1; \
+	$(MAKE) --no-print-directory GRADE=130ar signoff-layout || status=1; \
 	echo "== make signoff"; \
 	cat $(RELEASE_BUILD)/signoff_run/summary.txt build/$(DESIGN)_eco/signoff_run/summary.txt \
 	  build/$(DESIGN)_130/signoff_run/summary.txt build/$(DESIGN)_130lp/signoff_run/summary.txt \
-	  build/$(DESIGN)_130sp/signoff_run/summary.txt 2>/dev/null; \
+	  build/$(DESIGN)_130sp/signoff_run/summary.txt build/$(DESIGN)_130ar/signoff_run/summary.txt 2>/dev/null; \
 	exit $$status
 
 signoff-layout:

@@ -57,11 +57,27 @@ proc place {inst x y orientation} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set reach [expr {round($halo * $dbu)}]
   odb::dbBox_create $inst $reach $reach $reach $reach
-  create_blockage -inst $name -region [list \
-    [expr {max($::core_x0, [$box xMin] / double($dbu) - $halo)}] \
-    [expr {max($::core_y0, [$box yMin] / double($dbu) - $halo)}] \
-    [expr {min($::core_x1, [$box xMax] / double($dbu) + $halo)}] \
-    [expr {min($::core_y1, [$box yMax] / double($dbu) + $halo)}]]
+  # The blockage covers the halo. Where less than two rows are left between
+  # the halo and a core edge, it reaches that edge, so that no cell stands
+  # in a strip too narrow for a spare cluster to serve.
+  set narrow [expr {2 * 3.78}]
+  set x0 [expr {max($::core_x0, [$box xMin] / double($dbu) - $halo)}]
+  set y0 [expr {max($::core_y0, [$box yMin] / double($dbu) - $halo)}]
+  set x1 [expr {min($::core_x1, [$box xMax] / double($dbu) + $halo)}]
+  set y1 [expr {min($::core_y1, [$box yMax] / double($dbu) + $halo)}]
+  if {$x0 - $::core_x0 > 0 && $x0 - $::core_x0 < $narrow} {
+    set x0 $::core_x0
+  }
+  if {$y0 - $::core_y0 > 0 && $y0 - $::core_y0 < $narrow} {
+    set y0 $::core_y0
+  }
+  if {$::core_x1 - $x1 > 0 && $::core_x1 - $x1 < $narrow} {
+    set x1 $::core_x1
+  }
+  if {$::core_y1 - $y1 > 0 && $::core_y1 - $y1 < $narrow} {
+    set y1 $::core_y1
+  }
+  create_blockage -inst $name -region [list $x0 $y0 $x1 $y1]
   puts [format "macro %-40s %-4s %9.2f %9.2f" $name $orientation $x $y]
 }
 

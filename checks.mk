@@ -147,9 +147,13 @@ check-power-bad:
 # cells once more with the spare stage's cells added
 UTILISATION_SPARES ?= $(if $(SPARE_CELLS),$(BUILD)/spares/spares.csv)
 
+# A level whose window counts the spares (UTILISATION_WITH_SPARES) holds only
+# the aspect to its window without them, and prints the figure beside.
+UTILISATION_PLAIN_BOUNDS = $(if $(UTILISATION_WITH_SPARES),,--min $(UTILISATION_MIN) --max $(UTILISATION_MAX))
+
 check-utilisation:
 	$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) $(UTILISATION_CHANGES) --lef $(CHECK_LEFS) \
-	  --min $(UTILISATION_MIN) --max $(UTILISATION_MAX) --aspect-min $(ASPECT_MIN) --aspect-max $(ASPECT_MAX)
+	  $(UTILISATION_PLAIN_BOUNDS) --aspect-min $(ASPECT_MIN) --aspect-max $(ASPECT_MAX)
 ifneq ($(UTILISATION_SPARES),)
 	@mkdir -p $(CHECKS_BUILD)/utilisation
 	awk -F, 'NR > 1 {print "added", $$1, $$2}' $(UTILISATION_SPARES) >$(CHECKS_BUILD)/utilisation/spares_added.txt
@@ -158,8 +162,13 @@ ifneq ($(UTILISATION_SPARES),)
 endif
 
 # A floorplan filled to 84%, and the release floorplan with an ECO change
-# list that adds 3,000 scan flops
+# list that adds 3,000 scan flops. A level that counts the spares must also
+# refuse its own floorplan without them.
 check-utilisation-bad:
+ifneq ($(UTILISATION_WITH_SPARES),)
+	$(call expect_failure,$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) --lef $(CHECK_LEFS) \
+	  --min $(UTILISATION_MIN) --max $(UTILISATION_MAX),$(CHECKS_BUILD)/utilisation/bad_no_spares.log,MISS: utilisation)
+endif
 	$(call expect_failure,$(PYTHON) scripts/utilisation.py $(CASES)/utilisation_dense.def \
 	  --lef $(CHECK_LEFS) --min $(UTILISATION_MIN) --max $(UTILISATION_MAX),$(CHECKS_BUILD)/utilisation/bad.log,MISS: utilisation)
 	$(PYTHON) $(CASES)/eco_changes_dense.py $(CHECKS_BUILD)/utilisation/eco_changes_dense.txt
@@ -232,7 +241,8 @@ SPARE_PAIR_REACH_UM ?= 60
 # $(call spare_check,DEF,DUMP)
 spare_check = $(PYTHON) scripts/check_spares.py --def $(1) --dump $(2) --spares $(SPARE_STAGE_LIST) \
   --chains $(SCAN_CHAIN_FILE) --lef $(CHECK_LEFS) --reach-um $(SPARE_REACH_UM) \
-  $(foreach item,$(SPARE_FLOP_REACH),--flop-reach-um $(item)) --pair-reach-um $(SPARE_PAIR_REACH_UM)
+  $(foreach item,$(SPARE_FLOP_REACH),--flop-reach-um $(item)) --pair-reach-um $(SPARE_PAIR_REACH_UM) \
+  --revision 0x$(REVISION_EXPECTED)
 
 .PHONY: check-spares check-spares-bad
 

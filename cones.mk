@@ -1,4 +1,5 @@
-# Register cones of release 1.3 (GRADE=130lp) against release 1.4 (GRADE=130sp)
+# Register cones of release 1.3 (GRADE=130lp) against release 1.4 (GRADE=130sp),
+# and of release 1.4 against release 1.5 (GRADE=130ar)
 
 CONES_BUILD := build/revision_cones
 CONES_OLD = build/$(DESIGN)_130lp/src/rtl
@@ -20,7 +21,7 @@ define cones_sources
 	test -f $(CONES_OLD)/../applied && test -f $(CONES_NEW)/../applied
 endef
 
-.PHONY: revision-cones revision-cones-bad
+.PHONY: revision-cones revision-cones-bad revision-cones-ar revision-cones-ar-bad
 
 revision-cones: scripts/revision_cones.py scripts/revision_cones_prepare.tcl scripts/revision_cones_equiv.tcl
 	$(cones_sources)
@@ -38,3 +39,38 @@ revision-cones-bad: scripts/revision_cones.py scripts/revision_cones_prepare.tcl
 	sed -i -f $(CONES_BAD_CASE) $(CONES_BAD)/rtl/pd_pkg.sv
 	grep -q "REVISION_VALUE = 16'h0105;" $(CONES_BAD)/rtl/pd_pkg.sv
 	$(call expect_failure,$(CONES_COMPARE) --old $(CONES_OLD) --new $(CONES_BAD)/rtl --output $(CONES_BAD)/work,$(CONES_BUILD)/bad_0105.log,u_control.ack_rdata\[0\])
+
+# Release 1.4 against release 1.5
+CONES_AR_BUILD := build/revision_cones_ar
+CONES_AR_OLD = build/$(DESIGN)_130sp/src/rtl
+CONES_AR_NEW = build/$(DESIGN)_130ar/src/rtl
+CONES_AR_SCRATCH ?= $(CONES_AR_BUILD)/scratch
+
+# 0x0105 differs from 0x0104 in bit 0 alone. Both releases hold
+# pd_revision, so no point may be new.
+CONES_AR_COMPARE = python3 scripts/revision_cones.py \
+  --liberty $(CONES_LIBERTY) --macro-liberty $(CONES_MACRO_LIBERTY) \
+  --expect 'u_control.ack_rdata[0]'
+
+define cones_ar_sources
+	$(MAKE) --no-print-directory GRADE=130sp eco-src
+	$(MAKE) --no-print-directory GRADE=130ar eco-src
+	test -f $(CONES_AR_OLD)/../applied && test -f $(CONES_AR_NEW)/../applied
+endef
+
+revision-cones-ar: scripts/revision_cones.py scripts/revision_cones_prepare.tcl scripts/revision_cones_equiv.tcl
+	$(cones_ar_sources)
+	$(CONES_AR_COMPARE) --old $(CONES_AR_OLD) --new $(CONES_AR_NEW) \
+	  --output $(CONES_AR_BUILD)/work --report $(CONES_AR_BUILD)/report.txt
+
+# Release 1.5 with REVISION at 0x0107, in a scratch copy
+CONES_AR_BAD := $(CONES_AR_SCRATCH)/bad_0107
+CONES_AR_BAD_CASE := tests/cases/cones_bad_revision_0107.sed
+
+revision-cones-ar-bad: scripts/revision_cones.py scripts/revision_cones_prepare.tcl scripts/revision_cones_equiv.tcl $(CONES_AR_BAD_CASE)
+	$(cones_ar_sources)
+	rm -rf $(CONES_AR_BAD) && mkdir -p $(CONES_AR_BAD)
+	cp -r $(CONES_AR_NEW) $(CONES_AR_BAD)/rtl
+	sed -i -f $(CONES_AR_BAD_CASE) $(CONES_AR_BAD)/rtl/pd_pkg.sv
+	grep -q "REVISION_VALUE = 16'h0107;" $(CONES_AR_BAD)/rtl/pd_pkg.sv
+	$(call expect_failure,$(CONES_AR_COMPARE) --old $(CONES_AR_OLD) --new $(CONES_AR_BAD)/rtl --output $(CONES_AR_BAD)/work,$(CONES_AR_BUILD)/bad_0107.log,u_control.ack_rdata\[1\])

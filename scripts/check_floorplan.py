@@ -9,7 +9,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEFs")
-parser.add_argument("--config", required=True, help="flow settings (make include)")
+parser.add_argument("--config", action="append", required=True,
+                    help="flow settings (make include), later files overriding earlier ones")
 parser.add_argument("--size", required=True, help="outline of the floorplan stage (JSON)")
 parser.add_argument("--pin-order", required=True)
 parser.add_argument("--chains", required=True, help="chain order of the scan stitch")
@@ -25,7 +26,24 @@ def check(condition, message):
 
 
 # Settings and outline
-settings = dict(re.findall(r"^(\w+)\s*:=\s*(\S+)", open(args.config).read(), re.M))
+def read_settings(path, settings):
+    """Simple assignments of a make include, with the files that it includes in their place."""
+    for line in open(path):
+        include = re.match(r"include\s+(.*\S)", line)
+        if include:
+            for included in include.group(1).split():
+                if "$" in included:
+                    raise SystemExit(f"FAIL {path} includes {included}, which this check cannot resolve")
+                read_settings(included, settings)
+            continue
+        assignment = re.match(r"(\w+)\s*:=\s*(\S+)", line)
+        if assignment:
+            settings[assignment.group(1)] = assignment.group(2)
+
+
+settings = {}
+for path in args.config:
+    read_settings(path, settings)
 utilization_target = float(settings["CORE_UTILIZATION"])
 aspect_target = float(settings["CORE_ASPECT"])
 halo = float(settings["MACRO_HALO"])
@@ -150,6 +168,57 @@ for name, item in macros.items():
             check(not overlaps(keep_out, other_item["box"]), f"{other} enters the halo of {name}")
     intruders = [cell for cell, cell_item in cells.items() if overlaps(keep_out, cell_item["box"])]
     check(not intruders, f"{len(intruders)} cells inside the halo of {name}, such as {intruders[:3]}")
+
+# Narrow gaps at the core edge
+# A strip of less than two rows between a halo and the core edge is too
+# narrow for a spare cluster to serve, so it must hold no cell and lie under
+# a hard placement blockage.
+sites = set(re.findall(r"^ROW \S+ (\S+) ", text, re.M))
+site_heights = {}
+for path in args.lef:
+    for name, body in re.findall(r"^SITE\s+(\S+)\s*$(.*?)^END\s+\1\s*$", open(path).read(), re.S | re.M):
+        site_heights[name] = float(re.search(r"SIZE\s+[\d.]+\s+BY\s+([\d.]+)", body).group(1))
+if check(len(sites) == 1 and sites <= set(site_heights), f"rows on sites {sorted(sites)}, of which the LEFs give {sorted(sites & set(site_heights))}"):
+    narrow = 2 * site_heights[sites.pop()]
+
+    hard_blockages = []
+    for statement in re.findall(r"^\s*- PLACEMENT\b(.*?);", section("BLOCKAGES"), re.S | re.M):
+        rects = re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        check(rects and "POLYGON" not in statement, f"placement blockage not read: {statement.strip()}")
+        if "+ SOFT" not in statement and "+ PARTIAL" not in statement:
+            hard_blockages += [tuple(int(value) for value in rect) for rect in rects]
+
+    def covered(box):
+        """Whether the hard placement blockages cover a box given in DBU."""
+        pieces = [(max(rect[0], box[0]), max(rect[1], box[1]), min(rect[2], box[2]), min(rect[3], box[3]))
+                  for rect in hard_blockages if overlaps(rect, box)]
+        xs = sorted({box[0], box[2], *(piece[0] for piece in pieces), *(piece[2] for piece in pieces)})
+        ys = sorted({box[1], box[3], *(piece[1] for piece in pieces), *(piece[3] for piece in pieces)})
+        for x0, x1 in zip(xs, xs[1:]):
+            for y0, y1 in zip(ys, ys[1:]):
+                if not any(piece[0] <= x0 and x1 <= piece[2] and piece[1] <= y0 and y1 <= piece[3] for piece in pieces):
+                    return False
+        return True
+
+    for name, item in sorted(macros.items()):
+        keep_out = grown(item["box"], halo)
+        x0, y0 = max(keep_out[0], core[0]), max(keep_out[1], core[1])
+        x1, y1 = min(keep_out[2], core[2]), min(keep_out[3], core[3])
+        strips = {
+            "west": (keep_out[0] - core[0], (core[0], y0, keep_out[0], y1)),
+            "east": (core[2] - keep_out[2], (keep_out[2], y0, core[2], y1)),
+            "south": (keep_out[1] - core[1], (x0, core[1], x1, keep_out[1])),
+            "north": (core[3] - keep_out[3], (x0, keep_out[3], x1, core[3])),
+        }
+        for side, (gap, strip) in strips.items():
+            if not 0.001 < gap < narrow - 0.001:
+                continue
+            inside = sorted(cell for cell, cell_item in cells.items() if overlaps(strip, cell_item["box"]))
+            check(not inside, f"{len(inside)} cells in the {gap:.2f} um gap between the halo of {name} "
+                              f"and the {side} core edge, such as {inside[:3]}")
+            check(covered(tuple(round(value * units) for value in strip)),
+                  f"the {gap:.2f} um gap between the halo of {name} and the {side} core edge "
+                  f"is not under a hard placement blockage")
 
 # Pins by side and order
 pins = {}

@@ -43,7 +43,7 @@ line or a figure is missing, so a check that cannot run never passes.
      - final netlist, typical SPEF, func SDC, two activity files from the simulator
    * - ``scripts/utilisation.py`` (``check-utilisation``)
      - Cells with scan flops plus macros over the core, and the die's width over height
-     - 50 to 54%, 1.3 to 1.5
+     - 50 to 54%, 1.3 to 1.5 (release 1.5: 61.8 to 63% with the spares)
      - the DEF after the scan swap, kit LEF
    * - ``scripts/check_tm2.py`` (``check-tm2``)
      - Shapes on any TopMetal2 layer, and the kit's TM2.bR where any exist
@@ -166,6 +166,35 @@ equal one clock back to the paired points, and the check passes only when
 the points that differ are exactly u_control.ack_rdata[2] and [8] and none is
 left unpaired or unproved. ``make revision-cones-bad`` runs it on a copy of
 release 1.4 with REVISION at 0x0105, which fails with ack_rdata[0] added.
+
+With ``GRADE=130ar`` they judge release 1.5 in
+``build/pd_analyzer_130ar/target_checks`` with release 1.4's limits and
+checks, and three changes. The utilisation window is 61.8 to 63% and counts
+the spare cells; the floorplan as synthesized is printed beside it and held
+only to the aspect window, and ``check-utilisation-bad`` also refuses that
+floorplan against the window (61.31%). The clock report takes its taps from
+flow/clock_taps_130ar.csv, the same offsets from the clk_core pin, which
+stands 84.96 um further west on the smaller die. The spare check and the
+REVISION bench file expect 0x0105. ``make GRADE=130ar checks-bad`` on the
+first layout gave every expected miss: clock, power, utilisation three times,
+TopMetal2, scan, reset, views twice and the six spare cases.
+
+``make revision-cones-ar`` compares release 1.4's RTL with release 1.5's in
+the same way and passes only when u_control.ack_rdata[0] alone differs, with
+no point new on either side. It proved 9,195 of 9,196 bits of 609 paired
+points equal. ``make revision-cones-ar-bad`` runs it on a copy of release 1.5
+with REVISION at 0x0107 (tests/cases/cones_bad_revision_0107.sed), which fails
+with ack_rdata[1] added. Run on release 1.4 against itself it fails too,
+because the expected point is proved equal.
+
+The floorplan check (``make check-floorplan``) reads the level's settings
+file after flow/config.mk, so release 1.5 is held to its own 62% outline. It
+now also fails where a gap of less than two rows between a macro's halo and a
+core edge holds a cell or is not covered by a hard placement blockage. On
+release 1.5 the two template gaps (4.23 and 4.28 um) are blocked and empty.
+``make GRADE=130ar check-floorplan-narrow-bad`` moves one cell into template
+0's gap and cuts its blockage back to the halo
+(tests/cases/floorplan_narrow_gap.sed), and the check fails with both misses.
 
 ``make check-grade-sdc`` writes the grade's constraints afresh from
 constraints/pd_analyzer.sdc and compares them with the committed

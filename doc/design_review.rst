@@ -307,3 +307,41 @@ rows.
      - medium
      - The plan and the integration notes say Via1 and Metal2; each pair placed side by side beside its read gate.
      - Spare check: all 16 pairs abut, the driving cell as for 0x0104 with one load, at most 19 um from the read gate; make revision-metal-change moves bit 0 to its tie-high in a copy of the final netlist, which then reads 0x0105 in the REVISION bench; integration notes, changes in metal.
+
+Review of the area recovery at 130 MHz
+--------------------------------------
+
+The plan for pd_analyzer_130ar (release 1.5) was reviewed against release
+1.4's floorplan, pin, grid, tree and spare scripts and its records before the
+new outline was laid out. The first placement record (runs/area_placement.rst)
+and the release run named in the README cover the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - REVISION 0x0105 for release 1.5 by bit 0: release 1.4's demonstration of a change in metal (bit 0 to its tie-high in a copy of the final netlist) reads 0x0105 too, so a host could not tell a 1.4 base changed in metal from a 1.5 base if that value were ever released.
+     - medium
+     - Every release, a new base or a change in metal alone, takes the next unused release number and REVISION reads it; the demonstration's 0x0105 is a test value and the documents say so; the interface, the specification and the integration notes state the rule.
+     - The REVISION bench file reads 0x0105 on release 1.5's RTL and final netlist (make GRADE=130ar revision-bench, revision-bench-netlist) and 0x0104 on release 1.4's; the register cones of release 1.4 against 1.5 differ in u_control.ack_rdata[0] alone, 9,195 bits proven equal (make revision-cones-ar), and a 0x0107 copy fails with ack_rdata[1] (revision-cones-ar-bad).
+   * - A2
+     - The template column leaves one row (4.2 um) between each template's halo and the core edge; the row cut keeps it, no cluster point can stand there, so a cell placed there would lie over 140 um from every cluster and the spare stage's reach loop would add the same point until its error, or a later repair cell would fail the spare check's 150 um reach.
+     - low
+     - A gap of less than two rows between a macro halo and the core edge gets the macro's placement blockage up to that edge (flow/macro_place.tcl); releases 1.0 to 1.4 have 64.7 um there and do not change.
+     - The floorplan check's narrow-gap rule on the placed design (both template gaps under hard blockages, no cell in them) and its bad case (make GRADE=130ar check-floorplan); the spare check's gate reach of 136.7 um on the release layout; the macro placement DEF of release 1.0 byte-identical before and after the change, and the DEFs of releases 1.0 to 1.4 in the release run.
+   * - A3
+     - The plan's utilisation window of 61 to 63%: at 61.0% with the spares a 1.4:1 core is 2,036 by 1,454 um and the die 3,037,000 um2, over the locked 3,000,000 um2, so the own check would pass a die that sign-off's goal fails; the limit is reached at about 61.8%.
+     - low
+     - Window 61.8 to 63% with the spares counted; the figure without the spares is printed beside it.
+     - Utilisation check: 62.03% with the spares and 61.31% without, aspect 1.393; its bad cases include the release floorplan without the spares (61.31%, refused); sign-off goals: die 2,981,426 um2.
+   * - A4
+     - The plan listed the spare cells among what the chip sees unchanged, but the stage's rules on the new core give an 11 x 8 grid of 183.4 by 180.0 um with 31 points moved and 29 of those dropped, 59 clusters before the reach additions against 71 and about 120 spare flops against 144, so the spare list and the chain lengths change.
+     - low
+     - The spare inventory and chain lengths are given as new in the integration notes and in the views' spare list and scan chain list.
+     - Spare check: 63 clusters, 1,386 cells, 126 flops (116 clk_core, 6 clk_adc, 4 ring_clk); views check with spare_list.csv and scan_chains.txt; scan shift through all eight chains of 7,128 flops (254, 107, 1,127 to 1,128).

@@ -408,11 +408,158 @@ A revision bit is moved by the same means. Each bit's net runs from one cell
 of its pair to the read gate beside it. The pair's other cell stands next to
 it with its output open and no via, so moving a bit takes a new Via1 on the
 other cell's output and a change of the Metal2 between the two cells. Bits
-15:8 give the major and bits 7:0 the minor number; a metal change of this
-base should at least raise the minor number.
+15:8 give the major and bits 7:0 the minor number. Every release, a new base
+or a change in metal alone, takes the next unused release number and REVISION
+reads it. A later change in metal of this base therefore reads the number
+that it is released under, never 0x0105, which release 1.5 holds; the
+project's demonstration of such a change (``make GRADE=130sp
+revision-metal-change``) reads 0x0105 only as a test value.
 
 After such a change the chip team must extract and time the block again
 at every corner in both modes, run DRC and LVS on the new GDS, prove the
 changed netlist against the changed RTL, and shift the chains, since a used
 spare flop changes what its chain carries in capture. The views must then
 be written again, since a used spare changes the models' arcs and the power.
+
+Release 1.5: the smaller outline
+--------------------------------
+
+pd_analyzer_130ar is release 1.4 in a smaller footprint. The ports, their
+sides and their order, the 1.26 um pin pitch, the layers, the clocks and the
+port budgets at 7.692 ns are release 1.4's, and so is the function but for
+REVISION. It is not a drop-in for releases 1.1 to 1.4: the outline, the pin
+positions, the LEF and the feed points are new. The views come from ``make
+views GRADE=130ar`` in build/pd_analyzer_130ar/views/, with the same files as
+release 1.4's and the cell name pd_analyzer. What the chip changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - die (um)
+     - 2207.52 x 1583.82
+     - 2038.08 x 1462.86
+   * - die area
+     - 3,496,314 um2
+     - 2,981,426 um2 (14.7% less)
+   * - core (um), from the die's lower left corner
+     - 2187.36 x 1561.14 at (10.08, 11.34)
+     - 2017.92 x 1440.18 at (10.08, 11.34)
+   * - clk_core pin, south edge
+     - x = 1104.00 um
+     - x = 1019.04 um
+   * - drive timer and test pins, south edge
+     - x = 1073.76 to 1127.52 um
+     - x = 988.80 to 1043.04 um
+   * - converter pins, west edge
+     - y = 775.74 to 808.50 um
+     - y = 715.26 to 748.02 um
+   * - ring pins, east edge
+     - y = 469.98 to 493.92 um
+     - y = 439.74 to 463.68 um
+   * - DMA pins, east edge
+     - y = 750.96 to 832.86 um
+     - y = 690.48 to 772.38 um
+   * - TopMetal2 feed points (VDD, VSS)
+     - 242, 240
+     - 227, 191
+   * - workload power, typical
+     - 61.5 mW
+     - 61.0 mW
+   * - static drop, worst rail
+     - 0.053%
+     - 0.083%
+   * - REVISION
+     - 0x0104
+     - 0x0105
+
+The feed points are taken as for the earlier releases, where the chip's
+TopMetal2 straps (200 um apart per net, VDD at y = 50 + 200k um and VSS at
+y = 150 + 200k um) cross the block's TopMetal1 straps on the new die, and
+are listed in signoff/pd_analyzer_130ar.toml. The chip must place its straps
+to match or take the drop again with its own.
+
+The clk_core insertion from the timing models and the clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model latency (ns)
+     - Clock report mean (ns)
+     - Leaves, early to late with OCV (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.457 (2.362 to 2.553)
+     - 2.450
+     - 2.258 to 2.698
+   * - typical, 1.20 V, 25 C
+     - 1.543 (1.477 to 1.610)
+     - 1.538
+     - 1.411 to 1.702
+   * - fast, 1.32 V, -40 C
+     - 1.031 (0.976 to 1.086)
+     - 1.030
+     - 0.932 to 1.147
+
+Against release 1.4 the model latency is 9 ps longer at the slow corner, 3 ps
+shorter at the typical and 17 ps shorter at the fast corner. The latest leaf
+at the slow corner (2.698 ns) lies 2 ps inside the window.
+
+The spare inventory is smaller, because the smaller core holds fewer grid
+cells: 63 clusters of 22 cells, 1,386 spare cells in all, with every standard
+cell within 137 um of a spare of each logic kind. spare_list.csv in the views
+lists them cell by cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.4
+     - Release 1.5
+   * - NAND2, NOR2, inverter (each)
+     - 144
+     - 126
+   * - buffer, AND2, OR2, XOR2, XNOR2, mux, AOI21, OAI21, AOI22 (each)
+     - 72
+     - 63
+   * - scan flops with reset
+     - 144: 134 clk_core, 6 clk_adc, 4 ring_clk
+     - 126: 116 clk_core, 6 clk_adc, 4 ring_clk
+   * - tie-high, tie-low
+     - 72, 288
+     - 63, 252
+
+The scan chains change length with the spare flops, and the chip takes this
+release's scan_chains.txt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Release 1.4
+     - Release 1.5
+   * - 0
+     - clk_adc
+     - 254
+     - 254
+   * - 1
+     - ring_clk
+     - 107
+     - 107
+   * - 2 to 7
+     - clk_core
+     - 1,130 to 1,131
+     - 1,127 to 1,128
+   * - all
+     -
+     - 7,146
+     - 7,128
+
+Software reads REVISION at 0x0009 as 0x0105 on this release. Every release,
+a new base or a change in metal alone, takes the next unused release number
+and REVISION reads it, so a change in metal of release 1.4's or 1.5's base
+reads the number it is released under. Changes in metal work as for release
+1.4, with the same cells per cluster and the same tie and flop hook-up.

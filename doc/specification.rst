@@ -783,3 +783,75 @@ clk_adc spares hang on the converter's early branch with the converter
 registers. On the main clk_adc tree they made that tree one inverter pair
 deeper and moved the domain's mean arrival 150 ps later, which broke the
 port skew limit of the converter registers (runs/spares.rst).
+
+Area recovery at 130 MHz
+------------------------
+
+pd_analyzer_130ar (release 1.5) is release 1.4 in a smaller outline. Its
+standard cells filled about a third of release 1.4's rows beside the macros,
+so the core shrinks while all that the chip sees stays, apart from the
+footprint, the spare inventory and REVISION. Its limits are release 1.4's with
+the die at most 3,000,000 um2, and it keeps clk_core at 7.692 ns with every
+port budget, the insertion window of 2.2 to 2.7 ns with 0.5 ns skew, the four
+regional gates on their taps, the tree of inverters, the layers, the 62.3 mW
+power goal, the 15% idle ratio and the 3% IR limit. The 52% starting
+utilisation of this specification stays with releases 1.0 to 1.4, whose
+outline does not change.
+
+Outline. The rows and sites are sized from release 1.4's cells with scan
+twins and macros (1.781 mm2) and its spare cells (0.024 mm2) at 62% and
+1.4:1, and held at 381 rows by 4204 sites: a core of 2017.92 x 1440.18 um and
+a die of 2038.08 x 1462.86 um (2,981,426 um2, 14.7% under release 1.4's
+3,496,314 um2). With the same margins a 1.4:1 die reaches the 3,000,000 um2
+limit at about 61.8%, so the project's utilisation window for this level is
+61.8 to 63% with the spares counted. About 62% is also the most that keeps the
+floorplan of the data flow, because the template column (two templates, the
+converter gap and two halos, 1,431 um) must still fit the core height. A
+lower core would put template 1 on the south edge and lengthen lane 1's
+template read, the block's tightest path.
+
+Floorplan. The macro script of release 1.4 places the same arrangement from
+the new core: both templates at R90 on the west edge either side of the
+converter gap at its centre, banks 0 and 1 on the north edge flush east with
+banks 2 and 3 below them past the 150 um bank channel, the log in the
+south-east corner, soft blockages at the channel mouths and 10 um halos. The
+height loses 121 um and the width 169 um, all of it from the strip between
+template 0's halo and the west banks (169 um wide against 339 um). The
+template column leaves 4.2 um, one row, between each template's halo and the
+core edge. The row cut keeps that row, and no spare cluster can stand there,
+so a gap of less than two rows between a macro's halo and the core edge gets
+the macro's placement blockage and holds no cell. Releases 1.0 to 1.4 have
+64.7 um there and are unchanged. Below the lower banks the rows are open
+across the block, about 696 um high between the banks and the log, and lane
+0's logic spreads from the strip into them.
+
+Pins. The same ports on the same sides in the same order at the same 1.26 um
+pitch, with positions taken from the new edges: clk_core at the centre of the
+south edge (x = 1019.04 um), the converter pins in the template gap, the DMA
+and ring pins on the east edge between the log and the lower banks.
+
+Clock. The trunk and its taps are release 1.4's; the taps are offsets from
+the clk_core pin, so they move with it. Every branch is shorter than in
+release 1.4 and is padded to the same 2.44 ns nominal target, so insertion
+stays in its window.
+
+Power grid. The grid keeps its layers, widths and pitches. The chip's
+TopMetal2 feed points, every 200 um per net, are taken afresh for the new die.
+
+Spares. The spare stage of release 1.4 runs unchanged on the new core. Its
+grid becomes 11 x 8 cells of 183.4 x 180.0 um; 31 centres moved off
+obstacles and 29 of those were dropped, leaving 59 clusters, and the reach
+rule added four, so 63 clusters of 22 cells give 1,386 spare cells with 126
+spare flops (116 on clk_core, 6 on clk_adc in three clusters, 4 on ring_clk
+in two). Every standard cell lies within 136.7 um of a spare of each logic
+kind. The eight scan chains hold 7,128 flops (254, 107 and 1,127 to 1,128)
+against 7,146.
+
+REVISION reads 0x0105, release 1.5. Against release 1.4 only bit 0 changes,
+from its tie-low to its tie-high (grade/revision_0105.patch), and the rest of
+the RTL is release 1.4's. Every release, whether a new base or a change in
+metal alone, takes the next unused release number and REVISION reads it, so
+that software can tell any two releases apart. A later change in metal of
+release 1.4's base therefore reads the number it is released under, never
+0x0105. The metal-change demonstration on release 1.4's netlist reads 0x0105
+only as a test value.

@@ -612,7 +612,15 @@ its synthesized and final netlists (``make GRADE=130sp revision-bench``,
 of the final netlist as 0x0105 (``make GRADE=130sp revision-metal-change``,
 which also sees the unchanged netlist refused as 0x0105). It fails on release
 1.3's RTL and final netlist with ``BENCH FAIL REVISION (0009) read 00000000,
-expected 00000104``.
+expected 00000104``. That 0x0105 is a test value of the demonstration and no
+release of release 1.4's base: release 1.5 holds it.
+
+Release 1.5 runs the same bench file with +revision=0105 (``make GRADE=130ar
+revision-bench``, ``revision-bench-netlist``). It passes on release 1.5's RTL
+and final netlist, release 1.4's RTL still passes at 0104, and release 1.4's
+RTL fails as 0x0105 with ``BENCH FAIL REVISION (0009) read 00000104, expected
+00000105``. The locked bench passes on release 1.5's RTL at 7.692 ns (sign-off
+bench, 18 of 18).
 
 Sign-off runs it as an extra bench for coverage and mutants. Its draw for
 release 1.4 is release 1.1's, with the same survivors, and holds no mutant in

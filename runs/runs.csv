@@ -46,3 +46,5 @@ release_1_3_clean,sign-off,0.197,0.000,0.063,0,0,799446,45986,6,566817a
 sp_first,sign-off,0.067,0.000,0.082,0,0,824630,48030,6,da5bb6c
 sp_second,sign-off,0.117,0.000,0.082,0,0,825338,47941,6,c196d19
 release_1_4_clean,sign-off,0.117,0.000,0.082,0,0,825338,47941,6,ee7b8db
+ar_place_judge,placement (ideal clocks),0.228,0.000,,0,,787760,44895,6,3ccef21
+ar_first,sign-off,0.208,0.000,0.088,0,0,821773,47830,6,3ccef21

@@ -37,6 +37,25 @@ pd_analyzer_130,setup_slack_ns,0.121593
 pd_analyzer_130,synth_cells,38041
 pd_analyzer_130,timed_endpoints,42749
 pd_analyzer_130,wire_length_um,2.39672e+06
+pd_analyzer_130ar,bench_cycles_per_pulse,1.25
+pd_analyzer_130ar,bench_idle_end_ns,65232
+pd_analyzer_130ar,bench_idle_start_ns,46771.2
+pd_analyzer_130ar,bench_samples_per_cycle,2
+pd_analyzer_130ar,bench_workload_end_ns,163723
+pd_analyzer_130ar,bench_workload_start_ns,111332
+pd_analyzer_130ar,cell_area_um2,821773
+pd_analyzer_130ar,core_area_um2,2.90617e+06
+pd_analyzer_130ar,die_area_um2,2.98143e+06
+pd_analyzer_130ar,excepted_endpoints,278
+pd_analyzer_130ar,exceptions,16
+pd_analyzer_130ar,hold_slack_ns,0.088047
+pd_analyzer_130ar,max_delays_ns,7
+pd_analyzer_130ar,period_ns,7.692
+pd_analyzer_130ar,power_mw,61.0118
+pd_analyzer_130ar,setup_slack_ns,0.208048
+pd_analyzer_130ar,synth_cells,38050
+pd_analyzer_130ar,timed_endpoints,43253
+pd_analyzer_130ar,wire_length_um,2.42104e+06
 pd_analyzer_130lp,bench_cycles_per_pulse,1.25
 pd_analyzer_130lp,bench_idle_end_ns,65232
 pd_analyzer_130lp,bench_idle_start_ns,46771.2

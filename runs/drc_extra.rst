@@ -92,3 +92,19 @@ at that folder:
 
 Each of the six parts of the extra rules reported "Number of DRC errors for
 maximum rule set: 0". It ran beside sign-off runs, CI and the release run.
+
+The eighth ran on the GDS of release 1.5's first layout, built in the working
+tree from the files of 3ccef21 (final DEF SHA-256 22a37150...). It ran the
+commands of ``make GRADE=130ar drc-extra`` by hand on a copy of that final
+folder, the configuration copied with ``extra_rules = true`` and ``-D
+layout`` pointed at the copy:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3467 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+            RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each of the six parts of the extra rules reported "Number of DRC errors for
+maximum rule set: 0". It ran beside the record run, CI and the release run.

@@ -1,3 +1,111 @@
+Six releases from one run
+=========================
+
+The clean-checkout evidence for releases 1.0 to 1.5 is one unbroken ``make
+signoff`` on commit 98567e8. That commit builds releases 1.0 to 1.4 from the
+same RTL, bench, constraints and layout settings as ee7b8db. The one change to
+a shared layout script, the placement blockage that flow/macro_place.tcl
+carries to the core edge across a gap of less than two rows, acts only on
+release 1.5's outline, since the gaps of releases 1.0 to 1.4 are 64.7 um.
+
+The checkout was a fresh clone of 98567e8, placed where the lock check had
+the specification's limits to compare, with build/ a link to a new, empty
+folder. ``make signoff`` ran once, from 22:29 to 01:42 UTC, beside CI and
+release 1.5's DRC with the kit's extra rules in the working tree. It built
+and signed off release 1.0 from synthesis, the ECO on its routed database,
+the grade and releases 1.3 to 1.5 from synthesis, each with its views and
+own checks::
+
+    signoff/pd_analyzer.toml
+      SIGNOFF PASS pd_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_eco.toml
+      SIGNOFF PASS pd_analyzer_eco: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130.toml
+      SIGNOFF PASS pd_analyzer_130: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130lp.toml
+      SIGNOFF PASS pd_analyzer_130lp: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130sp.toml
+      SIGNOFF PASS pd_analyzer_130sp: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 11 steps failed
+    signoff/pd_analyzer_130ar.toml
+      PASS  lock         3 of 3 items passed, 2 s
+      PASS  bench        18 of 18 items passed, 173 s
+      PASS  electrical   19 of 19 items passed, 306 s
+      PASS  slack        42 of 42 items passed, 338 s
+      PASS  frozen       2 of 2 items passed, 404 s
+      PASS  clocks       16 of 16 items passed, 485 s
+      PASS  power        6 of 6 items passed, 716 s
+      PASS  ir           2 of 2 items passed, 906 s
+      PASS  drc          3 of 3 items passed, 1136 s
+      PASS  goals        4 of 4 items passed, 0 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer_130ar: 31 passed; not applicable: rebuilt, levels, faults
+      views, command, check-clock, check-power, check-utilisation, check-tm2,
+      check-scan, check-reset, check-spares, revision-bench,
+      revision-bench-netlist: passed
+      0 of 11 steps failed
+
+Final DEFs (SHA-256): release 1.0 263fd3ea..., release 1.1 551c29fb...,
+release 1.2 5705370d..., release 1.3 acb461b8..., release 1.4 7e8baab5...,
+each byte for byte that of its own release run; release 1.5 22a37150...,
+byte for byte the first layout of runs/area_placement.rst, built in the
+working tree from the files of 3ccef21, whose figures a --record run wrote to
+runs/signoff.csv before this run, and on whose GDS the kit's extra DRC rules
+found no marker (runs/drc_extra.rst). ``signoff run
+signoff/pd_analyzer_130ar.toml --release`` on the layout of the clean
+checkout, run from 01:17 to 01:37 UTC beside the end of ``make signoff``,
+gave SIGNOFF PASS with 31 checks passed and nothing open. Its drc note says
+that the release leaves the extra rules out above 10,000 cells, which the
+eighth run of runs/drc_extra.rst covers::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pd_analyzer_130ar: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.5's sign-off figures in that run: power_mw 61.012 mW (goal at most
+62.3), die 2,981,426 um2 (goal at most 3,000,000), setup +0.208 ns, hold
++0.088 ns, clk_adc port skew 0.416 ns, IR drop 0.083 %. Its power report
+(typical corner, workload window 111,332 to 163,723 ns)::
+
+    power_mw 61.012   internal 45.509   switching 15.490   leakage 0.013
+    clock 12.259   sequential 36.692   combinational 6.422   macro 5.638
+    workload_energy_nj 3196.480
+
+Its own checks, from their reports::
+
+    smallest early insertion (ns)            2.258          >= 2.2  ok
+    largest late insertion (ns)              2.698          <= 2.7  ok
+    skew (ns)                                0.440          <= 0.5  ok
+    CLOCK REPORT PASS
+    idle / full standard-cell power: 0.0558 (limit 0.15)
+    utilisation             61.31 %
+    ECO changes              1386 cells in, 0 of the floorplan's out
+    utilisation             62.03 %
+    check_tm2: PASS
+    SCAN SHIFT PASS: 8 chains, 1256 shifts
+    RESET XCHECK PASS: 2087 DMA beats checked
+    VIEWS PASS (12 files)
+    revision-bench: BENCH PASS
+    revision-bench-netlist: BENCH PASS
+
+The spare check's report::
+
+    Reach of the spare gates from 46441 standard cells (limit 150 um)
+      and2       136.7 um  rebuffer6361 to spare_c37_and20
+    Reach of the spare flops from the functional flops of their clock
+      clk_core    186.9 um (limit 400)  6651 flops, 116 spare flops
+      clk_adc     331.5 um (limit 400)  248 flops, 6 spare flops
+      ring_clk    211.7 um (limit 400)  103 flops, 4 spare flops
+    Ties: 315 spare ties, largest fanout 8 (spare_c00_tiehi0), limit 8
+    Revision pairs (0x0105)
+      bit value driver  gap_um reader_um  reader
+        0     1 u_high    0.00       4.0  _34602_/B1
+        1     0 u_low     0.00       2.4  _34751_/A2
+    SPARE CHECK PASS
+
 Five releases from one run
 ==========================
 

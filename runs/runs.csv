@@ -48,3 +48,4 @@ sp_second,sign-off,0.117,0.000,0.082,0,0,825338,47941,6,c196d19
 release_1_4_clean,sign-off,0.117,0.000,0.082,0,0,825338,47941,6,ee7b8db
 ar_place_judge,placement (ideal clocks),0.228,0.000,,0,,787760,44895,6,3ccef21
 ar_first,sign-off,0.208,0.000,0.088,0,0,821773,47830,6,3ccef21
+release_1_5_clean,sign-off,0.208,0.000,0.088,0,0,821773,47830,6,98567e8

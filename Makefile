@@ -11,7 +11,8 @@ ECO ?=
 # on the release floorplan and pins, in a folder of its own. GRADE=130lp
 # builds the grade after power recovery (flow/grade_130lp.mk), GRADE=130sp
 # that with spare cells and the REVISION register (flow/grade_130sp.mk), and
-# GRADE=130ar that in a smaller outline (flow/grade_130ar.mk).
+# GRADE=130ar that in a smaller outline (flow/grade_130ar.mk), GRADE=130sq
+# that in a square outline (flow/grade_130sq.mk).
 GRADE ?=
 RELEASE_BUILD := build/$(DESIGN)
 ifneq ($(ECO),)
@@ -196,7 +197,7 @@ $(BUILD)/pins/$(DESIGN).odb: $(BUILD)/hash/pins
 	rm -rf $(@D) && mkdir -p $(@D)
 	python3 flow/pins.py flow/pin_order.csv --size $(BUILD)/floorplan/size.json --macros $(BUILD)/macro_place/$(DESIGN).def \
 	  $(foreach lef,$(MACRO_LEFS),--lef $(lef)) --pitch $(PIN_PITCH) --halo $(MACRO_HALO) \
-	  --tcl $(PIN_PLACEMENT) --csv $(@D)/pin_positions.csv
+	  $(if $(MACRO_ARRANGEMENT),--arrangement $(MACRO_ARRANGEMENT)) --tcl $(PIN_PLACEMENT) --csv $(@D)/pin_positions.csv
 	INPUT_DB=$(BUILD)/macro_place/$(DESIGN).odb OUTPUT_DIR=$(@D) $(call pnr,$(@D)/pins.log,flow/pins.tcl)
 
 $(eval $(call pnr_stage,scan_swap,pins))
@@ -236,7 +237,7 @@ place-judge: $(BUILD)/place/$(DESIGN).def flow/place_judge.tcl flow/picture.tcl 
 	rm -rf $(PLACE_JUDGE) && mkdir -p $(PLACE_JUDGE)
 	INPUT_DB=$(BUILD)/detail_place/$(DESIGN).odb OUTPUT_DIR=$(PLACE_JUDGE) $(call pnr,$(PLACE_JUDGE)/place_judge.log,flow/place_judge.tcl)
 	PICTURE_DEF=$< PICTURE=$(PLACE_JUDGE)/placement.png $(call picture,$(PLACE_JUDGE)/picture.log,flow/picture.tcl)
-	python3 scripts/place_density.py $< --lef $(SC_LEF) $(MACRO_LEFS) --halo $(MACRO_HALO) \
+	python3 scripts/place_density.py $< --lef $(SC_LEF) $(MACRO_LEFS) --halo $(MACRO_HALO) $(if $(MACRO_ARRANGEMENT),--arrangement $(MACRO_ARRANGEMENT)) \
 	  --png $(PLACE_JUDGE)/density.png --congestion $(PLACE_JUDGE)/congestion.rpt >$(PLACE_JUDGE)/density.txt
 	@cat $(PLACE_JUDGE)/summary.txt $(PLACE_JUDGE)/density.txt
 	@grep -E 'Total|Metal[2-5] ' $(PLACE_JUDGE)/place_judge.log | tail -n 6
@@ -245,7 +246,7 @@ place-judge: $(BUILD)/place/$(DESIGN).def flow/place_judge.tcl flow/picture.tcl 
 # These stages time the slow and the fast corner in one session.
 
 define corner_stage
-$(BUILD)/hash/$(1): $(BUILD)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/load_corners.tcl flow/save.tcl flow/config.mk $(SDC_FILE) $(LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(TECH_LEF) FORCE
+$(BUILD)/hash/$(1): $(BUILD)/$(2)/$(DESIGN).odb flow/$(1).tcl flow/clock_branches.tcl flow/load_corners.tcl flow/save.tcl flow/config.mk $(SDC_FILE) $(LIB_FAST) $(MACRO_LIBS_FAST) $(RCX_RULES) $(TECH_LEF) FORCE
 	$$(call inputs_hash,$$(TREE_WORDS))
 
 $(BUILD)/$(1)/$(DESIGN).odb: $(BUILD)/hash/$(1)
@@ -258,7 +259,7 @@ $(eval $(call corner_stage,route,cts))
 
 # Fill is placed before detailed routing, so the final stage only writes
 # the database, DEF, netlist and parasitics (typical, slow and fast SPEF).
-$(BUILD)/hash/final: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/load_corners.tcl flow/save.tcl flow/config.mk $(SDC_FILE) $(RCX_RULES) $(TECH_LEF) FORCE
+$(BUILD)/hash/final: $(BUILD)/route/$(DESIGN).odb flow/finish.tcl flow/clock_branches.tcl flow/load_corners.tcl flow/save.tcl flow/config.mk $(SDC_FILE) $(RCX_RULES) $(TECH_LEF) FORCE
 	$(call inputs_hash,$(TREE_WORDS))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/hash/final
@@ -275,10 +276,15 @@ $(BUILD)/final/$(DESIGN)_%.spef: $(BUILD)/final/$(DESIGN).odb
 # GDS
 # KLayout streams the final DEF with the kit's cell and SRAM layouts.
 GDS_PYTHON ?= $(PYTHON_EXE)
+# A rule that needs this Python stops with a message when it is not set.
+define need_python
+@test -n "$(strip $(1))" || { echo "$@: PYTHON_EXE is not set; it names the Python with the klayout module that this step needs"; exit 1; }
+endef
 CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds.py $(CELL_GDS) $(MACRO_GDS)
+	$(call need_python,$(GDS_PYTHON))
 	$(GDS_PYTHON) flow/gds.py --def $< --tech-lef $(TECH_LEF) --lef $(SC_LEF) $(MACRO_LEFS) \
 	  --gds $(CELL_GDS) $(MACRO_GDS) --map $(PLATFORM)/sg13g2.map --top $(DESIGN) --output $@ \
 	  >$(BUILD)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
@@ -357,7 +363,7 @@ $(VIEWS)/$(DESIGN).sha256: $(BUILD)/hash/views
 views: $(VIEWS)/$(DESIGN).sha256
 
 # Targets
-.PHONY: synth floorplan place timing picture taps-trial ci-flow check-flow-bad ci-equivalence equivalence check-floorplan check-floorplan-bad check-floorplan-narrow-bad clean
+.PHONY: synth floorplan place timing picture taps-trial ci-flow check-flow-bad ci-equivalence equivalence check-floorplan check-floorplan-bad check-floorplan-narrow-bad check-floorplan-closed-bad clean
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/pins/$(DESIGN).odb
@@ -449,7 +455,8 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --pin-order flow/pin_order.
   --size $(BUILD)/floorplan/size.json --chains $(BUILD)/scan_stitch/scan_chains.txt \
   --lef $(SC_LEF) $(foreach lef,$(MACRO_LEFS),--lef $(lef))
 
-check-floorplan: $(BUILD)/place/$(DESIGN).def check-floorplan-bad $(if $(filter 130ar,$(GRADE)),check-floorplan-narrow-bad)
+check-floorplan: $(BUILD)/place/$(DESIGN).def check-floorplan-bad $(if $(filter 130ar,$(GRADE)),check-floorplan-narrow-bad) \
+  $(if $(filter 130sq,$(GRADE)),check-floorplan-closed-bad)
 	$(FLOORPLAN_CHECK) $<
 
 # A cell in the one-row gap north of template 0's halo, and the template's
@@ -459,6 +466,14 @@ check-floorplan-narrow-bad: $(BUILD)/place/$(DESIGN).def tests/cases/floorplan_n
 	sed -f tests/cases/floorplan_narrow_gap.sed $< >$(BUILD)/checks_bad/floorplan_narrow_gap.def
 	$(call expect_failure,$(FLOORPLAN_CHECK) $(BUILD)/checks_bad/floorplan_narrow_gap.def,$(BUILD)/checks_bad/floorplan_narrow_gap.log,cells in the [0-9.]* um gap between the halo of u_canceller.u_template0.u_macro and the north core edge)
 	grep -q 'gap between the halo of u_canceller.u_template0.u_macro and the north core edge is not under a hard placement blockage' $(BUILD)/checks_bad/floorplan_narrow_gap.log
+
+# Rows closed in between the halos of banks 2 and 1, opened by moving the
+# lower pair south, with a cell in them and no blockage over them
+check-floorplan-closed-bad: $(BUILD)/place/$(DESIGN).def tests/cases/floorplan_closed_rows.sed
+	mkdir -p $(BUILD)/checks_bad
+	sed -f tests/cases/floorplan_closed_rows.sed $< >$(BUILD)/checks_bad/floorplan_closed_rows.def
+	$(call expect_failure,$(FLOORPLAN_CHECK) $(BUILD)/checks_bad/floorplan_closed_rows.def,$(BUILD)/checks_bad/floorplan_closed_rows.log,cells in the [0-9.]* um of rows closed in between the halos of u_hist.u_bank2.u_macro and u_hist.u_bank1.u_macro)
+	grep -q 'um of rows closed in between the halos of u_hist.u_bank2.u_macro and u_hist.u_bank1.u_macro is not under a hard placement blockage' $(BUILD)/checks_bad/floorplan_closed_rows.log
 
 # The check must reject the placement with bank 3 turned R0.
 check-floorplan-bad: $(BUILD)/place/$(DESIGN).def tests/cases/floorplan_bank3_r0.sed
@@ -478,8 +493,9 @@ include cones.mk
 # Sign-off
 # make signoff brings release 1.0, the ECO (release 1.1), the 130 MHz
 # grade (release 1.2), the grade after power recovery (release 1.3), the
-# base with spare cells (release 1.4) and that in a smaller outline (release
-# 1.5) up to date and signs off each: the views, the sign-off command and
+# base with spare cells (release 1.4), that in a smaller outline (release
+# 1.5) and that in a square outline (release 1.6) up to date and signs off
+# each: the views, the sign-off command and
 # each own check run even where one before them fails, so that one run lists
 # every miss, and the target fails if any step of any of them did. Only SIGNOFF PASS passes the command's
 # step; SIGNOFF OPEN still has failed items, which stand in signoff/pending.
@@ -501,10 +517,12 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=130lp signoff-layout || status=1; \
 	$(MAKE) --no-print-directory GRADE=130sp signoff-layout || status=1; \
 	$(MAKE) --no-print-directory GRADE=130ar signoff-layout || status=1; \
+	$(MAKE) --no-print-directory GRADE=130sq signoff-layout || status=1; \
 	echo "== make signoff"; \
 	cat $(RELEASE_BUILD)/signoff_run/summary.txt build/$(DESIGN)_eco/signoff_run/summary.txt \
 	  build/$(DESIGN)_130/signoff_run/summary.txt build/$(DESIGN)_130lp/signoff_run/summary.txt \
-	  build/$(DESIGN)_130sp/signoff_run/summary.txt build/$(DESIGN)_130ar/signoff_run/summary.txt 2>/dev/null; \
+	  build/$(DESIGN)_130sp/signoff_run/summary.txt build/$(DESIGN)_130ar/signoff_run/summary.txt \
+	  build/$(DESIGN)_130sq/signoff_run/summary.txt 2>/dev/null; \
 	exit $$status
 
 signoff-layout:

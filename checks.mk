@@ -105,6 +105,8 @@ $(foreach corner,slow typ fast,$(eval $(call clock_corner,$(corner))))
 check-clock: $(CLOCK_DIR)/clock_report_slow.txt $(CLOCK_DIR)/clock_report_typ.txt $(CLOCK_DIR)/clock_report_fast.txt
 	@for corner in typ fast; do grep -A 10 '^Summary' $(CLOCK_DIR)/clock_report_$$corner.txt | grep -v '^FIGURE'; echo; done
 	@grep -A 8 '^Insertion by region' $(CLOCK_DIR)/clock_report_slow.txt
+	$(if $(filter column,$(MACRO_ARRANGEMENT)),@grep -A 3 '^Insertion by arm' $(CLOCK_DIR)/clock_report_slow.txt \
+	  || { echo "$@: no insertion by arm of the split histogram branch"; exit 1; })
 	@grep -A 13 '^Summary' $(CLOCK_DIR)/clock_report_slow.txt
 	@grep -q '^CLOCK REPORT PASS$$' $(CLOCK_DIR)/clock_report_slow.txt \
 	  || { grep '^MISS' $(CLOCK_DIR)/clock_report_slow.txt | head -n 20; exit 1; }
@@ -161,8 +163,8 @@ ifneq ($(UTILISATION_SPARES),)
 	  --min $(UTILISATION_MIN) --max $(UTILISATION_MAX) --aspect-min $(ASPECT_MIN) --aspect-max $(ASPECT_MAX)
 endif
 
-# A floorplan filled to 84%, and the release floorplan with an ECO change
-# list that adds 3,000 scan flops. A level that counts the spares must also
+# A floorplan filled to 84% and 2.2 times as wide as high, and the release
+# floorplan with an ECO change list that adds 3,000 scan flops. A level that counts the spares must also
 # refuse its own floorplan without them.
 check-utilisation-bad:
 ifneq ($(UTILISATION_WITH_SPARES),)
@@ -171,6 +173,8 @@ ifneq ($(UTILISATION_WITH_SPARES),)
 endif
 	$(call expect_failure,$(PYTHON) scripts/utilisation.py $(CASES)/utilisation_dense.def \
 	  --lef $(CHECK_LEFS) --min $(UTILISATION_MIN) --max $(UTILISATION_MAX),$(CHECKS_BUILD)/utilisation/bad.log,MISS: utilisation)
+	$(call expect_failure,$(PYTHON) scripts/utilisation.py $(CASES)/utilisation_dense.def \
+	  --lef $(CHECK_LEFS) --aspect-min $(ASPECT_MIN) --aspect-max $(ASPECT_MAX),$(CHECKS_BUILD)/utilisation/bad_aspect.log,MISS: width over height)
 	$(PYTHON) $(CASES)/eco_changes_dense.py $(CHECKS_BUILD)/utilisation/eco_changes_dense.txt
 	$(call expect_failure,$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) \
 	  --changes $(CHECKS_BUILD)/utilisation/eco_changes_dense.txt --lef $(CHECK_LEFS) \
@@ -178,10 +182,12 @@ endif
 
 # TopMetal2 in the final GDS
 check-tm2:
+	$(call need_python,$(KLAYOUT_PYTHON))
 	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(FINAL_GDS)
 
 # Two wide straps 3 um apart: the TM2.bR rule itself must fire.
 check-tm2-bad:
+	$(call need_python,$(KLAYOUT_PYTHON))
 	@mkdir -p $(CHECKS_BUILD)/tm2
 	$(KLAYOUT_PYTHON) $(CASES)/tm2_case.py $(CHECKS_BUILD)/tm2/straps.gds --space 3
 	$(call expect_failure,$(KLAYOUT_PYTHON) scripts/check_tm2.py $(CHECKS_BUILD)/tm2/straps.gds,$(CHECKS_BUILD)/tm2/bad.log,TM2.bR between)

@@ -6,7 +6,7 @@ PLACED_DEF ?= build/pd_analyzer/place/pd_analyzer.def
 # ci-sources writes before them, and the grade's flow does not wait for
 # release 1.0's routed layout that the ECO needs.
 CI_STEPS := check-verdict-bad check-grade-sdc ci-flow ci-equivalence ci-signoff-early check-floorplan ci-sources \
-  ci-signoff-rtl+ci-eco-signoff-rtl+ci-grade-signoff-rtl+ci-grade-flow+ci-eco-equivalence+ci-lp-signoff-rtl+ci-lp-flow+ci-sp-signoff-rtl+ci-sp-flow+ci-ar-signoff-rtl+ci-ar-flow
+  ci-signoff-rtl+ci-eco-signoff-rtl+ci-grade-signoff-rtl+ci-grade-flow+ci-eco-equivalence+ci-lp-signoff-rtl+ci-lp-flow+ci-sp-signoff-rtl+ci-sp-flow+ci-ar-signoff-rtl+ci-ar-flow+ci-sq-signoff-rtl+ci-sq-flow
 CI_LOGS := build/ci_logs
 
 .PHONY: ci ci-signoff-rtl ci-signoff-early ci-eco-signoff-rtl ci-eco-equivalence
@@ -53,6 +53,7 @@ ci-sources:
 	$(MAKE) --no-print-directory GRADE=130lp eco-src
 	$(MAKE) --no-print-directory GRADE=130sp eco-src
 	$(MAKE) --no-print-directory GRADE=130ar eco-src
+	$(MAKE) --no-print-directory GRADE=130sq eco-src
 
 # The ECO: its configuration's lock, design and bench checks on the patched
 # sources, and its placed netlist against the patched RTL, which needs the
@@ -127,6 +128,22 @@ ci-ar-signoff-rtl:
 ci-ar-flow:
 	$(MAKE) --no-print-directory GRADE=130ar ci-flow ci-equivalence check-floorplan
 	signoff run signoff/pd_analyzer_130ar.toml --early build/pd_analyzer_130ar/place/pd_analyzer.def
+
+# pd_analyzer_130sq, release 1.5 in a square outline: the same steps as
+# release 1.5's, with the register cones compared against release 1.5's RTL
+# and a bad value that differs in a third bit, and the floorplan check with
+# its closed-rows case on the new arrangement
+.PHONY: ci-sq-signoff-rtl ci-sq-flow
+
+ci-sq-signoff-rtl:
+	test -f build/pd_analyzer_130sq/src/applied || $(MAKE) --no-print-directory GRADE=130sq eco-src
+	signoff run signoff/pd_analyzer_130sq.toml --only lock,design,bench --out build/pd_analyzer_130sq/ci_signoff
+	$(MAKE) --no-print-directory GRADE=130sq revision-bench
+	$(MAKE) --no-print-directory revision-cones-sq revision-cones-sq-bad
+
+ci-sq-flow:
+	$(MAKE) --no-print-directory GRADE=130sq ci-flow ci-equivalence check-floorplan
+	signoff run signoff/pd_analyzer_130sq.toml --early build/pd_analyzer_130sq/place/pd_analyzer.def
 
 # The bench of release 1.1 at clk_core periods other than the specified
 # 8.696 ns, each run in a configuration that scripts/bench_periods.py writes

@@ -1,5 +1,6 @@
 # Register cones of release 1.3 (GRADE=130lp) against release 1.4 (GRADE=130sp),
-# and of release 1.4 against release 1.5 (GRADE=130ar)
+# of release 1.4 against release 1.5 (GRADE=130ar), and of release 1.5
+# against release 1.6 (GRADE=130sq)
 
 CONES_BUILD := build/revision_cones
 CONES_OLD = build/$(DESIGN)_130lp/src/rtl
@@ -74,3 +75,40 @@ revision-cones-ar-bad: scripts/revision_cones.py scripts/revision_cones_prepare.
 	sed -i -f $(CONES_AR_BAD_CASE) $(CONES_AR_BAD)/rtl/pd_pkg.sv
 	grep -q "REVISION_VALUE = 16'h0107;" $(CONES_AR_BAD)/rtl/pd_pkg.sv
 	$(call expect_failure,$(CONES_AR_COMPARE) --old $(CONES_AR_OLD) --new $(CONES_AR_BAD)/rtl --output $(CONES_AR_BAD)/work,$(CONES_AR_BUILD)/bad_0107.log,u_control.ack_rdata\[1\])
+
+# Release 1.5 against release 1.6
+CONES_SQ_BUILD := build/revision_cones_sq
+CONES_SQ_OLD = build/$(DESIGN)_130ar/src/rtl
+CONES_SQ_NEW = build/$(DESIGN)_130sq/src/rtl
+CONES_SQ_SCRATCH ?= $(CONES_SQ_BUILD)/scratch
+# 0x0106 differs from 0x0105 in bits 0 and 1. Both releases hold
+# pd_revision, so no point may be new.
+CONES_SQ_COMPARE = python3 scripts/revision_cones.py \
+  --liberty $(CONES_LIBERTY) --macro-liberty $(CONES_MACRO_LIBERTY) \
+  --expect 'u_control.ack_rdata[0]' --expect 'u_control.ack_rdata[1]'
+
+define cones_sq_sources
+	$(MAKE) --no-print-directory GRADE=130ar eco-src
+	$(MAKE) --no-print-directory GRADE=130sq eco-src
+	test -f $(CONES_SQ_OLD)/../applied && test -f $(CONES_SQ_NEW)/../applied
+endef
+
+.PHONY: revision-cones-sq revision-cones-sq-bad
+revision-cones-sq: scripts/revision_cones.py scripts/revision_cones_prepare.tcl scripts/revision_cones_equiv.tcl
+	$(cones_sq_sources)
+	$(CONES_SQ_COMPARE) --old $(CONES_SQ_OLD) --new $(CONES_SQ_NEW) \
+	  --output $(CONES_SQ_BUILD)/work --report $(CONES_SQ_BUILD)/report.txt
+
+# Release 1.6 with REVISION at 0x0102, in a scratch copy: it differs from
+# 0x0105 in bit 2 as well, which the comparison must not allow. (Release
+# 1.5's bad value 0x0107 differs from 0x0105 only in bit 1 and would pass
+# here.)
+CONES_SQ_BAD := $(CONES_SQ_SCRATCH)/bad_0102
+CONES_SQ_BAD_CASE := tests/cases/cones_bad_revision_0102.sed
+revision-cones-sq-bad: scripts/revision_cones.py scripts/revision_cones_prepare.tcl scripts/revision_cones_equiv.tcl $(CONES_SQ_BAD_CASE)
+	$(cones_sq_sources)
+	rm -rf $(CONES_SQ_BAD) && mkdir -p $(CONES_SQ_BAD)
+	cp -r $(CONES_SQ_NEW) $(CONES_SQ_BAD)/rtl
+	sed -i -f $(CONES_SQ_BAD_CASE) $(CONES_SQ_BAD)/rtl/pd_pkg.sv
+	grep -q "REVISION_VALUE = 16'h0102;" $(CONES_SQ_BAD)/rtl/pd_pkg.sv
+	$(call expect_failure,$(CONES_SQ_COMPARE) --old $(CONES_SQ_OLD) --new $(CONES_SQ_BAD)/rtl --output $(CONES_SQ_BAD)/work,$(CONES_SQ_BUILD)/bad_0102.log,u_control.ack_rdata\[2\])

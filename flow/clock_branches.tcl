@@ -109,11 +109,16 @@ proc region_latencies {} {
     }
     set region control
     set leaf_gate ""
+    set arm ""
     foreach path_pin [$path pins] {
       set name [get_full_name $path_pin]
       if {![regexp {^u_gate_(\w+)\.u_cell/GCLK$} $name -> region]} {
         regexp {^(.+)/GCLK$} $name -> leaf_gate
       }
+      regexp {^clk_\w+_([ab])_split/X$} $name -> arm
+    }
+    if {$arm ne ""} {
+      dict lappend rows arm/${region}_$arm [expr {[$path arrival] * 1e9 / 1.05}]
     }
     set kind [expr {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] ? "sram" : "flop"}]
     set latency [expr {[$path arrival] * 1e9 / 1.05}]
@@ -174,15 +179,44 @@ proc clock_branches {rows} {
         lappend gates $gate
       }
     }
-    set feed [$block findInst clk_${region}_gate_feed]
-    if {$feed ne "NULL" && [llength $gates]} {
-      lappend branches [list [$feed findITerm A] [lmap gate $gates {string cat gate/ $gate}] latest feed $region]
-      foreach gate $gates {
-        lappend branches [list [[$block findInst $gate] findITerm CLK] [list gate/$gate] mean gate $region]
+    # One feed for the region's leaf gates, or one for each arm of a split
+    # branch
+    set feeds {}
+    foreach feed_name [list clk_${region}_gate_feed clk_${region}_a_gate_feed clk_${region}_b_gate_feed] {
+      if {[$block findInst $feed_name] ne "NULL"} {
+        lappend feeds [$block findInst $feed_name]
+      }
+    }
+    foreach feed $feeds {
+      set fed $gates
+      if {[llength $feeds] > 1} {
+        set fed [lmap gate $gates {expr {[feed_of [[$block findInst $gate] findITerm CLK]] eq $feed ? $gate : [continue]}}]
+      }
+      if {[llength $fed]} {
+        lappend branches [list [$feed findITerm A] [lmap gate $fed {string cat gate/ $gate}] latest feed $region]
+        foreach gate $fed {
+          lappend branches [list [[$block findInst $gate] findITerm CLK] [list gate/$gate] mean gate $region]
+        }
       }
     }
   }
   return $branches
+}
+
+# The feed buffer that drives a leaf gate's clock pin, past its pads
+proc feed_of {iterm} {
+  while 1 {
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *_pad* [$driver getName]]} {
+      return $driver
+    }
+    set iterm [$driver findITerm A]
+  }
 }
 
 # Whole pads that bring a branch to its target, given what the branches

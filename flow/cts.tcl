@@ -154,14 +154,53 @@ foreach region $regions offset $::env(CTS_TAP_OFFSETS) {
 # Branches
 # Each gate drives a buffered trunk to the median of its clock pins, where
 # the leaf tree starts. A region in the bank channel is reached through the
-# gap between banks 2 and 3.
+# gap between banks 2 and 3. In the column arrangement the histogram
+# branch runs north to a split point halfway between the two channels'
+# centres, and from there two arms of equal length enter the channels at
+# their west mouths, each into a leaf tree of its own.
+set arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "block"}]
 set leaf_nets {}
 foreach region {capture hist log classifier} {
   set gate [$block findInst u_gate_$region.u_cell]
   set gated_net [[$gate findITerm GCLK] getNet]
   lassign [centre $gate] gate_x gate_y
   lassign [sink_centre $gated_net] centre_x centre_y
-  if {$centre_y > $channel_y0 && $centre_y < $channel_y1} {
+  if {$arrangement eq "column" && $region eq "hist"} {
+    set upper_box [[dict get $banks 2] getBBox]
+    set lower_box [[dict get $banks 3] getBBox]
+    set arm_y(a) [expr {([[[dict get $banks 0] getBBox] yMin] + [$upper_box yMax]) / 2.0 / $dbu}]
+    set arm_y(b) [expr {([[[dict get $banks 1] getBBox] yMin] + [$lower_box yMax]) / 2.0 / $dbu}]
+    set mouth_x [expr {[$upper_box xMin] / double($dbu)}]
+    set split_y [expr {($arm_y(a) + $arm_y(b)) / 2}]
+    set stops [buffer_path $gated_net [list [list $gate_x $gate_y] [list $gate_x $split_y]] $::env(CTS_TRUNK_SPACING) \
+      $::env(CTS_TRUNK_BUFFER) clk_hist_trunk clk_hist_split]
+    # The registers go to the arm on their side of the split point.
+    set arm_nets [dict create a [add_net clk_hist_a_leaf] b [add_net clk_hist_b_leaf]]
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [centre [$iterm getInst]] x y
+      set arm [expr {$y >= $split_y ? "a" : "b"}]
+      $iterm disconnect
+      $iterm connect [dict get $arm_nets $arm]
+    }
+    foreach arm {a b} {
+      set arm_net [dict get $arm_nets $arm]
+      set pins [expr {[llength [$arm_net getITerms]]}]
+      set split [add_cell $::env(CTS_TAP_BUFFER) clk_hist_${arm}_split $gate_x $split_y]
+      [$split findITerm A] connect $gated_net
+      [$split findITerm X] connect $arm_net
+      set arm_stops [buffer_path $arm_net [list [list $gate_x $split_y] [list $gate_x $arm_y($arm)] [list $mouth_x $arm_y($arm)]] \
+        $::env(CTS_TRUNK_SPACING) $::env(CTS_TRUNK_BUFFER) clk_hist_${arm}_arm clk_hist_${arm}_leaf]
+      lappend leaf_nets clk_hist_${arm}_leaf
+      puts [format "branch hist arm %s from %.0f %.0f to the west mouth at %.0f %.0f, %d arm buffers, %d clock pins" $arm \
+        $gate_x $split_y $mouth_x $arm_y($arm) [llength $arm_stops] $pins]
+    }
+    puts [format "branch %-10s split at %.0f %.0f, %d trunk buffers" $region $gate_x $split_y [llength $stops]]
+    continue
+  }
+  if {$arrangement ne "column" && $centre_y > $channel_y0 && $centre_y < $channel_y1} {
     set points [list [list $gate_x $gate_y] [list $gate_x $below_banks] [list $gap_x $below_banks] \
       [list $gap_x $centre_y] [list $centre_x $centre_y]]
   } else {
@@ -247,12 +286,20 @@ set tree_nets [concat $leaf_nets [list [[dict get $tap_nets control] getName] cl
 set region_roots [dict create]
 foreach region $regions {
   set net [expr {$region eq "control" ? [dict get $tap_nets control] : [$block findNet clk_${region}_leaf]}]
-  dict set region_roots $region $net
+  if {$net eq "NULL"} {
+    # The histogram's two arms, each with a feed of its own
+    dict set region_roots $region/a [$block findNet clk_${region}_a_leaf]
+    dict set region_roots $region/b [$block findNet clk_${region}_b_leaf]
+  } else {
+    dict set region_roots $region $net
+  }
 }
 set leaf_gates [dict create]
 set feed_buffers [dict create]
-foreach region $regions {
-  set net [dict get $region_roots $region]
+foreach root [dict keys $region_roots] {
+  set net [dict get $region_roots $root]
+  set region [lindex [split $root /] 0]
+  set feed_name [expr {[string match */* $root] ? "clk_${region}_[lindex [split $root /] 1]_gate_feed" : "clk_${region}_gate_feed"}]
   set gates {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -270,9 +317,9 @@ foreach region $regions {
     }
   }
   lassign [centre $driver] x y
-  set feed [add_cell $::env(CTS_TAP_BUFFER) clk_${region}_gate_feed [expr {$x + 6}] $y]
+  set feed [add_cell $::env(CTS_TAP_BUFFER) $feed_name [expr {$x + 6}] $y]
   [$feed findITerm A] connect [[$driver findITerm A] getNet]
-  set feed_net [add_net clk_${region}_gates]
+  set feed_net [add_net [string map {_gate_feed _gates} $feed_name]]
   [$feed findITerm X] connect $feed_net
   foreach gate $gates {
     [$gate findITerm CLK] disconnect
@@ -281,8 +328,8 @@ foreach region $regions {
     puts "leaf gate [$gate getName] in $region with [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}] clock pins"
   }
   lappend tree_nets [$feed_net getName]
-  dict set leaf_gates $region $gates
-  dict set feed_buffers $region $feed
+  dict set leaf_gates $root $gates
+  dict set feed_buffers $root $feed
 }
 
 # Gates under clk_adc and ring_clk need trees too.

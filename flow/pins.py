@@ -21,6 +21,8 @@ parser.add_argument("--tcl", required=True)
 parser.add_argument("--csv", required=True)
 parser.add_argument("--pitch", type=float, required=True)
 parser.add_argument("--halo", type=float, required=True)
+parser.add_argument("--arrangement", default="block", choices=("block", "column", "south"),
+                    help="macro arrangement (flow/macro_place.tcl)")
 args = parser.parse_args()
 
 size = json.load(open(args.size))
@@ -72,6 +74,10 @@ placed = []
 template0 = role(r"template0")
 template1 = role(r"template1")
 west_centre = (template1[4] + template0[2]) / 2
+if args.arrangement == "south":
+    # Both templates stand on the south edge: the converter pins enter the
+    # west edge just above template 1's halo.
+    west_centre = template1[4] + args.halo + 20.0 + (len(sides["west"]) - 1) * pitch / 2
 for row, position in zip(sides["west"], span(sides["west"], west_centre)):
     placed.append((row, 0.0, position))
 
@@ -86,9 +92,22 @@ for index, row in enumerate(south):
 # log and the DMA pins.
 dma = [row for row in sides["east"] if row["interface"] == "dma"]
 ring = [row for row in sides["east"] if row["interface"] == "ring"]
-dma_positions = span(dma, die_height / 2)
-log_top = role(r"u_log")[4] + args.halo
-ring_positions = span(ring, (log_top + dma_positions[0]) / 2)
+if args.arrangement == "block":
+    dma_positions = span(dma, die_height / 2)
+    log_top = role(r"u_log")[4] + args.halo
+    ring_positions = span(ring, (log_top + dma_positions[0]) / 2)
+else:
+    # The ring and the DMA pins, ring south, as one run at the centre of the
+    # longest stretch of the east edge between two macros' halos.
+    east_edge = die_width - size["margin_x_um"]
+    east = sorted((box[2], box[4]) for box in macros.values() if abs(box[3] - east_edge) < 1.0)
+    stretches = [(upper[0] - args.halo) - (lower[1] + args.halo) for lower, upper in zip(east, east[1:])]
+    if not stretches:
+        raise SystemExit("no stretch of the east edge between two macros")
+    longest = stretches.index(max(stretches))
+    stretch_centre = (east[longest][1] + args.halo + east[longest + 1][0] - args.halo) / 2
+    positions = span(ring + dma, stretch_centre)
+    ring_positions, dma_positions = positions[:len(ring)], positions[len(ring):]
 for row, position in zip(ring + dma, ring_positions + dma_positions):
     placed.append((row, die_width, position))
 

@@ -211,12 +211,42 @@ puts [format "spare grid %d x %d at %.1f x %.1f um: %d points, %d moved off obst
 # Where a standard cell lies more than SPARE_REACH from every cluster, as
 # beside the macros, a cluster is added at the free point nearest to the
 # farthest such cell, until none is left.
+# With SPARE_REACH_FROM_FREE set, a cell that global placement left inside
+# a macro's halo, where no row is, counts at the free point nearest to it,
+# towards which legalisation moves it.
+set halo_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend halo_boxes [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+      [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+  }
+}
+proc inside_halo {x y} {
+  foreach box $::halo_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set from_free [expr {[info exists ::env(SPARE_REACH_FROM_FREE)] && $::env(SPARE_REACH_FROM_FREE) ne ""}]
 set cell_points {}
+set moved_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_antenna* [$master getName]]} {
-    lappend cell_points [centre $inst]
+    set point [centre $inst]
+    if {$from_free && [inside_halo {*}$point]} {
+      set point [nearest_free {*}$point]
+      incr moved_cells
+    }
+    lappend cell_points $point
   }
+}
+if {$from_free} {
+  puts "$moved_cells cells inside a macro's halo counted at the nearest free point"
 }
 set added 0
 while 1 {

@@ -119,42 +119,72 @@ for name, item in macros.items():
     role = re.search(r"(template\d|bank\d)", name)
     roles[role.group(1) if role else "log"] = item
 expected = ["template0", "template1", "bank0", "bank1", "bank2", "bank3", "log"]
+arrangement = settings.get("MACRO_ARRANGEMENT", "block")
+check(arrangement in ("block", "column", "south"), f"unknown macro arrangement {arrangement}")
 if check(sorted(roles) == sorted(expected), f"macros found by role: {sorted(roles)}"):
     tolerance = 1.0
     middle_y = (core[1] + core[3]) / 2
     middle_x = (core[0] + core[2]) / 2
     t0, t1 = roles["template0"]["box"], roles["template1"]["box"]
-    check(roles["template0"]["orientation"] == "W" and abs(t0[0] - core[0]) < tolerance and t0[1] + t0[3] > 2 * middle_y,
-          "template 0 is not R90 on the west edge, north half")
-    template_column = 2 * (t0[3] - t0[1]) + float(settings["TEMPLATE_GAP"]) + 2 * halo
-    if core_height >= template_column:
-        check(roles["template1"]["orientation"] == "W" and abs(t1[0] - core[0]) < tolerance and t1[1] + t1[3] < 2 * middle_y,
-              "template 1 is not R90 on the west edge, south half")
-        check(t0[1] - t1[3] >= float(settings["TEMPLATE_GAP"]) - 0.01, "the templates are closer than the converter gap")
-    else:
+    if arrangement == "south":
         check(roles["template1"]["orientation"] == "FS" and abs(t1[0] - core[0]) < tolerance and abs(t1[1] - core[1]) < tolerance,
-              "the core is lower than the template column, but template 1 is not MX at the west end of the south edge")
-    for bank in ("bank0", "bank1"):
-        box = roles[bank]["box"]
-        check(roles[bank]["orientation"] == "N" and abs(box[3] - core[3]) < tolerance and box[0] > middle_x - (box[2] - box[0]),
-              f"{bank} is not R0 on the north edge, east part")
+              "template 1 is not MX in the south-west corner")
+        check(roles["template0"]["orientation"] == "FS" and abs(t0[2] - core[2]) < tolerance and abs(t0[1] - core[1]) < tolerance,
+              "template 0 is not MX in the south-east corner")
+    else:
+        check(roles["template0"]["orientation"] == "W" and abs(t0[0] - core[0]) < tolerance and t0[1] + t0[3] > 2 * middle_y,
+              "template 0 is not R90 on the west edge, north half")
+        template_column = 2 * (t0[3] - t0[1]) + float(settings["TEMPLATE_GAP"]) + 2 * halo
+        if core_height >= template_column:
+            check(roles["template1"]["orientation"] == "W" and abs(t1[0] - core[0]) < tolerance and t1[1] + t1[3] < 2 * middle_y,
+                  "template 1 is not R90 on the west edge, south half")
+            check(t0[1] - t1[3] >= float(settings["TEMPLATE_GAP"]) - 0.01, "the templates are closer than the converter gap")
+        else:
+            check(roles["template1"]["orientation"] == "FS" and abs(t1[0] - core[0]) < tolerance and abs(t1[1] - core[1]) < tolerance,
+                  "the core is lower than the template column, but template 1 is not MX at the west end of the south edge")
+    if arrangement == "column":
+        # One column flush east: bank 0 (R0) on the north edge, channel A,
+        # bank 2 (MX), bank 1 (R0) with halos touching, channel B, bank 3 (MX)
+        for bank in ("bank0", "bank1", "bank2", "bank3"):
+            check(abs(roles[bank]["box"][2] - core[2]) < tolerance, f"{bank} is not flush with the east edge")
+        check(roles["bank0"]["orientation"] == "N" and abs(roles["bank0"]["box"][3] - core[3]) < tolerance,
+              "bank0 is not R0 on the north edge")
+        check(roles["bank1"]["orientation"] == "N", "bank1 is not R0")
+        between = roles["bank2"]["box"][1] - roles["bank1"]["box"][3]
+        check(abs(between - 2 * halo) < 0.5, f"{between:.2f} um between banks 2 and 1, not halos touching")
+        channels = (("bank0", "bank2"), ("bank1", "bank3"))
+    else:
+        for bank in ("bank0", "bank1"):
+            box = roles[bank]["box"]
+            check(roles[bank]["orientation"] == "N" and abs(box[3] - core[3]) < tolerance and box[0] > middle_x - (box[2] - box[0]),
+                  f"{bank} is not R0 on the north edge, east part")
+        channels = (("bank0", "bank2"),)
     for upper, lower in (("bank0", "bank2"), ("bank1", "bank3")):
         channel = roles[upper]["box"][1] - roles[lower]["box"][3]
         check(roles[lower]["orientation"] == "FS" and abs(roles[upper]["box"][0] - roles[lower]["box"][0]) < tolerance
               and abs(channel - float(settings["BANK_CHANNEL"])) < tolerance,
               f"{lower} is not MX below {upper} across the {settings['BANK_CHANNEL']} um channel")
     log = roles["log"]["box"]
-    check(roles["log"]["orientation"] == "FS" and abs(log[2] - core[2]) < tolerance and abs(log[1] - core[1]) < tolerance,
-          "the event log is not MX in the south-east corner")
+    if arrangement == "south":
+        between = roles["bank2"]["box"][1] - log[3]
+        check(roles["log"]["orientation"] == "N" and abs(log[2] - core[2]) < tolerance and abs(between - 2 * halo) < 0.5,
+              "the event log is not R0 on the east edge below the bank block")
+    else:
+        check(roles["log"]["orientation"] == "FS" and abs(log[2] - core[2]) < tolerance and abs(log[1] - core[1]) < tolerance,
+              "the event log is not MX in the south-east corner")
 
     # Channel mouths under soft blockages
     soft = [tuple(int(value) / units for value in rect) for rect in re.findall(
         r"- PLACEMENT \+ SOFT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("BLOCKAGES"))]
-    channel_box = (roles["bank0"]["box"][0], roles["bank2"]["box"][3], core[2], roles["bank0"]["box"][1])
-    west_mouth = (channel_box[0] - 1, channel_box[1] + 1, channel_box[0] + 1, channel_box[3] - 1)
-    east_mouth = (channel_box[2] - 2, channel_box[1] + 1, channel_box[2], channel_box[3] - 1)
-    for mouth, side in ((west_mouth, "west"), (east_mouth, "east")):
-        check(any(overlaps(rect, mouth) for rect in soft), f"no soft blockage at the {side} mouth of the bank channel")
+    for upper, lower in channels:
+        label = "bank channel" if len(channels) == 1 else f"channel between {upper} and {lower}"
+        channel_box = (roles[upper]["box"][0], roles[lower]["box"][3], core[2], roles[upper]["box"][1])
+        if arrangement == "south":
+            channel_box = (roles["bank0"]["box"][0],) + channel_box[1:]
+        west_mouth = (channel_box[0] - 1, channel_box[1] + 1, channel_box[0] + 1, channel_box[3] - 1)
+        east_mouth = (channel_box[2] - 2, channel_box[1] + 1, channel_box[2], channel_box[3] - 1)
+        for mouth, side in ((west_mouth, "west"), (east_mouth, "east")):
+            check(any(overlaps(rect, mouth) for rect in soft), f"no soft blockage at the {side} mouth of the {label}")
 
 # Halos and keep-outs
 for name, item in macros.items():
@@ -218,6 +248,29 @@ if check(len(sites) == 1 and sites <= set(site_heights), f"rows on sites {sorted
                               f"and the {side} core edge, such as {inside[:3]}")
             check(covered(tuple(round(value * units) for value in strip)),
                   f"the {gap:.2f} um gap between the halo of {name} and the {side} core edge "
+                  f"is not under a hard placement blockage")
+
+    # Rows closed in between two macros
+    # A gap of rows under MACRO_CLOSED_GAP between the halos of two stacked
+    # macros is open only at its ends, so it must hold no cell and lie under
+    # a hard placement blockage. The converter gap between the templates,
+    # which the converter pins enter, is the one exception.
+    closed_gap = float(settings.get("MACRO_CLOSED_GAP", 50))
+    for upper_name, upper in sorted(macros.items()):
+        for lower_name, lower in sorted(macros.items()):
+            if upper_name == lower_name or ("template" in upper_name and "template" in lower_name):
+                continue
+            gap = (upper["box"][1] - halo) - (lower["box"][3] + halo)
+            x0 = max(upper["box"][0], lower["box"][0]) - halo
+            x1 = min(upper["box"][2], lower["box"][2]) + halo
+            if not 0.001 < gap < closed_gap or x1 <= x0:
+                continue
+            strip = (max(x0, core[0]), lower["box"][3] + halo, min(x1, core[2]), upper["box"][1] - halo)
+            inside = sorted(cell for cell, cell_item in cells.items() if overlaps(strip, cell_item["box"]))
+            check(not inside, f"{len(inside)} cells in the {gap:.2f} um of rows closed in between the halos of "
+                              f"{upper_name} and {lower_name}, such as {inside[:3]}")
+            check(covered(tuple(round(value * units) for value in strip)),
+                  f"the {gap:.2f} um of rows closed in between the halos of {upper_name} and {lower_name} "
                   f"is not under a hard placement blockage")
 
 # Pins by side and order

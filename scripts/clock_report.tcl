@@ -204,8 +204,10 @@ foreach line [lrange $annotation 1 end] {
 }
 set bare_drivers {}
 
-# Insertion at each leaf, early and late, rising edge
+# Insertion at each leaf, early and late, rising edge, and apart for each
+# arm of a branch that splits into arms
 set rows {}
+set arm_rows {}
 foreach pin $leaves {
   set name [get_full_name $pin]
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
@@ -225,6 +227,7 @@ foreach pin $leaves {
   set early [ns [$early_path arrival]]
   set late [ns [$late_path arrival]]
   set region $ungated_region
+  set arm ""
   foreach path_pin [$late_path pins] {
     set path_name [get_full_name $path_pin]
     if {[dict exists $unannotated $path_name]} {
@@ -233,8 +236,13 @@ foreach pin $leaves {
     if {[dict exists $gate_regions $path_name]} {
       set region [dict get $gate_regions $path_name]
     }
+    # A branch split into arms: the arm's split buffer
+    regexp {^clk_\w+_([ab])_split/X$} $path_name -> arm
   }
   lappend rows [list $name $region $early $late]
+  if {$arm ne ""} {
+    lappend arm_rows [list $name "$region $arm" $early $late]
+  }
 }
 
 foreach driver [lrange [dict keys $bare_drivers] 0 9] {
@@ -310,6 +318,14 @@ foreach region $regions {
 lassign [region_line all $rows] total_line early_min late_max mean
 puts $total_line
 set skew [expr {$late_max - $early_min}]
+if {[llength $arm_rows]} {
+  puts ""
+  puts "Insertion by arm of a split branch at the $corner corner (ns)"
+  puts [format "%-12s %7s %9s %9s %9s %9s %7s %8s" arm leaves early_min early_max late_min late_max skew mean]
+  foreach arm [lsort -unique [lmap row $arm_rows {lindex $row 1}]] {
+    puts [lindex [region_line $arm [lsearch -all -inline -index 1 -exact $arm_rows $arm]] 0]
+  }
+}
 
 # Limits are shown only where they are judged.
 proc summary_line {label value limit pass} {

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Cell density of a placed DEF in the strip beside the west banks and in the open rows south of the banks."""
+"""Cell density of a placed DEF by region of its macro arrangement: for the
+block arrangement the strip beside the west banks and the open rows south of
+the banks, for the others the regions between their macros."""
 import argparse
 import os
 import re
@@ -16,6 +18,8 @@ parser.add_argument("--bin", type=float, default=50.0, help="bin edge for the de
 parser.add_argument("--png", help="density map to write, with the congested gcells")
 parser.add_argument("--congestion", help="congestion report of a global route")
 parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--arrangement", default="block", choices=("block", "column", "south"),
+                    help="macro arrangement (flow/macro_place.tcl)")
 args = parser.parse_args()
 
 sizes, classes = {}, {}
@@ -97,11 +101,31 @@ template0 = role(r"template0")
 bank0, bank2, log = role(r"bank0"), role(r"bank2"), role(r"u_log\.")
 core_top = max(row[3] for row in rows)
 core_right = max(row[2] for row in rows)
-regions = {
-    "strip beside the west banks": (template0[2] + halo, bank2[1] - halo, bank0[0] - halo, core_top),
-    "open rows south of the banks": (template0[2] + halo, log[3] + halo, core_right, bank2[1] - halo),
-    "whole core": (min(row[0] for row in rows), min(row[1] for row in rows), core_right, core_top),
-}
+core_left = min(row[0] for row in rows)
+core_bottom = min(row[1] for row in rows)
+if args.arrangement == "block":
+    regions = {
+        "strip beside the west banks": (template0[2] + halo, bank2[1] - halo, bank0[0] - halo, core_top),
+        "open rows south of the banks": (template0[2] + halo, log[3] + halo, core_right, bank2[1] - halo),
+    }
+elif args.arrangement == "column":
+    bank1, bank3 = role(r"bank1"), role(r"bank3")
+    regions = {
+        "middle, templates to banks": (template0[2] + halo, core_bottom, bank0[0] - halo, core_top),
+        "channel A (banks 0 and 2)": (bank0[0] - halo, bank2[3] + halo, core_right, bank0[1] - halo),
+        "channel B (banks 1 and 3)": (bank0[0] - halo, bank3[3] + halo, core_right, bank1[1] - halo),
+        "east rows, log to bank 3": (bank0[0] - halo, log[3] + halo, core_right, bank3[1] - halo),
+    }
+else:
+    template1 = role(r"template1")
+    regions = {
+        "between the templates": (template1[2] + halo, core_bottom, template0[0] - halo, template0[3] + halo),
+        "middle band": (core_left, template0[3] + halo, log[0] - halo, bank2[1] - halo),
+        "bank channel": (bank0[0] - halo, bank2[3] + halo, core_right, bank0[1] - halo),
+        "west strip beside the banks": (core_left, bank2[1] - halo, bank0[0] - halo, core_top),
+        "east rows below the log": (log[0] - halo, template0[3] + halo, core_right, log[1] - halo),
+    }
+regions["whole core"] = (core_left, core_bottom, core_right, core_top)
 print(f"{'region':30s} {'x0':>8s} {'y0':>8s} {'x1':>8s} {'y1':>8s} {'rows um2':>10s} {'cells um2':>10s} {'density':>8s} {'densest bin':>11s}")
 for label, region in regions.items():
     used, free = used_area(region), free_row_area(region)

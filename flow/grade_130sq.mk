@@ -1,0 +1,57 @@
+# Settings of pd_analyzer_130sq, release 1.6: release 1.5 (flow/grade_130ar.mk)
+# in a square outline, included by the Makefile under GRADE=130sq after
+# flow/config.mk. The RTL is release 1.5's with REVISION at 0x0106
+# (grade/revision_0106.patch on top of grade/revision.patch); constraints,
+# pins, power grid, tree of inverters and spare stage are release 1.5's,
+# placed by the same scripts from the new core. The bank block of release
+# 1.5 is two banks wide and does not fit beside the template column in a
+# square, so the macros take another arrangement (MACRO_ARRANGEMENT).
+include flow/grade_130ar.mk
+
+# RTL
+GRADE_PATCHES := grade/revision.patch grade/revision_0106.patch
+REVISION_EXPECTED := 0106
+
+# Outline
+# Sized as release 1.5 from its cells with scan twins, macros and spare
+# cells at about 62%, at 1:1, and held there: 451 rows by 3551 sites,
+# 1704.48 x 1704.78 um of core, a die of 1724.64 x 1727.46 um (2,979,247
+# um2).
+CORE_ASPECT := 1.0
+CORE_ROWS := 451
+CORE_SITES := 3551
+
+# Macros
+# column: the templates at R90 on the west edge either side of the
+# converter gap; the four banks in one column flush with the east edge as
+# two pairs, each an R0 bank over an MX bank facing a channel of its own,
+# the pairs stacked with halos touching; the log MX in the south-east
+# corner. south: the templates MX with their pins north in the south-west
+# and south-east corners, the clock root between them, the 2 by 2 bank
+# block on the north edge and the log R0 on the east edge below it.
+MACRO_ARRANGEMENT := column
+# A gap of rows under this between the halos of two stacked macros (other
+# than the converter gap between the templates) is closed in and gets the
+# macros' placement blockage.
+MACRO_CLOSED_GAP := 50
+FLOW_SETTINGS += MACRO_ARRANGEMENT MACRO_CLOSED_GAP
+export MACRO_ARRANGEMENT MACRO_CLOSED_GAP
+
+# Own utilisation check: the window of release 1.5, aspect at 1:1
+UTILISATION_MIN := 61.8
+UTILISATION_MAX := 63
+ASPECT_MIN := 0.95
+ASPECT_MAX := 1.05
+
+# Clock report
+# The taps keep their offsets from the clk_core pin at the centre of the
+# south edge, in die coordinates.
+CLOCK_TAPS := flow/clock_taps_130sq.csv
+
+# Spares
+# Global placement leaves some cells in the halos between the stacked bank
+# pairs, where no row is: the reach of the clusters counts them at the free
+# point nearest to them, where legalisation takes them.
+SPARE_REACH_FROM_FREE := 1
+FLOW_SETTINGS += SPARE_REACH_FROM_FREE
+export SPARE_REACH_FROM_FREE

@@ -291,6 +291,22 @@ proc nearest_flops {x y count {region {}} {with_reset 0}} {
   return [lmap item [lrange [lsort -real -index 0 $keyed] 0 [expr {$count - 1}]] {lindex $item 1}]
 }
 
+# The cell or port behind a reset net, past buffers and inverters (repair
+# puts chains of a dozen and more on the resets)
+proc reset_source {net} {
+  for {set step 0} {$step < 100} {incr step} {
+    set inst [driver $net]
+    if {$inst eq ""} {
+      return [$net getName]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
 proc most_common {items} {
   set tally [dict create]
   foreach item $items {
@@ -305,6 +321,15 @@ proc most_common {items} {
     }
   }
   return $best
+}
+
+# The main reset of each region: the source behind most of its flops'
+# resets
+set main_reset [dict create]
+foreach region [lsort -unique [lmap flop $flops {lindex $flop 2}]] {
+  dict set main_reset $region [most_common [lmap flop $flops {
+    expr {[lindex $flop 2] eq $region && [lindex $flop 3] ne "" ? [reset_source [lindex $flop 3]] : [continue]}
+  }]]
 }
 
 set neighbours $::env(SPARE_NEIGHBOURS)
@@ -414,6 +439,18 @@ foreach cluster $clusters region $cluster_region {
   set reset_net [most_common [lmap flop [nearest_flops $x $y $neighbours $region 1] {lindex $flop 3}]]
   if {$reset_net eq ""} {
     error "$prefix: no reset net in region $region"
+  }
+  # A region may hold a second reset beside its own, as the converter's
+  # overflow count does; a cluster among those flops takes the region's
+  # main reset from the nearest flops that have it.
+  if {[reset_source $reset_net] ne [dict get $main_reset $region]} {
+    set reset_net [most_common [lmap flop [nearest_flops $x $y $neighbours $region 1] {
+      expr {[reset_source [lindex $flop 3]] eq [dict get $main_reset $region] ? [lindex $flop 3] : [continue]}
+    }]]
+    if {$reset_net eq ""} {
+      error "$prefix: no flop with the main reset of region $region nearby"
+    }
+    puts "$prefix: the nearest flops' reset is not the main reset of region $region; took [$reset_net getName]"
   }
 
   # Ties

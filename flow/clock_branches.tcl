@@ -93,6 +93,7 @@ proc region_latencies {} {
   set rows [dict create]
   set ::gate_regions [dict create]
   set ::sram_regions [dict create]
+  set ::pin_arms [dict create]
   # With the shift mode loaded, the worst arrival would be scan_clk's, which
   # enters the same tree at the mux: its arc is held off while we measure.
   set mux [get_cells u_clk_core_mux.u_cell]
@@ -119,6 +120,7 @@ proc region_latencies {} {
     }
     if {$arm ne ""} {
       dict lappend rows arm/${region}_$arm [expr {[$path arrival] * 1e9 / 1.05}]
+      dict set ::pin_arms [get_full_name $pin] $arm
     }
     set kind [expr {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] ? "sram" : "flop"}]
     set latency [expr {[$path arrival] * 1e9 / 1.05}]
@@ -166,11 +168,20 @@ proc clock_branches {rows} {
   foreach region $::regions {
     set tap [expr {[lsearch $::regions $region] + 1}]
     lappend branches [list [[$block findInst clk_core_tap${tap}_buffer] findITerm A] [list direct/$region] mean tap $region]
+    # A branch split into arms pads each arm at its split buffer as well,
+    # since the arms' leaf trees differ.
+    foreach arm {a b} {
+      set split [$block findInst clk_${region}_${arm}_split]
+      if {$split ne "NULL"} {
+        lappend branches [list [$split findITerm A] [list arm/${region}_$arm] mean arm $region $arm]
+      }
+    }
     dict for {name pin_region} $::sram_regions {
       if {$pin_region eq $region} {
         regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
         set iterm [[$block findInst $inst_name] findITerm $pin_name]
-        lappend branches [list $iterm [list pin/$name] mean sram $region]
+        lappend branches [list $iterm [list pin/$name] mean sram $region \
+          [expr {[dict exists $::pin_arms $name] ? [dict get $::pin_arms $name] : ""}]]
       }
     }
     set gates {}
@@ -227,6 +238,14 @@ proc feed_of {iterm} {
 proc branch_steps {role latency shift} {
   set step $::env(CTS_PAD_STEP_NS)
   set latency [expr {$latency + $shift}]
+  if {$role eq "arm"} {
+    # A pad in front of an arm's split buffer moves the arm by about 0.15 ns,
+    # more than the nominal step, so an arm takes a pad only when it is
+    # three quarters of a step away from the target either way, which keeps
+    # the route stage's rounds from adding and removing it in turn.
+    set error [expr {($::env(CTS_TARGET_NS) - $latency) / $step}]
+    return [expr {$error >= 0 ? int($error + 0.25) : -int(-$error + 0.25)}]
+  }
   if {$role ne "sram"} {
     return [expr {round(($::env(CTS_TARGET_NS) - $latency) / $step)}]
   }

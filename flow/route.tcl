@@ -60,17 +60,20 @@ for {set round 1} {$round <= $::env(BALANCE_ROUNDS)} {incr round} {
   report_regions $rows
   set edits {}
   foreach branch [clock_branches $rows] {
-    lassign $branch iterm keys how role region
-    # What the branches above it move this round
+    lassign $branch iterm keys how role region arm
+    # What the branches above it move this round; an arm of a split branch
+    # moves the SRAM pins behind it too.
     switch $role {
-      tap {set shift 0.0}
-      sram {set shift $tap_shift}
+      tap {set shift 0.0; set arm_shift [dict create]}
+      arm {set shift $tap_shift}
+      sram {set shift [expr {$tap_shift + ($arm ne "" && [dict exists $arm_shift $arm] ? [dict get $arm_shift $arm] : 0.0)}]}
       feed {set shift [expr {$region eq "control" ? 0.0 : $tap_shift}]}
       gate {set shift $feed_shift}
     }
     set steps [branch_steps $role [branch_latency $rows $keys $how] $shift]
     switch $role {
       tap {set tap_shift [expr {$steps * $step}]}
+      arm {dict set arm_shift $arm [expr {$steps * $step}]}
       feed {set feed_shift [expr {$shift + $steps * $step}]}
     }
     if {$steps != 0} {

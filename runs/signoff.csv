@@ -94,6 +94,25 @@ pd_analyzer_130sp,setup_slack_ns,0.116565
 pd_analyzer_130sp,synth_cells,38163
 pd_analyzer_130sp,timed_endpoints,43325
 pd_analyzer_130sp,wire_length_um,2.47847e+06
+pd_analyzer_130sq,bench_cycles_per_pulse,1.25
+pd_analyzer_130sq,bench_idle_end_ns,65232
+pd_analyzer_130sq,bench_idle_start_ns,46771.2
+pd_analyzer_130sq,bench_samples_per_cycle,2
+pd_analyzer_130sq,bench_workload_end_ns,163723
+pd_analyzer_130sq,bench_workload_start_ns,111332
+pd_analyzer_130sq,cell_area_um2,820717
+pd_analyzer_130sq,core_area_um2,2.90576e+06
+pd_analyzer_130sq,die_area_um2,2.97925e+06
+pd_analyzer_130sq,excepted_endpoints,278
+pd_analyzer_130sq,exceptions,16
+pd_analyzer_130sq,hold_slack_ns,0.086205
+pd_analyzer_130sq,max_delays_ns,7
+pd_analyzer_130sq,period_ns,7.692
+pd_analyzer_130sq,power_mw,61.1458
+pd_analyzer_130sq,setup_slack_ns,0.1465
+pd_analyzer_130sq,synth_cells,38154
+pd_analyzer_130sq,timed_endpoints,43221
+pd_analyzer_130sq,wire_length_um,2.61051e+06
 pd_analyzer_eco,bench_cycles_per_pulse,1.65
 pd_analyzer_eco,bench_idle_end_ns,72511.6
 pd_analyzer_eco,bench_idle_start_ns,51641.2

@@ -196,6 +196,43 @@ release 1.5 the two template gaps (4.23 and 4.28 um) are blocked and empty.
 0's gap and cuts its blockage back to the halo
 (tests/cases/floorplan_narrow_gap.sed), and the check fails with both misses.
 
+With ``GRADE=130sq`` they judge release 1.6 in
+``build/pd_analyzer_130sq/target_checks`` with release 1.5's checks and
+three changes. The aspect window is 0.95 to 1.05, and ``check-utilisation-bad``
+also refuses a floorplan 2.2 times as wide as high against it. The clock
+report takes its taps from flow/clock_taps_130sq.csv, the same offsets from
+the clk_core pin in die coordinates, and lists each arm of the split
+histogram branch apart ("Insertion by arm of a split branch"); with the
+column arrangement ``check-clock`` fails where that section is missing. The
+spare check and the REVISION bench file expect 0x0106. ``make GRADE=130sq
+checks-bad`` on the release layout gave every expected miss: clock, power,
+utilisation four times, TopMetal2, scan, reset, views twice and the six spare
+cases.
+
+``make revision-cones-sq`` compares release 1.5's RTL with release 1.6's and
+passes only when u_control.ack_rdata[0] and [1] alone differ. It proved
+9,194 of 9,196 bits of 609 paired points equal. ``make
+revision-cones-sq-bad`` runs it on a copy of release 1.6 with REVISION at
+0x0102 (tests/cases/cones_bad_revision_0102.sed), which differs from 0x0105
+in bit 2 as well and fails with ack_rdata[2] added. Release 1.5's bad value,
+0x0107, differs from 0x0105 only in bit 1 and would pass this comparison.
+
+The floorplan check reads MACRO_ARRANGEMENT from the level's settings and
+holds the macros to that arrangement: for release 1.6's column arrangement
+the banks flush east in one column, bank 0 R0 on the north edge, banks 2
+and 3 MX across their 150 um channels, banks 2 and 1 with halos touching, the
+log MX in the south-east corner, and soft blockages at both mouths of both
+channels. It also fails where rows closed in between the halos of two
+stacked macros by less than 50 um (the converter gap aside) hold a cell or
+lie outside a hard placement blockage. ``make GRADE=130sq
+check-floorplan-closed-bad`` moves the lower bank pair 20.16 um south with
+its blockages and a cell into the opened rows
+(tests/cases/floorplan_closed_rows.sed), and the check fails with both
+misses.
+
+A make rule that needs ``PYTHON_EXE`` (the GDS merge, the TopMetal2 check
+and its bad case) stops with a message that names it where it is unset.
+
 ``make check-grade-sdc`` writes the grade's constraints afresh from
 constraints/pd_analyzer.sdc and compares them with the committed
 constraints/pd_analyzer_130.sdc. It failed, as it must, with the committed copy's

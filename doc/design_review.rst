@@ -345,3 +345,47 @@ and the release run named in the README cover the rows.
      - low
      - The spare inventory and chain lengths are given as new in the integration notes and in the views' spare list and scan chain list.
      - Spare check: 63 clusters, 1,386 cells, 126 flops (116 clk_core, 6 clk_adc, 4 ring_clk); views check with spare_list.csv and scan_chains.txt; scan shift through all eight chains of 7,128 flops (254, 107, 1,127 to 1,128).
+
+Review of the square outline at 130 MHz
+---------------------------------------
+
+The plan for pd_analyzer_130sq (release 1.6) was reviewed against release
+1.5's floorplan, macro, pin, grid, tree and spare scripts, its records and the
+macros' views before the square was laid out. The placement record of both
+arrangements (runs/square_placement.rst) and the release run named in the
+README cover the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The histogram branch split into two channel trees right after its gate: the tree and route stages pad and trim a region only ahead of its gate and treat every histogram register as one region, while channel A's west mouth is about 1,440 um of trunk from the gate and channel B's about 870 um, about 0.3 ns apart; padded to one mean, channel A's late leaves would pass 2.7 ns and channel B's early leaves fall under 2.2 ns, and place-judge, which times with ideal clocks, would not show it.
+     - high
+     - A common trunk from the gate north to a split point halfway between the channels' centres, then two arms of equal length into the west mouths, each into a leaf tree of its own (flow/cts.tcl). The arms' leaf trees still differ (136 pins against 256, arm A's 85 ps earlier once routed), so each arm also has a pad point at its split buffer in both stages (flow/clock_branches.tcl, flow/route.tcl), and the clock report lists the arms apart. Both arrangements were judged on the tree stage's report as well as at placement.
+     - Tree stage: trunk of four buffers to (858, 1173) um, one arm buffer each over 348 um to the mouths at y = 1450 and 897 um. Own clock report on the release layout, slow corner with OCV: arm A 2.356 to 2.624 ns, arm B 2.291 to 2.567 ns, all leaves 2.265 to 2.624 ns (65 and 76 ps inside the window), skew 0.359 ns; sign-off clocks.
+   * - Q2
+     - "A 20 um gap" between the pairs read as 20 um of rows between the halos: five rows about 795 um long, closed by macros above and below and open only at the west end, into which four spare clusters and the per-bit cells joining the two channels would move and route about 1,200 um where placement estimates 440 um.
+     - medium
+     - The pairs stack with halos touching (19.92 um between banks 2 and 1 on the track grid, no row between them); rows closed in between the halos of two stacked banks, or a bank and the log, by less than 50 um get the macros' placement blockage (flow/macro_place.tcl), and the floorplan check holds such rows to no cell and a hard blockage, with a bad input.
+     - make GRADE=130sq check-floorplan: passes on the placed design, and check-floorplan-closed-bad (the lower pair moved 20.16 um south, a cell in the opened rows, tests/cases/floorplan_closed_rows.sed) fails with both misses; the spare check's reach on the release layout.
+   * - Q3
+     - The clk_core pin given as x about 852 um, a core coordinate, where the tap table and notes use die coordinates (862 um): a table written from 852 would put every tap about 10 um west of its gate, and the gates' 10 to 12 um would read about 20 to 22 um against the 25 um rule.
+     - low
+     - Die coordinates in the tap table (flow/clock_taps_130sq.csv) and the integration notes, taps as offsets from the pin, whose centre is at 862.56 um, the die centre 862.32 um taken to the Metal2 track.
+     - Own clock report on the release layout: the four gates 9.5 to 11.9 um from their taps.
+   * - Q4
+     - The cone comparison's bad case reused from release 1.5 (0x0107) differs from 0x0105 only in bit 1, which release 1.6's comparison allows, so it would pass.
+     - low
+     - A bad value that differs from 0x0105 in a third bit: 0x0102 (tests/cases/cones_bad_revision_0102.sed). The demonstration of a change in metal stays release 1.4's.
+     - make revision-cones-sq: ack_rdata[0] and [1] alone differ, 9,194 of 9,196 bits of 609 paired points proven equal; revision-cones-sq-bad fails with ack_rdata[2]; both in CI.
+   * - Q5
+     - The plan's example alternative had the templates at R0 in the south-west: their pin edge would face the south core edge and leave the DOUT registers no room beside the pins.
+     - low
+     - The alternative takes the templates at MX with their pins north. Side by side on the west part of the south edge they would cover the centre of the edge, where clk_core and the trunk's taps stand, so the project's alternative puts them in the south-west and south-east corners with the clock root between them, and keeps the 2 by 2 bank block on the north edge with the log below it.
+     - runs/square_placement.rst: the south arrangement placed and judged (template reads +0.222 ns, 1,568 tracks over the adjusted capacity, +0.128 ns after the tree stage) against the column arrangement (+0.223, 137 tracks, +0.252 ns); the column arrangement went on.

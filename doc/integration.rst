@@ -563,3 +563,158 @@ a new base or a change in metal alone, takes the next unused release number
 and REVISION reads it, so a change in metal of release 1.4's or 1.5's base
 reads the number it is released under. Changes in metal work as for release
 1.4, with the same cells per cluster and the same tie and flop hook-up.
+
+Release 1.6: the square outline
+-------------------------------
+
+pd_analyzer_130sq is release 1.5 in a square footprint. The ports, their
+sides and their order, the 1.26 um pin pitch, the layers, the clocks and the
+port budgets at 7.692 ns are release 1.5's, and so is the function but for
+REVISION. It is not a drop-in for releases 1.1 to 1.5: the outline, the
+macro arrangement, the pin positions, the LEF and the feed points are new.
+The views come from ``make views GRADE=130sq`` in
+build/pd_analyzer_130sq/views/, with the same files as release 1.5's and the
+cell name pd_analyzer. What the chip changes (die coordinates, from the die's
+lower left corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - die (um)
+     - 2038.08 x 1462.86
+     - 1724.64 x 1727.46
+   * - die area, aspect
+     - 2,981,426 um2, 1.393
+     - 2,979,247 um2 (0.07% less), 0.998
+   * - core (um)
+     - 2017.92 x 1440.18 at (10.08, 11.34)
+     - 1704.48 x 1704.78 at (10.08, 11.34)
+   * - macro arrangement
+     - templates R90 on the west edge; banks 2 by 2 on the north edge around one channel; log MX south-east
+     - templates R90 on the west edge; banks in one column on the east edge, two pairs with a channel each; log MX south-east
+   * - clk_core pin, south edge
+     - x = 1019.04 um
+     - x = 862.56 um
+   * - drive timer and test pins, south edge
+     - x = 988.80 to 1043.04 um
+     - x = 832.08 to 886.26 um
+   * - converter pins, west edge
+     - y = 715.26 to 748.02 um
+     - y = 847.38 to 880.14 um
+   * - ring pins, east edge
+     - y = 439.74 to 463.68 um
+     - y = 363.00 to 386.94 um
+   * - DMA pins, east edge
+     - y = 690.48 to 772.38 um
+     - y = 388.20 to 470.10 um
+   * - TopMetal2 feed points (VDD, VSS)
+     - 227, 191
+     - 207, 184
+   * - workload power, typical
+     - 61.0 mW
+     - 61.1 mW
+   * - static drop, worst rail
+     - 0.083%
+     - 0.084%
+   * - REVISION
+     - 0x0105
+     - 0x0106
+
+The macros, by their lower left corners: templates 1 and 0 at (10.08,
+157.92) and (10.08, 884.10), R90; banks 3, 1, 2 and 0 at x = 929.76 and
+y = 630.42 (MX), 971.88 (R0), 1183.14 (MX) and 1524.60 (R0); the log at
+(929.76, 11.34), MX. The ring and DMA pins run as one set, ring south, at the
+centre of the east edge between the log's halo and bank 3's. The feed points
+are taken as for the earlier releases, where the chip's TopMetal2 straps
+(200 um apart per net, VDD at y = 50 + 200k um and VSS at y = 150 + 200k um)
+cross the block's TopMetal1 straps on the new die, and are listed in
+signoff/pd_analyzer_130sq.toml. The chip must place its straps to match or
+take the drop again with its own.
+
+The clk_core insertion from the timing models and the clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model latency (ns)
+     - Clock report mean (ns)
+     - Leaves, early to late with OCV (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.426 (2.369 to 2.484)
+     - 2.442
+     - 2.265 to 2.624
+   * - typical, 1.20 V, 25 C
+     - 1.515 (1.468 to 1.562)
+     - 1.530
+     - 1.403 to 1.651
+   * - fast, 1.32 V, -40 C
+     - 1.009 (0.963 to 1.055)
+     - 1.020
+     - 0.920 to 1.114
+
+Against release 1.5 the model latency is 31 ps shorter at the slow corner,
+28 ps at the typical and 22 ps at the fast corner. At the slow corner the
+earliest leaf lies 65 ps and the latest 76 ps inside the 2.2 to 2.7 ns
+window. The histogram branch splits into two arms, one for each bank
+channel; the clock report lists them apart (arm A, channel A: 2.356 to
+2.624 ns; arm B, channel B: 2.291 to 2.567 ns).
+
+The spare inventory is smaller again, because the square core's grid holds
+fewer points clear of the macro column: 59 clusters of 22 cells, 1,298 spare
+cells in all, with every standard cell within 142 um of a spare of each
+logic kind. spare_list.csv in the views lists them cell by cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.5
+     - Release 1.6
+   * - NAND2, NOR2, inverter (each)
+     - 126
+     - 118
+   * - buffer, AND2, OR2, XOR2, XNOR2, mux, AOI21, OAI21, AOI22 (each)
+     - 63
+     - 59
+   * - scan flops with reset
+     - 126: 116 clk_core, 6 clk_adc, 4 ring_clk
+     - 118: 108 clk_core, 6 clk_adc, 4 ring_clk
+   * - tie-high, tie-low
+     - 63, 252
+     - 59, 236
+
+The scan chains change length with the spare flops, and the chip takes this
+release's scan_chains.txt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Release 1.5
+     - Release 1.6
+   * - 0
+     - clk_adc
+     - 254
+     - 254
+   * - 1
+     - ring_clk
+     - 107
+     - 107
+   * - 2 to 7
+     - clk_core
+     - 1,127 to 1,128
+     - 1,126 to 1,127
+   * - all
+     -
+     - 7,128
+     - 7,120
+
+Software reads REVISION at 0x0009 as 0x0106 on this release. Every release,
+a new base or a change in metal alone, takes the next unused release number
+and REVISION reads it. Changes in metal work as for release 1.4, with the
+same cells per cluster and the same tie and flop hook-up.

@@ -342,7 +342,7 @@ ignore writes. Fields not listed read 0.
    * - 0x0009
      - REVISION
      - RO
-     - bits 15:8 major and bits 7:0 minor release number (0x0104 for release 1.4, pd_analyzer_130sp; 0x0105 for release 1.5, pd_analyzer_130ar); bits 31:16 read 0 and writes are ignored. Releases 1.0 to 1.3 do not have it and read 0 here, as at any unlisted address. Every release, a new base or a change in metal alone, takes the next unused release number, which REVISION reads.
+     - bits 15:8 major and bits 7:0 minor release number (0x0104 for release 1.4, pd_analyzer_130sp; 0x0105 for release 1.5, pd_analyzer_130ar; 0x0106 for release 1.6, pd_analyzer_130sq); bits 31:16 read 0 and writes are ignored. Releases 1.0 to 1.3 do not have it and read 0 here, as at any unlisted address. Every release, a new base or a change in metal alone, takes the next unused release number, which REVISION reads.
    * - 0x0010 + i
      - COEFF_i, i = 0 to 15
      - RW

@@ -855,3 +855,92 @@ that software can tell any two releases apart. A later change in metal of
 release 1.4's base therefore reads the number it is released under, never
 0x0105. The metal-change demonstration on release 1.4's netlist reads 0x0105
 only as a test value.
+
+Square outline at 130 MHz
+-------------------------
+
+pd_analyzer_130sq (release 1.6) is release 1.5 in a square outline, for a
+chip whose floorplan leaves the block a square slot. All that the chip sees
+stays but the footprint, the pin positions, the spare inventory and
+REVISION: the ports on their sides in their order at 1.26 um, clk_core at
+7.692 ns with every port budget, the insertion window of 2.2 to 2.7 ns with
+0.5 ns skew, the four regional gates on their taps, the tree of inverters,
+the layers, the 62.3 mW power goal, the 15% idle ratio, the 3% IR limit and
+the die at most 3,000,000 um2. Its limits are release 1.5's.
+
+Outline. The rows and sites are sized as in release 1.5, from the cells with
+scan twins, the macros and the spare cells at about 62%, now at 1:1, and held
+at 451 rows by 3551 sites: a core of 1704.48 x 1704.78 um (2,905,763 um2,
+release 1.5: 2,906,168) and a die of 1724.64 x 1727.46 um (2,979,247 um2).
+The project's utilisation window stays 61.8 to 63% with the spares counted
+(a square die with these margins reaches the die limit at about 61.6%), and
+the aspect window is 0.95 to 1.05.
+
+Macro arrangement. Release 1.5's block of banks, two banks side by side
+(about 1,609 um with the slot and halos), does not fit beside the template
+column (about 240 um of the west edge) in a 1,704 um square. The templates
+keep their column, since both template reads are the block's tightest paths
+and the converter feeds them from the centre of the west edge; the banks
+change shape instead. The macro script takes the arrangement as a setting
+(MACRO_ARRANGEMENT): releases 1.0 to 1.5 keep the block arrangement, and
+release 1.6 uses the column arrangement:
+
+- the templates at R90 on the west edge either side of the 40 um converter
+  gap, the column of 1,431 um centred on the edge;
+- the four banks in one column flush with the east edge, in two pairs, each
+  an R0 bank above an MX bank with their pin edges facing a 150 um channel of
+  its own: from the north edge bank 0 (R0), channel A, bank 2 (MX), bank 1
+  (R0) with its halo touching bank 2's, channel B, bank 3 (MX), a column of
+  about 1,085 um;
+- the log MX in the south-east corner with its pins north, leaving about
+  408 um of the east edge between bank 3's halo and the log's free for the
+  DMA and ring pins and the DMA output registers;
+- soft blockages at both mouths of both channels and 10 um halos.
+
+Rows closed in between the halos of two stacked macros by less than 50 um
+(other than the converter gap, which the converter pins enter) get the
+macros' placement blockage and hold no cell, as a gap of less than two rows
+between a halo and the core edge does; in the column arrangement the pairs'
+halos touch, so no such rows remain. Between the template column and the
+bank column the middle of the block, about 680 um wide and the full height,
+holds each lane's canceller and detector along its template's pin edge, the
+tagger, the updater between the channels' west mouths, the bank registers in
+the channels, the classifier and the register file.
+
+Pins. The same ports on the same sides in the same order at the same pitch:
+the converter pins in the template gap at the centre of the west edge,
+clk_core at the centre of the south edge (die x = 862.56 um, the die centre
+taken to the Metal2 track) with the drive timer and test pins, and the ring
+and DMA pins, ring south, as one run at the centre of the free stretch of the
+east edge.
+
+Clock. The trunk keeps its four gates on taps that are offsets from the
+clk_core pin; the tap table gives die coordinates. The histogram branch runs
+from its gate north to a split point halfway between the two channels'
+centres, and from there two arms of equal length enter the channels at their
+west mouths, each into a leaf tree of its own; each register joins the arm on
+its side of the split point. Both channels thus hang from the region's pad
+point ahead of its gate at the same trunk delay. Because the arms' leaf trees
+differ in size (136 and 256 clock pins), each arm also has a pad point of its
+own at its split buffer, which the tree and route stages pad and trim with
+the rest, and the clock report lists the arms apart. The branches are padded
+to the same 2.44 ns nominal target. The design aims to keep both ends of the
+insertion window at least 20 ps clear.
+
+Power grid. The grid keeps its layers, widths and pitches; the Metal5 pitch
+puts a VDD strap over each R0 and MX SRAM's VDD! band at any position. The
+chip's TopMetal2 feed points, every 200 um per net, are taken afresh for the
+new die.
+
+Spares. The spare stage of release 1.5 on the new core (a grid of at most
+200 um pitch, reach 150 um, flops on each domain's clock, reset and chain,
+ties at most eight loads). Where global placement leaves cells in the halos
+between the stacked banks, where no row is, the reach counts them at the free
+point nearest to them. A cluster among the converter's overflow-count flops,
+whose reset is rst_core_n's alone, takes the converter region's main reset
+from the nearest flops that have it.
+
+REVISION reads 0x0106, release 1.6: against release 1.5 bit 0 goes to its
+tie-low and bit 1 to its tie-high (grade/revision_0106.patch on top of
+grade/revision.patch), and the rest of the RTL is release 1.5's. The
+demonstration of a change in metal stays release 1.4's.

@@ -622,6 +622,13 @@ RTL fails as 0x0105 with ``BENCH FAIL REVISION (0009) read 00000104, expected
 00000105``. The locked bench passes on release 1.5's RTL at 7.692 ns (sign-off
 bench, 18 of 18).
 
+Release 1.6 runs it with +revision=0106 (``make GRADE=130sq revision-bench``,
+``revision-bench-netlist``). It passes on release 1.6's RTL and final
+netlist, releases 1.4 and 1.5 still pass at 0104 and 0105 on their RTL and
+final netlists, and release 1.5's RTL fails as 0x0106 with ``BENCH FAIL
+REVISION (0009) read 00000105, expected 00000106``. The locked bench passes
+on release 1.6's RTL at 7.692 ns (sign-off bench).
+
 Sign-off runs it as an extra bench for coverage and mutants. Its draw for
 release 1.4 is release 1.1's, with the same survivors, and holds no mutant in
 the REVISION logic. The bench starts the resets high and pulls them low

@@ -49,3 +49,6 @@ release_1_4_clean,sign-off,0.117,0.000,0.082,0,0,825338,47941,6,ee7b8db
 ar_place_judge,placement (ideal clocks),0.228,0.000,,0,,787760,44895,6,3ccef21
 ar_first,sign-off,0.208,0.000,0.088,0,0,821773,47830,6,3ccef21
 release_1_5_clean,sign-off,0.208,0.000,0.088,0,0,821773,47830,6,98567e8
+sq_place_judge_column,placement (ideal clocks),-0.445,-0.826,,0,,789819,45350,6,0a399fe
+sq_place_judge_south,placement (ideal clocks),0.222,0.000,,0,,788607,45042,6,f21a91b
+sq_release_layout,sign-off,0.147,0.000,0.086,0,0,820717,47754,6,7bc42df

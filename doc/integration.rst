@@ -632,7 +632,43 @@ are taken as for the earlier releases, where the chip's TopMetal2 straps
 (200 um apart per net, VDD at y = 50 + 200k um and VSS at y = 150 + 200k um)
 cross the block's TopMetal1 straps on the new die, and are listed in
 signoff/pd_analyzer_130sq.toml. The chip must place its straps to match or
-take the drop again with its own.
+take the drop again with its own. The grid keeps release 1.5's layers, widths
+and pitches. The banks' and the log's VDD! pins join the grid only where a
+Metal5 VDD strap crosses their band, and sign-off's grid check finds no
+supply pin or shape cut off (connected/VDD and connected/VSS).
+
+The trunk's taps keep their offsets from the clk_core pin (x = 862.56 um on
+the south edge), given here in die coordinates as in
+flow/clock_taps_130sq.csv, with the distance of each regional gate from its
+tap in the release layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Region
+     - x, y (um)
+     - Gate's distance (um, at most 25)
+   * - 1
+     - capture
+     - 812.6, 53.3
+     - 11.9
+   * - 2
+     - histogram
+     - 847.6, 73.3
+     - 10.3
+   * - 3
+     - log
+     - 907.6, 53.3
+     - 9.5
+   * - 4
+     - classifier
+     - 877.6, 73.3
+     - 10.6
+   * - 5
+     - control (no gate)
+     - 862.6, 33.3
+     -
 
 The clk_core insertion from the timing models and the clock report:
 

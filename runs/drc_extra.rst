@@ -108,3 +108,19 @@ layout`` pointed at the copy:
 
 Each of the six parts of the extra rules reported "Number of DRC errors for
 maximum rule set: 0". It ran beside the record run, CI and the release run.
+
+The ninth ran on the GDS of release 1.6's recorded layout, built in the
+working tree from the files of e1f1147 (final DEF SHA-256 fdbe2599...). It
+ran the commands of ``make GRADE=130sq drc-extra`` by hand on a copy of that
+final folder, the configuration copied with ``extra_rules = true`` and ``-D
+layout`` pointed at the copy:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2545 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+            RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each of the six parts of the extra rules reported "Number of DRC errors for
+maximum rule set: 0". It ran beside the start of the release run.

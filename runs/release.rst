@@ -1,3 +1,134 @@
+Seven releases from one run
+===========================
+
+The clean-checkout evidence for releases 1.0 to 1.6 is one unbroken ``make
+signoff`` on commit 95d5527. That commit builds releases 1.0 to 1.5 from the
+same RTL, bench, constraints and layout settings as 98567e8. Its changes to
+shared layout scripts act only on release 1.6: the macro arrangement is a
+setting whose default is the arrangement of releases 1.0 to 1.5, the pin
+script's east stretch and the spare stage's two changes are taken only with
+release 1.6's settings or, for the reset of a spare flop, only where the
+nearest flops' reset is not their region's main reset, which release 1.5's
+spare stage never met (its rebuild in the working tree gave 22a37150...
+again), and the pad points of a split branch exist only where a branch is
+split.
+
+The checkout was a fresh clone of 95d5527, placed where the lock check had
+the specification's limits to compare, with build/ a link to a new, empty
+folder. ``make signoff`` ran once, from 04:02 to 07:19 UTC (3 h 17 min), beside release
+1.6's DRC with the kit's extra rules in the working tree for its first hour.
+It built and signed off release 1.0 from synthesis, the ECO on its routed
+database, the grade and releases 1.3 to 1.6 from synthesis, each with its
+views and own checks::
+
+    signoff/pd_analyzer.toml
+      SIGNOFF PASS pd_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_eco.toml
+      SIGNOFF PASS pd_analyzer_eco: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130.toml
+      SIGNOFF PASS pd_analyzer_130: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130lp.toml
+      SIGNOFF PASS pd_analyzer_130lp: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130sp.toml
+      SIGNOFF PASS pd_analyzer_130sp: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 11 steps failed
+    signoff/pd_analyzer_130ar.toml
+      SIGNOFF PASS pd_analyzer_130ar: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 11 steps failed
+    signoff/pd_analyzer_130sq.toml
+      PASS  lock         3 of 3 items passed, 1 s
+      PASS  bench        18 of 18 items passed, 137 s
+      PASS  electrical   19 of 19 items passed, 209 s
+      PASS  slack        42 of 42 items passed, 217 s
+      PASS  frozen       2 of 2 items passed, 367 s
+      PASS  clocks       16 of 16 items passed, 415 s
+      PASS  power        6 of 6 items passed, 663 s
+      PASS  ir           2 of 2 items passed, 874 s
+      PASS  drc          3 of 3 items passed, 1144 s
+      PASS  goals        4 of 4 items passed, 0 s
+      PASS  record       21 of 21 items passed, 0 s
+      SIGNOFF PASS pd_analyzer_130sq: 31 passed; not applicable: rebuilt, levels, faults
+      views, command, check-clock, check-power, check-utilisation, check-tm2,
+      check-scan, check-reset, check-spares, revision-bench,
+      revision-bench-netlist: passed
+      0 of 11 steps failed
+    make signoff exit 0 at Sun Dec 27 07:19:36 UTC 2026
+
+Final DEFs (SHA-256): release 1.0 263fd3ea..., release 1.1 551c29fb...,
+release 1.2 5705370d..., release 1.3 acb461b8..., release 1.4 7e8baab5...,
+release 1.5 22a37150..., each byte for byte that of its own release run;
+release 1.6 fdbe2599..., byte for byte the layout built in the working tree
+from the files of e1f1147, whose figures a --record run wrote to
+runs/signoff.csv before this run (7bc42df), and on whose GDS the kit's extra
+DRC rules found no marker (runs/drc_extra.rst). ``signoff run
+signoff/pd_analyzer_130sq.toml --release`` on the layout of the clean
+checkout, run from 07:09 UTC beside the end of ``make signoff``, gave
+SIGNOFF PASS with 31 checks passed and nothing open (07:09 to 07:28 UTC).
+Its drc note says that the release leaves the extra rules out above 10,000
+cells, which the ninth run of runs/drc_extra.rst covers::
+
+    PASS  drc          3 of 3 items passed, 1135 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pd_analyzer_130sq: 31 passed; not applicable: rebuilt, levels, faults
+
+CI on 95d5527, from a fresh clone with an empty HOME on an otherwise idle
+machine just before this run: 20 passed, 0 failed, in 873 s. The thirteen
+steps of the last group ran side by side in 741 s; the ECO's equivalence,
+which first builds release 1.0's routed layout, sets that time, and release
+1.6's steps took 222 s (lock, design, bench, REVISION bench file, cone
+comparison and its bad case) and 216 s (flow through placement, placed
+netlist's equivalence, floorplan check with its bad cases, early sign-off).
+
+Release 1.6's sign-off figures in that run: power_mw 61.146 mW (goal at most
+62.3), die 2,979,247 um2 (goal at most 3,000,000), setup +0.147 ns, hold
++0.086 ns, clk_adc port skew 0.382 ns, IR drop 0.084 %, wire 2.611 m. Its
+power report (typical corner, workload window 111,332 to 163,723 ns)::
+
+    power_mw 61.146   internal 45.455   switching 15.679   leakage 0.013
+    clock 12.357   sequential 36.591   combinational 6.559   macro 5.639
+    workload_energy_nj 3203.503
+
+Its own checks, from their reports::
+
+    smallest early insertion (ns)            2.265          >= 2.2  ok
+    largest late insertion (ns)              2.624          <= 2.7  ok
+    skew (ns)                                0.359          <= 0.5  ok
+    Insertion by arm of a split branch at the slow corner (ns)
+    arm           leaves early_min early_max  late_min  late_max    skew     mean
+    histogram a      136     2.356     2.373     2.605     2.624   0.268    2.491
+    histogram b      256     2.291     2.322     2.533     2.567   0.276    2.421
+    CLOCK REPORT PASS
+    idle / full standard-cell power: 0.0547 (limit 0.15)
+    utilisation             61.36 %
+    ECO changes              1298 cells in, 0 of the floorplan's out
+    utilisation             62.03 %
+    check_tm2: PASS
+    SCAN SHIFT PASS: 8 chains, 1255 shifts
+    RESET XCHECK PASS: 2087 DMA beats checked
+    VIEWS PASS (12 files)
+    revision-bench: BENCH PASS
+    revision-bench-netlist: BENCH PASS
+
+The spare check's report::
+
+    Reach of the spare gates from 46456 standard cells (limit 150 um)
+      nand2      142.0 um  output9890 to spare_c12_nand20
+    Reach of the spare flops from the functional flops of their clock
+      clk_core    203.0 um (limit 400)  6651 flops, 108 spare flops
+      clk_adc     118.5 um (limit 400)  248 flops, 6 spare flops
+      ring_clk    217.8 um (limit 400)  103 flops, 4 spare flops
+    Ties: 295 spare ties, largest fanout 8 (spare_c00_tiehi0), limit 8
+    Revision pairs (0x0106)
+      bit value driver  gap_um reader_um  reader
+        0     0 u_low     0.00       4.8  _34099_/B
+        1     1 u_high    0.00       1.9  _34292_/B
+    SPARE CHECK PASS
+
 Six releases from one run
 =========================
 

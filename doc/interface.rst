@@ -208,12 +208,17 @@ the result beat.
 
 Before the first header and between two segments, records held in the log go
 first, but at most 48 of them (RECORDS_PER_GAP). The next header follows the 48th
-record of the gap, or comes earlier once the log has nothing to send, so a gap with
-fewer than 48 records means that the log was empty. Ahead of the first header, up
-to four records that were already on their way to the port when the DUMP took
-effect (in the output and skid registers, or taken in the cycles before the
-classifier starts) may come in addition. After the result beat records leave
-without limit.
+record of the gap, or comes earlier once no record has been ready to send for 3
+cycles. A record is ready 4 cycles after it is written to the log, or 5 cycles when
+two records are written in consecutive cycles. A gap with fewer than 48 records
+therefore means that the log held only records written in the cycle in which the
+DMA output took the header or in the 3 cycles before it (4 cycles for the first of
+two records written back to back), and these leave in the next gap. With dma_ready
+at 1 the header reaches dma_data one cycle after the DMA output takes it. Ahead of
+the first header, up to four records that were already on their way to the port
+when the DUMP took effect (in the output and skid registers, or taken in the
+cycles before the classifier starts) may come in addition. After the result beat
+records leave without limit.
 
 A dump therefore ends within a bound that does not depend on the host's pace.
 Counting the beats that the host accepts (dma_valid and dma_ready both 1) from
@@ -475,12 +480,18 @@ S = ((f * GAIN) >> 2) + OFFSET and the end threshold E = S >> 1, both frozen at 
 start. A pulse starts at the first pair with m > S, outside the 4-pair hold-off,
 and includes every following pair until the first pair with m < E, which is not
 part of it. The peak is the first pair with the largest m. Charge sums h[0] over
-the pulse's pairs. A pulse that reaches MAX_LENGTH pairs ends at that pair, counts
-in PULSES_TRUNCATED, and no new pulse can start until m < E with E taken from the
-running floor. After every pulse the lane starts nothing for 4 pairs: a pulse whose
-first pair with m < E is pair q allows a new start at pair q + 4 at the earliest.
-MAX_LENGTH of 0 acts as 63. Whether a dropped pulse (PULSES_IGNORED) that reaches
-MAX_LENGTH also counts in PULSES_TRUNCATED is free.
+the pulse's pairs. After a pulse the lane starts nothing for 4 pairs, so a pulse
+whose first pair with m < E is pair q allows a new start at pair q + 4 at the
+earliest. A pulse that reaches MAX_LENGTH pairs ends at that pair, counts in
+PULSES_TRUNCATED, and is followed by the same 4 pairs of hold-off. The lane then
+also waits for a pair with m < E, with E taken from the running floor, before it
+can start a new pulse. If the truncated pulse ends at pair t and the first later
+pair with m < E is q, the earliest new start is the later of pairs t + 5 and q + 1.
+With MAX_LENGTH at 48, a pulse that starts at pair 100 is truncated at pair 147,
+and the next one can start at pair 152 when m falls below E at pair 149, but only
+at pair 161 when it falls at pair 160. MAX_LENGTH of 0 acts as 63. Whether a
+dropped pulse (PULSES_IGNORED) that reaches MAX_LENGTH also counts in
+PULSES_TRUNCATED is free.
 
 Conflicts and ordering
 ----------------------

@@ -12,7 +12,8 @@ ECO ?=
 # builds the grade after power recovery (flow/grade_130lp.mk), GRADE=130sp
 # that with spare cells and the REVISION register (flow/grade_130sp.mk), and
 # GRADE=130ar that in a smaller outline (flow/grade_130ar.mk), GRADE=130sq
-# that in a square outline (flow/grade_130sq.mk).
+# that in a square outline (flow/grade_130sq.mk), and GRADE=130sq_metal
+# release 1.6 changed in metal alone (flow/grade_130sq_metal.mk).
 GRADE ?=
 RELEASE_BUILD := build/$(DESIGN)
 ifneq ($(ECO),)
@@ -160,6 +161,8 @@ check-grade-sdc:
 
 ifneq ($(ECO),)
 include eco.mk
+else ifneq ($(METAL_BASE),)
+include flow/metal.mk
 else
 
 # Layout stages
@@ -488,46 +491,78 @@ clean:
 FUNC_SDC := $(SDC_FILE)
 include checks.mk
 include tools/revision_bench.mk
+include tools/holdoff_bench.mk
 include cones.mk
 
 # Sign-off
-# make signoff brings release 1.0, the ECO (release 1.1), the 130 MHz
-# grade (release 1.2), the grade after power recovery (release 1.3), the
-# base with spare cells (release 1.4), that in a smaller outline (release
-# 1.5) and that in a square outline (release 1.6) up to date and signs off
-# each: the views, the sign-off command and
-# each own check run even where one before them fails, so that one run lists
-# every miss, and the target fails if any step of any of them did. Only SIGNOFF PASS passes the command's
-# step; SIGNOFF OPEN still has failed items, which stand in signoff/pending.
+# make signoff brings every release up to date and signs it off: release
+# 1.0, the ECO (release 1.1), the 130 MHz grade (release 1.2), the grade
+# after power recovery (release 1.3), the base with spare cells (release
+# 1.4), that in a smaller outline (release 1.5), that in a square outline
+# (release 1.6) and release 1.6 changed in metal (release 1.7). Each
+# release's views, the sign-off command and the own checks run even where
+# one before them fails, so that one run lists every miss, and the target
+# fails if any step of any release did. Only SIGNOFF PASS passes the
+# command's step; SIGNOFF OPEN still has failed items, which stand in
+# signoff/pending.
+#
+# Releases run side by side, SIGNOFF_JOBS at a time, each stage at its own
+# THREADS, so the layouts are those of a serial run. A release built on
+# another's layout waits for that release's checks (1.1 after 1.0, 1.7 after
+# 1.6), because both work in its build folder, and the grades' checks wait
+# for release 1.1's layout, which their frozen tables read.
 SIGNOFF_COMMAND ?= signoff
 SIGNOFF_CONFIG := signoff/$(notdir $(BUILD)).toml
 SIGNOFF_LOGS := $(BUILD)/signoff_run
+SIGNOFF_JOBS ?= 3
 OWN_CHECKS := check-clock check-power check-utilisation check-tm2 check-scan check-reset \
-  $(if $(SPARE_CELLS),check-spares revision-bench revision-bench-netlist)
+  $(if $(SPARE_CELLS),check-spares revision-bench revision-bench-netlist) $(METAL_CHECKS)
 SIGNOFF_STEPS := views command $(OWN_CHECKS)
 
-.PHONY: signoff signoff-layout signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
-.NOTPARALLEL: signoff signoff-steps
+RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
+release_vars_1.0 := ECO=
+release_vars_1.1 := ECO=1
+release_vars_1.2 := GRADE=130
+release_vars_1.3 := GRADE=130lp
+release_vars_1.4 := GRADE=130sp
+release_vars_1.5 := GRADE=130ar
+release_vars_1.6 := GRADE=130sq
+release_vars_1.7 := GRADE=130sq_metal
+release_build_1.0 := $(RELEASE_BUILD)
+release_build_1.1 := build/$(DESIGN)_eco
+$(foreach release,1.2 1.3 1.4 1.5 1.6 1.7,$(eval release_build_$(release) := build/$(DESIGN)_$(patsubst GRADE=%,%,$(release_vars_$(release)))))
+
+.PHONY: signoff signoff-releases signoff-layout signoff-gds signoff-checks signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
+.NOTPARALLEL: signoff-steps
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory ECO= signoff-layout || status=1; \
-	$(MAKE) --no-print-directory ECO=1 signoff-layout || status=1; \
-	$(MAKE) --no-print-directory GRADE=130 signoff-layout || status=1; \
-	$(MAKE) --no-print-directory GRADE=130lp signoff-layout || status=1; \
-	$(MAKE) --no-print-directory GRADE=130sp signoff-layout || status=1; \
-	$(MAKE) --no-print-directory GRADE=130ar signoff-layout || status=1; \
-	$(MAKE) --no-print-directory GRADE=130sq signoff-layout || status=1; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k --output-sync=target signoff-releases || status=1; \
 	echo "== make signoff"; \
-	cat $(RELEASE_BUILD)/signoff_run/summary.txt build/$(DESIGN)_eco/signoff_run/summary.txt \
-	  build/$(DESIGN)_130/signoff_run/summary.txt build/$(DESIGN)_130lp/signoff_run/summary.txt \
-	  build/$(DESIGN)_130sp/signoff_run/summary.txt build/$(DESIGN)_130ar/signoff_run/summary.txt \
-	  build/$(DESIGN)_130sq/signoff_run/summary.txt 2>/dev/null; \
+	cat $(foreach release,$(RELEASES),$(release_build_$(release))/signoff_run/summary.txt) 2>/dev/null; \
 	exit $$status
 
-signoff-layout:
+signoff-releases: $(foreach release,1.1 1.6 1.7 1.2 1.3 1.4 1.5,signoff-checks-$(release))
+
+signoff-layout-%:
+	$(MAKE) --no-print-directory $(release_vars_$*) signoff-gds
+
+signoff-checks-%: signoff-layout-%
+	$(MAKE) --no-print-directory $(release_vars_$*) signoff-checks
+
+signoff-layout-1.1: signoff-checks-1.0
+signoff-layout-1.7: signoff-checks-1.6
+$(foreach release,1.2 1.3 1.4 1.5 1.6,$(eval signoff-checks-$(release): signoff-layout-1.1))
+
+# One release alone
+signoff-layout: signoff-gds
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-gds:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory gds
+
+signoff-checks:
 	-$(MAKE) --no-print-directory -k signoff-steps
 	@{ echo "$(SIGNOFF_CONFIG)"; \
 	failed=0; \

@@ -6,7 +6,7 @@ PLACED_DEF ?= build/pd_analyzer/place/pd_analyzer.def
 # ci-sources writes before them, and the grade's flow does not wait for
 # release 1.0's routed layout that the ECO needs.
 CI_STEPS := check-verdict-bad check-grade-sdc ci-flow ci-equivalence ci-signoff-early check-floorplan ci-sources \
-  ci-signoff-rtl+ci-eco-signoff-rtl+ci-grade-signoff-rtl+ci-grade-flow+ci-eco-equivalence+ci-lp-signoff-rtl+ci-lp-flow+ci-sp-signoff-rtl+ci-sp-flow+ci-ar-signoff-rtl+ci-ar-flow+ci-sq-signoff-rtl+ci-sq-flow
+  ci-signoff-rtl+ci-eco-signoff-rtl+ci-grade-signoff-rtl+ci-grade-flow+ci-eco-equivalence+ci-lp-signoff-rtl+ci-lp-flow+ci-sp-signoff-rtl+ci-sp-flow+ci-ar-signoff-rtl+ci-ar-flow+ci-sq-signoff-rtl+ci-sq-flow+ci-metal-signoff-rtl+ci-holdoff
 CI_LOGS := build/ci_logs
 
 .PHONY: ci ci-signoff-rtl ci-signoff-early ci-eco-signoff-rtl ci-eco-equivalence
@@ -189,3 +189,18 @@ bench_bad_%:
 	grep -q '^FAIL  bench' $$out/signoff.log || { echo "$$1 at $$2 ns: no bench verdict"; exit 1; }; \
 	if grep -hE "^ERROR.*($$expect)" $$out/report/bench/run.*.log | head -1 | sed "s/^/$$1 at $$2 ns: /" | grep .; then \
 	  :; else echo "$$1 at $$2 ns: the bench failed, but not with '$$expect'"; exit 1; fi
+
+# pd_analyzer_130sq_metal, release 1.6 changed in metal: its lock, design
+# and bench checks, the REVISION bench file on its RTL and the cone
+# comparison with release 1.6. Its layout is release 1.6's with the change
+# drawn, which the flow check of release 1.6 stands for.
+.PHONY: ci-metal-signoff-rtl ci-holdoff
+ci-metal-signoff-rtl:
+	test -f build/pd_analyzer_130sq_metal/src/applied || $(MAKE) --no-print-directory GRADE=130sq_metal eco-src
+	signoff run signoff/pd_analyzer_130sq_metal.toml --only lock,design,bench --out build/pd_analyzer_130sq_metal/ci_signoff
+	$(MAKE) --no-print-directory GRADE=130sq_metal revision-bench
+	$(MAKE) --no-print-directory revision-cones-metal revision-cones-metal-bad
+
+# Detector hold-off after truncated and ordinary pulses, on the release RTL
+ci-holdoff:
+	$(MAKE) --no-print-directory holdoff-bench holdoff-bench-bad

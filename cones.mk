@@ -1,6 +1,7 @@
 # Register cones of release 1.3 (GRADE=130lp) against release 1.4 (GRADE=130sp),
-# of release 1.4 against release 1.5 (GRADE=130ar), and of release 1.5
-# against release 1.6 (GRADE=130sq)
+# of release 1.4 against release 1.5 (GRADE=130ar), of release 1.5 against
+# release 1.6 (GRADE=130sq), and of release 1.6 against release 1.7
+# (GRADE=130sq_metal)
 
 CONES_BUILD := build/revision_cones
 CONES_OLD = build/$(DESIGN)_130lp/src/rtl
@@ -112,3 +113,37 @@ revision-cones-sq-bad: scripts/revision_cones.py scripts/revision_cones_prepare.
 	sed -i -f $(CONES_SQ_BAD_CASE) $(CONES_SQ_BAD)/rtl/pd_pkg.sv
 	grep -q "REVISION_VALUE = 16'h0102;" $(CONES_SQ_BAD)/rtl/pd_pkg.sv
 	$(call expect_failure,$(CONES_SQ_COMPARE) --old $(CONES_SQ_OLD) --new $(CONES_SQ_BAD)/rtl --output $(CONES_SQ_BAD)/work,$(CONES_SQ_BUILD)/bad_0102.log,u_control.ack_rdata\[2\])
+
+# Release 1.6 against release 1.7
+CONES_METAL_BUILD := build/revision_cones_metal
+CONES_METAL_OLD = build/$(DESIGN)_130sq/src/rtl
+CONES_METAL_NEW = build/$(DESIGN)_130sq_metal/src/rtl
+CONES_METAL_SCRATCH ?= $(CONES_METAL_BUILD)/scratch
+# 0x0107 differs from 0x0106 in bit 0 alone.
+CONES_METAL_COMPARE = python3 scripts/revision_cones.py \
+  --liberty $(CONES_LIBERTY) --macro-liberty $(CONES_MACRO_LIBERTY) \
+  --expect 'u_control.ack_rdata[0]'
+
+define cones_metal_sources
+	$(MAKE) --no-print-directory GRADE=130sq eco-src
+	$(MAKE) --no-print-directory GRADE=130sq_metal eco-src
+	test -f $(CONES_METAL_OLD)/../applied && test -f $(CONES_METAL_NEW)/../applied
+endef
+
+.PHONY: revision-cones-metal revision-cones-metal-bad
+revision-cones-metal: scripts/revision_cones.py scripts/revision_cones_prepare.tcl scripts/revision_cones_equiv.tcl
+	$(cones_metal_sources)
+	$(CONES_METAL_COMPARE) --old $(CONES_METAL_OLD) --new $(CONES_METAL_NEW) \
+	  --output $(CONES_METAL_BUILD)/work --report $(CONES_METAL_BUILD)/report.txt
+
+# Release 1.7 with REVISION at 0x0105, in a scratch copy: it differs from
+# 0x0106 in bit 1 as well, which the comparison must not allow.
+CONES_METAL_BAD := $(CONES_METAL_SCRATCH)/bad_0105
+CONES_METAL_BAD_CASE := tests/cases/cones_bad_revision_0105_metal.sed
+revision-cones-metal-bad: scripts/revision_cones.py scripts/revision_cones_prepare.tcl scripts/revision_cones_equiv.tcl $(CONES_METAL_BAD_CASE)
+	$(cones_metal_sources)
+	rm -rf $(CONES_METAL_BAD) && mkdir -p $(CONES_METAL_BAD)
+	cp -r $(CONES_METAL_NEW) $(CONES_METAL_BAD)/rtl
+	sed -i -f $(CONES_METAL_BAD_CASE) $(CONES_METAL_BAD)/rtl/pd_pkg.sv
+	grep -q "REVISION_VALUE = 16'h0105;" $(CONES_METAL_BAD)/rtl/pd_pkg.sv
+	$(call expect_failure,$(CONES_METAL_COMPARE) --old $(CONES_METAL_OLD) --new $(CONES_METAL_BAD)/rtl --output $(CONES_METAL_BAD)/work,$(CONES_METAL_BUILD)/bad_0105.log,u_control.ack_rdata\[1\])

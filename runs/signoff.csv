@@ -113,6 +113,25 @@ pd_analyzer_130sq,setup_slack_ns,0.1465
 pd_analyzer_130sq,synth_cells,38154
 pd_analyzer_130sq,timed_endpoints,43221
 pd_analyzer_130sq,wire_length_um,2.61051e+06
+pd_analyzer_130sq_metal,bench_cycles_per_pulse,1.25
+pd_analyzer_130sq_metal,bench_idle_end_ns,65232
+pd_analyzer_130sq_metal,bench_idle_start_ns,46771.2
+pd_analyzer_130sq_metal,bench_samples_per_cycle,2
+pd_analyzer_130sq_metal,bench_workload_end_ns,163723
+pd_analyzer_130sq_metal,bench_workload_start_ns,111332
+pd_analyzer_130sq_metal,cell_area_um2,820717
+pd_analyzer_130sq_metal,core_area_um2,2.90576e+06
+pd_analyzer_130sq_metal,die_area_um2,2.97925e+06
+pd_analyzer_130sq_metal,excepted_endpoints,278
+pd_analyzer_130sq_metal,exceptions,16
+pd_analyzer_130sq_metal,hold_slack_ns,0.086205
+pd_analyzer_130sq_metal,max_delays_ns,7
+pd_analyzer_130sq_metal,period_ns,7.692
+pd_analyzer_130sq_metal,power_mw,61.1458
+pd_analyzer_130sq_metal,setup_slack_ns,0.1465
+pd_analyzer_130sq_metal,synth_cells,38154
+pd_analyzer_130sq_metal,timed_endpoints,43221
+pd_analyzer_130sq_metal,wire_length_um,2.61051e+06
 pd_analyzer_eco,bench_cycles_per_pulse,1.65
 pd_analyzer_eco,bench_idle_end_ns,72511.6
 pd_analyzer_eco,bench_idle_start_ns,51641.2

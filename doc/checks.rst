@@ -230,6 +230,32 @@ its blockages and a cell into the opened rows
 (tests/cases/floorplan_closed_rows.sed), and the check fails with both
 misses.
 
+With ``GRADE=130sq_metal`` they judge release 1.7 in
+``build/pd_analyzer_130sq_metal/target_checks`` with release 1.6's limits and
+checks. Placement, spares and chains are release 1.6's, so utilisation counts
+release 1.6's floorplan with its spare list and the spare check reads release
+1.6's spare stage list and chains against the new final DEF, now expecting
+0x0107. Two checks of the change come in. ``check-metal-nets``
+(scripts/def_net_diff.py) passes only when the final DEF is release 1.6's but
+for the entries of the nets that the metal stage's plan names;
+``check-metal-nets-bad`` moves one Metal2 run of net _02999_ in a copy
+(tests/cases/metal_neighbour_moved.sed) and the check fails naming it.
+``check-masks`` (scripts/mask_compare.py) compares release 1.6's and 1.7's
+GDS layer by layer, by cell contents and placements first and then by the
+XOR of the flattened shapes around each difference, and passes only when the
+differing drawn layers are exactly Via1 and Metal2. It fails on release 1.7,
+which differs in Via1, Metal2, Via2 and Metal3 (runs/metal_change.rst).
+``check-masks-bad`` moves one Metal3 wire of a copy of release 1.7's GDS by
+0.48 um (tests/cases/mask_move_metal3.py), and the comparison of the two,
+which expects no layer to differ, fails listing Metal3.
+
+``make revision-cones-metal`` compares release 1.6's RTL with release 1.7's
+and passes only when u_control.ack_rdata[0] alone differs; it proved 9,195 of
+9,196 bits of 609 paired points equal. ``make revision-cones-metal-bad`` runs
+it on a copy of release 1.7 with REVISION at 0x0105
+(tests/cases/cones_bad_revision_0105_metal.sed), which differs from 0x0106 in
+bit 1 as well and fails with ack_rdata[1] added.
+
 A make rule that needs ``PYTHON_EXE`` (the GDS merge, the TopMetal2 check
 and its bad case) stops with a message that names it where it is unset.
 

@@ -389,3 +389,41 @@ README cover the rows.
      - low
      - The alternative takes the templates at MX with their pins north. Side by side on the west part of the south edge they would cover the centre of the edge, where clk_core and the trunk's taps stand, so the project's alternative puts them in the south-west and south-east corners with the clock root between them, and keeps the 2 by 2 bank block on the north edge with the log below it.
      - runs/square_placement.rst: the south arrangement placed and judged (template reads +0.222 ns, 1,568 tracks over the adjusted capacity, +0.128 ns after the tree stage) against the column arrangement (+0.223, 137 tracks, +0.252 ns); the column arrangement went on.
+
+The plan for pd_analyzer_130sq_metal (release 1.7) was reviewed against
+release 1.6's routed database, its spare and revision records and the
+kit's rules before the change was drawn. M1 covers release 1.7. A trial
+change in metal that would use the spares on a second layout was planned and
+withdrawn, since the project holds one design, so M2 to M4 stand as rules for
+the first change that uses spare gates and flops (integration notes, release
+1.7), and no run covers them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Leaving the change to the router does not keep it to Via1 and Metal2: the unused tie-high has no net in release 1.6, so another net's Metal2 may run over its access track, the tie-low's wire may already turn on Metal3, a rip-up and reroute of the net lets the router pick Via2 and Metal3, with every other net held a blocked pin has no access at all, and a frozen table without layers passes a change on Metal3.
+     - high
+     - Read release 1.6's routing around the pair first; draw the edit by script (the tie-low's Via1 out, a Via1 on the tie-high's pin, a Metal2 joint to the existing wire) with a blocking neighbour moved on Metal2 alone and named; a frozen table that holds every wiring layer but Metal2 and Via1. As built, bit 0's wire does turn on Metal3, and net _02999_ runs on Metal2 between the pair, fixed by its Via2 and Via1, so no Metal2 joint exists (three attempts) and the joint jumps to the bit's own Metal3 by one Via2.
+     - runs/metal_change.rst: the reading and the attempts. Sign-off frozen on the recorded layout: Via2 and Metal3 open as the missed target, Metal1 open as the check's reading of a Via1 (tool row); every other held layer, placement, base layers and clock tree pass. make GRADE=130sq_metal check-masks: Metal2, Via1, Via2, Metal3 differ, Metal1 equal; check-metal-nets: bit 0's two nets alone differ.
+   * - M2
+     - A change with spares has no antenna judgement of its own, while the flow mends antenna violations with diode cells, a base-layer change; spare inputs of 0.23 to 0.48 um2 of gate take roughly 230 to 480 um of 0.2 um wire before a driver joins, and the planned trial's nets ran up to 150 um to a spare and further for a reset.
+     - high
+     - The metal stage never inserts a diode and mends a violation by a layer jump near the gate; a net that still needs a diode is a spare shortfall; the change is judged by the whole sign-off run of its configuration, antenna included.
+     - A rule for the first change that uses spare gates (integration notes, release 1.7); no run covers it yet.
+   * - M3
+     - Synchronizer flops taken from the clk_adc spares on the converter's early branch, about 0.2 ns ahead of the counters' clock at the fast corner, leave removal from them through the scan mux to the counters' reset near zero or negative, and no delay cell can be added in metal; their reset pins sit on the converter's synchronized reset where a synchronizer of rst_core_n needs that reset, and every cluster's tie-high already drives eight pins.
+     - medium
+     - Time removal from the chosen spares on the start's layout first, with spare inverter pairs or the spare buffer on the synchronized reset as delay; move the reset pins to rst_core_n; take a stage's constant 1 from a tie with a free load or an inverter on a tie-low; a negative removal stays a finding on the clk_adc spares.
+     - A rule for the first change that uses spare flops; no run covers it yet.
+   * - M4
+     - Cones rebuilt whole from spare kinds (release 1.1's 20 gates) need several XOR and XNOR gates where a cluster holds one of each, so they come from three to five clusters, some beyond 150 um, and a shortfall found that way would overstate what later bases need.
+     - medium
+     - A patch reuses every start-netlist net whose random-value signature matches a node of a new cone, takes only the rest from spares, and its record gives the demand both ways.
+     - A rule for the first change that uses spare gates; no run covers it yet.

@@ -754,3 +754,105 @@ Software reads REVISION at 0x0009 as 0x0106 on this release. Every release,
 a new base or a change in metal alone, takes the next unused release number
 and REVISION reads it. Changes in metal work as for release 1.4, with the
 same cells per cluster and the same tie and flop hook-up.
+
+Release 1.7: a stepping in metal
+--------------------------------
+
+Release 1.7 (pd_analyzer_130sq_metal) is release 1.6 with REVISION bit 0
+moved from its tie-low to its tie-high in metal alone, so that REVISION at
+0x0009 reads 0x0107. Nothing else changes for the chip: every cell, filler
+and tap keeps its master, name and place, the clock tree is release 1.6's,
+and the abstract (LEF), the three timing models, the hand-off SDC, the pin
+order, the scan chains (254, 107 and 1,126 to 1,127 flops) and the spare list
+with its revision pairs are byte-identical to release 1.6's. The GDS, the
+netlist and the SPEF files differ.
+
+Masks. The chip team orders four masks for this stepping: Via1, Metal2, Via2
+and Metal3. Every other layer of the GDS, Metal1 included, is the same as
+release 1.6's. The plan asked for Via1 and Metal2 alone, but at bit 0's pair
+release 1.6's router ran another net's Metal2 between the two tie cells, fixed
+at both ends by vias, so the new tie-high's wire reaches the bit's net by one
+Via2 and 1.92 um of the bit's own Metal3 (runs/metal_change.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Change
+   * - Via1
+     - one removed at (651.36, 796.95) on the tie-low's output, one added at (653.28, 795.27) on the tie-high's output
+   * - Metal2
+     - 2.31 um added from the new Via1 to the new Via2; the via pads
+   * - Via2
+     - one added at (653.28, 797.58)
+   * - Metal3
+     - bit 0's run extended 1.92 um east to the new Via2
+
+The figures of release 1.7's sign-off equal release 1.6's but for bit 0's net
+and its neighbours' coupling: setup +0.1465 ns and hold +0.086 ns in both
+modes, insertion 2.265 to 2.624 ns with 0.359 ns skew in the own clock
+report, SRAM pins early at 2.276 to 2.359 ns, 61.146 mW (20 pW more), idle
+ratio and drop as before.
+
+A later change in metal
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A change is a list of pin moves (``eco/metal_0107.csv`` is the model): each
+row names a pin (``INSTANCE/PIN``), the net it leaves and the net it joins.
+The metal stage removes the Via1 that joins a leaving pin to its net's wire
+and draws a Via1 on a joining pin with a joint to its new net's wire, first in
+Metal2 alone with every other wire held, then with one neighbour moved on
+Metal2, and only if the level allows it with a jump to one more layer on the
+net's own wire. It fails, naming the blocking nets, where none of these
+exists. For a new level:
+
+#. Patch the RTL in eco/ on a copy of the start's patched sources, with
+   REVISION at the next unused release number, and show with the register-cone
+   comparison against the start's RTL that only the intended cones change.
+#. Write the pin moves, a settings file like ``flow/grade_130sq_metal.mk``
+   that names the start and the moves, and a configuration whose frozen table
+   holds ports, pins, pin order, outline, placement, base layers, the clock
+   tree and every wiring layer the change must not touch, with the change's
+   targets as goals (cells added, removed, resized and moved, nets rerouted).
+#. ``make GRADE=NAME metal final gds`` draws the change, writes the views'
+   inputs and the GDS, and ``make GRADE=NAME check-metal-nets check-masks``
+   shows that only the planned nets changed and lists the masks.
+#. ``make GRADE=NAME signoff-layout`` runs the views, the sign-off command and
+   the own checks, the spare check on the new REVISION value included.
+
+A longer net, to a spare gate for instance, is not drawn by the stage. It is
+routed by the router's incremental mode on a copy of the routed database with
+every instance, filler and tap held (placement status LOCKED or FIRM), the
+new connections made by odb, the touched nets' wires destroyed and only they
+routed again with the layers the change may use, and then checked by the same
+frozen table, net comparison and mask comparison. The router may move a
+neighbour's wire to clear a rule, and those two checks show it. The chip team must redo, for any change in
+metal: extraction and timing at every corner in both modes, DRC and LVS of the
+new GDS, the proof of the new netlist against the new RTL, a flush of every
+scan chain, and the views, since a used spare changes the models' arcs and
+the power.
+
+Rules for a change that uses spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No spare gate or flop has yet been used in a drawn change. Three rules from
+the review stand for the first one:
+
+- No antenna diode can be added, since a diode is a cell and changes the base
+  layers. A spare input of 0.23 to 0.48 um2 of gate takes roughly 230 to 480
+  um of Metal2 or Metal3 before a driver joins it, so a violation is mended by
+  a layer jump near the gate (up to the next metal and back), and a net that
+  still needs a diode is a spare shortfall. The whole sign-off run of the
+  change, antenna check included, judges it.
+- The clk_adc spare flops of clusters 26, 36 and 60 sit on the converter's
+  early branch, about 0.2 ns ahead of the counters' clock at the fast corner,
+  and no delay cell can be added in metal. Before they are chosen, removal
+  from them through the scan mux to the counters' reset is timed on the
+  start's layout at the fast corner; a spare inverter pair or the spare
+  buffer on the synchronized reset gives delay, and a negative removal stays a
+  finding on those spares.
+- A patch first reuses every net of the start's netlist that already computes
+  a node of a new cone (same random-value signature), and takes only the rest
+  from spares, since the cones rebuilt whole from spare kinds need several
+  XOR and XNOR gates where a cluster holds one of each. The record gives the
+  demand both ways.

@@ -944,3 +944,30 @@ REVISION reads 0x0106, release 1.6: against release 1.5 bit 0 goes to its
 tie-low and bit 1 to its tie-high (grade/revision_0106.patch on top of
 grade/revision.patch), and the rest of the RTL is release 1.5's. The
 demonstration of a change in metal stays release 1.4's.
+
+A change in metal on release 1.6
+--------------------------------
+
+pd_analyzer_130sq_metal (release 1.7) is a stepping of release 1.6 made in
+metal and via masks alone, the change that the REVISION pairs were built
+for. REVISION reads 0x0107: bit 0 moves from its tie-low to its tie-high
+(eco/revision_0107.patch on release 1.6's patched sources), and the rest of
+the RTL is release 1.6's. Its limits are release 1.6's, and all that the chip
+sees stays: ports, pins, outline, abstract, timing models, constraints, scan
+chains and spare list.
+
+The layout is release 1.6's routed database with the change drawn by a
+script, not by a new route of the net. Every cell, filler and tap keeps its
+master, name and place, and every net but bit 0's keeps its wires exactly.
+The design aims at two masks, Via1 and Metal2: the tie-low's Via1 goes, a
+Via1 goes on the tie-high's output, and Metal2 joins it to the bit's wire,
+with a neighbour's Metal2 moved where one is in the way. Where no such joint
+exists the joint may jump to one more layer on the bit's own wire. At bit 0
+release 1.6 leaves no Metal2 joint (a neighbour net runs between the pair,
+fixed by its vias at both ends), so release 1.7 takes four masks: Via1,
+Metal2, Via2 and Metal3.
+
+A later revision change on this base should not rely on Metal2 alone at
+every pair. A base that is laid out again should keep the Metal2 tracks over
+each pair free of other nets (a routing blockage on Metal2 over the two
+cells), which release 1.6's layout does not.

@@ -152,7 +152,7 @@ The bench takes the following readings where the documents leave room.
    * - Before the first access served after a reset
      - Pairs on the first three clk_adc edges after rst_adc_n rises are never taken, so PAIRS must not count them, and one on the fourth may be. A ring frame is served when it is accepted. A frame whose byte 0 comes on the third ring_clk edge after rst_ring_n rises may already be forwarded and answered, but is never accepted. Since the node's own reset passes a two-stage synchronizer, ring_out_frame stays 0 for the bytes of the first two edges, and forwarding restarts with the byte of the third or the fourth. drv_valid on the second clk_core edge after rst_core_n rises, before the edge that may be served, is never taken.
    * - Hold-off
-     - It covers the 4 pairs after the last pair of a pulse, so a pulse ending with m < E at pair q allows a new start at q + 4.
+     - It covers the 4 pairs after the last pair of a pulse, so a pulse ending with m < E at pair q allows a new start at q + 4. After a pulse truncated at pair t the lane also waits for m < E at some pair q, and the earliest new start is the later of t + 5 and q + 1 (the detector testbench below).
    * - Result register after a reset
      - After rst_ring_n it is not compared until the next read completes. After rst_core_n it keeps the last read. A read whose byte 1 had passed before the assertion may still complete, so the first value that differs is then taken once as that read's data.
    * - A frame for this block just after rst_core_n falls
@@ -595,6 +595,28 @@ The bench does not check the following:
   in order, in both orders of the reset and the edge within their time step.
   The four-state simulator gave no unknown value there either.
 
+Detector hold-off testbench
+---------------------------
+
+No case of the locked bench starts a pulse at the earliest pair after a
+truncated one: the model, run over every case's streams, sees seven
+truncated pulses (all in baseline, m < E coming 6 to 20 pairs after the last
+pair) and the next start 132 to 313 pairs later. So a directed testbench of
+the detector alone, tb/pd_holdoff_tb.sv, pins the two hold-off rules. With
+TAPS 6, GAIN 0 (S = 200, E = 100) and MAX_LENGTH 8, at one pair per cycle and
+at one pair every second cycle, it drives an ordinary pulse (next start at
+q + 4 and not before), truncated pulses with m < E at t + 8 and t + 5 (start
+at q + 1), at t + 4 (t + 5 = q + 1), at t + 2 (start at t + 5), and at t + 1
+(t + 5 = q + 4, where both rules agree). It reads the start pairs from the
+detector's hit output and also checks the reports' lengths, peaks and
+polarity, the truncation count, and that hit is never unknown.
+``make holdoff-bench`` runs it on the release RTL after a Verilator lint and
+passes only on BENCH PASS; ``make holdoff-bench-bad`` gives a copy of the
+detector the q + 4 rule after a truncated pulse
+(tests/cases/holdoff_bad_q4.sed), and the bench fails with "second pulse
+started at +12 after the first one's last pair, expected +9". Both run in CI
+(ci-holdoff). The detector is the same in every release.
+
 REVISION bench file
 -------------------
 
@@ -628,6 +650,12 @@ netlist, releases 1.4 and 1.5 still pass at 0104 and 0105 on their RTL and
 final netlists, and release 1.5's RTL fails as 0x0106 with ``BENCH FAIL
 REVISION (0009) read 00000105, expected 00000106``. The locked bench passes
 on release 1.6's RTL at 7.692 ns (sign-off bench).
+
+Release 1.7 runs it with +revision=0107 (``make GRADE=130sq_metal
+revision-bench``, ``revision-bench-netlist``). It passes on release 1.7's RTL
+and on its final netlist, the layout's netlist with bit 0's wire on the
+tie-high, and the locked bench passes on release 1.7's RTL at 7.692 ns
+(sign-off bench, 18 of 18).
 
 Sign-off runs it as an extra bench for coverage and mutants. Its draw for
 release 1.4 is release 1.1's, with the same survivors, and holds no mutant in

@@ -107,3 +107,26 @@ $(METAL_PICTURE_AFTER): $(BUILD)/final/$(DESIGN).gds scripts/metal_picture.py
 
 .PHONY: metal-picture
 metal-picture: $(METAL_PICTURE_BEFORE) $(METAL_PICTURE_AFTER)
+
+# Survey of the start's revision pairs: whether each bit could be flipped in
+# Metal2 alone, one plan a bit with no jump layer. A record, not a check.
+METAL_SURVEY := $(BUILD)/metal_survey
+REVISION_BITS := 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+
+.PHONY: metal-survey
+metal-survey: $(METAL_BASE)/final/$(DESIGN).def flow/metal_change.py scripts/revision_survey.py
+	rm -rf $(METAL_SURVEY) && mkdir -p $(METAL_SURVEY)
+	python3 scripts/revision_survey.py --def $< --output $(METAL_SURVEY) >$(METAL_SURVEY)/bits.txt
+	echo $(REVISION_BITS) | tr ' ' '\n' | xargs -P 3 -I BIT sh -c 'python3 flow/metal_change.py --def $< \
+	  --tech-lef $(TECH_LEF) --lef $(SC_LEF) $(MACRO_LEFS) --changes $(METAL_SURVEY)/bit_BIT.csv \
+	  --tcl $(METAL_SURVEY)/bit_BIT.tcl --report $(METAL_SURVEY)/bit_BIT.txt >$(METAL_SURVEY)/bit_BIT.log 2>&1; true'
+	@status=0; for bit in $(REVISION_BITS); do \
+	  report=$(METAL_SURVEY)/bit_$$bit.txt; \
+	  if grep -q '^METAL CHANGE PLANNED' $$report 2>/dev/null; then \
+	    echo "bit $$bit: Via1 and Metal2 alone, $$(grep -o 'joint of [0-9.]* um' $$report | tail -n 1)"; \
+	  elif grep -q '^MISS: ' $$report 2>/dev/null; then \
+	    echo "bit $$bit: $$(sed -n 's/^MISS: [^ ]*: //p' $$report | head -n 1)"; \
+	  else \
+	    echo "bit $$bit: the plan did not run, see $(METAL_SURVEY)/bit_$$bit.log"; status=1; \
+	  fi; \
+	done >$(METAL_SURVEY)/summary.txt; cat $(METAL_SURVEY)/summary.txt; exit $$status

@@ -788,6 +788,14 @@ Via2 and 1.92 um of the bit's own Metal3 (runs/metal_change.rst).
    * - Metal3
      - bit 0's run extended 1.92 um east to the new Via2
 
+The other pairs of release 1.6 fare differently. Planned one at a time in
+Metal2 alone (``make GRADE=130sq_metal metal-survey``), bits 3, 4, 5, 6, 9,
+10, 11, 12 and 15 could flip in Via1 and Metal2, bit 7 needs one neighbour
+moved on Metal2, and bits 0, 1, 2, 8, 13 and 14 need another layer, because
+another net's Metal2 covers the unused cell's output or, at bit 0, crosses
+between the cells. A later stepping of this base that flips one of those
+seven bits should expect Via2 and Metal3 masks as well.
+
 The figures of release 1.7's sign-off equal release 1.6's but for bit 0's net
 and its neighbours' coupling: setup +0.1465 ns and hold +0.086 ns in both
 modes, insertion 2.265 to 2.624 ns with 0.359 ns skew in the own clock

@@ -968,6 +968,8 @@ fixed by its vias at both ends), so release 1.7 takes four masks: Via1,
 Metal2, Via2 and Metal3.
 
 A later revision change on this base should not rely on Metal2 alone at
-every pair. A base that is laid out again should keep the Metal2 tracks over
+every pair: planned one at a time, nine of release 1.6's 16 pairs could flip
+in Via1 and Metal2 alone, one more with a neighbour moved on Metal2, and six
+could not. A base that is laid out again should keep the Metal2 tracks over
 each pair free of other nets (a routing blockage on Metal2 over the two
 cells), which release 1.6's layout does not.

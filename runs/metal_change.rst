@@ -175,6 +175,19 @@ and the joint adds 1.2 fF (typical corner) to a net that never switches. The wir
 joint's 2.31 um of Metal2 and 1.92 um of Metal3, and one via more stands
 (a Via1 for a Via1, and a new Via2).
 
+Every revision pair of release 1.6
+----------------------------------
+
+``make GRADE=130sq_metal metal-survey`` plans each bit's flip on release
+1.6's layout in Metal2 alone (no jump layer), one plan a bit. Nine of the 16
+bits could be flipped in Via1 and Metal2: bits 3, 9, 10 and 11 with a joint
+of 2.55 um, 4 and 5 with 3.60 um, 12 with 3.81 um, 15 with 1.92 um and 6 with
+11.49 um. Bit 7 needs one neighbour (net1454) moved on Metal2, which the stage
+finds but does not yet draw. Bits 1, 2, 8, 13 and 14 have no free Via1 site on
+the unused cell's output, because another net's Metal2 runs over its one
+access track, and bit 0 is the case above. So the review's concern held at
+seven of the 16 pairs.
+
 Not done
 --------
 

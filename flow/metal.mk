@@ -58,7 +58,9 @@ $(BUILD)/metal_synth/$(DESIGN).v: $(METAL_BASE)/synth/$(DESIGN).v $(METAL_CHANGE
 	rm -rf $(@D) && mkdir -p $(@D)
 	python3 scripts/netlist_pin_moves.py $< $@ --changes $(METAL_CHANGES)
 
-gds: $(BUILD)/metal_synth/$(DESIGN).v
+# Sign-off reads the level's patched sources, which no stage of a change in
+# metal needs, so the layout brings them up to date too.
+gds: $(BUILD)/metal_synth/$(DESIGN).v $(ECO_SRC)/applied
 
 # A net that the plan does not touch, moved in a copy, must be found.
 .PHONY: check-metal-nets-bad

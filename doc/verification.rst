@@ -263,6 +263,10 @@ ci-grade-signoff-rtl and in the grade's sign-off, 18 runs of 18 passing.
 Release 1.3 (pd_analyzer_130lp) has the grade's RTL and bench byte for byte
 (CI's ci-lp-signoff-rtl compares the two patched source trees); its sign-off
 runs the bench at 7.692 ns, 18 of 18 passing, and CI does not run it twice.
+CI on commit 2fae34e, from a fresh clone with an empty HOME on an otherwise
+idle machine, gave 22 passed and 0 failed in 771 s, the last fifteen steps side
+by side in 674 s; release 1.7's lock, design, bench, REVISION bench file and
+cone comparison took 248 s of that, and the hold-off testbench 1 s.
 CI on commit 566817a, from a fresh clone with an empty HOME and only release
 1.3's DRC with the kit's extra rules (one core) running beside it, gave 14
 passed and 0 failed in 786 s, the last seven steps side by side in 649 s.

@@ -124,3 +124,19 @@ layout`` pointed at the copy:
 
 Each of the six parts of the extra rules reported "Number of DRC errors for
 maximum rule set: 0". It ran beside the start of the release run.
+
+The tenth ran on the GDS of release 1.7's recorded layout, built in the
+working tree from the files of d0547af (final DEF SHA-256 03fe3214..., which
+the release run of 5e75943 reproduced), with ``make GRADE=130sq_metal
+drc-extra``:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2591 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+            RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each of the six parts of the extra rules reported "Number of DRC errors for
+maximum rule set: 0", so the new Via1, Via2 and the Metal2 and Metal3 of the
+joint keep the extra rules too. It ran beside the release run.

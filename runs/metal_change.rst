@@ -169,7 +169,10 @@ check proves the final netlist against the 0x0107 RTL as before.
      - 424.2151
      - 424.2164
 
-Every timing figure of the report is equal to the femtosecond. Power moves by
+The clean-checkout release run rebuilt this layout byte for byte (final DEF
+SHA-256 03fe3214...) and its sign-off compared these figures with the record
+and passed (runs/release.rst). Every timing figure of the report is equal to
+the femtosecond. Power moves by
 20 pW: the tie-high and tie-low leak differently in their new states (19 pW)
 and the joint adds 1.2 fF (typical corner) to a net that never switches. The wire grows by the
 joint's 2.31 um of Metal2 and 1.92 um of Metal3, and one via more stands

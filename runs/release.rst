@@ -1,3 +1,141 @@
+Eight releases from one run
+===========================
+
+The clean-checkout evidence for releases 1.0 to 1.7 is one unbroken ``make
+signoff`` on commit 5e75943 and, for release 1.7, a second sign-off of its
+layout in the same checkout after a fix to its make rules (8fc8bed). Commit
+5e75943 builds releases 1.0 to 1.6 from the same RTL, bench, constraints and
+layout scripts as 95d5527; its changes add release 1.7's level (settings,
+metal stage, checks and configuration), the detector hold-off testbench and
+a parallel schedule for ``make signoff``, and touch no stage of the older
+releases.
+
+The checkout was a fresh clone of 5e75943 with build/ a link to a new, empty
+folder. ``make signoff`` ran once, from 09:36 to 12:00 UTC (2 h 24 min), with
+the releases side by side, three at a time (SIGNOFF_JOBS = 3), every layout
+stage at 4 threads as before. Release 1.1 waited for release 1.0's checks,
+the checks of releases 1.2 to 1.6 for release 1.1's layout, and release 1.7
+for release 1.6's checks. Three sign-off runs at once held the machine's load
+at about 38 on 15 cores, so each took about 33 minutes where one alone takes
+19, and release 1.7 came last, alone. Two at a time would have used the
+cores as well.
+
+::
+
+    signoff/pd_analyzer.toml
+      verdict: SIGNOFF PASS pd_analyzer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_eco.toml
+      verdict: SIGNOFF PASS pd_analyzer_eco: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130.toml
+      verdict: SIGNOFF PASS pd_analyzer_130: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130lp.toml
+      verdict: SIGNOFF PASS pd_analyzer_130lp: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 8 steps failed
+    signoff/pd_analyzer_130sp.toml
+      verdict: SIGNOFF PASS pd_analyzer_130sp: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 11 steps failed
+    signoff/pd_analyzer_130ar.toml
+      verdict: SIGNOFF PASS pd_analyzer_130ar: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 11 steps failed
+    signoff/pd_analyzer_130sq.toml
+      verdict: SIGNOFF PASS pd_analyzer_130sq: 31 passed; not applicable: rebuilt, levels, faults
+      0 of 11 steps failed
+    signoff/pd_analyzer_130sq_metal.toml
+      check-masks        FAILED
+      verdict: SIGNOFF FAIL pd_analyzer_130sq_metal (not signed off): 19 passed; failed: design, bench,
+        coverage, mutants, gatesim, rtl, macros, power, ir, goals, record; open: frozen
+      2 of 13 steps failed
+    make: *** [Makefile:539: signoff] Error 1
+
+Final DEFs (SHA-256): release 1.0 263fd3ea..., release 1.1 551c29fb...,
+release 1.2 5705370d..., release 1.3 acb461b8..., release 1.4 7e8baab5...,
+release 1.5 22a37150..., release 1.6 fdbe2599..., each byte for byte that of
+its own release run; release 1.7 03fe3214..., byte for byte the layout built
+in the working tree from the files of d0547af, whose figures a --record run
+wrote to runs/signoff.csv (2fae34e).
+
+Release 1.7's sign-off in that run failed on its design description, whose
+RTL files are the level's patched sources (build/pd_analyzer_130sq_metal/src).
+No stage of a change in metal reads them, so nothing had written them in a
+clean checkout, and every check that reads the RTL or the bench stopped::
+
+    FAIL  design       2 of 4 items passed, 0 s
+            fail files: 23 named files do not exist: build/pd_analyzer_130sq_metal/src/rtl/pd_pkg.sv, ...
+    ERROR bench        0 of 1 items passed, 0 s
+            error run: the design's bench: there is no file build/pd_analyzer_130sq_metal/src/tb/pd_analyzer_tb.sv
+
+The own checks that name the RTL as a prerequisite wrote the sources later
+and passed. Commit 8fc8bed makes the level's layout target bring them up to
+date. A whole second run would have ended past the session's time, so the
+same checkout was brought to 8fc8bed and release 1.7 signed off again there
+with ``make GRADE=130sq_metal signoff-layout``, its layout unchanged (the
+metal stage's inputs did not move):
+
+::
+
+    signoff/pd_analyzer_130sq_metal.toml
+      PASS  bench        18 of 18 items passed, 212 s
+      PASS  equiv        6 of 6 items passed, 296 s
+      PASS  slack        42 of 42 items passed, 398 s
+      FAIL  frozen       15 of 18 items passed, 573 s
+            fail layer/Metal1: 1 changes: u_control.u_revision.g_bit[0].low (Via1_YY new at 653.28 795.27) [open: tool: ...]
+            fail layer/Via2: 1 changes: u_control.u_revision.g_bit[0].low (Via2_YX new at 653.28 797.58) [open: best figure: ...]
+            fail layer/Metal3: 1 changes: u_control.u_revision.g_bit[0].low (Via2_YX new at 653.28 797.58) [open: best figure ...]
+      PASS  power        6 of 6 items passed, 969 s
+      PASS  rtl          7 of 7 items passed, 1266 s
+      PASS  lvs          11 of 11 items passed, 1290 s
+      PASS  drc          3 of 3 items passed, 1353 s
+      PASS  goals        9 of 9 items passed, 0 s
+      PASS  record       21 of 21 items passed, 0 s
+      views, check-clock, check-power, check-utilisation, check-tm2, check-scan,
+      check-reset, check-spares, revision-bench, revision-bench-netlist,
+      check-metal-nets: passed
+      command            FAILED
+      check-masks        FAILED
+      verdict: SIGNOFF OPEN pd_analyzer_130sq_metal (not signed off): 30 passed; open: frozen
+      2 of 13 steps failed
+
+It ran from 12:01 to 12:26 UTC. The command step fails because only SIGNOFF
+PASS passes it, and check-masks because the masks are not Via1 and Metal2
+alone; both are the missed target of runs/metal_change.rst, and frozen's
+three items are the rows of signoff/pending. ``signoff run
+signoff/pd_analyzer_130sq_metal.toml --release`` on the same layout (12:02
+to 12:24 UTC, beside it) counts the open items as failed::
+
+    FAIL  frozen       15 of 18 items passed, 573 s
+    PASS  drc          3 of 3 items passed, 1351 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL pd_analyzer_130sq_metal (not signed off): 30 passed; failed: frozen
+
+The kit's extra DRC rules found no marker on release 1.7's GDS (the tenth run
+of runs/drc_extra.rst).
+
+Release 1.7's own checks in that run, from their reports::
+
+    CLOCK REPORT PASS            (as release 1.6: 2.265 to 2.624 ns, skew 0.359 ns)
+    idle / full standard-cell power: 0.0547 (limit 0.15)
+    utilisation: PASS            (release 1.6's floorplan and spare list)
+    SCAN SHIFT PASS: 8 chains, 1255 shifts
+    RESET XCHECK PASS: 2087 DMA beats checked
+    SPARE CHECK PASS             (revision pairs read 0x0107, at most 6.1 um from their gates)
+    revision-bench: BENCH PASS   (+revision=0107, RTL)
+    revision-bench-netlist: BENCH PASS   (+revision=0107, final netlist)
+    NET DIFF PASS                (bit 0's two nets alone differ from release 1.6's DEF)
+    masks differing: Metal2 Via1 Via2 Metal3
+    mask_compare: FAIL, differing but not expected: Metal3 Via2; expected but equal: none
+
+CI on 2fae34e, from a fresh clone with an empty HOME on an otherwise idle
+machine before this run: 22 passed, 0 failed, in 771 s; the fifteen steps of
+the last group ran side by side in 674 s, which the ECO's equivalence sets,
+and release 1.7's steps took 248 s (lock, design, bench, REVISION bench file,
+cone comparison and its bad case) and 1 s (the hold-off testbench and its bad
+case).
+
+
 Seven releases from one run
 ===========================
 

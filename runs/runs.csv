@@ -53,3 +53,5 @@ sq_place_judge_column,placement (ideal clocks),-0.445,-0.826,,0,,789819,45350,6,
 sq_place_judge_south,placement (ideal clocks),0.222,0.000,,0,,788607,45042,6,f21a91b
 sq_release_layout,sign-off,0.147,0.000,0.086,0,0,820717,47754,6,7bc42df
 release_1_6_clean,sign-off,0.147,0.000,0.086,0,0,820717,47754,6,95d5527
+metal_bit0_recorded,sign-off (change in metal),0.147,0.000,0.086,0,0,820717,47754,6,d0547af
+release_1_7_clean,sign-off (change in metal),0.147,0.000,0.086,0,0,820717,47754,6,8fc8bed

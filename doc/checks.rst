@@ -247,7 +247,10 @@ differing drawn layers are exactly Via1 and Metal2. It fails on release 1.7,
 which differs in Via1, Metal2, Via2 and Metal3 (runs/metal_change.rst).
 ``check-masks-bad`` moves one Metal3 wire of a copy of release 1.7's GDS by
 0.48 um (tests/cases/mask_move_metal3.py), and the comparison of the two,
-which expects no layer to differ, fails listing Metal3.
+which expects no layer to differ, fails listing Metal3. ``make
+GRADE=130sq_metal checks-bad`` on the recorded layout gave every expected
+miss: clock, power, utilisation four times, TopMetal2, scan, reset, views
+twice and the six spare cases.
 
 ``make revision-cones-metal`` compares release 1.6's RTL with release 1.7's
 and passes only when u_control.ack_rdata[0] alone differs; it proved 9,195 of

@@ -266,7 +266,9 @@ runs the bench at 7.692 ns, 18 of 18 passing, and CI does not run it twice.
 CI on commit 2fae34e, from a fresh clone with an empty HOME on an otherwise
 idle machine, gave 22 passed and 0 failed in 771 s, the last fifteen steps side
 by side in 674 s; release 1.7's lock, design, bench, REVISION bench file and
-cone comparison took 248 s of that, and the hold-off testbench 1 s.
+cone comparison took 248 s of that, and the hold-off testbench 1 s. On
+d1c4252, after the release run and in the same way, CI gave 22 passed and 0
+failed in 886 s, the last group in 740 s.
 CI on commit 566817a, from a fresh clone with an empty HOME and only release
 1.3's DRC with the kit's extra rules (one core) running beside it, gave 14
 passed and 0 failed in 786 s, the last seven steps side by side in 649 s.

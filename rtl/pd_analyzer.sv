@@ -201,6 +201,7 @@ module pd_analyzer #(
   logic        fifo_nonempty;
   logic [3:0]  overflow_count_inc;
   logic        capture_busy;
+  logic        capture_idle;
 
   // Canceller to detectors
   logic [1:0]  lane_hit;
@@ -291,6 +292,8 @@ module pd_analyzer #(
     .busy               (capture_busy)
   );
 
+  assign capture_idle = ~capture_busy;
+
   pd_canceller #(
     .TAPS (TAPS)
   ) u_canceller (
@@ -300,6 +303,8 @@ module pd_analyzer #(
     .pair_sample0      (pair_sample0),
     .pair_sample1      (pair_sample1),
     .flag              (flag),
+    .armed             (armed),
+    .capture_idle      (capture_idle),
     .cfg_delay         (cfg_delay),
     .cfg_rate          (cfg_rate),
     .cfg_train_rate    (cfg_train_rate),

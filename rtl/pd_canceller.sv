@@ -15,6 +15,8 @@ module pd_canceller
   input  logic [11:0] pair_sample0,
   input  logic [11:0] pair_sample1,
   input  logic [5:0]  flag,
+  input  logic        armed,
+  input  logic        capture_idle,
   input  logic [7:0]  cfg_delay,
   input  logic [3:0]  cfg_rate,
   input  logic [3:0]  cfg_train_rate,
@@ -76,12 +78,19 @@ module pd_canceller
   logic [1:0]            taken_count;
   logic [1:0]            dropped_count;
 
+  // Flags count only while acquisition is armed, so no window opens for
+  // samples that follow another stretch of acquisition. Flags of the drive
+  // valid that re-arms the block arrive with ARMED set and are taken.
+  logic [EDGE_TYPES-1:0] flag_armed;
+
+  assign flag_armed = flag & {EDGE_TYPES{armed}};
+
   always_comb begin
     flag_count = '0;
     for (int e = EDGE_TYPES - 1; e >= 0; e--) begin
       flag_rank[e] = flag_count;
-      flag_taken[e] = flag[e] && flag_count < 3'd3;
-      flag_count = flag_count + {2'd0, flag[e]};
+      flag_taken[e] = flag_armed[e] && flag_count < 3'd3;
+      flag_count = flag_count + {2'd0, flag_armed[e]};
     end
   end
 
@@ -275,7 +284,13 @@ module pd_canceller
   assign fetch_go[1] = phase & fetch_want[1];
   assign fetch_go[2] = ~phase & ~clear_run & fetch_want[2];
 
-  // Window registers
+  // Window registers. Once disarmed, the windows cover the pairs still in
+  // the FIFO and end when the converter side has stopped and the FIFO is
+  // empty.
+  logic window_stop;
+
+  assign window_stop = ~armed & capture_idle;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_open <= '0;
@@ -289,7 +304,7 @@ module pd_canceller
         win_fetch[w] <= '0;
         win_addr[w] <= '0;
       end
-    end else if (clear_active) begin
+    end else if (clear_active || window_stop) begin
       win_open <= '0;
     end else begin
       for (int w = 0; w < WINDOWS; w++) begin
@@ -427,9 +442,9 @@ module pd_canceller
   assign a_addr = phase ? win_addr[1] : win_addr[0];
 
   // Port B: window 2 on even cycles; refresh write, else ring read, on odd ones.
-  // A write to the word that port A reads in the same cycle waits, since the
-  // macro has no collision handling.
-  assign write_go = phase & ~clear_run & head_valid & ~(a_en && a_addr == head_addr);
+  // The write buffer offers no entry for the word that port A reads in the
+  // same cycle, since the macro has no collision handling.
+  assign write_go = phase & ~clear_run & head_valid;
   assign ring_go = phase & ~clear_run & ~write_go & tpl_req & (ring_state == RING_IDLE);
   assign b_en = clear_run | write_go | ring_go | fetch_go[2];
   assign b_we = clear_run | write_go;
@@ -788,6 +803,8 @@ module pd_canceller
     .insert_data1  (refresh1),
     .lane_hit      (lane_hit),
     .trained       (trained),
+    .block_en      (a_en),
+    .block_addr    (a_addr),
     .pop           (write_go),
     .head_valid    (head_valid),
     .head_addr     (head_addr),

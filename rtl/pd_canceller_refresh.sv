@@ -13,6 +13,8 @@ module pd_canceller_refresh #(
   input  logic [15:0] insert_data1,
   input  logic [1:0]  lane_hit,
   input  logic [5:0]  trained,
+  input  logic        block_en,
+  input  logic [8:0]  block_addr,
   input  logic        pop,
   output logic        head_valid,
   output logic [8:0]  head_addr,
@@ -156,70 +158,137 @@ module pd_canceller_refresh #(
     end
   end
 
-  // Two-entry write buffer, head in entry 0
-  logic [1:0]  count;
-  logic [8:0]  next_addr;
-  logic [1:0]  next_mask0;
-  logic [1:0]  next_mask1;
-  logic [31:0] next_data0;
-  logic [31:0] next_data1;
-  logic        take;
+  // Write buffer, oldest entry first. Port B writes the oldest entry whose
+  // word port A is not reading in this cycle, so a window that reads behind
+  // the writes costs a slot only when one entry waits. Two entries of one
+  // word are blocked together and keep their order.
+  localparam int ENTRIES = 3;
 
-  assign take = pop & head_valid;
+  logic [ENTRIES-1:0] entry_valid;
+  logic [8:0]         entry_addr [ENTRIES];
+  logic [1:0]         entry_mask0 [ENTRIES];
+  logic [1:0]         entry_mask1 [ENTRIES];
+  logic [31:0]        entry_data0 [ENTRIES];
+  logic [31:0]        entry_data1 [ENTRIES];
+  logic [ENTRIES-1:0] entry_free;
+  logic [ENTRIES-1:0] pick;
+  logic               older_free;
+  logic               take;
+  logic               full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-      head_addr <= '0;
-      head_mask0 <= '0;
-      head_mask1 <= '0;
-      head_data0 <= '0;
-      head_data1 <= '0;
-      next_addr <= '0;
-      next_mask0 <= '0;
-      next_mask1 <= '0;
-      next_data0 <= '0;
-      next_data1 <= '0;
-    end else if (flush) begin
-      // The head turns into the clear word: port B writes it at the clear address
-      count <= '0;
-      head_mask0 <= 2'b11;
-      head_mask1 <= 2'b11;
-      head_data0 <= '0;
-      head_data1 <= '0;
-    end else begin
-      if (take && count == 2'd2) begin
-        head_addr <= next_addr;
-        head_mask0 <= next_mask0;
-        head_mask1 <= next_mask1;
-        head_data0 <= next_data0;
-        head_data1 <= next_data1;
-      end
-      if (push && (count == 2'd0 || (take && count == 2'd1))) begin
-        head_addr <= push_addr;
-        head_mask0 <= push_mask0;
-        head_mask1 <= push_mask1;
-        head_data0 <= push_data0;
-        head_data1 <= push_data1;
-      end
-      if (push && ((count == 2'd1 && !take) || (count == 2'd2 && take))) begin
-        next_addr <= push_addr;
-        next_mask0 <= push_mask0;
-        next_mask1 <= push_mask1;
-        next_data0 <= push_data0;
-        next_data1 <= push_data1;
-      end
-      if (push && !take && count != 2'd2) begin
-        count <= count + 2'd1;
-      end else if (take && !push) begin
-        count <= count - 2'd1;
-      end
-      // A full buffer drops the write, which the port B schedule must never allow
-      assert (!(push && !take && count == 2'd2));
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_free[i] = entry_valid[i] & ~(block_en && entry_addr[i] == block_addr);
+    end
+    pick[0] = entry_free[0];
+    older_free = entry_free[0];
+    for (int i = 1; i < ENTRIES; i++) begin
+      pick[i] = entry_free[i] & ~older_free;
+      older_free = older_free | entry_free[i];
     end
   end
 
-  assign head_valid = count != 2'd0;
-  assign pending = head_valid | held_any | (|lag_valid0) | (|lag_valid1);
+  assign head_valid = |entry_free;
+  assign take = pop & head_valid;
+
+  always_comb begin
+    head_addr = entry_addr[0];
+    head_mask0 = entry_mask0[0];
+    head_mask1 = entry_mask1[0];
+    head_data0 = entry_data0[0];
+    head_data1 = entry_data1[0];
+    for (int i = 1; i < ENTRIES; i++) begin
+      if (pick[i]) begin
+        head_addr = entry_addr[i];
+        head_mask0 = entry_mask0[i];
+        head_mask1 = entry_mask1[i];
+        head_data0 = entry_data0[i];
+        head_data1 = entry_data1[i];
+      end
+    end
+  end
+
+  // Remove the written entry, close the gap, then append the push
+  logic [ENTRIES-1:0] kept_valid;
+  logic [8:0]         kept_addr [ENTRIES];
+  logic [1:0]         kept_mask0 [ENTRIES];
+  logic [1:0]         kept_mask1 [ENTRIES];
+  logic [31:0]        kept_data0 [ENTRIES];
+  logic [31:0]        kept_data1 [ENTRIES];
+  logic [ENTRIES-1:0] shift_up;
+  logic [ENTRIES-1:0] append;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      shift_up[i] = 1'b0;
+      for (int j = 0; j <= i; j++) begin
+        shift_up[i] = shift_up[i] | (take & pick[j]);
+      end
+    end
+    for (int i = 0; i < ENTRIES - 1; i++) begin
+      kept_valid[i] = shift_up[i] ? entry_valid[i+1] : entry_valid[i];
+      kept_addr[i] = shift_up[i] ? entry_addr[i+1] : entry_addr[i];
+      kept_mask0[i] = shift_up[i] ? entry_mask0[i+1] : entry_mask0[i];
+      kept_mask1[i] = shift_up[i] ? entry_mask1[i+1] : entry_mask1[i];
+      kept_data0[i] = shift_up[i] ? entry_data0[i+1] : entry_data0[i];
+      kept_data1[i] = shift_up[i] ? entry_data1[i+1] : entry_data1[i];
+    end
+    kept_valid[ENTRIES-1] = entry_valid[ENTRIES-1] & ~shift_up[ENTRIES-1];
+    kept_addr[ENTRIES-1] = entry_addr[ENTRIES-1];
+    kept_mask0[ENTRIES-1] = entry_mask0[ENTRIES-1];
+    kept_mask1[ENTRIES-1] = entry_mask1[ENTRIES-1];
+    kept_data0[ENTRIES-1] = entry_data0[ENTRIES-1];
+    kept_data1[ENTRIES-1] = entry_data1[ENTRIES-1];
+  end
+
+  always_comb begin
+    append[0] = push & ~kept_valid[0];
+    for (int i = 1; i < ENTRIES; i++) begin
+      append[i] = push & ~kept_valid[i] & kept_valid[i-1];
+    end
+  end
+
+  assign full = &kept_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_addr[i] <= '0;
+        entry_mask0[i] <= '0;
+        entry_mask1[i] <= '0;
+        entry_data0[i] <= '0;
+        entry_data1[i] <= '0;
+      end
+    end else if (flush) begin
+      // Entry 0 turns into the clear word: port B writes it at the clear address
+      entry_valid <= '0;
+      entry_mask0[0] <= 2'b11;
+      entry_mask1[0] <= 2'b11;
+      entry_data0[0] <= '0;
+      entry_data1[0] <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_valid[i] <= kept_valid[i];
+        entry_addr[i] <= kept_addr[i];
+        entry_mask0[i] <= kept_mask0[i];
+        entry_mask1[i] <= kept_mask1[i];
+        entry_data0[i] <= kept_data0[i];
+        entry_data1[i] <= kept_data1[i];
+        if (append[i]) begin
+          entry_valid[i] <= 1'b1;
+          entry_addr[i] <= push_addr;
+          entry_mask0[i] <= push_mask0;
+          entry_mask1[i] <= push_mask1;
+          entry_data0[i] <= push_data0;
+          entry_data1[i] <= push_data1;
+        end
+      end
+      // A full buffer drops the write, which the port B schedule must never allow
+      assert (!(push && full));
+    end
+  end
+
+  assign pending = (|entry_valid) | held_any | (|lag_valid0) | (|lag_valid1);
 
 endmodule

@@ -68,6 +68,10 @@ CTS_PAD_STEP_NS := 0.09
 # Cells of the tree below the trunk; empty lets the tree builder pick them
 # (releases 1.0 to 1.2)
 CTS_BUF_LIST :=
+# Cell that drives each cluster of registers, and the slew that the leaves
+# aim at, at the slow corner; empty lets the tree builder pick them
+CTS_SINK_BUFFER :=
+CTS_LEAF_SLEW_NS :=
 
 # Repair after the tree
 SETUP_SLACK_MARGIN := 0.0
@@ -87,6 +91,6 @@ FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # The stages from the clock tree on hash these beside the settings above.
 TREE_SETTINGS := CTS_ROOT_BUFFER CTS_TAP_BUFFER CTS_TAP_OFFSETS CTS_TRUNK_BUFFER CTS_TRUNK_SPACING CTS_CLUSTER_SIZE \
-  CTS_MAX_SKEW CTS_TARGET_NS CTS_SRAM_MIN_NS CTS_PAD_CELL CTS_PAD_STEP_NS CTS_BUF_LIST SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTED_HOLD_MARGIN BALANCE_ROUNDS \
+  CTS_MAX_SKEW CTS_TARGET_NS CTS_SRAM_MIN_NS CTS_PAD_CELL CTS_PAD_STEP_NS CTS_BUF_LIST CTS_SINK_BUFFER CTS_LEAF_SLEW_NS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ROUTED_HOLD_MARGIN BALANCE_ROUNDS \
   ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER ANTENNA_CELL FILL_CELLS
 export $(TREE_SETTINGS)

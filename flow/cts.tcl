@@ -352,6 +352,12 @@ set cts_cells {}
 if {$::env(CTS_BUF_LIST) ne ""} {
   set cts_cells [list -buf_list $::env(CTS_BUF_LIST)]
 }
+if {$::env(CTS_SINK_BUFFER) ne ""} {
+  lappend cts_cells -sink_clustering_buffer $::env(CTS_SINK_BUFFER)
+}
+if {$::env(CTS_LEAF_SLEW_NS) ne ""} {
+  lappend cts_cells -max_slew $::env(CTS_LEAF_SLEW_NS)
+}
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) {*}$cts_cells
 
 set ::clock_tree_built 1

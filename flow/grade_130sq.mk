@@ -1,7 +1,7 @@
-# Settings of pd_analyzer_130sq, release 1.6: release 1.5 (flow/grade_130ar.mk)
+# Settings of pd_analyzer_130sq, release 1.8: release 1.5 (flow/grade_130ar.mk)
 # in a square outline, included by the Makefile under GRADE=130sq after
-# flow/config.mk. The RTL is release 1.5's with REVISION at 0x0106
-# (grade/revision_0106.patch on top of grade/revision.patch); constraints,
+# flow/config.mk. The RTL is rtl/ with the patches of eco/, and REVISION at
+# 0x0108 (grade/revision.patch, then grade/revision_0108.patch); constraints,
 # pins, power grid, tree of inverters and spare stage are release 1.5's,
 # placed by the same scripts from the new core. The bank block of release
 # 1.5 is two banks wide and does not fit beside the template column in a
@@ -9,8 +9,8 @@
 include flow/grade_130ar.mk
 
 # RTL
-GRADE_PATCHES := grade/revision.patch grade/revision_0106.patch
-REVISION_EXPECTED := 0106
+GRADE_PATCHES := grade/revision.patch grade/revision_0108.patch
+REVISION_EXPECTED := 0108
 
 # Outline
 # Sized as release 1.5 from its cells with scan twins, macros and spare
@@ -55,3 +55,18 @@ CLOCK_TAPS := flow/clock_taps_130sq.csv
 SPARE_REACH_FROM_FREE := 1
 FLOW_SETTINGS += SPARE_REACH_FROM_FREE
 export SPARE_REACH_FROM_FREE
+
+# The converter and ring regions get a cluster within this distance of
+# every one of their flops, 50 um inside the spare check's bound of 400 um
+# to leave room for legalisation.
+SPARE_REGION_REACH := 350
+FLOW_SETTINGS += SPARE_REGION_REACH
+export SPARE_REGION_REACH
+
+# Clock tree
+# The tree builder aims the leaves at the library's slew of 83.6 ps and on
+# this placement drives two thirds of the register clusters with inv_8,
+# 1.35 mW over release 1.6's tree. An aim of 120 ps at the slow corner
+# leaves the clock pins at about 61 ps typical, against sign-off's 150 ps,
+# and lets inv_4 drive most clusters.
+CTS_LEAF_SLEW_NS := 0.12

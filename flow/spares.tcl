@@ -368,6 +368,48 @@ foreach region {adc ring} {
   }
 }
 
+# A converter or ring flop placed away from the rest of its region (the
+# overflow count sits beside the core's statistics) gets the cluster
+# nearest to it, until every flop of the region has a cluster of its own
+# clock within SPARE_REGION_REACH um.
+if {[info exists ::env(SPARE_REGION_REACH)] && $::env(SPARE_REGION_REACH) ne ""} {
+  foreach region {adc ring} {
+    for {set joined 0} {$joined < 10} {incr joined} {
+      set worst {}
+      foreach flop $flops {
+        if {[lindex $flop 2] ne $region} {
+          continue
+        }
+        set near 1e9
+        foreach cluster $clusters cluster_of $cluster_region {
+          if {$cluster_of eq $region} {
+            set near [expr {min($near, hypot([lindex $cluster 0] - [lindex $flop 0], [lindex $cluster 1] - [lindex $flop 1]))}]
+          }
+        }
+        if {$worst eq "" || $near > [lindex $worst 0]} {
+          set worst [list $near [lindex $flop 0] [lindex $flop 1]]
+        }
+      }
+      lassign $worst distance flop_x flop_y
+      if {$distance <= $::env(SPARE_REGION_REACH)} {
+        break
+      }
+      set keyed {}
+      set index 0
+      foreach cluster $clusters {
+        if {[lindex $cluster_region $index] ni {adc ring}} {
+          lappend keyed [list [expr {hypot([lindex $cluster 0] - $flop_x, [lindex $cluster 1] - $flop_y)}] $index]
+        }
+        incr index
+      }
+      set item [lindex [lsort -real -index 0 $keyed] 0]
+      lset cluster_region [lindex $item 1] $region
+      puts [format "cluster %d joins region %s for a flop at %.1f %.1f, %.0f um from the region's clusters" \
+        [lindex $item 1] $region $flop_x $flop_y $distance]
+    }
+  }
+}
+
 # Cells of a cluster
 # Kinds in order of placement; each input is tied, the first eight to the
 # tie-high cell and the rest in turn to the tie-low cells.

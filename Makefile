@@ -3,17 +3,14 @@
 DESIGN := pd_analyzer
 TAPS ?=
 
-# ECO=1 builds the functional ECO of eco/ on the released layout, in a
-# folder of its own. Release 1.0 builds without it, as it always did.
+# GRADE=130sq builds the product, release 1.8 (flow/grade_130sq.mk), in a
+# folder of its own; make signoff and CI build only that. The settings of
+# the earlier releases stay here: release 1.0 (no ECO or GRADE), its ECO
+# (ECO=1, release 1.1), GRADE=130, 130lp, 130sp and 130ar (releases 1.2 to
+# 1.5) and the change in metal GRADE=130sq_metal (release 1.7). They build
+# and sign off those releases at commit 7792d93; from this tree they would
+# take release 1.8's canceller.
 ECO ?=
-# GRADE=130 builds the 130 MHz grade: the release 1.1 RTL (the patches of
-# eco/ on rtl/) laid out afresh by the same flow with clk_core at 7.692 ns,
-# on the release floorplan and pins, in a folder of its own. GRADE=130lp
-# builds the grade after power recovery (flow/grade_130lp.mk), GRADE=130sp
-# that with spare cells and the REVISION register (flow/grade_130sp.mk), and
-# GRADE=130ar that in a smaller outline (flow/grade_130ar.mk), GRADE=130sq
-# that in a square outline (flow/grade_130sq.mk), and GRADE=130sq_metal
-# release 1.6 changed in metal alone (flow/grade_130sq_metal.mk).
 GRADE ?=
 RELEASE_BUILD := build/$(DESIGN)
 ifneq ($(ECO),)
@@ -492,69 +489,35 @@ FUNC_SDC := $(SDC_FILE)
 include checks.mk
 include tools/revision_bench.mk
 include tools/holdoff_bench.mk
+include tools/canceller_bench.mk
 include cones.mk
 
 # Sign-off
-# make signoff brings every release up to date and signs it off: release
-# 1.0, the ECO (release 1.1), the 130 MHz grade (release 1.2), the grade
-# after power recovery (release 1.3), the base with spare cells (release
-# 1.4), that in a smaller outline (release 1.5), that in a square outline
-# (release 1.6) and release 1.6 changed in metal (release 1.7). Each
-# release's views, the sign-off command and the own checks run even where
-# one before them fails, so that one run lists every miss, and the target
-# fails if any step of any release did. Only SIGNOFF PASS passes the
-# command's step; SIGNOFF OPEN still has failed items, which stand in
-# signoff/pending.
-#
-# Releases run side by side, SIGNOFF_JOBS at a time, each stage at its own
-# THREADS, so the layouts are those of a serial run. A release built on
-# another's layout waits for that release's checks (1.1 after 1.0, 1.7 after
-# 1.6), because both work in its build folder, and the grades' checks wait
-# for release 1.1's layout, which their frozen tables read.
+# make signoff brings the product's release up to date from its sources
+# (release 1.8, level pd_analyzer_130sq, GRADE=130sq) and signs it off. Its
+# views, the sign-off command and the own checks run even where one before
+# them fails, so that one run lists every miss, and the target fails if any
+# step did. Only SIGNOFF PASS passes the command's step; SIGNOFF OPEN still
+# has failed items, which stand in signoff/pending.
 SIGNOFF_COMMAND ?= signoff
 SIGNOFF_CONFIG := signoff/$(notdir $(BUILD)).toml
 SIGNOFF_LOGS := $(BUILD)/signoff_run
-SIGNOFF_JOBS ?= 3
 OWN_CHECKS := check-clock check-power check-utilisation check-tm2 check-scan check-reset \
-  $(if $(SPARE_CELLS),check-spares revision-bench revision-bench-netlist) $(METAL_CHECKS)
+  $(if $(SPARE_CELLS),check-spares revision-bench revision-bench-netlist) $(METAL_CHECKS) \
+  $(if $(filter $(PRODUCT_GRADE),$(GRADE)),canceller-bench)
 SIGNOFF_STEPS := views command $(OWN_CHECKS)
 
-RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
-release_vars_1.0 := ECO=
-release_vars_1.1 := ECO=1
-release_vars_1.2 := GRADE=130
-release_vars_1.3 := GRADE=130lp
-release_vars_1.4 := GRADE=130sp
-release_vars_1.5 := GRADE=130ar
-release_vars_1.6 := GRADE=130sq
-release_vars_1.7 := GRADE=130sq_metal
-release_build_1.0 := $(RELEASE_BUILD)
-release_build_1.1 := build/$(DESIGN)_eco
-$(foreach release,1.2 1.3 1.4 1.5 1.6 1.7,$(eval release_build_$(release) := build/$(DESIGN)_$(patsubst GRADE=%,%,$(release_vars_$(release)))))
-
-.PHONY: signoff signoff-releases signoff-layout signoff-gds signoff-checks signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
+.PHONY: signoff signoff-layout signoff-gds signoff-checks signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))
 .NOTPARALLEL: signoff-steps
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k --output-sync=target signoff-releases || status=1; \
+	$(MAKE) --no-print-directory GRADE=$(PRODUCT_GRADE) signoff-layout || status=1; \
 	echo "== make signoff"; \
-	cat $(foreach release,$(RELEASES),$(release_build_$(release))/signoff_run/summary.txt) 2>/dev/null; \
+	cat $(PRODUCT_BUILD)/signoff_run/summary.txt 2>/dev/null; \
 	exit $$status
 
-signoff-releases: $(foreach release,1.1 1.6 1.7 1.2 1.3 1.4 1.5,signoff-checks-$(release))
-
-signoff-layout-%:
-	$(MAKE) --no-print-directory $(release_vars_$*) signoff-gds
-
-signoff-checks-%: signoff-layout-%
-	$(MAKE) --no-print-directory $(release_vars_$*) signoff-checks
-
-signoff-layout-1.1: signoff-checks-1.0
-signoff-layout-1.7: signoff-checks-1.6
-$(foreach release,1.2 1.3 1.4 1.5 1.6,$(eval signoff-checks-$(release): signoff-layout-1.1))
-
-# One release alone
+# One level alone, in the folder of its settings
 signoff-layout: signoff-gds
 	$(MAKE) --no-print-directory signoff-checks
 

@@ -54,7 +54,7 @@ verification document.
      - After the post-reset clear every template is zero; the first edge looks like a pulse, its refresh is cancelled, and the template never learns.
      - high
      - Edge types start untrained; detections in their windows are ignored and their windows refresh at a training rate until TRAIN_EDGES edges; RETRAIN restarts this.
-     - Bench run training: transients on every type from reset, no records after training; a changed transient, RETRAIN, and again none.
+     - Bench run training: transients on every type from reset, no records after training; a changed transient, RETRAIN, and again none. That no records follow training holds where training leaves the residual below the start threshold, as it does for the bench's transients of at most 230 counts at the reset values.
    * - R8
      - A near-threshold pulse at offset 150 is flagged after the window has closed, so a lag of 16 cycles writes it into the template before the detection.
      - medium
@@ -427,3 +427,29 @@ the first change that uses spare gates and flops (integration notes, release
      - medium
      - A patch reuses every start-netlist net whose random-value signature matches a node of a new cone, takes only the rest from spares, and its record gives the demand both ways.
      - A rule for the first change that uses spare gates; no run covers it yet.
+
+Findings on the canceller of release 1.7
+----------------------------------------
+
+Two faults of the edge canceller were found at the ports of release 1.7, with
+TAPS 6 and 10. Release 1.8 mends both in the RTL and is laid out afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A refresh write is lost when a later window of one edge type reads, about LAG + 9 pairs behind an earlier one, the words that the earlier one is writing. The write waits while port A reads its word, and since both advance one word per two pairs they meet again on every following word, so each write loses a slot until the two-entry buffer overflows and drops one (TAPS 6, pairs at 10 ns against a 7.4 to 8.7 ns core clock, one word in both lanes kept its value from before the window).
+     - high
+     - The write buffer holds three entries, and port B writes the oldest entry whose word port A is not reading in that cycle, so a meeting costs a slot only while a single entry waits. The read keeps its timing, and it returns the word before or after the write.
+     - make canceller-bench, case refresh_meet (every word of the type in both lanes read through the ring after each episode, swept over four core periods, six pauses and three flag positions, at TAPS 6 and 10), with the two-entry buffer of release 1.7 as its bad input; make canceller-stress and make canceller-distance (runs/canceller.rst).
+   * - K2
+     - A flag taken while acquisition is not armed opens a window that waits for pairs, and its template is subtracted from the first pairs after ENABLE returns, so a stream of zeros gives 7 or 8 records with the type's window context. The youngest three flags of a disarmed stretch and a window open when ENABLE falls do the same, and an untrained type's window can count a training edge from unrelated samples.
+     - high
+     - A flag opens a window only if acquisition is armed by its own drv_valid (so the flag that re-arms a stopped drive is taken), and a window open when ARMED falls covers the pairs taken before the fall and ends once the capture side is idle. The post-reset clear is one case of the rule.
+     - make canceller-bench, cases disarmed_flag, disarmed_three, open_at_disarm, flag_after_disarm, disarmed_counts and rearm_flag, with two bad inputs (flags taken whatever ARMED is; windows never ended by the disarm).

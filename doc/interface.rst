@@ -145,7 +145,7 @@ header, which carry raw histogram words.
    * - 60
      - polarity: 1 when the filter output at the peak was negative
    * - 59:53
-     - phase bin, drv_angle[15:9] as registered in the cycle in which the peak was found
+     - phase bin, drv_angle[15:9] as last taken (drv_valid at 1) on or before the 14th or 15th clk_core edge after the clk_adc edge that takes the peak pair
    * - 52:47
      - amplitude bin (see below)
    * - 46:31
@@ -157,11 +157,19 @@ header, which carry raw histogram words.
    * - 12:10
      - window context: edge type of the youngest window that covered the peak pair, 7 when none
    * - 9:0
-     - timestamp: bits 15:6 of the timebase in the cycle in which the peak was found
+     - timestamp: bits 15:6 of the timebase as it stands after that same clk_core edge
 
 The amplitude bin of a peak P is {p, P[p-1:p-2]}, where p is the position of the
 leading one of P (0 to 15) and bits below bit 0 read as 0. P = 0x0001 gives bin 0,
 P = 0x0180 gives {8, 2'b10} = 34, P = 0xFFFF gives 63.
+
+The 14 or 15 edges of the phase bin and timestamp are counted with clk_adc at
+100 MHz. The pair is written to the FIFO on the next clk_adc edge, and the first
+stage of the pointer synchronizer takes it on the second or third clk_core edge,
+depending on where the two clocks fall. Twelve more edges follow: two further
+synchronizer stages, the pop, five canceller stages and four detector stages.
+This holds while no earlier pair waits in the FIFO; each pair waiting ahead of
+the peak pair adds one edge.
 
 .. list-table:: Segment header (bits 63:62 = 10)
    :header-rows: 1
@@ -170,7 +178,7 @@ P = 0x0180 gives {8, 2'b10} = 34, P = 0xFFFF gives 63.
    * - Bits
      - Field
    * - 55:48
-     - dump number, counted from 0 after reset, one per DUMP command that starts a dump (an ignored DUMP is not counted), wrapping after 255
+     - dump number, counted from 0 after reset, so that the first dump is number 0 and every later DUMP that starts a dump adds one (an ignored DUMP is not counted), wrapping after 255
    * - 36:32
      - segment number, 0 to 31
    * - 10:9
@@ -243,6 +251,9 @@ Every record written to the event log also increments its count. The count is
 written within 6 core cycles of the record leaving the tagger, and the
 increment is never lost, also when records follow each other in the same word or
 bin (each word holds four counts).
+
+A dump reads the counts and leaves them as they are. Only the clear that follows
+rst_core_n sets them to 0.
 
 Register ring
 -------------
@@ -420,8 +431,9 @@ ignore writes. Fields not listed read 0.
 The timebase counts core cycles from the end of reset. Counters are 32 bits, wrap,
 and clear on reset. A SNAPSHOT command copies the timebase and every counter in one
 cycle, and the read-only registers at 0x0030 to 0x003C return those copies until
-the next SNAPSHOT. The two throughput figures are 2 * PAIRS / FIFO_BUSY (samples
-per cycle while samples wait) and QUEUE_BUSY / RECORDS (busy cycles per record).
+the next SNAPSHOT. They read 0 after a core reset until the first SNAPSHOT. The
+two throughput figures are 2 * PAIRS / FIFO_BUSY (samples per cycle while samples
+wait) and QUEUE_BUSY / RECORDS (busy cycles per record).
 
 Template word w of a lane holds the two 16-bit template samples of offsets 2(w mod
 80) and 2(w mod 80) + 1 of edge type w div 80, the even offset in bits 15:0. Words
@@ -442,13 +454,27 @@ Each lane's residual for a pair with sample x is
 
 where the sum runs over the open windows that cover the pair, T_w is the template
 sample of window w's edge type at that window's offset, and sat16 saturates to
--32768 to 32767. A flag of edge type e taken in cycle n opens a window; the first
-pair taken from the FIFO after cycle n is the window's pair 0, and offsets 0 to 159
-are the pairs DELAY to DELAY + 159. A window is open from its flag through
-its DELAY and its 160 offsets. At most three windows are open. Up to three flags
-of one cycle are taken, highest-numbered first, so the lowest-numbered flag taken
-opens the youngest window; the rest are dropped and counted. A flag that finds all three windows open ends the oldest one and
-counts in WINDOWS_CUT.
+-32768 to 32767.
+
+A flag of edge type e opens a window if acquisition is armed by the drv_valid
+that carries it, that is, if CONTROL.ENABLE is 1 and CLEAR_DONE is set in that
+cycle. A flag that comes with the drv_valid that re-arms the block after the drive
+has stopped therefore opens a window. A flag taken while ENABLE is 0 or during the
+post-reset clear opens none and is not counted. For a flag taken in cycle n, the
+first pair taken from the FIFO after cycle n is the window's pair 0, and offsets 0
+to 159 are the pairs DELAY to DELAY + 159. A window is open from its flag through
+its DELAY and its 160 offsets, and keeps the DELAY that it was opened with. When
+ARMED falls, an open window still covers the pairs taken before the fall, and ends
+once the converter side has followed ARMED and the FIFO is empty, a few core cycles
+later. If ARMED rises again before that, the window goes on.
+
+At most three windows are open. Up to three flags of one cycle are taken,
+highest-numbered first, so the lowest-numbered flag taken opens the youngest
+window; the rest are dropped and counted. A flag that finds all three windows open
+ends the oldest one and counts in WINDOWS_CUT. The oldest window ends in the flag's
+cycle, so a pair taken from the FIFO in that cycle is covered by neither window. If
+that pair was due to be the oldest window's offset 159, the window still counts as
+cut and is no training edge.
 
 Refresh. For a pair covered by exactly one window of type e at offset o, the
 template sample becomes T + ((16 x - T) >>> k), with k = TRAIN_RATE while e is
@@ -463,9 +489,24 @@ are not refreshed.
 Training. After the clear and after RETRAIN an edge type is untrained. A window of
 an untrained type counts as a training edge when it covered all 160 offsets with
 no other window open at any of them. After TRAIN_EDGES such edges the type is
-trained. A pulse in a lane is dropped, and counted in PULSES_IGNORED, when any pair
-from TAPS - 1 pairs before its start to its end was covered by a window of an
-untrained type.
+trained. TRAIN_EDGES is compared when a training edge completes, so 0 acts as 1
+and a lowered value takes effect at the type's next training edge. A window that
+is open when RETRAIN takes effect still counts if it completes alone, unless its
+last pair is taken in that cycle or the one before. A pulse in a lane is dropped,
+and counted in PULSES_IGNORED, when any pair from TAPS - 1 pairs before its start
+to its end was covered by a window of an untrained type.
+
+Each refresh at rate k leaves 1 - 2^-k of the template's error at its offset.
+Training from the cleared template therefore leaves (1 - 2^-TRAIN_RATE)^TRAIN_EDGES
+of the transient in the residual (1/16 at the reset values). A discharge inside a
+training window is learned at 2^-TRAIN_RATE of its size, because writes of an
+untrained type are never cancelled. Once the type is trained, a residual that
+starts a pulse cancels its own refresh, so a template error above the start
+threshold, from training or from a later change of the transient, stays until
+RETRAIN. It shows as records with the type's window context at the same offsets
+after every edge. As an example, at the reset values (tap 0 alone at 0x40) a
+transient of x counts leaves a residual of x after training, which gives m = x/2
+and passes the start threshold wherever x is above about 400 counts.
 
 Matched filter and detection, per lane and per pair, with h[0] the newest residual::
 
@@ -520,10 +561,14 @@ Conflicts and ordering
      - The frame returns NOT_READY and starts nothing.
    * - DUMP while a dump runs
      - Ignored; DUMP_NUMBER does not change.
+   * - TREE or LEAF_LABELS written during a dump
+     - The tree is walked after the dump's last histogram word has been read, one level per cycle. Each node's TREE register is read in the cycle in which the walk reaches it and LEAF_LABELS after the last level, so the walk uses the registers as they are then. A write that takes effect no later than the cycle in which the DMA output takes data beat 55 of segment 31 (counted from 0) applies to the whole walk, and one that takes effect after the result beat enters the DMA output applies only to later dumps. A write that lands in between may apply to all, part or none of the walk.
    * - Ring write against the core's own register changes
      - None can meet: the core writes no register, and COMMAND bits act for one cycle and read 0.
-   * - Canceller read on port A and refresh write on port B of one template word in one cycle (two windows of one type about LAG pairs apart)
-     - The read returns the word before or after the write; which one is free.
+   * - Canceller read on port A and refresh write on port B of one template word in one cycle (two windows of one edge type)
+     - The write never takes that cycle: port B writes another waiting refresh, or the write waits for the next write slot. With pairs on every core cycle and no other window open, a later window whose pair 0 comes LAG + 9 or more pairs after the earlier window's pair 0 reads every word that the earlier one refreshed as the new word. A window that starts closer may read either value for each word. At 10 ns pairs on a 7.692 ns core clock the new word is read from LAG + 10 on.
+   * - Refresh writes against port B's write slots
+     - Port B takes one refresh write every two core cycles, and a window that covers pairs alone needs one word every two pairs. With pairs at 100 MHz no refresh write is lost while flags come at least four core cycles apart. Flags closer together can give windows that each cover an odd number of pairs alone, which needs more slots than port B has, and a refresh write can then be lost; which one is free.
 
 Resets
 ------
@@ -548,7 +593,7 @@ three edges of the slowest receiving clock plus one.
      - all core logic and the converter side. The ring keeps forwarding. A frame whose byte 1 passes on the fourth ring_clk edge after the assertion or later answers NOT_READY; a frame accepted before that starts nothing. A ring access in progress is abandoned and RESULT_VALID is cleared. The result bytes keep the last read, except that a read whose answer was already on its way may still change them once. The clear sweep runs after release (512 cycles), then CLEAR_DONE is set. dma_valid is 0 from assertion.
    * - rst_ring_n
      - 200 ns
-     - the ring node. ring_out_frame is 0 while it is low. A core access already taken completes inside the core and is not reported.
+     - the ring node. ring_out_frame is 0 while it is low. RESULT_VALID reads 0, and bytes 4 to 7 read 0 until the next read completes. A core access already taken completes inside the core and is not reported.
 
 A synchronizer may resolve its release one edge late, so for each reset there is an
 edge from which the first access is always served and an edge before it on which

@@ -1,21 +1,22 @@
 Integration notes
 =================
 
-pd_analyzer is a flat hard macro of 2207.52 x 1583.82 um with seven SRAMs inside,
-its supplies on TopMetal1 and its signal pins on Metal2 and Metal3 along the west,
-south and east edges. These notes give the chip team what the block needs from the
-chip and what the views hold. Figures come from the release run named in the README.
+pd_analyzer is a flat hard macro with seven SRAMs inside, its supplies on
+TopMetal1 and its signal pins on Metal2 and Metal3 along the west, south and
+east edges. The release for new chips is 1.8, pd_analyzer_130sq, a square
+macro of 1724.64 x 1727.46 um with the footprint of release 1.6 (section
+"Release 1.8" below). These notes give the chip team what the block needs
+from the chip and what the views hold. The sections on releases 1.0 to 1.7
+describe those releases, which build at commit 7792d93. Figures come from the
+release run named in the README.
 
 Views
 -----
 
-``make views`` builds the hand-off set from the final database into
-build/pd_analyzer/views/ and checks it (flow/check_views.py, described in the
-checks document). ``make views ECO=1`` builds the set of release 1.1 from the
-ECO's database into build/pd_analyzer_eco/views/. The two sets have the same
-ports, pins, outline and clock latencies; release 1.1 adds two flops to chain 0
-and counts every FIFO drop across a converter reset (see the interface's
-reset table). pd_analyzer.sha256 lists the checksums of the set; it is written
+``make views GRADE=130sq`` builds the hand-off set of release 1.8 from the
+final database into build/pd_analyzer_130sq/views/ and checks it
+(flow/check_views.py, described in the checks document).
+pd_analyzer.sha256 lists the checksums of the set; it is written
 before the check and removed if the check fails, so it stands only beside a
 checked set.
 
@@ -864,3 +865,67 @@ the review stand for the first one:
   from spares, since the cones rebuilt whole from spare kinds need several
   XOR and XNOR gates where a cluster holds one of each. The record gives the
   demand both ways.
+
+Release 1.8: the canceller mended
+---------------------------------
+
+Release 1.8 (pd_analyzer_130sq) is the square macro of release 1.6 laid out
+afresh from RTL with the edge canceller mended, and REVISION at 0x0009 reads
+0x0108. It takes release 1.6's and 1.7's slot in a chip without a change of
+floorplan: the outline, the pin positions and layers, the obstructions and
+the supply pins of the LEF are release 1.6's (the LEF differs only in the
+pins' antenna figures), the pin order file and the constraints of the timing
+models are the same byte for byte, and so are the feed points. All base and
+metal masks are new, so it is a new base layer, not a stepping of release
+1.6. The views come from ``make views GRADE=130sq`` in
+build/pd_analyzer_130sq/views/.
+
+What the chip sees of the mend is in the interface document: a flag opens a
+window only while acquisition is armed by its own drv_valid, an open window
+ends once acquisition has stopped and the FIFO is empty, and no refresh write
+is lost when two windows of one type meet. The bench of releases 1.1 to 1.7
+gives the same records on release 1.8. Software that set ENABLE to 0 between
+bursts of acquisition no longer sees records from the previous burst's flags.
+
+The clk_core insertion from the timing models and the clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model latency (ns)
+     - Clock report mean (ns)
+     - Leaves, early to late with OCV (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.428 (2.359 to 2.498)
+     - 2.466
+     - 2.256 to 2.639
+   * - typical, 1.20 V, 25 C
+     - 1.521 (1.462 to 1.580)
+     - 1.556
+     - 1.397 to 1.671
+   * - fast, 1.32 V, -40 C
+     - 1.019 (0.966 to 1.072)
+     - 1.049
+     - 0.922 to 1.132
+
+The model latency is 2 ps longer than release 1.6's at the slow corner, 6 ps
+longer at the typical and 10 ps at the fast corner; the chip's tree keeps its
+balance within those. At the slow corner the earliest leaf lies 56 ps and the
+latest 61 ps inside the 2.2 to 2.7 ns window. The tree's leaves are built
+for a slew of 120 ps at the slow corner, and no clock pin sees more than
+62 ps at the typical corner.
+
+The scan chains hold 254, 109, 1,139 (five chains) and 1,140 flops, 7,198 in
+all (release 1.6: 254, 107 and 1,126 to 1,127). The spare stage placed 59
+clusters of 22 cells again, 1,298 cells with 118 flops: 53 clusters on
+clk_core, 3 on clk_adc and 3 on ring_clk. One of the clk_adc clusters and
+one of the ring_clk clusters stand by flops that this placement puts away
+from the rest of their domain (the converter's overflow count, 482 um from
+the capture clusters, and a ring_clk flop 476 um from the ring's). spare_list.csv gives
+every spare and revision pair with its place. REVISION's bits take their
+ties afresh: a later stepping of release 1.8 in metal alone reads 0x0109 and
+moves bit 0 from its tie-low to its tie-high, with the procedure and rules
+of release 1.7 above. Release 1.8's layout keeps no Metal2 free over the
+pairs either, so such a stepping should be planned first and may need more
+than two masks.

@@ -86,8 +86,14 @@ its start decision, and 4 pairs of margin; since pairs arrive at most once per
 cycle, a decision is never later than LAG pairs after the pulse's first pair. The
 cancellation works after the window has closed, because the entries stay in the
 lag line. At the lag line's end the two half-words of one word are merged into one
-write with the bit mask selecting the valid halves; a two-entry write buffer waits
-for an odd port B cycle.
+write with the bit mask selecting the valid halves, and a three-entry write buffer
+holds it for an odd port B cycle. The macro has no collision handling, so port B
+never writes the word that port A reads in the same cycle. It writes the oldest
+entry whose word port A is not reading instead. A window of the same type that
+trails a refreshing one by about LAG + 9 pairs reads each word just as it reaches
+the buffer's head, and with a buffer that only waits this costs a slot on every
+word; taking the next entry costs a slot only while a single entry waits. Two
+entries of one word are blocked together, so they stay in order.
 
 Training. Each type has a trained bit and a 8-bit count of training edges. A
 window of an untrained type that ran all 160 offsets alone counts one edge; at
@@ -102,7 +108,14 @@ arithmetic shift by k (0 to 15) and the sum stay in 16 bits because the result l
 between T and 16x.
 
 Window timing: a flag taken in cycle n allocates the window in cycle n + 1, and the
-first pair that enters the canceller after that is pair 0. Offsets run from pair
+first pair that enters the canceller after that is pair 0. Flags count only while
+acquisition is armed, since a template stands for the samples that follow its
+commutation and the samples of a later stretch of acquisition follow none of the
+flags taken in between. The canceller takes ARMED with the flags, both registered
+from the same drv_valid, so the flag that re-arms a stopped drive is taken. When
+ARMED falls the windows stay open for the pairs still in the FIFO and close once
+the capture side is idle (FIFO empty and the converter side disarmed); the clear
+holds them closed in the same way. Offsets run from pair
 DELAY. The alignment of a flag to the pair stream is therefore known only to one
 pair; a transient template learned from a flag that moves by one pair from edge to
 edge is learned as their average.
@@ -973,3 +986,36 @@ in Via1 and Metal2 alone, one more with a neighbour moved on Metal2, and six
 could not. A base that is laid out again should keep the Metal2 tracks over
 each pair free of other nets (a routing blockage on Metal2 over the two
 cells), which release 1.6's layout does not.
+
+Release 1.8: the canceller mended
+---------------------------------
+
+Release 1.8 is the square outline of release 1.6 laid out afresh from RTL in
+which the edge canceller is mended in two places (Edge canceller, above).
+Port B writes the oldest waiting refresh whose word port A is not reading,
+from a write buffer of three entries, so no refresh write waits on a window
+that reads the same words a little behind. A flag opens a window only while
+acquisition is armed, and the windows end once acquisition stops and the
+capture side is idle, so no template is carried across a stretch without
+acquisition. Nothing else in the function changes, and the locked bench's
+expected values are those of release 1.7. REVISION reads 0x0108
+(grade/revision_0108.patch), the next unused release number; its bits take
+their ties afresh, since the base layers are new.
+
+The level is pd_analyzer_130sq, with release 1.6's limits, constraints,
+floorplan, pins, trunk, taps, macro arrangement, power grid and spare stage.
+Two flow settings are new. The spare stage gives the converter and ring
+regions a cluster within 350 um of each of their flops, because the
+placements of this RTL put the converter's overflow count beside the core's
+statistics, about 500 to 640 um from the capture clusters. The tree builder aims the leaves at a slew
+of 120 ps at the slow corner in place of the library's 83.6 ps, because on
+this placement it otherwise drives two thirds of the register clusters with
+sg13g2_inv_8 and takes the workload power over the 62.3 mW goal (62.317 mW,
+runs/canceller.rst).
+
+The footprint is release 1.6's. The LEF differs from release 1.6's only in
+the pins' antenna figures, which follow the new routing, and the pin order
+file and the model constraints are the same byte for byte. A later change in
+metal of this base reads 0x0109 and needs bit 0 on its tie-high; release
+1.8 does not keep Metal2 free over the revision pairs, so the survey of
+release 1.6 stands as a warning for it too.

@@ -554,6 +554,17 @@ canceller read on port A meets a refresh write of the same word in the same
 cycle. That needs two windows of one type about LAG pairs apart, and the
 specification does not fix which value such a read returns to the pair.
 
+Release 1.8's draw (sign-off of its layout, DEF 43528416) catches 27 of 30
+and 19 of 20 with the extra benches, 26 of 30 and 19 of 20 with the locked
+bench alone, which binds at a release (the bar is 26). The canceller bench
+catches mutant 17, which holds the canceller's capture_idle at 0 so that no
+window ends when acquisition stops, and which the locked bench leaves. The
+survivors are 20, 24 and 26 and control mutant 107 (read_binary, 108 in the
+earlier draws), as above. Mutant 20 moves port B's writes by half a cycle
+against port A's reads, which can change only whether a read near a write of
+its word returns the old or the new word, and the interface leaves that
+free. Lines are 98.9% and branches 97.2% by the locked bench alone.
+
 The bench change of commits 4e6de9f and a657f43 (the bench at any core clock)
 left both draws and their survivors as they were: sign-off's bench, coverage,
 mutants and gatesim checks on the bench of a657f43 gave 28 of 30 and 19 of 20 with survivors 24, 26 and 108 for
@@ -622,6 +633,57 @@ detector the q + 4 rule after a truncated pulse
 (tests/cases/holdoff_bad_q4.sed), and the bench fails with "second pulse
 started at +12 after the first one's last pair, expected +9". Both run in CI
 (ci-holdoff). The detector is the same in every release.
+
+Canceller testbench
+-------------------
+
+No case of the locked bench opens two windows of one edge type close
+together, and every flag of it comes while the block is armed. The directed
+bench tb/pd_canceller_tb.sv, written from the interface document, drives the
+whole block at its ports and checks two rules there:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What it drives and checks
+   * - refresh_meet
+     - A type trained with RATE 0, so that a refreshed sample is exactly 16 x. Window A, a converter pause of 3 to 8 edges after A's pair 26, window B of the same type opened in the pause, then pairs on every edge. Every word of the type in both lanes is read through the ring after each episode and must hold 16 x of the window that covered its offsets alone. Four core periods from 7.4 to 8.7 ns, six pauses, three flag positions.
+   * - disarmed_flag, disarmed_three
+     - One flag, or six, taken while ENABLE is 0, then ENABLE 1 and 220 pairs of zeros: no record.
+   * - open_at_disarm
+     - A window that has taken 16 pairs when ENABLE falls, then ENABLE 1 and zeros: no record.
+   * - flag_after_disarm
+     - A flag in each of the first four core cycles after ARMED falls, while 2 to 5 pairs still leave the FIFO: no record from those pairs. The bench times the flag from the control unit's ARMED register and counts the tail pairs at the FIFO's output, for its own sanity alone.
+   * - disarmed_counts
+     - Flags while ENABLE is 0, more than three in a cycle and more than three windows' worth in a row, leave FLAGS_DROPPED and WINDOWS_CUT as they were; the same flags armed raise them by 6 and 3.
+   * - rearm_flag, armed_flag
+     - Controls: the flag of the drv_valid that re-arms a stopped drive opens a window that cancels the transient, and the transient alone gives records.
+
+``make GRADE=130sq canceller-bench`` runs it at TAPS 6 and 10 after a
+Verilator lint (about 25 s a TAPS). ``make GRADE=130sq canceller-bench-bad``
+runs it on three copies of the RTL: the two-entry write buffer whose oldest
+entry waits (tests/cases/canceller_bad_two_entries.sed) fails on
+refresh_meet, flags taken whatever ARMED is on flag_after_disarm and
+disarmed_counts, and windows never ended by the disarm on open_at_disarm.
+On the RTL of release 1.7 it fails on refresh_meet, disarmed_flag,
+disarmed_three and open_at_disarm at both TAPS. It runs in CI
+(ci-canceller) and in make signoff, and sign-off runs it at TAPS 6 as an
+extra bench, so it counts for coverage and mutants.
+
+The bench does not tell the choice of entry from the third entry: with three
+entries and the oldest one waiting, refresh_meet passes too. Two benches of
+the canceller alone cover the rest. tb/pd_canceller_stress_tb.sv drives
+random flags, DELAY, rates, lane hits, gaps and ring reads, keeps a model of
+the write buffer and checks on every write that the entry written is the
+oldest one that port A is not reading, and counts lost writes
+(``make -f Makefile -f tools/canceller_stress.mk GRADE=130sq
+canceller-stress``, and ``canceller-stress-before`` on the canceller of
+7792d93). tb/pd_canceller_distance_tb.sv reads from the residual which word a
+later window used (``make -f Makefile -f tools/canceller_distance.mk
+GRADE=130sq canceller-distance``). Their figures are in runs/canceller.rst;
+neither judges them, and neither runs in CI.
 
 REVISION bench file
 -------------------

@@ -55,3 +55,9 @@ sq_release_layout,sign-off,0.147,0.000,0.086,0,0,820717,47754,6,7bc42df
 release_1_6_clean,sign-off,0.147,0.000,0.086,0,0,820717,47754,6,95d5527
 metal_bit0_recorded,sign-off (change in metal),0.147,0.000,0.086,0,0,820717,47754,6,d0547af
 release_1_7_clean,sign-off (change in metal),0.147,0.000,0.086,0,0,820717,47754,6,8fc8bed
+r18_first,views (spare check failed: clk_adc flop 628 um from a spare flop),,,,,,,,6,7792d93 (working tree)
+r18_spares,sign-off (goals failed: power 62.317 mW),0.210,0.000,0.085,0,0,831674,48418,6,7792d93 (working tree)
+r18_two_entries,sign-off (goals failed: power 62.548 mW; write buffer of two entries),0.111,0.000,0.092,0,0,824516,47993,6,7792d93 (working tree)
+r18_tree_inv4,power slack clocks electrical (leaf driver inv_4; two-entry buffer),0.130,0.000,0.079,,,,48211,6,7792d93 (working tree)
+r18_tree_slew120,power slack clocks electrical (leaf slew 120 ps; two-entry buffer),0.213,0.000,0.076,,,,47765,6,7792d93 (working tree)
+r18_release_layout,sign-off,0.260,0.000,0.081,0,0,825483,48238,6,d570b4d

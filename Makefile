@@ -82,12 +82,14 @@ export FLOW_DIR := $(abspath flow)
 # Stages are redone when the content of their inputs or settings changes.
 # The rule for $(BUILD)/hash/STAGE runs every time, but rewrites the file
 # only when the digest of its prerequisites and of the words in $(1) moves.
+# Each run writes its digest to a file of its own first, since CI runs
+# several makes on one build folder side by side.
 # Layout stages also digest the values of the flow settings, which the
 # command line may override.
 define inputs_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum >$$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 .PHONY: FORCE

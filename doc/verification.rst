@@ -655,7 +655,7 @@ whole block at its ports and checks two rules there:
    * - open_at_disarm
      - A window that has taken 16 pairs when ENABLE falls, then ENABLE 1 and zeros: no record.
    * - flag_after_disarm
-     - A flag in each of the first four core cycles after ARMED falls, while 2 to 5 pairs still leave the FIFO: no record from those pairs. The bench times the flag from the control unit's ARMED register and counts the tail pairs at the FIFO's output, for its own sanity alone.
+     - While zeros stream in, ENABLE is written 0 and one flag of a type with a large template follows on the fifth to the tenth core edge after the ring edge that takes the write's last byte. ARMED falls on the sixth, so the try on the fifth is a reference that must give records from the pairs still leaving the FIFO, and the tries from the sixth on must give none. The edge count comes from the RTL's ring and control pipeline, which the interface bounds only loosely, so a change of that latency fails this case until the count follows.
    * - disarmed_counts
      - Flags while ENABLE is 0, more than three in a cycle and more than three windows' worth in a row, leave FLAGS_DROPPED and WINDOWS_CUT as they were; the same flags armed raise them by 6 and 3.
    * - rearm_flag, armed_flag

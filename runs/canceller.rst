@@ -63,8 +63,9 @@ windows thus still cover the pairs taken before ARMED fell. The flag that
 comes with the drv_valid that re-arms a stopped drive is taken, since the
 control unit registers ARMED and the flags from that same drv_valid; case
 ``rearm_flag`` shows that it opens a window. ``flag_after_disarm`` takes a
-flag in each of the first four core cycles after ARMED falls, while 2 to 5
-pairs are still leaving the FIFO, and ``disarmed_counts`` shows that flags
+flag on each of the five core edges from the one on which ARMED falls, while
+pairs are still leaving the FIFO (a try one edge earlier, still armed, gives
+two records from them), and ``disarmed_counts`` shows that flags
 taken while disarmed count in neither FLAGS_DROPPED nor WINDOWS_CUT. All
 pass on the mended RTL. The bad inputs canceller_bad_disarmed_flag.sed
 (flags taken whatever ARMED is) and canceller_bad_window_kept.sed (windows

@@ -140,3 +140,17 @@ drc-extra``:
 Each of the six parts of the extra rules reported "Number of DRC errors for
 maximum rule set: 0", so the new Via1, Via2 and the Metal2 and Metal3 of the
 joint keep the extra rules too. It ran beside the release run.
+
+The eleventh ran on the GDS of release 1.8's layout, built in the working
+tree from the files of d570b4d (final DEF SHA-256 43528416..., which the
+release run of 50d894c reproduced), with ``make GRADE=130sq drc-extra``:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2516 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+            RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each of the six parts of the extra rules reported "Number of DRC errors for
+maximum rule set: 0". It ran beside the release run.

@@ -1,3 +1,47 @@
+Release 1.8 from one run
+========================
+
+Release 1.8 is the only level that ``make signoff`` builds from commit
+50d894c on; the earlier releases build at 7792d93 (the sections below). The
+checkout was a fresh clone of 50d894c with build/ a link to a new, empty
+folder. ``make signoff`` ran once, from 23:48 to 00:29 UTC (41 min), every
+layout stage at 4 threads, beside a CI run, a sign-off run with --record on
+the same layout, the kit's extra DRC rules and the canceller's stress
+bench, which held the load at 25 to 35 on 15 cores::
+
+    == make signoff
+      views              passed
+      command            passed
+      check-clock        passed
+      check-power        passed
+      check-utilisation  passed
+      check-tm2          passed
+      check-scan         passed
+      check-reset        passed
+      check-spares       passed
+      revision-bench     passed
+      revision-bench-netlist passed
+      canceller-bench    passed
+      verdict: SIGNOFF PASS pd_analyzer_130sq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      0 of 12 steps failed
+    make signoff exit 0
+
+The final DEF (SHA-256 43528416...) is byte for byte that of the layout
+built in the working tree and signed off before the commits (d570b4d's
+files), whose figures a --record run wrote to runs/signoff.csv (df5a80f).
+The record check of this run compared against release 1.6's recorded
+figures, since the new ones were committed after 50d894c, and passed within
+its tolerances. Release 1.6 itself was built again from a fresh clone of
+7792d93 on this machine for the comparisons of runs/canceller.rst, and its
+final DEF was fdbe2599..., that of its release run.
+
+``signoff run signoff/pd_analyzer_130sq.toml --release`` in the same
+checkout, from 00:25 to 00:40 UTC beside the end of ``make signoff``, gave
+SIGNOFF PASS with 30 checks passed and nothing open. At a release the
+mutants check counts the locked bench alone (26 of 30 and 19 of 20), so it
+lists mutant 17, which only the canceller bench catches, among the
+survivors.
+
 Eight releases from one run
 ===========================
 

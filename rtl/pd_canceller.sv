@@ -3,7 +3,7 @@
 // the even cycles of port B (window 2). A pair waits three cycles for its
 // words, then each lane subtracts the covering samples. Pairs that one window
 // covers alone give refreshed samples, which the lag line and write buffer
-// send to port B on odd cycles.
+// send to port B in every cycle that window 2 and ring reads leave free.
 module pd_canceller
   import pd_pkg::*;
 #(
@@ -264,8 +264,10 @@ module pd_canceller
     end
   end
 
-  // Template fetch: words 0 and 1 at once, word f once offset 2f-3 has been
-  // selected by the time its read lands
+  // Template fetch: words 0 and 1 at once, word f once offset 2f-2 has
+  // arrived. The read then lands by the select of offset 2f even with a pair
+  // on every cycle. The lead is kept this short because a word read for a
+  // window that is cut first takes a port B slot from the refresh.
   logic [WINDOWS-1:0] fetch_want;
   logic [WINDOWS-1:0] fetch_go;
   logic               phase;
@@ -276,7 +278,7 @@ module pd_canceller
     for (int w = 0; w < WINDOWS; w++) begin
       fetch_want[w] = win_open[w] && win_fetch[w] != 7'(WORDS)
                     && (win_fetch[w][6:1] == 6'd0
-                        || win_pos[w] >= $signed({1'b0, win_fetch[w] - 7'd1, 1'b0}));
+                        || win_pos[w] > $signed({1'b0, win_fetch[w] - 7'd1, 1'b0}));
     end
   end
 
@@ -441,11 +443,12 @@ module pd_canceller
   assign a_en = phase ? fetch_want[1] : fetch_want[0];
   assign a_addr = phase ? win_addr[1] : win_addr[0];
 
-  // Port B: window 2 on even cycles; refresh write, else ring read, on odd ones.
-  // The write buffer offers no entry for the word that port A reads in the
-  // same cycle, since the macro has no collision handling.
-  assign write_go = phase & ~clear_run & head_valid;
-  assign ring_go = phase & ~clear_run & ~write_go & tpl_req & (ring_state == RING_IDLE);
+  // Port B: window 2 on even cycles and ring reads on odd ones; refresh
+  // writes take the cycles that are left. The write buffer offers no entry
+  // for the word that port A reads in the same cycle, since the macro has no
+  // collision handling.
+  assign ring_go = phase & ~clear_run & tpl_req & (ring_state == RING_IDLE);
+  assign write_go = ~clear_run & head_valid & ~ring_go & (phase | ~fetch_want[2]);
   assign b_en = clear_run | write_go | ring_go | fetch_go[2];
   assign b_we = clear_run | write_go;
 

@@ -160,9 +160,11 @@ module pd_canceller_refresh #(
 
   // Write buffer, oldest entry first. Port B writes the oldest entry whose
   // word port A is not reading in this cycle, so a window that reads behind
-  // the writes costs a slot only when one entry waits. Two entries of one
-  // word are blocked together and keep their order.
-  localparam int ENTRIES = 3;
+  // the writes costs a slot only when one entry waits. A push for a word that
+  // already waits is merged into that entry, so the buffer holds each word
+  // once. Windows opened a few cycles apart by a flag storm each refresh the
+  // first words of their type, and six entries hold word 0 of every type.
+  localparam int ENTRIES = 6;
 
   logic [ENTRIES-1:0] entry_valid;
   logic [8:0]         entry_addr [ENTRIES];
@@ -241,10 +243,19 @@ module pd_canceller_refresh #(
     kept_data1[ENTRIES-1] = entry_data1[ENTRIES-1];
   end
 
+  // Merge into the waiting entry of the same word, else append
+  logic [ENTRIES-1:0] merge;
+  logic               merged;
+
   always_comb begin
-    append[0] = push & ~kept_valid[0];
+    merged = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      merge[i] = push & kept_valid[i] & (kept_addr[i] == push_addr);
+      merged = merged | merge[i];
+    end
+    append[0] = push & ~merged & ~kept_valid[0];
     for (int i = 1; i < ENTRIES; i++) begin
-      append[i] = push & ~kept_valid[i] & kept_valid[i-1];
+      append[i] = push & ~merged & ~kept_valid[i] & kept_valid[i-1];
     end
   end
 
@@ -275,6 +286,14 @@ module pd_canceller_refresh #(
         entry_mask1[i] <= kept_mask1[i];
         entry_data0[i] <= kept_data0[i];
         entry_data1[i] <= kept_data1[i];
+        if (merge[i]) begin
+          entry_mask0[i] <= kept_mask0[i] | push_mask0;
+          entry_mask1[i] <= kept_mask1[i] | push_mask1;
+          entry_data0[i][31:16] <= push_mask0[1] ? push_data0[31:16] : kept_data0[i][31:16];
+          entry_data0[i][15:0] <= push_mask0[0] ? push_data0[15:0] : kept_data0[i][15:0];
+          entry_data1[i][31:16] <= push_mask1[1] ? push_data1[31:16] : kept_data1[i][31:16];
+          entry_data1[i][15:0] <= push_mask1[0] ? push_data1[15:0] : kept_data1[i][15:0];
+        end
         if (append[i]) begin
           entry_valid[i] <= 1'b1;
           entry_addr[i] <= push_addr;
@@ -285,7 +304,7 @@ module pd_canceller_refresh #(
         end
       end
       // A full buffer drops the write, which the port B schedule must never allow
-      assert (!(push && full));
+      assert (!(push && full && !merged));
     end
   end
 

@@ -492,6 +492,7 @@ include checks.mk
 include tools/revision_bench.mk
 include tools/holdoff_bench.mk
 include tools/canceller_bench.mk
+include tools/canceller_storm.mk
 include cones.mk
 
 # Sign-off

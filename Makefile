@@ -3,13 +3,13 @@
 DESIGN := pd_analyzer
 TAPS ?=
 
-# GRADE=130sq builds the product, release 1.8 (flow/grade_130sq.mk), in a
+# GRADE=130sq builds the product, release 1.9 (flow/grade_130sq.mk), in a
 # folder of its own; make signoff and CI build only that. The settings of
 # the earlier releases stay here: release 1.0 (no ECO or GRADE), its ECO
 # (ECO=1, release 1.1), GRADE=130, 130lp, 130sp and 130ar (releases 1.2 to
 # 1.5) and the change in metal GRADE=130sq_metal (release 1.7). They build
-# and sign off those releases at commit 7792d93; from this tree they would
-# take release 1.8's canceller.
+# and sign off those releases at commit 7792d93, and release 1.8 at
+# ec6784c; from this tree they would take release 1.9's canceller.
 ECO ?=
 GRADE ?=
 RELEASE_BUILD := build/$(DESIGN)
@@ -497,7 +497,7 @@ include cones.mk
 
 # Sign-off
 # make signoff brings the product's release up to date from its sources
-# (release 1.8, level pd_analyzer_130sq, GRADE=130sq) and signs it off. Its
+# (release 1.9, level pd_analyzer_130sq, GRADE=130sq) and signs it off. Its
 # views, the sign-off command and the own checks run even where one before
 # them fails, so that one run lists every miss, and the target fails if any
 # step did. Only SIGNOFF PASS passes the command's step; SIGNOFF OPEN still
@@ -507,7 +507,7 @@ SIGNOFF_CONFIG := signoff/$(notdir $(BUILD)).toml
 SIGNOFF_LOGS := $(BUILD)/signoff_run
 OWN_CHECKS := check-clock check-power check-utilisation check-tm2 check-scan check-reset \
   $(if $(SPARE_CELLS),check-spares revision-bench revision-bench-netlist) $(METAL_CHECKS) \
-  $(if $(filter $(PRODUCT_GRADE),$(GRADE)),canceller-bench)
+  $(if $(filter $(PRODUCT_GRADE),$(GRADE)),canceller-bench canceller-storm)
 SIGNOFF_STEPS := views command $(OWN_CHECKS)
 
 .PHONY: signoff signoff-layout signoff-gds signoff-checks signoff-steps $(addprefix signoff-,$(SIGNOFF_STEPS))

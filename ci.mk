@@ -52,9 +52,10 @@ ci-product-flow:
 	$(MAKE) --no-print-directory GRADE=$(PRODUCT_GRADE) ci-flow ci-equivalence check-floorplan
 	signoff run $(PRODUCT_CONFIG) --early $(PRODUCT_BUILD)/place/pd_analyzer.def
 
-# Directed canceller cases and their bad inputs
+# Directed canceller cases and storms, with their bad inputs
 ci-canceller:
-	$(MAKE) --no-print-directory GRADE=$(PRODUCT_GRADE) canceller-bench canceller-bench-bad
+	$(MAKE) --no-print-directory GRADE=$(PRODUCT_GRADE) canceller-bench canceller-bench-bad \
+	  canceller-storm canceller-storm-before
 
 # The bench of release 1.1 at clk_core periods other than the specified
 # 8.696 ns, each run in a configuration that scripts/bench_periods.py writes

@@ -1,7 +1,7 @@
-# Settings of pd_analyzer_130sq, release 1.8: release 1.5 (flow/grade_130ar.mk)
+# Settings of pd_analyzer_130sq, release 1.9: release 1.5 (flow/grade_130ar.mk)
 # in a square outline, included by the Makefile under GRADE=130sq after
 # flow/config.mk. The RTL is rtl/ with the patches of eco/, and REVISION at
-# 0x0108 (grade/revision.patch, then grade/revision_0108.patch); constraints,
+# 0x0109 (grade/revision.patch, then grade/revision_0109.patch); constraints,
 # pins, power grid, tree of inverters and spare stage are release 1.5's,
 # placed by the same scripts from the new core. The bank block of release
 # 1.5 is two banks wide and does not fit beside the template column in a
@@ -9,8 +9,8 @@
 include flow/grade_130ar.mk
 
 # RTL
-GRADE_PATCHES := grade/revision.patch grade/revision_0108.patch
-REVISION_EXPECTED := 0108
+GRADE_PATCHES := grade/revision.patch grade/revision_0109.patch
+REVISION_EXPECTED := 0109
 
 # Outline
 # Sized as release 1.5 from its cells with scan twins, macros and spare

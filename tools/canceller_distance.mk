@@ -6,8 +6,14 @@ CANCELLER_DISTANCE_RTL = $(filter %/pd_pkg.sv %/pd_canceller.sv %/pd_canceller_l
   %/pd_canceller_refresh.sv %/pd_sram_2p_512x32.sv,$(RTL_FILES))
 CANCELLER_DISTANCE_MODELS = $(filter %/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   %/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v,$(SIM_SRAM_MODELS))
-CANCELLER_DISTANCE_FILES = $(CANCELLER_DISTANCE_RTL) $(CANCELLER_DISTANCE_MODELS) tb/pd_canceller_distance_tb.sv
-CANCELLER_DISTANCE_SIM := poppy sim -nospecify --timescale 1ns/1ps --threads 4 --top pd_canceller_distance_tb
+CANCELLER_DISTANCE_BENCH := tb/pd_canceller_distance_tb.sv
+CANCELLER_DISTANCE_FILES = $(CANCELLER_DISTANCE_RTL) $(CANCELLER_DISTANCE_MODELS) $(CANCELLER_DISTANCE_BENCH)
+CANCELLER_DISTANCE_SIM := poppy sim -nospecify --timescale 1ns/1ps --threads 1 --top pd_canceller_distance_tb
+CANCELLER_DISTANCE_TIMEOUT := 1200
+
+# Bound under test, as plusargs. Empty runs the bench's own bound,
+# LAG + max(9, 8 + DELAY). +bound_pairs=8 is one pair short and must fail.
+CANCELLER_DISTANCE_BOUND ?=
 
 # The kit's SRAM model draws warnings of its own (specify block, unused
 # nets), so the lint goes on past warnings and fails on any that names a
@@ -15,9 +21,38 @@ CANCELLER_DISTANCE_SIM := poppy sim -nospecify --timescale 1ns/1ps --threads 4 -
 CANCELLER_DISTANCE_LINT := verilator --lint-only --timing -Wall -Wno-fatal -Wno-UNUSEDPARAM --timescale 1ns/1ps \
   --top-module pd_canceller_distance_tb
 
-.PHONY: canceller-distance
+# $(call canceller_distance_run,RTL,DIR,BOUND)
+# Both TAPS run side by side, one simulator process each, and both are
+# judged even where one fails. The figures of every run that printed them
+# go to DIR/figures.txt.
+define canceller_distance_run
+	@mkdir -p $(2)
+	@for taps in $(CANCELLER_DISTANCE_TAPS); do \
+	  log=$(2)/rtl_taps$$taps.log; \
+	  echo "$(CANCELLER_DISTANCE_SIM) -G TAPS=$$taps ... $(3) >$$log"; \
+	  { start=$$(date +%s); \
+	    timeout $(CANCELLER_DISTANCE_TIMEOUT) $(CANCELLER_DISTANCE_SIM) -G TAPS=$$taps $(1) \
+	      $(CANCELLER_DISTANCE_MODELS) $(CANCELLER_DISTANCE_BENCH) $(3) >$$log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - start ))" >$$log.exit; } & \
+	done; wait
+	@status=0; for taps in $(CANCELLER_DISTANCE_TAPS); do \
+	  log=$(2)/rtl_taps$$taps.log; \
+	  set -- $$(cat $$log.exit 2>/dev/null) none none; \
+	  if [ "$$1" = 0 ] && grep '^BENCH ' $$log | tail -n 1 | grep -qx 'BENCH PASS'; then \
+	    echo "$@: BENCH PASS at TAPS $$taps in $$2 s"; \
+	  else \
+	    grep -e '^ERROR' -e '^BENCH' $$log | head -n 12; \
+	    echo "$@: failed at TAPS $$taps (exit $$1 after $$2 s), see $$log"; status=1; \
+	  fi; \
+	done; \
+	for taps in $(CANCELLER_DISTANCE_TAPS); do grep '^FIGURE ' $(2)/rtl_taps$$taps.log; done >$(2)/figures.txt; \
+	echo "$@: figures in $(2)/figures.txt"; \
+	exit $$status
+endef
 
-canceller-distance: $(CANCELLER_DISTANCE_RTL) tb/pd_canceller_distance_tb.sv
+.PHONY: canceller-distance canceller-distance-before
+
+canceller-distance: $(CANCELLER_DISTANCE_RTL) $(CANCELLER_DISTANCE_BENCH)
 	@mkdir -p $(CANCELLER_DISTANCE_DIR)
 	@test "$(words $(CANCELLER_DISTANCE_RTL)) $(words $(CANCELLER_DISTANCE_MODELS))" = "5 2" \
 	  || { echo "$@: the canceller's sources or the two-port SRAM model are missing"; exit 1; }
@@ -29,16 +64,20 @@ canceller-distance: $(CANCELLER_DISTANCE_RTL) tb/pd_canceller_distance_tb.sv
 	  ! grep -e '^%Warning' -e '^%Error' $$log | grep -v -F '$(SIM_KIT)/' \
 	    || { echo "$@: lint warnings, see $$log"; exit 1; }; \
 	done
-	@for taps in $(CANCELLER_DISTANCE_TAPS); do \
-	  log=$(CANCELLER_DISTANCE_DIR)/rtl_taps$$taps.log; \
-	  echo "$(CANCELLER_DISTANCE_SIM) -G TAPS=$$taps ... >$$log"; \
-	  start=$$(date +%s); \
-	  $(CANCELLER_DISTANCE_SIM) -G TAPS=$$taps $(CANCELLER_DISTANCE_FILES) >$$log 2>&1 \
-	    || { grep -e '^ERROR' -e '^BENCH' $$log | tail -n 20; echo "$@: failed, see $$log"; exit 1; }; \
-	  echo "TAPS $$taps: $$(( $$(date +%s) - start )) s"; \
-	  grep '^BENCH ' $$log | tail -n 1 | grep -qx 'BENCH PASS' \
-	    || { tail -n 20 $$log; echo "$@: no BENCH PASS at TAPS $$taps, see $$log"; exit 1; }; \
-	done
-	@for taps in $(CANCELLER_DISTANCE_TAPS); do grep '^FIGURE ' $(CANCELLER_DISTANCE_DIR)/rtl_taps$$taps.log; done \
-	  | tee $(CANCELLER_DISTANCE_DIR)/figures.txt
-	@echo "$@: BENCH PASS at TAPS $(CANCELLER_DISTANCE_TAPS), see $(CANCELLER_DISTANCE_DIR)"
+	$(call canceller_distance_run,$(CANCELLER_DISTANCE_RTL),$(CANCELLER_DISTANCE_DIR),$(CANCELLER_DISTANCE_BOUND))
+
+# The canceller of ec6784c (release 1.8) fetched word f once offset 2f-3 had
+# arrived and wrote refreshed words on odd cycles only. The bench measures
+# its bound as LAG + max(11, 9 + DELAY), and must pass with that bound.
+CANCELLER_DISTANCE_BEFORE := ec6784c
+CANCELLER_DISTANCE_BEFORE_DIR = $(CANCELLER_DISTANCE_DIR)/before
+CANCELLER_DISTANCE_BEFORE_RTL = $(addprefix $(CANCELLER_DISTANCE_BEFORE_DIR)/rtl/,pd_pkg.sv pd_canceller.sv \
+  pd_canceller_lane.sv pd_canceller_refresh.sv pd_sram_2p_512x32.sv)
+CANCELLER_DISTANCE_BEFORE_BOUND := +bound_pairs=11 +bound_flag=9
+
+$(CANCELLER_DISTANCE_BEFORE_RTL):
+	@mkdir -p $(@D)
+	git show $(CANCELLER_DISTANCE_BEFORE):rtl/$(@F) >$@.new && mv $@.new $@
+
+canceller-distance-before: $(CANCELLER_DISTANCE_BEFORE_RTL) $(CANCELLER_DISTANCE_BENCH)
+	$(call canceller_distance_run,$(CANCELLER_DISTANCE_BEFORE_RTL),$(CANCELLER_DISTANCE_BEFORE_DIR),$(CANCELLER_DISTANCE_BEFORE_BOUND))

@@ -13,13 +13,15 @@ GRADE_PATCHES := grade/revision.patch grade/revision_0109.patch
 REVISION_EXPECTED := 0109
 
 # Outline
-# Sized as release 1.5 from its cells with scan twins, macros and spare
-# cells at about 62%, at 1:1, and held there: 451 rows by 3551 sites,
-# 1704.48 x 1704.78 um of core, a die of 1724.64 x 1727.46 um (2,979,247
-# um2).
+# Release 1.9's write buffer adds about 26,000 um2 of cells, which fill
+# release 1.6's core (451 rows by 3551 sites) to 63.25% with the spares,
+# over the window. The die may grow to 3,000,000 um2, which a square core
+# with these margins reaches at about 62.8%, so the core takes one row and
+# twelve sites more: 452 rows by 3563 sites, 1710.24 x 1708.56 um, a die
+# of 1730.40 x 1731.24 um (2,995,737 um2) at 62.90%.
 CORE_ASPECT := 1.0
-CORE_ROWS := 451
-CORE_SITES := 3551
+CORE_ROWS := 452
+CORE_SITES := 3563
 
 # Macros
 # column: the templates at R90 on the west edge either side of the

@@ -299,6 +299,7 @@ module pd_analyzer #(
   ) u_canceller (
     .clk               (clk_capture),
     .rst_n             (rst_core_sync_n),
+    .scan_en           (scan_en),
     .pair_valid        (pair_valid),
     .pair_sample0      (pair_sample0),
     .pair_sample1      (pair_sample1),

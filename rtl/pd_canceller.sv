@@ -11,6 +11,7 @@ module pd_canceller
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pair_valid,
   input  logic [11:0] pair_sample0,
   input  logic [11:0] pair_sample1,
@@ -797,6 +798,7 @@ module pd_canceller
   ) u_refresh (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .flush         (clear_active),
     .shift         (res_valid),
     .insert        (res_valid & refresh_single),

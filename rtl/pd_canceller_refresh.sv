@@ -4,6 +4,7 @@ module pd_canceller_refresh #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic        shift,
   input  logic        insert,
@@ -261,7 +262,18 @@ module pd_canceller_refresh #(
 
   assign full = &kept_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The entries change only on a push, a write or the clear, and stand
+  // empty through most of the workload, so their clock is gated.
+  logic clk_buffer;
+
+  pd_clock_gate u_gate_buffer (
+    .clk         (clk),
+    .enable      (push | (|entry_valid) | flush | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (clk_buffer)
+  );
+
+  always_ff @(posedge clk_buffer or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
       for (int i = 0; i < ENTRIES; i++) begin

@@ -53,6 +53,9 @@ module pd_canceller_distance_tb #(
   ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
+`ifndef CANCELLER_WITHOUT_SCAN_EN
+    .scan_en           (1'b0),
+`endif
     .pair_valid        (pair_valid),
     .pair_sample0      (pair_sample0),
     .pair_sample1      (pair_sample1),

@@ -167,7 +167,20 @@ proc clock_branches {rows} {
   set branches {}
   foreach region $::regions {
     set tap [expr {[lsearch $::regions $region] + 1}]
-    lappend branches [list [[$block findInst clk_core_tap${tap}_buffer] findITerm A] [list direct/$region] mean tap $region]
+    set root [[$block findInst clk_core_tap${tap}_buffer] findITerm A]
+    # Behind a regional gate the leaf gates' feed branches off at the end of
+    # the trunk, so the region's own registers take their pads in front of
+    # the leaf driver there, and the gated ones, a feed and a gate later,
+    # are not moved with them.
+    set leaf_net [$block findNet clk_${region}_leaf]
+    if {$leaf_net ne "NULL" && [$block findInst clk_${region}_gate_feed] ne "NULL"} {
+      foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set root [[$iterm getInst] findITerm A]
+        }
+      }
+    }
+    lappend branches [list $root [list direct/$region] mean tap $region]
     # A branch split into arms pads each arm at its split buffer as well,
     # since the arms' leaf trees differ.
     foreach arm {a b} {

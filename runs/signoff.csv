@@ -100,19 +100,19 @@ pd_analyzer_130sq,bench_idle_start_ns,46771.2
 pd_analyzer_130sq,bench_samples_per_cycle,2
 pd_analyzer_130sq,bench_workload_end_ns,163723
 pd_analyzer_130sq,bench_workload_start_ns,111332
-pd_analyzer_130sq,cell_area_um2,825483
-pd_analyzer_130sq,core_area_um2,2.90576e+06
-pd_analyzer_130sq,die_area_um2,2.97925e+06
+pd_analyzer_130sq,cell_area_um2,857914
+pd_analyzer_130sq,core_area_um2,2.92205e+06
+pd_analyzer_130sq,die_area_um2,2.99574e+06
 pd_analyzer_130sq,excepted_endpoints,278
 pd_analyzer_130sq,exceptions,16
-pd_analyzer_130sq,hold_slack_ns,0.080602
+pd_analyzer_130sq,hold_slack_ns,0.092427
 pd_analyzer_130sq,max_delays_ns,7
 pd_analyzer_130sq,period_ns,7.692
-pd_analyzer_130sq,power_mw,60.4757
-pd_analyzer_130sq,setup_slack_ns,0.259823
-pd_analyzer_130sq,synth_cells,38834
-pd_analyzer_130sq,timed_endpoints,43689
-pd_analyzer_130sq,wire_length_um,2.60173e+06
+pd_analyzer_130sq,power_mw,59.0879
+pd_analyzer_130sq,setup_slack_ns,0.154633
+pd_analyzer_130sq,synth_cells,40140
+pd_analyzer_130sq,timed_endpoints,45095
+pd_analyzer_130sq,wire_length_um,2.66092e+06
 pd_analyzer_130sq_metal,bench_cycles_per_pulse,1.25
 pd_analyzer_130sq_metal,bench_idle_end_ns,65232
 pd_analyzer_130sq_metal,bench_idle_start_ns,46771.2

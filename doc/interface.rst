@@ -358,7 +358,7 @@ ignore writes. Fields not listed read 0.
    * - 0x0009
      - REVISION
      - RO
-     - bits 15:8 major and bits 7:0 minor release number (0x0104 for release 1.4, pd_analyzer_130sp; 0x0105 for release 1.5, pd_analyzer_130ar; 0x0106 for release 1.6, pd_analyzer_130sq); bits 31:16 read 0 and writes are ignored. Releases 1.0 to 1.3 do not have it and read 0 here, as at any unlisted address. Every release, a new base or a change in metal alone, takes the next unused release number, which REVISION reads.
+     - bits 15:8 major and bits 7:0 minor release number (0x0104 for release 1.4, pd_analyzer_130sp; 0x0105 for release 1.5, pd_analyzer_130ar; 0x0106 for release 1.6, pd_analyzer_130sq; 0x0107 for release 1.7, pd_analyzer_130sq_metal; 0x0108 for release 1.8 and 0x0109 for release 1.9, both pd_analyzer_130sq); bits 31:16 read 0 and writes are ignored. Releases 1.0 to 1.3 do not have it and read 0 here, as at any unlisted address. Every release, a new base or a change in metal alone, takes the next unused release number, which REVISION reads.
    * - 0x0010 + i
      - COEFF_i, i = 0 to 15
      - RW
@@ -550,7 +550,7 @@ Conflicts and ordering
    * - Clear sweep against updates
      - No record is made during the clear, since acquisition is not armed until CLEAR_DONE.
    * - Ring template read against a refresh write on port B
-     - The refresh write goes first; the read waits for a free cycle. The read returns the word before or after a refresh write of the same cycle window: the order is free.
+     - The ring read goes first: it takes port B within two core cycles, and the refresh writes take the cycles left. The read returns the word before or after a refresh of the same word that is still on its way: the order is free.
    * - Log write against a DMA read on the log
      - The write goes first; the read waits one cycle.
    * - Full event log
@@ -566,9 +566,9 @@ Conflicts and ordering
    * - Ring write against the core's own register changes
      - None can meet: the core writes no register, and COMMAND bits act for one cycle and read 0.
    * - Canceller read on port A and refresh write on port B of one template word in one cycle (two windows of one edge type)
-     - The write never takes that cycle: port B writes another waiting refresh, or the write waits for the next write slot. With pairs on every core cycle and no other window open, a later window whose pair 0 comes LAG + 9 or more pairs after the earlier window's pair 0 reads every word that the earlier one refreshed as the new word. A window that starts closer may read either value for each word. At 10 ns pairs on a 7.692 ns core clock the new word is read from LAG + 10 on.
+     - The write never takes that cycle: port B writes another waiting refresh, or the write waits for the next free cycle. With no other window open, a later window whose pair 0 comes at least LAG + 9 and at least LAG + 8 + DELAY pairs after the earlier window's pair 0 (DELAY being the later window's own) reads every word that the earlier one refreshed as the new word, for any pair timing and clk_core from 7.4 to 8.7 ns. A window that starts closer may read either value for each word, and one whose pair 0 comes LAG + 1 pairs or fewer after reads the old word. With DELAY 0 and steady 10 ns pairs the new word is read from LAG + 8 on at 7.4 and 7.692 ns.
    * - Refresh writes against port B's write slots
-     - Port B takes one refresh write every two core cycles, and a window that covers pairs alone needs one word every two pairs. With pairs at 100 MHz no refresh write is lost while flags come at least four core cycles apart. Flags closer together can give windows that each cover an odd number of pairs alone, which needs more slots than port B has, and a refresh write can then be lost; which one is free.
+     - Port B takes a refresh write in every cycle that window 2's reads and ring reads leave, so at least one in two, and a refresh of a word that already waits is merged into that write, a later value of one half-word taking the place of the earlier one, as if both had been written in turn. No refresh write is lost at any spacing of the flags and any DELAY, with pairs at the converter's rate (at most one per clk_adc edge) and clk_core from 7.4 to 8.7 ns.
 
 Resets
 ------

@@ -453,3 +453,30 @@ TAPS 6 and 10. Release 1.8 mends both in the RTL and is laid out afresh.
      - high
      - A flag opens a window only if acquisition is armed by its own drv_valid (so the flag that re-arms a stopped drive is taken), and a window open when ARMED falls covers the pairs taken before the fall and ends once the capture side is idle. The post-reset clear is one case of the rule.
      - make canceller-bench, cases disarmed_flag, disarmed_three, open_at_disarm, flag_after_disarm, disarmed_counts and rearm_flag, with two bad inputs (flags taken whatever ARMED is; windows never ended by the disarm).
+
+Findings on the canceller of release 1.8
+----------------------------------------
+
+Flags a few core cycles apart overloaded template port B in the RTL of
+release 1.8 and of every earlier release. Release 1.9 mends the RTL and is
+laid out afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K3
+     - A refresh write is dropped in a flag storm. With a flag on 20 to 60 consecutive core edges, types in turn, at DELAY 1 (and at 8.696 ns also a flag on every third edge at DELAY 4), each window covers one or two pairs alone, a single sample needs a whole write, and the demand nears one write per pair against port B's one write slot per two cycles. The three-entry buffer filled and dropped a push, which its assertion reported (TAPS 6 and 10, clk_core 7.692 to 8.696 ns).
+     - high
+     - Refresh writes take every port B cycle that window 2's reads and ring reads leave, the buffer has six entries and merges a write into a waiting write of the same word, and a window reads each word from word 2 on (word f) once offset 2f-2 has arrived, so a window cut early spends no port B cycle on a word it never uses.
+     - make canceller-storm, case 1 (storms at TAPS 6 and 10, 7.692 and 8.696 ns), with release 1.8's RTL as its bad input (make canceller-storm-before); make canceller-stress, periodic and random sweeps (runs/refresh_writes.rst).
+   * - K4
+     - A ring template read waits for a port B cycle that no write wants, with no bound. During storms with a flag on every fourth core edge at DELAY 5 or 6, reads ended 16 to 22 ring_clk cycles after byte 7, over the interface's 12.
+     - high
+     - A ring read takes the next odd port B cycle ahead of any refresh write, so it waits at most one core cycle for port B; the writes take the cycles left.
+     - make canceller-storm, case 2 (storms at TAPS 6 and 10, 7.692, 8.0 and 8.696 ns, every read polled on the 12th ring_clk edge after byte 7), with release 1.8's RTL as its bad input.

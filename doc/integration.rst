@@ -924,8 +924,8 @@ one of the ring_clk clusters stand by flops that this placement puts away
 from the rest of their domain (the converter's overflow count, 482 um from
 the capture clusters, and a ring_clk flop 476 um from the ring's). spare_list.csv gives
 every spare and revision pair with its place. REVISION's bits take their
-ties afresh: a later stepping of release 1.8 in metal alone reads 0x0109 and
-moves bit 0 from its tie-low to its tie-high, with the procedure and rules
-of release 1.7 above. Release 1.8's layout keeps no Metal2 free over the
+ties afresh: a later stepping of release 1.8 in metal alone takes the next
+unused release number and moves the bits that change between their ties,
+with the procedure and rules of release 1.7 above. Release 1.8's layout keeps no Metal2 free over the
 pairs either, so such a stepping should be planned first and may need more
 than two masks.

@@ -64,9 +64,14 @@ a pair counter, and a two-word template prefetch buffer per lane. The template
 macros are split by lane (macro 0 lane 0, macro 1 lane 1), and each word holds two
 consecutive offsets of one type, so a window needs one word per lane every two
 pairs. Port A serves windows 0 and 1 on alternate cycles. Port B serves window 2
-on even cycles; its odd cycles carry refresh writes, the clear sweep and ring
-template reads, in that order of priority. Every window therefore gets a read slot
-every two cycles and needs at most one, since pairs come at most once per cycle.
+on even cycles and ring template reads on odd cycles, and refresh writes take
+every port B cycle that these leave; the clear sweep takes port B for as long as
+it runs. Every window therefore gets a read slot every two cycles and needs at
+most one, since pairs come at most once per cycle. A window reads words 0 and 1
+when it opens and word f once offset 2f-2 has arrived. That is the shortest lead
+with which the word lands before offset 2f is selected when a pair comes on every
+cycle, and we keep it short because a window that a flag cuts early would
+otherwise spend port B cycles on words it never uses.
 
 Residual. Per lane, the residual is 16x minus the sum of the covering windows'
 template samples, saturated. The canceller's latency from pair in to residual out
@@ -86,14 +91,24 @@ its start decision, and 4 pairs of margin; since pairs arrive at most once per
 cycle, a decision is never later than LAG pairs after the pulse's first pair. The
 cancellation works after the window has closed, because the entries stay in the
 lag line. At the lag line's end the two half-words of one word are merged into one
-write with the bit mask selecting the valid halves, and a three-entry write buffer
-holds it for an odd port B cycle. The macro has no collision handling, so port B
-never writes the word that port A reads in the same cycle. It writes the oldest
-entry whose word port A is not reading instead. A window of the same type that
-trails a refreshing one by about LAG + 9 pairs reads each word just as it reaches
-the buffer's head, and with a buffer that only waits this costs a slot on every
-word; taking the next entry costs a slot only while a single entry waits. Two
-entries of one word are blocked together, so they stay in order.
+write with the bit mask selecting the valid halves, and a write buffer of six
+entries holds it for a free port B cycle. A write for a word that already waits
+in the buffer is merged into that entry, so the buffer holds each word once and
+its writes to one word stay in order. The macro has no collision handling, so
+port B never writes the word that port A reads in the same cycle. It writes the
+oldest entry whose word port A is not reading instead. A window of the same type
+that trails a refreshing one by about LAG + 9 pairs reads each word just as it
+reaches the buffer's head, and with a buffer that only waits this costs a slot on
+every word; taking the next entry costs a slot only while a single entry waits.
+
+The buffer is sized for flag storms. A window that covers pairs alone needs one
+write every two pairs, and one more at each end of a run of such pairs. When
+flags come a cycle or a few cycles apart, each window covers only one or two
+pairs alone before the next takes over, so the demand approaches one write per
+pair, while window 2 then reads on nearly every even cycle. Such windows are cut
+within their first words, so a storm refreshes only the first few words of each
+type again and again, and those writes merge in the buffer. Six entries hold
+word 0 of all six types.
 
 Training. Each type has a trained bit and a 8-bit count of training edges. A
 window of an untrained type that ran all 160 offsets alone counts one edge; at
@@ -1016,6 +1031,33 @@ runs/canceller.rst).
 The footprint is release 1.6's. The LEF differs from release 1.6's only in
 the pins' antenna figures, which follow the new routing, and the pin order
 file and the model constraints are the same byte for byte. A later change in
-metal of this base reads 0x0109 and needs bit 0 on its tie-high; release
-1.8 does not keep Metal2 free over the revision pairs, so the survey of
-release 1.6 stands as a warning for it too.
+metal of this base takes the next unused release number; release 1.8 does
+not keep Metal2 free over the revision pairs, so the survey of release 1.6
+stands as a warning for it too.
+
+Release 1.9: refresh writes in flag storms
+------------------------------------------
+
+Release 1.9 is release 1.8 with template port B scheduled anew (Edge
+canceller, above). Flags a few core cycles apart could ask for nearly one
+refresh write per pair while port B gave writes one cycle in two, so the
+write buffer dropped writes, and a ring template read could wait behind the
+writes past the ring's bound of 12 ring_clk cycles. Now a ring read takes
+the next odd cycle ahead of any write, a refresh write takes every port B
+cycle that window 2 and ring reads leave, the write buffer has six entries
+and merges the writes of one word, and a window reads each word from word 2
+on one pair later, which still lands in time with a pair on every cycle.
+Nothing else in the function changes, and the locked bench's expected values
+are those of release 1.8. REVISION reads 0x0109 (grade/revision_0109.patch).
+
+The level is pd_analyzer_130sq, with release 1.8's limits, constraints,
+floorplan scripts, pins, trunk, taps, macro arrangement, power grid, spare
+stage and flow settings. The outline grows by one row and twelve sites, to a
+core of 1,710.24 by 1,708.56 um and a die of 1,730.40 by 1,731.24 um
+(2,995,737 um2), because the six-entry buffer adds about 26,000 um2 of cells
+and release 1.8's core would hold them at 63.25% with the spares, over the
+window of 61.8 to 63%. A square core reaches the die limit of 3,000,000 um2
+at about 62.8%, so the window leaves a band of 62.8 to 63%, and 452 rows by
+3,563 sites give 62.90%. The pins keep their sides, order and pitch and move
+with the new edges, and the chip's feed points are derived again (216 VDD
+and 184 VSS).

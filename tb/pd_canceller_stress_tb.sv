@@ -1,4 +1,4 @@
-// Random traffic testbench of the canceller's template write buffer
+// Random traffic testbench of the canceller's template write buffer and prefetch
 `timescale 1ns / 1ps
 
 module pd_canceller_stress_tb;
@@ -6,15 +6,13 @@ module pd_canceller_stress_tb;
 
   parameter int TAPS = 6;
 
-  // The canceller of 7792d93 has a two-entry buffer that writes its head
-  // only, and no ENTRIES parameter
-  function automatic int buffer_entries();
-`ifdef TWO_ENTRY_BUFFER
-    return 2;
+  // The canceller of release 1.8 (ec6784c) writes on odd cycles ahead of
+  // ring reads, appends every push and has three entries
+`ifdef ODD_CYCLE_WRITES
+  localparam int ENTRIES = 3;
 `else
-    return dut.u_refresh.ENTRIES;
+  localparam int ENTRIES = 6;
 `endif
-  endfunction
 
   localparam int ADC_PERIOD_PS = 10000;
   localparam int SPACING_COUNT = 15;
@@ -75,14 +73,15 @@ module pd_canceller_stress_tb;
   ) dut (
     .clk               (clk),
     .rst_n             (rst_n),
+`ifndef CANCELLER_WITHOUT_SCAN_EN
+    .scan_en           (1'b0),
+`endif
     .pair_valid        (pair_valid),
     .pair_sample0      (pair_sample0),
     .pair_sample1      (pair_sample1),
     .flag              (flag),
-`ifndef TWO_ENTRY_BUFFER
     .armed             (armed),
     .capture_idle      (capture_idle),
-`endif
     .cfg_delay         (cfg_delay),
     .cfg_rate          (cfg_rate),
     .cfg_train_rate    (cfg_train_rate),
@@ -107,10 +106,10 @@ module pd_canceller_stress_tb;
   );
 
   // Buffer model
-  // The model holds every write that entered the buffer, oldest first, and
-  // takes the write of each port B slot out of it. Port B must write the
-  // oldest entry that port A does not read in that cycle. The two-entry
-  // buffer writes its oldest entry, which waits while port A reads its word.
+  // The model holds every word that waits in the buffer, oldest first, and
+  // predicts each port B slot from its own entries. Port B must write the
+  // oldest entry whose word port A does not read in that cycle. A push for a
+  // word that still waits after the write is merged into its entry.
   typedef struct packed {
     logic [8:0]  addr;
     logic [1:0]  mask0;
@@ -122,44 +121,121 @@ module pd_canceller_stress_tb;
   write_t   pending [$];
   bit       checking = 1'b0;
   bit       assert_quiet = 1'b0;
+  int       run_seed = 0;
   longint   run_cycle = 0;
   int       run_lost = 0;
   longint   run_first_lost = -1;
+  int       run_ring_wait_max = 0;
   int       order_faults = 0;
+  int       slot_faults = 0;
   int       collision_faults = 0;
   int       count_faults = 0;
-  int       pushes = 0;
-  int       writes = 0;
+  int       select_faults = 0;
+  longint   pushes = 0;
+  longint   merges = 0;
+  longint   writes = 0;
+  longint   selects = 0;
+  longint   bypasses = 0;
   int       ring_age = 0;
   int       ring_wait_max = 0;
-
-  function automatic int buffer_count();
-`ifdef TWO_ENTRY_BUFFER
-    return int'(dut.u_refresh.count);
-`else
-    return $countones(dut.u_refresh.entry_valid);
-`endif
-  endfunction
+  bit       trace_on;
+  longint   trace_from;
+  longint   trace_to;
 
   function automatic bit port_a_reads(logic [8:0] addr);
     return dut.a_en && dut.a_addr == addr;
   endfunction
 
+  function automatic write_t merge_write(write_t entry, write_t pushed);
+    write_t merged;
+    merged = entry;
+    merged.mask0 = entry.mask0 | pushed.mask0;
+    merged.mask1 = entry.mask1 | pushed.mask1;
+    if (pushed.mask0[1]) merged.data0[31:16] = pushed.data0[31:16];
+    if (pushed.mask0[0]) merged.data0[15:0] = pushed.data0[15:0];
+    if (pushed.mask1[1]) merged.data1[31:16] = pushed.data1[31:16];
+    if (pushed.mask1[0]) merged.data1[15:0] = pushed.data1[15:0];
+    return merged;
+  endfunction
+
+  // Prefetch shadow
+  // Every window opening gets a number, and each template read carries the
+  // opening and the whole word number of its window. The entries and the
+  // read data registers are followed through the read tags, so that at the
+  // select of a pair the bench knows which window's word each lane takes.
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] window;
+    int         opening;
+    int         word;
+  } fetch_t;
+
+  fetch_t             prefetch [WINDOWS][2];
+  fetch_t             read_a [2];
+  fetch_t             read_b [2];
+  int                 openings = 0;
+  int                 window_opening [WINDOWS];
+  bit                 pair_seen [3];
+  logic [WINDOWS-1:0] pair_cover [3];
+  int                 pair_opening [3][WINDOWS];
+  int                 pair_offset [3][WINDOWS];
+
+  function automatic void select_fault(string text);
+    if (select_faults < PRINT_LIMIT) begin
+      $display("FAULT select seed=%0d cycle=%0d %s", run_seed, run_cycle, text);
+    end
+    select_faults++;
+  endfunction
+
   always @(posedge clk) begin
     write_t written;
     write_t pushed;
+    fetch_t used;
+    int oldest;
     int index;
+    bit ring_expected;
+    bit write_expected;
+    string trace_words;
+
+    if (checking) begin
+      run_cycle++;
+    end
 
     if (!rst_n || dut.clear_active) begin
       pending.delete();
     end else if (checking) begin
-      run_cycle++;
-
-      if (buffer_count() != pending.size()) begin
+      if ($countones(dut.u_refresh.entry_valid) != pending.size()) begin
         if (count_faults < PRINT_LIMIT) begin
-          $display("FAULT count cycle=%0d buffer=%0d model=%0d", run_cycle, buffer_count(), pending.size());
+          $display("FAULT count seed=%0d cycle=%0d buffer=%0d model=%0d", run_seed, run_cycle,
+                   $countones(dut.u_refresh.entry_valid), pending.size());
         end
         count_faults++;
+      end
+
+      oldest = -1;
+      for (int i = 0; i < pending.size(); i++) begin
+        if (oldest < 0 && !port_a_reads(pending[i].addr)) begin
+          oldest = i;
+        end
+      end
+
+      // Port B slot
+`ifdef ODD_CYCLE_WRITES
+      write_expected = dut.phase && !dut.clear_run && oldest >= 0;
+      ring_expected = dut.phase && !dut.clear_run && !write_expected && tpl_req
+                   && dut.ring_state == 2'd0;
+`else
+      ring_expected = dut.phase && !dut.clear_run && tpl_req && dut.ring_state == 2'd0;
+      write_expected = !dut.clear_run && oldest >= 0 && !ring_expected
+                    && (dut.phase || !dut.fetch_want[2]);
+`endif
+      if (dut.write_go != write_expected || dut.ring_go != ring_expected) begin
+        if (slot_faults < PRINT_LIMIT) begin
+          $display("FAULT slot seed=%0d cycle=%0d phase=%0b write=%0b/%0b ring=%0b/%0b entries=%0d",
+                   run_seed, run_cycle, dut.phase, dut.write_go, write_expected, dut.ring_go,
+                   ring_expected, pending.size());
+        end
+        slot_faults++;
       end
 
       // Port B write
@@ -168,23 +244,15 @@ module pd_canceller_stress_tb;
         written = '{dut.b_addr, dut.head_mask0, dut.head_mask1, dut.head_data0, dut.head_data1};
         if (port_a_reads(dut.b_addr)) begin
           if (collision_faults < PRINT_LIMIT) begin
-            $display("FAULT collision cycle=%0d addr=%0d", run_cycle, dut.b_addr);
+            $display("FAULT collision seed=%0d cycle=%0d addr=%0d", run_seed, run_cycle, dut.b_addr);
           end
           collision_faults++;
         end
-        index = -1;
-        for (int i = 0; i < pending.size(); i++) begin
-`ifdef TWO_ENTRY_BUFFER
-          if (i == 0) begin
-`else
-          if (index < 0 && !port_a_reads(pending[i].addr)) begin
-`endif
-            index = i;
-          end
-        end
+        index = oldest;
         if (index < 0 || pending[index] != written) begin
           if (order_faults < PRINT_LIMIT) begin
-            $display("FAULT order cycle=%0d addr=%0d entries=%0d", run_cycle, dut.b_addr, pending.size());
+            $display("FAULT order seed=%0d cycle=%0d addr=%0d entries=%0d", run_seed, run_cycle,
+                     dut.b_addr, pending.size());
           end
           order_faults++;
           index = -1;
@@ -201,10 +269,13 @@ module pd_canceller_stress_tb;
         end
       end
 
-      // Ring reads take the port B cycles that writes leave
+      // Ring read wait, from a request that finds the ring idle
       if (tpl_ack) begin
         if (ring_age > ring_wait_max) begin
           ring_wait_max = ring_age;
+        end
+        if (ring_age > run_ring_wait_max) begin
+          run_ring_wait_max = ring_age;
         end
         ring_age = 0;
       end else if (!tpl_req) begin
@@ -218,7 +289,18 @@ module pd_canceller_stress_tb;
         pushes++;
         pushed = '{dut.u_refresh.push_addr, dut.u_refresh.push_mask0, dut.u_refresh.push_mask1,
                    dut.u_refresh.push_data0, dut.u_refresh.push_data1};
-        if (pending.size() >= buffer_entries()) begin
+        index = -1;
+`ifndef ODD_CYCLE_WRITES
+        for (int i = 0; i < pending.size(); i++) begin
+          if (pending[i].addr == pushed.addr) begin
+            index = i;
+          end
+        end
+`endif
+        if (index >= 0) begin
+          merges++;
+          pending[index] = merge_write(pending[index], pushed);
+        end else if (pending.size() >= ENTRIES) begin
           if (run_lost == 0) begin
             run_first_lost = run_cycle;
             assert_quiet = 1'b1;
@@ -226,6 +308,106 @@ module pd_canceller_stress_tb;
           run_lost++;
         end else begin
           pending.push_back(pushed);
+        end
+      end
+
+      if (trace_on && run_cycle >= trace_from && run_cycle <= trace_to) begin
+        trace_words = "";
+        foreach (pending[i]) begin
+          trace_words = $sformatf("%s %0d", trace_words, pending[i].addr);
+        end
+        $display("TRACE cycle=%0d pair=%0b flag=%06b hit=%02b open=%03b pos=%0d/%0d/%0d phase=%0b fetch=%03b ring_req=%0b ring=%0b ack=%0b write=%0b push=%0b push_addr=%0d words=%s",
+                 run_cycle, pair_valid, flag, lane_hit, dut.win_open, dut.win_pos[0], dut.win_pos[1],
+                 dut.win_pos[2], dut.phase, dut.fetch_want, tpl_req, dut.ring_go, tpl_ack, dut.write_go,
+                 dut.u_refresh.push, dut.u_refresh.push_addr, trace_words);
+      end
+    end
+
+    if (!rst_n) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        prefetch[w][0] = '0;
+        prefetch[w][1] = '0;
+      end
+      read_a[0] = '0;
+      read_a[1] = '0;
+      read_b[0] = '0;
+      read_b[1] = '0;
+      for (int s = 0; s < 3; s++) begin
+        pair_seen[s] = 1'b0;
+        pair_cover[s] = '0;
+      end
+    end else begin
+      // Select of the pair that arrived three cycles ago
+      if (pair_seen[2] != dut.p_valid[2]) begin
+        select_fault($sformatf("pair=%0b p_valid=%0b", pair_seen[2], dut.p_valid[2]));
+      end
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (pair_seen[2] && pair_cover[2][w]) begin
+          selects++;
+          if (dut.p_bypass[w]) begin
+            bypasses++;
+            used = w == 2 ? read_b[1] : read_a[1];
+          end else begin
+            used = prefetch[w][dut.p_word[2][w][0]];
+          end
+          if (!dut.p_cover[2][w] || dut.p_high[2][w] != pair_offset[2][w][0] || !used.valid
+              || used.window != 2'(w) || used.opening != pair_opening[2][w]
+              || used.word != pair_offset[2][w] / 2) begin
+            select_fault($sformatf("window=%0d opening=%0d offset=%0d bypass=%0b used_window=%0d used_opening=%0d used_word=%0d",
+                                   w, pair_opening[2][w], pair_offset[2][w], dut.p_bypass[w],
+                                   used.window, used.opening, used.word));
+          end
+        end
+      end
+
+      // Entries written at this edge, where the read tags put them
+      if (dut.tag_a2_valid != read_a[1].valid
+          || (read_a[1].valid && (dut.tag_a2_window != read_a[1].window[0]
+                                  || dut.tag_a2_slot != read_a[1].word[0]))) begin
+        select_fault($sformatf("tag_a2 valid=%0b window=%0b slot=%0b read window=%0d word=%0d",
+                               dut.tag_a2_valid, dut.tag_a2_window, dut.tag_a2_slot,
+                               read_a[1].window, read_a[1].word));
+      end
+      if (dut.tag_b2_window != read_b[1].valid
+          || (read_b[1].valid && dut.tag_b2_slot != read_b[1].word[0])) begin
+        select_fault($sformatf("tag_b2 window=%0b slot=%0b read word=%0d",
+                               dut.tag_b2_window, dut.tag_b2_slot, read_b[1].word));
+      end
+      if (dut.tag_a2_valid) begin
+        prefetch[{1'b0, dut.tag_a2_window}][dut.tag_a2_slot] = read_a[1];
+      end
+      if (dut.tag_b2_window) begin
+        prefetch[2][dut.tag_b2_slot] = read_b[1];
+      end
+
+      // Reads issued in this cycle, for the window before any opening of this edge
+      read_a[1] = read_a[0];
+      read_b[1] = read_b[0];
+      read_a[0] = '{dut.a_en, {1'b0, dut.phase}, window_opening[int'(dut.phase)],
+                    int'(dut.win_fetch[int'(dut.phase)])};
+      read_b[0] = '{dut.fetch_go[2], 2'd2, window_opening[2], int'(dut.win_fetch[2])};
+
+      // Pair arrival
+      for (int s = 2; s > 0; s--) begin
+        pair_seen[s] = pair_seen[s-1];
+        pair_cover[s] = pair_cover[s-1];
+        pair_opening[s] = pair_opening[s-1];
+        pair_offset[s] = pair_offset[s-1];
+      end
+      pair_seen[0] = pair_valid;
+      pair_cover[0] = pair_valid ? dut.covered : '0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        pair_opening[0][w] = window_opening[w];
+        pair_offset[0][w] = int'(dut.win_pos[w]);
+      end
+
+      // Window openings
+      if (!dut.clear_active && !dut.window_stop) begin
+        for (int w = 0; w < WINDOWS; w++) begin
+          if (dut.alloc[w]) begin
+            openings++;
+            window_opening[w] = openings;
+          end
         end
       end
     end
@@ -247,12 +429,11 @@ module pd_canceller_stress_tb;
   int     quiet_left;
   logic [1:0] hit_lanes;
   int     ring_wait;
+  int     ring_gap;
+  longint ring_request_cycle;
   bit     periodic;
   int     flag_count;
   int     flag_limit;
-  bit     trace_on;
-  longint trace_from;
-  longint trace_to;
 
   function automatic logic [7:0] random_delay();
     return delay_range == 0 ? 8'($urandom_range(0, 4)) : 8'($urandom_range(0, 255));
@@ -390,9 +571,12 @@ module pd_canceller_stress_tb;
     quiet_left = $urandom_range(0, 400);
     hit_lanes = '0;
     ring_wait = periodic ? int'(cycles) + 1 : $urandom_range(0, 2000);
+    ring_request_cycle = -longint'(ring_gap);
+    run_seed = seed;
     run_cycle = 0;
     run_lost = 0;
     run_first_lost = -1;
+    run_ring_wait_max = 0;
     checking = 1'b1;
 
     while (stimulus_cycle < cycles) begin
@@ -443,21 +627,15 @@ module pd_canceller_stress_tb;
         end
       end else if (ring_wait > 0) begin
         ring_wait--;
-      end else begin
+      end else if (stimulus_cycle - ring_request_cycle >= ring_gap) begin
         tpl_req = 1'b1;
         tpl_addr = 10'($urandom);
+        ring_request_cycle = stimulus_cycle;
       end
 
       // DELAY changes now and then, and the open windows keep theirs
       if (!periodic && $urandom_range(0, 3999) == 0) begin
         cfg_delay = random_delay();
-      end
-
-      // The cycle is that of the next edge, as the checks count it
-      if (trace_on && run_cycle + 1 >= trace_from && run_cycle + 1 <= trace_to) begin
-        $display("TRACE cycle=%0d pair=%0b flag=%06b hit=%02b delay=%0d push=%0b write=%0b entries=%0d",
-                 run_cycle + 1, pair_valid, flag, lane_hit, cfg_delay, dut.u_refresh.push,
-                 dut.write_go, pending.size());
       end
 
       stimulus_cycle++;
@@ -488,6 +666,7 @@ module pd_canceller_stress_tb;
     int spacing;
     int range;
     int range_runs;
+    int ring_max;
     string first_text;
 
     // A spacing given on the command line need not be one of the list
@@ -500,6 +679,7 @@ module pd_canceller_stress_tb;
           failed[r] = 0;
           first[r] = -1;
         end
+        ring_max = 0;
 
         // Runs alternate between the small and the wide DELAY range
         for (int run = 0; run < runs; run++) begin
@@ -507,10 +687,13 @@ module pd_canceller_stress_tb;
           range = run % DELAY_RANGES;
           seed = base_seed * 1000003 + spacing * 7919 + rate * 104729 + run * 31;
           run_one(spacing, rate, range, -1, seed, cycles);
+          if (run_ring_wait_max > ring_max) begin
+            ring_max = run_ring_wait_max;
+          end
           if (run_lost > 0) begin
-            $display("LOST S=%0d rate=%s TAPS=%0d run=%0d seed=%0d delay=%s lost=%0d first_lost_cycle=%0d",
-                     spacing, rate_name[rate], TAPS, run, seed, delay_name[range], run_lost,
-                     run_first_lost);
+            $display("LOST S=%0d rate=%s core_ps=%0d TAPS=%0d run=%0d seed=%0d delay=%s lost=%0d first_lost_cycle=%0d",
+                     spacing, rate_name[rate], core_period_ps, TAPS, run, seed, delay_name[range],
+                     run_lost, run_first_lost);
             lost[range] += run_lost;
             failed[range]++;
             if (first[range] < 0 || run_first_lost < first[range]) begin
@@ -533,13 +716,14 @@ module pd_canceller_stress_tb;
               range_runs++;
             end
           end
-          $display("FIGURE stress_delay S=%0d rate=%s TAPS=%0d delay=%s runs=%0d lost=%0d failed_runs=%0d first_lost_cycle=%s",
-                   spacing, rate_name[rate], TAPS, delay_name[r], range_runs, lost[r], failed[r],
-                   first_text);
+          $display("FIGURE stress_delay S=%0d rate=%s core_ps=%0d TAPS=%0d delay=%s runs=%0d lost=%0d failed_runs=%0d first_lost_cycle=%s",
+                   spacing, rate_name[rate], core_period_ps, TAPS, delay_name[r], range_runs, lost[r],
+                   failed[r], first_text);
         end
         first_text = first_total < 0 ? "none" : $sformatf("%0d", first_total);
-        $display("FIGURE stress S=%0d rate=%s TAPS=%0d runs=%0d lost=%0d first_lost_cycle=%s",
-                 spacing, rate_name[rate], TAPS, only_run >= 0 ? 1 : runs, lost_total, first_text);
+        $display("FIGURE stress S=%0d rate=%s core_ps=%0d TAPS=%0d runs=%0d lost=%0d first_lost_cycle=%s ring_wait_max=%0d",
+                 spacing, rate_name[rate], core_period_ps, TAPS, only_run >= 0 ? 1 : runs, lost_total,
+                 first_text, ring_max);
       end
     end
   endtask
@@ -578,8 +762,8 @@ module pd_canceller_stress_tb;
           run_one(spacing, rate, 1, delay, seed, periodic_cycles);
           delays++;
           if (run_lost > 0) begin
-            $display("LOST periodic S=%0d rate=%s TAPS=%0d delay=%0d lost=%0d first_lost_cycle=%0d",
-                     spacing, rate_name[rate], TAPS, delay, run_lost, run_first_lost);
+            $display("LOST periodic S=%0d rate=%s core_ps=%0d TAPS=%0d delay=%0d lost=%0d first_lost_cycle=%0d",
+                     spacing, rate_name[rate], core_period_ps, TAPS, delay, run_lost, run_first_lost);
             if (failing < 16) begin
               failing_list = failing == 0 ? $sformatf("%0d", delay) : $sformatf("%s,%0d", failing_list, delay);
             end
@@ -591,8 +775,8 @@ module pd_canceller_stress_tb;
           end
         end
         first_text = first < 0 ? "none" : $sformatf("%0d", first);
-        $display("FIGURE stress_periodic S=%0d rate=%s TAPS=%0d delays=%0d failing_delays=%0d lost=%0d first_lost_cycle=%s delay_list=%s",
-                 spacing, rate_name[rate], TAPS, delays, failing, lost, first_text,
+        $display("FIGURE stress_periodic S=%0d rate=%s core_ps=%0d TAPS=%0d delays=%0d failing_delays=%0d lost=%0d first_lost_cycle=%s delay_list=%s",
+                 spacing, rate_name[rate], core_period_ps, TAPS, delays, failing, lost, first_text,
                  failing == 0 ? "none" : failing == delays ? "all"
                  : failing > 16 ? $sformatf("%s,...", failing_list) : failing_list);
       end
@@ -613,15 +797,27 @@ module pd_canceller_stress_tb;
     if (!$value$plusargs("core_ps=%d", core_period_ps)) core_period_ps = 7692;
     if (!$value$plusargs("flags=%d", flag_limit)) flag_limit = 0;
 
+    // With +ring_frame, ring reads start at most once a ring frame (nine
+    // bytes of 50 ns), less two core cycles of synchronizer jitter
+    ring_gap = $test$plusargs("ring_frame") ? 450000 / core_period_ps - 2 : 0;
+
     if (periodic) begin
       periodic_sweep();
     end else begin
       random_sweep();
     end
 
-    $display("FIGURE stress_checks TAPS=%0d pushes=%0d writes=%0d count_faults=%0d order_faults=%0d collision_faults=%0d ring_wait_max=%0d",
-             TAPS, pushes, writes, count_faults, order_faults, collision_faults, ring_wait_max);
-    $display("BENCH PASS");
+    $display("FIGURE stress_checks TAPS=%0d core_ps=%0d ring_gap=%0d pushes=%0d merges=%0d writes=%0d selects=%0d bypasses=%0d count_faults=%0d order_faults=%0d slot_faults=%0d collision_faults=%0d select_faults=%0d ring_wait_max=%0d",
+             TAPS, core_period_ps, ring_gap, pushes, merges, writes, selects, bypasses, count_faults, order_faults,
+             slot_faults, collision_faults, select_faults, ring_wait_max);
+
+    // Lost writes are figures of the sweep, and only the checks decide
+    if (count_faults + order_faults + slot_faults + collision_faults + select_faults == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL count=%0d order=%0d slot=%0d collision=%0d select=%0d", count_faults,
+               order_faults, slot_faults, collision_faults, select_faults);
+    end
     $finish;
   end
 

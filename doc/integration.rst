@@ -929,3 +929,79 @@ unused release number and moves the bits that change between their ties,
 with the procedure and rules of release 1.7 above. Release 1.8's layout keeps no Metal2 free over the
 pairs either, so such a stepping should be planned first and may need more
 than two masks.
+
+Release 1.9: refresh writes in flag storms
+------------------------------------------
+
+Release 1.9 (pd_analyzer_130sq) is laid out afresh from RTL in which the
+canceller's template port B is scheduled anew, and REVISION at 0x0009 reads
+0x0109. It needs a slot one row and twelve sites larger than release 1.8's:
+a die of 1730.40 by 1731.24 um (2,995,737 um2, release 1.8: 1724.64 by
+1727.46 um), within the block's limit of 3,000,000 um2. All base and metal
+masks are new. The views come from ``make views GRADE=130sq`` in
+build/pd_analyzer_130sq/views/.
+
+The ports keep their sides, layers, order and pitch, and the pin order file
+and the constraints of the timing models are release 1.8's byte for byte.
+The pins move with the edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Move from release 1.8 (um)
+   * - west (converter, 27)
+     - y + 1.89
+   * - south (drive, clock and test, 44), clk_core at x = 865.20
+     - x + 2.88
+   * - east (ring and DMA, 86), at the new east edge
+     - x + 5.76, y + 1.89
+
+The taps keep their offsets from the clk_core pin. The chip's feed points
+are derived again for the new die: 216 on VDD and 184 on VSS, where the
+assumed TopMetal2 straps (200 um apart per net) cross the block's TopMetal1
+straps, listed in signoff/pd_analyzer_130sq.toml.
+
+What the chip sees of the change is in the interface document: a ring
+template read ends within the ring's bound while flags come close together,
+no refresh write is lost at any flag spacing at the converter's rate, and a
+later window of one type reads the earlier one's refreshed words from
+LAG + 8 + max(DELAY, 1) pairs on. The locked bench gives the same records on
+release 1.9 as on release 1.8.
+
+The clk_core insertion from the timing models and the clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Model latency (ns)
+     - Clock report mean (ns)
+     - Leaves, early to late with OCV (ns)
+   * - slow, 1.08 V, 125 C
+     - 2.423 (2.358 to 2.488)
+     - 2.454
+     - 2.254 to 2.629
+   * - typical, 1.20 V, 25 C
+     - 1.535 (1.472 to 1.598)
+     - 1.545
+     - 1.406 to 1.689
+   * - fast, 1.32 V, -40 C
+     - 1.039 (0.979 to 1.099)
+     - 1.038
+     - 0.935 to 1.160
+
+The model latency is 5 ps shorter than release 1.8's at the slow corner,
+14 ps longer at the typical and 20 ps longer at the fast corner. The write
+buffer's 468 registers hang on a leaf clock gate in the capture region, one
+gate and one feed buffer below the capture trunk, like the register file's
+gates in the control region.
+
+The scan chains hold 254, 107 and 1,178 or 1,179 flops (six chains), 7,432
+in all (release 1.8: 7,198). The spare stage placed 59 clusters of 22 cells,
+1,298 cells with 118 flops: 54 clusters on clk_core, 3 on clk_adc and 2 on
+ring_clk. spare_list.csv gives every spare and revision pair with its place.
+REVISION's bits take their ties afresh; a later stepping of release 1.9 in
+metal alone takes the next unused release number, with the procedure and
+rules of release 1.7 above, and release 1.9's layout keeps no Metal2 free
+over the pairs either.

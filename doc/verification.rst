@@ -565,6 +565,22 @@ against port A's reads, which can change only whether a read near a write of
 its word returns the old or the new word, and the interface leaves that
 free. Lines are 98.9% and branches 97.2% by the locked bench alone.
 
+Release 1.9's draw (sign-off of its layout, the run recorded in
+runs/signoff.csv) catches 26 of 30 and 19 of 20 with the extra benches and
+25 of 30 with the locked bench alone, under the 26 that binds at a release;
+the canceller bench again catches mutant 17. The survivors are 20, 24 and 26
+and control mutant 108 as above, and a new one, mutant 7, which drops the
+write buffer's block (pd_canceller_refresh.sv, entry_free), so that port B
+may write the word that port A reads in the same cycle. The kit's model of
+the two-port macro returns defined data for such a read, and the read can
+then only return the new word a cycle early, in the range of distances in
+which the interface leaves old or new free. No bench at the ports can catch
+it. The stress testbench of the canceller alone checks every port B write
+against port A's read of the same cycle and catches it (make -f Makefile -f
+tools/canceller_stress.mk GRADE=130sq canceller-stress-bad), but sign-off's
+mutant runs take only the benches at the ports. Lines are 98.5% and
+branches 95.7% by the locked bench alone.
+
 The bench change of commits 4e6de9f and a657f43 (the bench at any core clock)
 left both draws and their survivors as they were: sign-off's bench, coverage,
 mutants and gatesim checks on the bench of a657f43 gave 28 of 30 and 19 of 20 with survivors 24, 26 and 108 for
@@ -595,7 +611,7 @@ The bench does not check the following:
   be seen if the access takes more than two ring_clk cycles (the bench counts
   the BUSY answers and checks ACCEPTED against them)
 * a canceller read and a refresh write of the same template word in one cycle
-  (see the port B mutant above)
+  (see the port B mutant and mutant 7 above)
 * scan, which has its own shift simulation
 * metastability, or a flop that captures a mix of old and new values when a
   reset of another domain lands in the middle of its cycle. A zero-delay
@@ -672,18 +688,47 @@ disarmed_three and open_at_disarm at both TAPS. It runs in CI
 (ci-canceller) and in make signoff, and sign-off runs it at TAPS 6 as an
 extra bench, so it counts for coverage and mutants.
 
+The storm bench tb/pd_canceller_storm_tb.sv, also written from the
+interface document, drives the whole block with flag storms after every
+type has been trained on a steady stream (40 and -25, REFRESH with RATE 0,
+so that a refresh leaves each template at 16 x):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What it drives and checks
+   * - 1
+     - Storms of 20 to 60 flags on consecutive core edges at DELAY 1, types in turn, and at 8.696 ns also a flag on every third edge at DELAY 4. No write may be dropped, which only the write buffer's assertion can see with this stream, and the template words read back afterwards must still hold 16 x.
+   * - 2
+     - Storms of 40 to 120 flags, one on every fourth core edge, at DELAY 5 and 6, with TEMPLATE reads by ring while they run. Every POLL taken on the 12th ring_clk edge after byte 7 of a read, or later, must read BUSY 0 and RESULT_VALID 1.
+
+``make GRADE=130sq canceller-storm`` runs ten seeded runs at TAPS 6 and 10
+and clk_core 7.692, 8.0 and 8.696 ns (about 11 s) and fails on any ERROR
+line, so on the assertion too. ``canceller-storm-before`` runs the same on
+release 1.8's RTL and passes only if the bench sees both faults there. Both
+run in CI, and the first in make signoff.
+
 The bench does not tell the choice of entry from the third entry: with three
 entries and the oldest one waiting, refresh_meet passes too. Two benches of
 the canceller alone cover the rest. tb/pd_canceller_stress_tb.sv drives
-random flags, DELAY, rates, lane hits, gaps and ring reads, keeps a model of
-the write buffer and checks on every write that the entry written is the
-oldest one that port A is not reading, and counts lost writes
-(``make -f Makefile -f tools/canceller_stress.mk GRADE=130sq
-canceller-stress``, and ``canceller-stress-before`` on the canceller of
-7792d93). tb/pd_canceller_distance_tb.sv reads from the residual which word a
-later window used (``make -f Makefile -f tools/canceller_distance.mk
-GRADE=130sq canceller-distance``). Their figures are in runs/canceller.rst;
-neither judges them, and neither runs in CI.
+random or periodic flags, DELAY, rates, lane hits, gaps and ring reads,
+keeps a model of the write buffer and of port B's schedule, checks on every
+write that the entry written is the oldest one that port A is not reading
+and that no write meets port A's read of its word, checks at every pair's
+select that each covering window uses the word of its offset, and counts
+lost writes (``make -f Makefile -f tools/canceller_stress.mk GRADE=130sq
+canceller-stress``, ``canceller-stress-periodic``, and
+``canceller-stress-before`` on the canceller of release 1.8;
+``canceller-stress-bad`` runs a fetch two pairs late and the buffer without
+its block, and each must fail its check). tb/pd_canceller_distance_tb.sv reads from the residual which
+word a later window used, for eleven pair timings and five DELAY values, and
+fails where a measurement breaks the stated bound of the interface (``make
+-f Makefile -f tools/canceller_distance.mk GRADE=130sq canceller-distance``,
+and ``canceller-distance-before`` on release 1.8's canceller with its own
+bound). Their figures are in runs/refresh_writes.rst and runs/canceller.rst;
+neither runs in CI.
 
 REVISION bench file
 -------------------

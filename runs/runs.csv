@@ -61,3 +61,7 @@ r18_two_entries,sign-off (goals failed: power 62.548 mW; write buffer of two ent
 r18_tree_inv4,power slack clocks electrical (leaf driver inv_4; two-entry buffer),0.130,0.000,0.079,,,,48211,6,7792d93 (working tree)
 r18_tree_slew120,power slack clocks electrical (leaf slew 120 ps; two-entry buffer),0.213,0.000,0.076,,,,47765,6,7792d93 (working tree)
 r18_release_layout,sign-off,0.260,0.000,0.081,0,0,825483,48238,6,d570b4d
+r19_first,sign-off (goals failed: power 62.424 mW; own utilisation check failed: 63.25% with the spares; the run's RTL checks read a stale source folder),0.100,0.000,0.086,0,0,854499,50022,6,1ef5b31 (working tree)
+r19_outline,sign-off (goals failed: power 62.430 mW; 452 rows by 3563 sites),0.206,0.000,0.089,0,0,853956,49842,6,75224ea
+r19_gate,views (clock report failed: latest leaf 2.796 ns; skew 0.541 ns; write buffer behind a leaf gate),,,,0,,,,6,65e2726
+r19_release_layout,sign-off,0.155,0.000,0.092,0,0,857914,50119,6,3f612f2

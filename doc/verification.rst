@@ -679,9 +679,9 @@ whole block at its ports and checks two rules there:
 
 ``make GRADE=130sq canceller-bench`` runs it at TAPS 6 and 10 after a
 Verilator lint (about 25 s a TAPS). ``make GRADE=130sq canceller-bench-bad``
-runs it on three copies of the RTL: the two-entry write buffer whose oldest
-entry waits (tests/cases/canceller_bad_two_entries.sed) fails on
-refresh_meet, flags taken whatever ARMED is on flag_after_disarm and
+runs it on three copies of the RTL: release 1.7's write buffer and port B
+schedule, two entries whose oldest waits and writes on odd cycles only
+(tests/cases/canceller_bad_two_entries.sed), fails on refresh_meet, flags taken whatever ARMED is on flag_after_disarm and
 disarmed_counts, and windows never ended by the disarm on open_at_disarm.
 On the RTL of release 1.7 it fails on refresh_meet, disarmed_flag,
 disarmed_three and open_at_disarm at both TAPS. It runs in CI

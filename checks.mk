@@ -164,12 +164,17 @@ ifneq ($(UTILISATION_SPARES),)
 endif
 
 # A floorplan filled to 84% and 2.2 times as wide as high, and the release
-# floorplan with an ECO change list that adds 3,000 scan flops. A level that counts the spares must also
-# refuse its own floorplan without them.
+# floorplan with an ECO change list that adds 3,000 scan flops. A level that
+# counts the spares must also refuse its floorplan with every spare counted
+# twice, which a check that left the spares out would pass.
 check-utilisation-bad:
 ifneq ($(UTILISATION_WITH_SPARES),)
-	$(call expect_failure,$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) --lef $(CHECK_LEFS) \
-	  --min $(UTILISATION_MIN) --max $(UTILISATION_MAX),$(CHECKS_BUILD)/utilisation/bad_no_spares.log,MISS: utilisation)
+	@mkdir -p $(CHECKS_BUILD)/utilisation
+	awk -F, 'NR > 1 {print "added", $$1, $$2; print "added", "twice_" $$1, $$2}' $(UTILISATION_SPARES) \
+	  >$(CHECKS_BUILD)/utilisation/spares_twice.txt
+	$(call expect_failure,$(PYTHON) scripts/utilisation.py $(UTILISATION_DEF) \
+	  --changes $(CHECKS_BUILD)/utilisation/spares_twice.txt --lef $(CHECK_LEFS) \
+	  --min $(UTILISATION_MIN) --max $(UTILISATION_MAX),$(CHECKS_BUILD)/utilisation/bad_spares_twice.log,MISS: utilisation)
 endif
 	$(call expect_failure,$(PYTHON) scripts/utilisation.py $(CASES)/utilisation_dense.def \
 	  --lef $(CHECK_LEFS) --min $(UTILISATION_MIN) --max $(UTILISATION_MAX),$(CHECKS_BUILD)/utilisation/bad.log,MISS: utilisation)

@@ -171,8 +171,10 @@ With ``GRADE=130ar`` they judge release 1.5 in
 ``build/pd_analyzer_130ar/target_checks`` with release 1.4's limits and
 checks, and three changes. The utilisation window is 61.8 to 63% and counts
 the spare cells; the floorplan as synthesized is printed beside it and held
-only to the aspect window, and ``check-utilisation-bad`` also refuses that
-floorplan against the window (61.31%). The clock report takes its taps from
+only to the aspect window, and ``check-utilisation-bad`` also refuses the
+floorplan with every spare counted twice (for release 1.5 it refused the
+floorplan without them, 61.31%, which release 1.9's floorplan without them,
+62.25%, no longer is). The clock report takes its taps from
 flow/clock_taps_130ar.csv, the same offsets from the clk_core pin, which
 stands 84.96 um further west on the smaller die. The spare check and the
 REVISION bench file expect 0x0105. ``make GRADE=130ar checks-bad`` on the

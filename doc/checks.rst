@@ -172,9 +172,9 @@ With ``GRADE=130ar`` they judge release 1.5 in
 checks, and three changes. The utilisation window is 61.8 to 63% and counts
 the spare cells; the floorplan as synthesized is printed beside it and held
 only to the aspect window, and ``check-utilisation-bad`` also refuses the
-floorplan with every spare counted twice (for release 1.5 it refused the
-floorplan without them, 61.31%, which release 1.9's floorplan without them,
-62.25%, no longer is). The clock report takes its taps from
+floorplan with every spare counted twice. For release 1.5 it refused the
+floorplan without them (61.31%), which no longer fails for release 1.9,
+whose floorplan without them is 62.25%. The clock report takes its taps from
 flow/clock_taps_130ar.csv, the same offsets from the clk_core pin, which
 stands 84.96 um further west on the smaller die. The spare check and the
 REVISION bench file expect 0x0105. ``make GRADE=130ar checks-bad`` on the

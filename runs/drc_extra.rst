@@ -154,3 +154,17 @@ release run of 50d894c reproduced), with ``make GRADE=130sq drc-extra``:
 
 Each of the six parts of the extra rules reported "Number of DRC errors for
 maximum rule set: 0". It ran beside the release run.
+
+The twelfth ran on the GDS of release 1.9's layout in the checkout of the
+release run (0b59477, final DEF SHA-256 cfc7243c...), with ``make
+GRADE=130sq drc-extra``:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2233 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist,
+            RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Each of the six parts of the extra rules reported "Number of DRC errors for
+maximum rule set: 0". It ran beside the release checks and a CI run.

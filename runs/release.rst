@@ -1,3 +1,55 @@
+Release 1.9 from one run
+========================
+
+Release 1.9 is the only level that ``make signoff`` builds from commit
+0b59477 on; release 1.8 builds at ec6784c and the earlier releases at
+7792d93 (the sections below). The checkout was a fresh clone of 0b59477
+with build/ a link to a new, empty folder. ``make signoff`` ran once, from
+04:09 to 04:39 UTC (30 min), every layout stage at 4 threads, beside the
+canceller's stress and distance benches::
+
+    == make signoff
+      views              passed
+      command            passed
+      check-clock        passed
+      check-power        passed
+      check-utilisation  passed
+      check-tm2          passed
+      check-scan         passed
+      check-reset        passed
+      check-spares       passed
+      revision-bench     passed
+      revision-bench-netlist passed
+      canceller-bench    passed
+      canceller-storm    passed
+      verdict: SIGNOFF PASS pd_analyzer_130sq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      0 of 13 steps failed
+    make signoff exit 0
+
+The final DEF (SHA-256 cfc7243c...) is byte for byte that of the layout
+built in the working tree and signed off before it, whose figures a
+--record run wrote to runs/signoff.csv (0b59477), and the record check
+passed 21 of 21 against them.
+
+``signoff run signoff/pd_analyzer_130sq.toml --release`` in the same
+checkout, from 04:42 to 05:02 UTC, failed on the mutant check alone::
+
+    FAIL  mutants      1 of 2 items passed, 808 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    SIGNOFF FAIL pd_analyzer_130sq (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+At a release the locked bench alone counts. Release 1.9's RTL draws a new
+mutant (7) that drops the write buffer's block against port A's read of
+the same word, which no bench at the ports can catch with the kit's SRAM
+model (doc/verification.rst), and mutant 17 is caught only by the canceller
+bench. A pending row cannot stand for the item, since the configuration's
+own run, which counts the extra benches, passes it (26 of 30), and the
+command then asks for the row to be removed. ``make GRADE=130sq
+checks-bad`` in the same checkout gave every expected miss once the
+utilisation check's bad input counted the spares twice (088436f), and
+``make GRADE=130sq drc-extra`` there, from 04:42 to 05:19 UTC, gave no
+marker (runs/drc_extra.rst).
+
 Release 1.8 from one run
 ========================
 

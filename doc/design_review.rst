@@ -444,7 +444,7 @@ TAPS 6 and 10. Release 1.8 mends both in the RTL and is laid out afresh.
      - Fix
      - Covered by
    * - K1
-     - A refresh write is lost when a later window of one edge type reads, about LAG + 9 pairs behind an earlier one, the words that the earlier one is writing. The write waits while port A reads its word, and since both advance one word per two pairs they meet again on every following word, so each write loses a slot until the two-entry buffer overflows and drops one (TAPS 6, pairs at 10 ns against a 7.4 to 8.7 ns core clock, one word in both lanes kept its value from before the window).
+     - A refresh write is lost when a later window of one edge type reads, with its offset 0 about LAG + 9 pairs behind an earlier one's, the words that the earlier one is writing. The write waits while port A reads its word, and since both advance one word per two pairs they meet again on every following word, so each write loses a slot until the two-entry buffer overflows and drops one (TAPS 6, pairs at 10 ns against a 7.4 to 8.7 ns core clock, one word in both lanes kept its value from before the window).
      - high
      - The write buffer holds three entries, and port B writes the oldest entry whose word port A is not reading in that cycle, so a meeting costs a slot only while a single entry waits. The read keeps its timing, and it returns the word before or after the write.
      - make canceller-bench, case refresh_meet (every word of the type in both lanes read through the ring after each episode, swept over four core periods, six pauses and three flag positions, at TAPS 6 and 10), with the two-entry buffer of release 1.7 as its bad input; make canceller-stress and make canceller-distance (runs/canceller.rst).

@@ -965,9 +965,10 @@ straps, listed in signoff/pd_analyzer_130sq.toml.
 What the chip sees of the change is in the interface document: a ring
 template read ends within the ring's bound while flags come close together,
 no refresh write is lost at any flag spacing at the converter's rate, and a
-later window of one type reads the earlier one's refreshed words from
-LAG + 8 + max(DELAY, 1) pairs on. The locked bench gives the same records on
-release 1.9 as on release 1.8.
+later window of one type reads the earlier one's refreshed words once its
+offset 0 comes LAG + 8 + max(DELAY, 1) pairs or more after the earlier
+window's offset 0, DELAY being the later window's own. The locked bench
+gives the same records on release 1.9 as on release 1.8.
 
 The clk_core insertion from the timing models and the clock report:
 

@@ -566,7 +566,7 @@ Conflicts and ordering
    * - Ring write against the core's own register changes
      - None can meet: the core writes no register, and COMMAND bits act for one cycle and read 0.
    * - Canceller read on port A and refresh write on port B of one template word in one cycle (two windows of one edge type)
-     - The write never takes that cycle: port B writes another waiting refresh, or the write waits for the next free cycle. With no other window open, a later window whose pair 0 comes at least LAG + 9 and at least LAG + 8 + DELAY pairs after the earlier window's pair 0 (DELAY being the later window's own) reads every word that the earlier one refreshed as the new word, for any pair timing and clk_core from 7.4 to 8.7 ns. A window that starts closer may read either value for each word, and one whose pair 0 comes LAG + 1 pairs or fewer after reads the old word. With DELAY 0 and steady 10 ns pairs the new word is read from LAG + 8 on at 7.4 and 7.692 ns.
+     - The write never takes that cycle: port B writes another waiting refresh, or the write waits for the next free cycle. Both distances count between the two windows' offset 0, each the pair DELAY after the window's pair 0 with the DELAY that the window was opened with. With no other window open, a later window whose offset 0 comes at least LAG + 9 and at least LAG + 8 + DELAY pairs after the earlier window's offset 0 (DELAY being the later window's own) reads every word that the earlier one refreshed as the new word, for any pair timing and clk_core from 7.4 to 8.7 ns. A window whose offset 0 comes closer may read either value for each word, and one whose offset 0 comes LAG + 1 pairs or fewer after the earlier window's, or before it, reads the old word. With DELAY 0 and steady 10 ns pairs the new word is read from LAG + 8 on at 7.4 and 7.692 ns.
    * - Refresh writes against port B's write slots
      - Port B takes a refresh write in every cycle that window 2's reads and ring reads leave, so at least one in two, and a refresh of a word that already waits is merged into that write, a later value of one half-word taking the place of the earlier one, as if both had been written in turn. No refresh write is lost at any spacing of the flags and any DELAY, with pairs at the converter's rate (at most one per clk_adc edge) and clk_core from 7.4 to 8.7 ns.
 

@@ -97,9 +97,10 @@ in the buffer is merged into that entry, so the buffer holds each word once and
 its writes to one word stay in order. The macro has no collision handling, so
 port B never writes the word that port A reads in the same cycle. It writes the
 oldest entry whose word port A is not reading instead. A window of the same type
-that trails a refreshing one by about LAG + 9 pairs reads each word just as it
-reaches the buffer's head, and with a buffer that only waits this costs a slot on
-every word; taking the next entry costs a slot only while a single entry waits.
+whose offset 0 trails a refreshing one's by about LAG + 9 pairs reads each word
+just as it reaches the buffer's head, and with a buffer that only waits this
+costs a slot on every word; taking the next entry costs a slot only while a
+single entry waits.
 
 The buffer is sized for flag storms. A window that covers pairs alone needs one
 write every two pairs, and one more at each end of a run of such pairs. When

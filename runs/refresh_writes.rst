@@ -157,13 +157,21 @@ its interval; DELAY 0, 1, 5, 40 and 255; TAPS 6 and 10. The bench checks a
 stated bound: from it on every word is read new in every try, and the last
 distance with an old word is one pair below it.
 
-On release 1.9 the bound is LAG + 8 + max(DELAY, 1) pairs from A's pair 0 to
-B's pair 0. A's refreshed word f is written in the cycle after the push of
-offsets 2f and 2f + 1, six cycles after pair 2f + LAG + 1 arrives, since no
-write waits with only two windows open. B reads word f (from word 2 on) once
-offset 2f - 2 has arrived, so these words are new from LAG + 9 for any pair
-timing. Words 0 and 1 are read when B opens, DELAY pairs before its pair 0,
-which gives LAG + 8 + DELAY. New from (pairs, LAG + N, TAPS 6 and 10):
+On release 1.9 the bound is LAG + 8 + max(DELAY, 1) pairs from A's offset 0
+to B's offset 0, each the pair DELAY after the window's pair 0. The bench
+opens A and B with one DELAY, so this is also the distance between their
+pairs 0. A's refreshed word f is written in the cycle after the push of
+offsets 2f and 2f + 1, six cycles after the pair 2f + LAG + 1 pairs after
+A's offset 0 arrives, since no write waits with only two windows open. B
+reads word f (from word 2 on) once its offset 2f - 2 has arrived, so these
+words are new from LAG + 9 for any pair timing. Words 0 and 1 are read when
+B opens, about DELAY pairs before its offset 0, which gives LAG + 8 + DELAY
+with DELAY B's own. Both terms count from the offsets 0, not the pairs 0:
+two windows of one type opened with different DELAYs (WINDOW written
+between their flags) differ in the two counts by the difference of their
+DELAYs, and only the count between offsets 0 follows from this schedule.
+The bench does not open two windows with different DELAYs; that case rests
+on the schedule above. New from (pairs, LAG + N, TAPS 6 and 10):
 
 .. list-table::
    :header-rows: 1

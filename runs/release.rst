@@ -207,6 +207,13 @@ to 12:24 UTC, beside it) counts the open items as failed::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF FAIL pd_analyzer_130sq_metal (not signed off): 30 passed; failed: frozen
 
+The 'tool:' row was tried again with signoff 1.6d: ``signoff run
+signoff/pd_analyzer_130sq_metal.toml --only frozen`` from a checkout of
+7792d93, on the same layout (final DEF 03fe3214...) and release 1.6's start
+DEF, took 127 s and gave the same three items (15 of 18 passed, "OPEN
+frozen"), layer/Metal1 again counting the new Via1_YY at 653.28 795.27 as
+a Metal1 change. The row stays.
+
 The kit's extra DRC rules found no marker on release 1.7's GDS (the tenth run
 of runs/drc_extra.rst).
 
